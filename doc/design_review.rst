@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan was reviewed before any design work against the requirements, with
+concrete cases worked through it. A second set of cases was taken from a
+later reading of the plan. Each finding below is fixed in the specification,
+and each names the bench run, script or flow run that covers it. Bench runs
+are named by their ``+test=`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - B by count could not work while the channel chose its own event
+       lane. With A on channel 0 at lane 3 of a word and a count of 1 on
+       channel 1 at lane 9 of the same word, channel 1 had passed that word
+       before it could learn of A and triggered 40 words late. A and B on
+       one channel and a holdoff ending inside a word failed alike.
+     - high
+     - The channel exports its qualified-lane mask. The sequencer picks A, B
+       and the holdoff end to the lane and returns the selection after
+       ``SELECT_DELAY``. A count of 0 is refused at arm. The count is a
+       second one-clock loop.
+     - ``+test=sequencer``; placed timing of the sequencer loop at ss
+   * - R2
+     - Re-arm started from stale state. Disarming with an edge in the
+       divider, changing the level and re-arming on a steady level above it
+       fired the frozen event as A and reported a rising edge at lane 0.
+       A frozen width counter measured a false glitch, and the pre-trigger
+       part of the first window held the previous acquisition.
+     - high
+     - Valid bits are never gated and clear while disarmed. The first valid
+       word after arm loads the carried state with no crossing, widths start
+       saturated, and the pre-trigger fill counts from arm.
+     - ``+test=rearm``
+   * - R3
+     - A record head that crossed as a level was read torn or twice, and a
+       binary drop counter read across the crossing gave 0x1FF or 0x000 on a
+       step from 0x0FF to 0x100.
+     - high
+     - The head is offered with a toggle and copied into ``clk_reg``
+       registers. A pop clears the copy, and the next record is offered only
+       after the pop arrives. Each record carries its own drop count.
+     - ``+test=records``, ``+test=resets``
+   * - R4
+     - Top settings read live across the crossing snapped to reset values
+       on a ``rst_reg_n`` alone, so one channel overwrote another's banks. A
+       holdoff write while armed gave mixed bits.
+     - high
+     - Every setting is copied into ``clk_sample`` shadow registers at arm,
+       configuration writes are refused with ``ERROR`` from the arm request
+       until the disarm is acknowledged, and a ``clk_reg`` reset alone leaves
+       the acquisition running.
+     - ``+test=resets``, ``+test=registers``
+   * - R5
+     - With ``test_mode`` at 1 in shift, the reset retiming registers were
+       in the chains, so the first 0 shifted through them reset every
+       partition mid-shift.
+     - high
+     - In ``test_mode`` the reset pin passes straight to every reset input,
+       after the synchronizers and after each retiming register.
+     - Scan shift simulation of every chain and the four-state simulation
+       (not yet written)
+   * - R6
+     - In four-channel decimated normal mode the writer lapped the reader,
+       so queued records named rows with newer data. Stopping after each
+       trigger instead cut the recorded rate to about 71 MS/s.
+     - high
+     - Writing stops when the next write would overwrite the oldest
+       record's window and resumes when it is popped. ``record_msps`` counts
+       only clocks in which a channel is armed and writing.
+     - ``+test=overflow``, ``+test=workload``
+   * - R7
+     - The interpolation pair was wrong at lane 0, where the crossing lies
+       between words, and inside the hysteresis band, where the pair (102,
+       106) did not bracket a level of 100.
+     - medium
+     - Lane 0 takes the last sample of the previous valid word, and the
+       threshold is the one that switched the state.
+     - ``+test=interpolation``
+   * - R8
+     - The floorplan assumed each row channel carries only write or only
+       read wiring and left no gap between the bank columns, although the
+       SRAM has read pins on its right and lower edges.
+     - low
+     - A 60 um gap between the columns, channels sized for the nets they
+       carry, read addresses in the gap and the east strip.
+     - Top floorplan and global placement run, with its congestion map
+   * - R9
+     - The sample delay line was missing from the partition's area.
+     - medium
+     - The estimate carries it, and the outline is derived from the first
+       synthesis.
+     - First synthesis and floorplan run of both levels
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The writer's stop could cut a later record's post-trigger window. With
+       a ring of 512 words, a window of 100 words each side, a record at row
+       100 and a second trigger at row 450, writing stopped after row 511,
+       so rows 0 to 38 of the second window held older samples. Nothing
+       held a record back until its post-trigger part was written.
+     - high
+     - A trigger is accepted only when its post-trigger part fits before the
+       oldest record's window, and a record is offered only when complete.
+     - ``+test=overflow``
+   * - S2
+     - One buffer row for each record did not locate the trigger in every
+       channel's ring. Channels with different decimation, or one clock with
+       ``smp1_valid`` low and ``smp0_valid`` high, put the rings out of step,
+       and a full-rate channel with four pairs wrote two clocks to one row.
+     - high
+     - Each channel has its own write position, and the record holds every
+       recording channel's position of the trigger's word. Fill, acceptance
+       and stop are judged in each ring.
+     - ``+test=maps``

@@ -1,0 +1,320 @@
+Snowpack-TRG interface
+======================
+
+This document gives every port and register of both levels, and the outcome
+wherever two requests can meet on one address or resource. Times and
+pipelines are in the specification.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Clock
+     - Edge
+     - Function
+   * - ``smpN_data[127:0]``, ``smpN_valid`` (N = 0 to 3)
+     - in
+     - ``clk_sample``
+     - west, beside partition N
+     - Sample word of channel N and its valid
+   * - ``trig_valid``
+     - out
+     - ``clk_sample``
+     - east
+     - One clock for each accepted trigger
+   * - ``trig_channel[1:0]``
+     - out
+     - ``clk_sample``
+     - east
+     - Channel whose lane was interpolated (A's channel for modes none and
+       delay, B's for count)
+   * - ``trig_time[47:0]``
+     - out
+     - ``clk_sample``
+     - east
+     - Trigger's sample time
+   * - ``trig_frac[5:0]``
+     - out
+     - ``clk_sample``
+     - east
+     - Crossing's position in 1/64 sample after the sample before it
+   * - ``rd_req_valid``, ``rd_req_ready``
+     - in, out
+     - ``clk_sample``
+     - east
+     - Read request handshake
+   * - ``rd_req_addr[11:0]``
+     - in
+     - ``clk_sample``
+     - east
+     - ``{bank[2:0], row[8:0]}``
+   * - ``rd_rsp_valid``, ``rd_rsp_ready``
+     - out, in
+     - ``clk_sample``
+     - east
+     - Read response handshake
+   * - ``rd_rsp_data[31:0]``
+     - out
+     - ``clk_sample``
+     - east
+     - Bank word
+   * - ``reg_req``, ``reg_write``
+     - in
+     - ``clk_reg``
+     - north
+     - Register request and its direction
+   * - ``reg_addr[7:0]``, ``reg_wdata[31:0]``
+     - in
+     - ``clk_reg``
+     - north
+     - Register word address and write data
+   * - ``reg_ack``, ``reg_rdata[31:0]``
+     - out
+     - ``clk_reg``
+     - north
+     - Acknowledge and read data
+   * - ``clk_sample``, ``rst_sample_n``
+     - in
+     - 
+     - south
+     - Sample clock and its reset
+   * - ``clk_reg``, ``rst_reg_n``
+     - in
+     - 
+     - north
+     - Register clock and its reset
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 
+     - south
+     - Scan shift enable, test mode (reset bypass)
+   * - ``scan_in[10:0]``, ``scan_out[10:0]``
+     - in, out
+     - ``clk_sample`` (0 to 9), ``clk_reg`` (10)
+     - south
+     - Scan chains
+
+Partition ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Edge
+     - Function
+   * - ``smp_data[127:0]``, ``smp_valid``
+     - in
+     - west, in lane order
+     - Sample word and valid, captured at c0
+   * - ``clk_sample``, ``rst_sample_n``
+     - in
+     - east
+     - Clock, and the top's synchronized sample reset
+   * - ``run``
+     - in
+     - east
+     - Armed and used. Enables the clock gates, and clears the valid bits
+       while 0
+   * - ``cfg_valid``, ``cfg_addr[3:0]``, ``cfg_data[31:0]``
+     - in
+     - east
+     - Shadow register write, taken while ``run`` is 0
+   * - ``evt_valid``, ``evt_mask[15:0]``
+     - out
+     - east
+     - Qualified lanes of a valid word, at c4
+   * - ``rec_valid``, ``rec_wide``, ``rec_data[127:0]``
+     - out
+     - east
+     - Record word of a valid word, at c4
+   * - ``sel_valid``, ``sel_lane[3:0]``
+     - in
+     - east
+     - The lane to interpolate, for the word whose mask left four clocks
+       earlier
+   * - ``frac_valid``, ``frac[5:0]``
+     - out
+     - east
+     - The interpolated fraction, at c16
+   * - ``scan_en``, ``test_mode``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in, in, in, out
+     - east
+     - Scan
+
+Read port
+---------
+
+A request is accepted at a rising edge where ``rd_req_valid`` and
+``rd_req_ready`` are both 1. Its response is presented five clocks later with
+``rd_rsp_valid`` when ``rd_rsp_ready`` has been held high, and waits in the
+response queue otherwise. Responses leave in request order. ``rd_req_ready``
+is 0 while the sample domain is in reset or resuming, and while the response
+queue could not take every request in flight. A bank or row beyond the map in
+use returns whatever the bank holds. Requests may be accepted in every clock.
+
+A read and a write of one word in one clock return the data written in that
+clock. Reads never disturb writes, and two reads of one bank in successive
+clocks are both served.
+
+Register port
+-------------
+
+The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+``reg_wdata`` and holds them until it sees ``reg_ack``. ``reg_ack`` is high for
+one cycle, the cycle after the request is taken, with ``reg_rdata`` for a
+read (0 for a write). The requester may start the next request in the cycle
+after the acknowledge, so a transfer takes two cycles. No request is taken
+while ``rst_reg_n`` is low or during the eight cycles of the resume period.
+Unmapped addresses read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x00
+     - ``ID``
+     - read
+     - 0x54524731
+   * - 0x01
+     - ``CONTROL``
+     - write
+     - bit 0 ``ARM``, bit 1 ``DISARM``, bit 2 ``CLEAR_ERROR``, bit 3 ``POP``;
+       reads 0
+   * - 0x02
+     - ``STATUS``
+     - read
+     - bit 0 ``ARM_REQUESTED``, bit 1 ``ARMED``, bit 2 ``REFUSED``, bit 3
+       ``ERROR``, bit 4 ``RECORD_VALID``, bit 5 ``SAMPLE_RESET``, bit 6
+       ``ACKNOWLEDGED``
+   * - 0x03
+     - ``TRIGGER``
+     - read, write
+     - bit 0 single (1) or normal (0); bits 2:1 B mode (0 none, 1 delay, 2
+       count, 3 refused at arm); bits 5:4 A channel; bits 7:6 B channel
+   * - 0x04
+     - ``B_PARAM``
+     - read, write
+     - bits 15:0, the B delay in samples or the B count
+   * - 0x05
+     - ``HOLDOFF``
+     - read, write
+     - bits 23:0, in samples
+   * - 0x06
+     - ``BANK_MAP``
+     - read, write
+     - bits 1:0 group size (0: four groups of one pair, 1: two of two, 2: one
+       of four, 3 refused at arm); bits 3:2, 5:4, 7:6, 9:8 the channel of
+       groups 0 to 3
+   * - 0x07
+     - ``PRE``
+     - read, write
+     - bits 10:0, words before the trigger word
+   * - 0x08
+     - ``POST``
+     - read, write
+     - bits 10:0, words after the trigger word
+   * - 0x10 + 4N
+     - ``LEVELS`` of channel N
+     - read, write
+     - bits 7:0 A level, 15:8 A hysteresis, 23:16 B level, 31:24 B
+       hysteresis
+   * - 0x11 + 4N
+     - ``QUALIFIER`` of channel N
+     - read, write
+     - bits 1:0 kind (0 edge, 1 glitch, 2 pulse width, 3 runt), bit 2 slope,
+       bits 5:4 decimation (0 full, 1 alternate, 2 peak, 3 refused at arm)
+   * - 0x12 + 4N
+     - ``WIDTHS`` of channel N
+     - read, write
+     - bits 15:0 ``W1``, bits 31:16 ``W2``
+   * - 0x20 to 0x23
+     - ``RECORD0`` to ``RECORD3``
+     - read
+     - The offered record, 0 while ``RECORD_VALID`` is 0
+
+Writable fields read back as written, and unused bits read 0. Every register
+resets to 0 with ``rst_reg_n``.
+
+Record words
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - ``RECORD0``
+     - 31:0
+     - timestamp bits 31:0
+   * - ``RECORD1``
+     - 15:0
+     - timestamp bits 47:32
+   * - 
+     - 21:16
+     - fraction
+   * - 
+     - 23:22
+     - trigger's channel
+   * - 
+     - 31:24
+     - triggers dropped since the previous accepted one, saturating at 255
+   * - ``RECORD2``
+     - 10:0, 26:16
+     - positions of channels 0 and 1 (0 for a channel that is not recording)
+   * - ``RECORD3``
+     - 10:0, 26:16
+     - positions of channels 2 and 3
+
+Arm and disarm
+~~~~~~~~~~~~~~
+
+Writing ``ARM`` sets ``ARM_REQUESTED``. The sample side checks the settings,
+and either starts (``ARMED`` and ``ACKNOWLEDGED`` rise) or refuses. A refused
+arm sets ``REFUSED`` and ``ERROR`` and clears ``ARM_REQUESTED`` by itself.
+Arm is refused for B mode 3, a B count of 0 in count mode, group size 3, a
+channel in two groups, a full-rate channel with one pair, decimation 3 in a
+recording channel, or ``PRE + POST + 1`` over a recording channel's ring
+depth. ``REFUSED`` clears at the next ``ARM``.
+
+Writing ``DISARM`` clears ``ARM_REQUESTED``. The sample side stops, and
+``ARMED`` and ``ACKNOWLEDGED`` fall. In single mode ``ARMED`` falls by itself
+once the record is complete, while ``ARM_REQUESTED`` and ``ACKNOWLEDGED``
+stay high until ``DISARM``. ``ARM`` while ``ARM_REQUESTED`` is 1, or
+``DISARM`` while it is 0, does nothing.
+
+Writes to ``TRIGGER`` through ``WIDTHS`` are refused from ``ARM`` until
+``ACKNOWLEDGED`` has fallen after ``DISARM``. A refused write changes nothing
+and sets ``ERROR``, which stays until ``CLEAR_ERROR``. When one ``CONTROL``
+write sets both ``ARM`` and ``DISARM``, ``DISARM`` wins.
+
+Records
+~~~~~~~
+
+``RECORD_VALID`` rises when a record has been copied from the sample side.
+Writing ``POP`` clears it, and the next record is copied once the pop has
+reached the sample side, which takes at most eight ``clk_reg`` cycles. ``POP``
+while ``RECORD_VALID`` is 0 does nothing. A read of a record word in the same
+cycle as its copy changes is not possible, since the copy changes only while
+``RECORD_VALID`` is 0. A full FIFO drops new triggers and counts them.
+
+Both resets
+~~~~~~~~~~~
+
+During a ``clk_reg`` reset the sample side keeps acquiring. Once the register
+side is back it reads ``ARM_REQUESTED`` and ``ACKNOWLEDGED`` as the sample
+side holds them, and ``RECORD_VALID`` rises again for the same oldest record,
+since no pop reached the sample side. During a sample reset, the register side
+shows ``SAMPLE_RESET`` and clears ``ARM_REQUESTED``, ``ARMED``,
+``ACKNOWLEDGED`` and ``RECORD_VALID``. A record being read at that moment is
+lost. A register request that meets either reset is answered after the
+resume period, or, for ``rst_reg_n`` itself, not at all.

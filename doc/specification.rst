@@ -1,0 +1,599 @@
+Snowpack-TRG specification
+==========================
+
+Snowpack-TRG finds the trigger in four channels of 8-bit samples and records
+the sample streams for the acquisition controller. Each channel delivers 16
+samples per 12.5 ns clock (1.28 GS/s) on a 128-bit bus with a valid. A hardened
+channel partition, ``trg_channel``, is placed four times as ``u_channel0`` to
+``u_channel3``. It compares, qualifies and interpolates the trigger and
+decimates the stream. The top, ``snowpack_trg``, holds the sequencer, the
+timebase, the record FIFO, the write crossbar, eight 512x32 SRAM banks, the
+read port and the register file. The kit is sky130hd and every bank is the
+kit's ``sky130_sram_2kbyte_1rw1r_32x512_8``.
+
+The ports and registers are given in the interface document. This document
+gives the function, the pipelines, the resets, the clocking and the floorplan.
+The reference model in ``model/`` follows it, and where the two differ this
+document wins.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Top level
+     - ``snowpack_trg``
+   * - Partition
+     - ``trg_channel``, instances ``u_channel0`` to ``u_channel3``
+   * - Modes
+     - ``func`` and ``shift``
+   * - Sample clock
+     - ``clk_sample``, 12.5 ns in ``func``, 50 ns in ``shift``
+   * - Register clock
+     - ``clk_reg``, 20 ns in ``func``, 50 ns in ``shift``, asynchronous to
+       ``clk_sample``
+   * - Resets
+     - ``rst_sample_n`` and ``rst_reg_n``, active low, one for each domain
+   * - Size parameter
+     - ``RECORD_DEPTH``, the record FIFO's entries, 8 to 24, planned 16
+   * - Selection delay
+     - ``SELECT_DELAY`` = 4 clocks
+
+Setup uncertainty is 0.4 ns on ``clk_sample`` and 0.6 ns on ``clk_reg`` in
+both modes, and hold uncertainty is 0.05 ns. The timing corners are ss at
+1.60 V and 100 C for setup and hold, and ff for hold. In ``shift`` the tester
+drives both clocks at 20 MHz and holds ``scan_en`` and ``test_mode`` at 1.
+
+Samples and time
+----------------
+
+A sample word holds lanes 0 to 15, with lane ``i`` in bits ``8i+7:8i`` and
+lane 0 the earliest. Samples are unsigned. A word is valid when its
+``smpN_valid`` is 1. An invalid word carries no samples, changes no carried
+state and produces no record word.
+
+Time is counted in sample periods. The timebase is a 44-bit count of
+``clk_sample`` cycles. The word that the pins present at the n-th rising edge
+after ``rd_req_ready`` first rises following a sample reset has clock time
+``n`` (the word sampled at that edge has time 0). Lane ``i`` of a word with
+clock time ``n`` has sample time ``16n + i``. The 48-bit timestamp of a
+trigger is its sample time, modulo 2^48.
+
+Channel partition
+-----------------
+
+The channel is a feed-forward pipeline with one loop. Edge ``c0`` is the
+rising edge at which the partition's input register captures a word, and the
+stages below are named by the edge at which their result is registered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - c0
+     - Input register of ``smp_data`` and ``smp_valid``, at the west edge
+   * - c1
+     - Comparator flags: set and clear of A and B for all 16 lanes
+   * - c2
+     - Carried state: Schmitt states of A and B, runt state and distance to
+       the last A crossing, written back in the same clock; crossing masks
+   * - c3
+     - Pulse widths of every crossing lane
+   * - c4
+     - Event mask output register (``evt_valid``, ``evt_mask``) and record
+       output register (``rec_valid``, ``rec_wide``, ``rec_data``)
+   * - c8
+     - Selection input register: ``sel_valid`` and ``sel_lane`` for this word
+   * - c9
+     - Interpolation pair and threshold
+   * - c10 to c15
+     - Restoring divider, one quotient bit a stage
+   * - c16
+     - Fraction output register (``frac_valid``, ``frac``)
+
+The sample delay line keeps each word and the last sample of the previous
+valid word from c0 to c8, so that they meet the selection that the sequencer
+returns ``SELECT_DELAY`` clocks after the mask left at c4.
+
+Comparators
+~~~~~~~~~~~
+
+Each channel has two comparators, A and B, each with a level ``L`` and a
+hysteresis ``H`` (8 bits each). The upper threshold is ``L + H`` and the
+lower one ``L - H``, computed without wrapping, so a threshold beyond 0 to 255
+is never crossed. In every lane a comparator sets when the sample is above the
+upper threshold and clears when it is below the lower one. Between the two it
+holds. Its state after lane ``i`` is that of the latest set or clear at or
+before lane ``i``, or the carried state from lane 15 of the previous valid
+word when there is none. A rising crossing of A is a lane where A's state
+goes from 0 to 1, and a falling crossing a lane where it goes from 1 to 0.
+Because a state only changes at a set or a clear, crossings alternate in
+direction.
+
+Carried state
+~~~~~~~~~~~~~
+
+The carried state is computed as a parallel prefix over the 16 lanes, starting
+from its registers, and written back in the same clock. This is the channel's
+only loop, and pipelining cannot break it. It holds:
+
+* the Schmitt states of A and B;
+* the runt state (below);
+* ``D``, the distance in samples from the last A crossing to lane 0 of the
+  next valid word, 16 bits and saturating at 65535. After a valid word whose
+  last A crossing is at lane ``j``, ``D`` becomes ``16 - j``. After a valid
+  word without an A crossing it grows by 16.
+
+Start after arm
+~~~~~~~~~~~~~~~
+
+Every pipeline valid bit is cleared while ``run`` is 0. The first valid word
+after ``run`` rises loads the carried state from its own samples. Its carried
+state in is 1 for a comparator whose lane 0 sample is at or above its level,
+and 0 otherwise. No crossing is reported in that word, the runt state ends at
+0 and ``D`` ends at 65535. No event or record word can therefore come from a
+sample that entered before arm.
+
+Qualifiers
+~~~~~~~~~~
+
+The qualifier kind and its slope are set in the channel's ``QUALIFIER``
+register. ``W1`` and ``W2`` come from its ``WIDTHS`` register. The width of
+a pulse that ends with an A crossing at lane ``i`` is ``i - j`` when the
+previous A crossing is at lane ``j`` of the same word, and ``D + i``
+(saturating at 65535) when it is in an earlier word. Widths count samples
+received, so invalid words add nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Slope 0
+     - Slope 1
+     - Interpolated threshold
+   * - 0 edge
+     - rising crossing of A
+     - falling crossing of A
+     - ``LA + HA`` (slope 0), ``LA - HA`` (slope 1)
+   * - 1 glitch
+     - falling crossing of A whose high pulse has width < ``W1``
+     - rising crossing of A whose low pulse has width < ``W1``
+     - ``LA - HA`` (slope 0), ``LA + HA`` (slope 1)
+   * - 2 pulse width
+     - falling crossing of A whose high pulse has ``W1`` <= width <= ``W2``
+     - rising crossing of A whose low pulse has ``W1`` <= width <= ``W2``
+     - as glitch
+   * - 3 runt
+     - falling crossing of B while the runt state is 1
+     - rising crossing of A while the runt state is 1
+     - ``LB - HB`` (slope 0), ``LA + HA`` (slope 1)
+
+The runt state uses A as the upper and B as the lower level. With slope 0 it
+is set by a rising crossing of B and cleared by a rising crossing of A, and a
+clear wins when both fall in one lane. With slope 1 it is set by a falling
+crossing of A and cleared by a falling crossing of B, and again the clear
+wins. An event uses the runt state before its own lane.
+
+The qualified lanes of a word form its 16-bit event mask, which leaves on
+``evt_mask`` with ``evt_valid`` at c4. The channel never chooses the trigger
+lane, because only the sequencer knows the A position, the holdoff end and
+the B count.
+
+Interpolation
+~~~~~~~~~~~~~
+
+When ``sel_valid`` arrives with lane ``k`` for a word, the channel takes the
+pair ``x0``, ``x1``: samples ``k - 1`` and ``k`` of that word, where lane 0
+takes lane 15 of the previous valid word. ``T`` is the qualifier's
+interpolated threshold from the table above, which is the one that switched
+the state, so the pair always brackets it. For a rising crossing
+``frac = floor(64 (T - x0) / (x1 - x0))`` and for a falling one
+``frac = floor(64 (x0 - T) / (x0 - x1))``. The result lies in 0 to 63 and is
+the crossing's position after sample ``k - 1`` in 1/64 sample. A selection of
+a lane that is not a crossing of the expected direction is not expected. The
+channel then still returns a fraction, 0 where the denominator is 0.
+
+Decimator
+~~~~~~~~~
+
+The decimator runs beside this pipeline, from the input register to the
+record output register at c4, so each record word leaves in the same clock as
+its word's event mask.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Decimation
+     - Record word
+     - ``rec_wide``
+   * - 0 full
+     - all 16 lanes, as received
+     - 1
+   * - 1 alternate
+     - byte ``k`` is lane ``2k``, ``k`` = 0 to 7; bits 127:64 are 0
+     - 0
+   * - 2 peak
+     - for group ``g`` = 0 to 3 of lanes ``4g`` to ``4g+3``, byte ``2g`` is
+       the minimum and byte ``2g+1`` the maximum; bits 127:64 are 0
+     - 0
+
+Configuration and clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The channel's configuration sits in shadow registers that the top loads over
+``cfg_valid``, ``cfg_addr`` and ``cfg_data`` while ``run`` is 0. They hold
+their value through resets of ``clk_reg`` alone, and reset to 0 with
+``rst_sample_n``. Every other register group sits behind a clock gate whose
+enable is ``run``. The pipeline's valid bits and the configuration are on the
+free clock. A disarmed channel with samples still streaming clocks only its
+tree up to the gates.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - Register file
+     - ``clk_reg``
+     - The request and acknowledge port. Every access is answered from
+       ``clk_reg`` state one cycle after the request and never waits for the
+       sample domain.
+   * - Arm and configuration transfer
+     - both
+     - The arm request crosses as a synchronized level with an
+       acknowledge. On arm the sample side checks the settings, copies every
+       top setting into ``clk_sample`` shadow registers, loads the channels'
+       shadow registers and starts.
+   * - Sequencer
+     - ``clk_sample``
+     - Reads the A and B channels' event masks each clock, picks A, B and
+       the holdoff end to the lane, and returns the trigger lane to the
+       channel that interpolates it.
+   * - Timebase
+     - ``clk_sample``
+     - A 44-bit clock counter.
+   * - Record writer
+     - ``clk_sample``
+     - One write position for each channel, the pre-trigger fill, the
+       writer's stop and resume.
+   * - Record FIFO
+     - ``clk_sample`` write, ``clk_reg`` read
+     - ``RECORD_DEPTH`` entries in flops, offered to ``clk_reg`` with a
+       toggle.
+   * - Write crossbar
+     - ``clk_sample``
+     - Four record streams to eight banks, with a map fixed at arm.
+   * - Banks
+     - ``clk_sample``
+     - Eight wrappers around the SRAM: port 0 writes, port 1 reads. Input
+       registers, a read data capture register and a bypass for a read and
+       a write of one word in one clock.
+   * - Read port
+     - ``clk_sample``
+     - Valid and ready request with a 12-bit address, valid and ready
+       response with 32 data bits, five clocks from request to response.
+   * - Trigger output
+     - ``clk_sample``
+     - ``trig_valid``, ``trig_channel``, ``trig_time`` and ``trig_frac``,
+       registered at the east edge.
+
+Sample-side pipeline
+~~~~~~~~~~~~~~~~~~~~
+
+The top continues the partition's edge numbering.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - c5
+     - Spine input registers of every channel's event mask and record word
+   * - c6
+     - Sequencer and writer decision for the word, registered; carried
+       sequencer state written back
+   * - c7
+     - Selection output register (to the channel's c8); spine write register
+       with bank, row and enable
+   * - c8
+     - Bank input register beside each bank
+   * - c9
+     - SRAM port 0 captures the write (the bank's own input latch), and the
+       word is stored at the falling edge
+
+The number of clocks from a word at the top's pins to its bank write is nine
+for every bank, map and decimation.
+
+Sequencer
+~~~~~~~~~
+
+The sequencer works in sample time. The trigger settings come from the
+``TRIGGER``, ``B_PARAM`` and ``HOLDOFF`` registers: the A channel, the B
+channel (which may be the A channel), the B mode, single or normal mode, the B
+delay or count, and the holdoff.
+
+A is the first qualified lane of the A channel's mask that satisfies all of:
+
+* the pre-trigger fill of every recording channel is complete for its word
+  (see the record writer);
+* its sample time is at or after the holdoff end;
+* the sequencer is looking for A.
+
+With B mode none, A is the trigger. With B by delay ``M`` samples, the
+trigger is at sample time ``A + M``. Its fraction is A's, and it is decided in
+the first clock that handles a word of clock time at or after
+``floor((A + M) / 16)``. With B by count ``N``, the trigger is the ``N``-th
+qualified lane of the B channel's mask strictly after A in sample time,
+counting lanes in A's own word. ``N`` of 0 is refused at arm. The count is a
+second carried loop, closed in one clock, so several B events in one word and
+A and B in one word are counted.
+
+At most one trigger is decided in a word. After the trigger's word the
+sequencer looks for A again, from the next word on, and the holdoff end is
+the trigger's sample time plus ``HOLDOFF``.
+
+The selection returns ``SELECT_DELAY`` clocks after the mask left the
+channel: on the A channel at A's lane for modes none and delay, and on the B
+channel at the trigger lane for count. Only that channel's chosen lane is
+interpolated.
+
+Single mode stops the acquisition when its first record is complete. Normal
+mode goes on. A trigger whose word is not valid in the trigger's channel (B by
+delay only) is recorded with the positions of the next word written.
+
+Record writer
+~~~~~~~~~~~~~
+
+A channel is recording when the bank map gives it a group of pairs. Each
+recording channel has its own ring and its own write position ``P``, which
+counts the channel's record words written since arm, modulo the ring's depth.
+A record word is written in the clock of its c6 decision unless the writer is
+stopped for that channel.
+
+A record's window is ``PRE`` words before and ``POST`` words after the
+trigger word, in each recording channel's ring. Each record holds, for every
+recording channel, the position of the record word that holds the trigger's
+clock time, or, where that word was not valid in that channel, of the next
+word that the channel writes.
+
+* Pre-trigger fill: a word can hold A only if every recording channel has
+  written at least ``PRE`` words since arm, or since its writing last
+  resumed, before that word.
+* Acceptance: a trigger is accepted when the FIFO has a free entry and, for
+  every recording channel, its post-trigger part fits before the window of
+  the oldest record still in the FIFO. With trigger position ``p`` and the
+  oldest record's position ``q`` in the same ring of depth ``R``, that is
+  ``(q - PRE - p) mod R > POST``. With an empty FIFO it always fits, since
+  arm refuses ``PRE + POST + 1 > R``. A trigger that is not accepted is
+  dropped and counted.
+* Stop: a channel's writing stops when its next write would land on the
+  first word of the oldest record's window, and resumes in the clock after
+  that record is popped. Samples that arrive in between are lost, and the
+  channel's pre-trigger fill starts again at resume.
+* Completion: a record is complete when every recording channel has written
+  its ``POST`` words after the trigger word and its fraction has returned.
+  Only complete records are offered to the controller. A record therefore
+  names a window that is intact from the time it is offered until it is
+  popped.
+
+A record waits for a recording channel whose samples stop arriving. Disarm
+drops records that are not complete and does not count them. Arm empties the
+FIFO and sets every write position to 0.
+
+Bank map
+~~~~~~~~
+
+The banks form four pairs, P0 to P3, of banks ``2p`` and ``2p+1``. The
+``BANK_MAP`` register gives a group size ``G`` of 1, 2 or 4 pairs and the
+channel of each group. Group ``i`` holds pairs ``iG`` to ``iG + G - 1``. A
+decimated channel writes ``K`` = 1 pair a clock and a full-rate channel
+``K`` = 2 pairs. A channel's ring has ``R = 512 G / K`` words. Arm is
+refused when a channel appears in two groups or a full-rate channel has one
+pair.
+
+A channel's word at position ``p`` lies in row ``floor(p / (G/K))`` and slot
+``s = p mod (G/K)``. Its 64-bit part ``j`` (``j`` from 0 to ``K - 1``, bits
+``64j+63:64j`` of the record word) goes to pair ``iG + sK + j``. In a pair,
+bank ``2p`` holds bits 31:0 of the part and bank ``2p+1`` bits 63:32. Each
+bank's write data is therefore a fixed 32-bit slice of one channel's record
+word, and only its enable follows the slot.
+
+Record FIFO
+~~~~~~~~~~~
+
+The FIFO holds ``RECORD_DEPTH`` records in flops. A record holds the
+timestamp, the fraction, the trigger's channel, every recording channel's
+position and the number of triggers dropped since the previous accepted one,
+saturating at 255. Its four words are in the interface document.
+
+The oldest complete record is offered to ``clk_reg`` by a toggle, and copied
+into ``clk_reg`` registers when the synchronized toggle changes. The copy is
+read through ``RECORD0`` to ``RECORD3``. A pop clears the copy's valid and
+sends a pop toggle, and the sample side offers the next record only after the
+pop's toggle arrives. A reading can therefore never mix two records.
+
+Read port and banks
+~~~~~~~~~~~~~~~~~~~
+
+The read address is ``{bank[2:0], row[8:0]}``. The read pipeline is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - r0
+     - Request accepted (``rd_req_valid`` and ``rd_req_ready``), address
+       registered at the east edge
+   * - r1
+     - The bank's port 1 captures the address and select
+   * - r2
+     - Read capture register beside the bank (the SRAM gives data after the
+       falling edge)
+   * - r3
+     - Return register in the spine
+   * - r4
+     - Response register at the east edge; ``rd_rsp_valid`` is high from r4
+   * - r5
+     - Response accepted with ``rd_rsp_ready`` held high
+
+The latency is five clocks from an accepted request to an accepted response,
+from any bank. Responses that wait for ``rd_rsp_ready`` go into an
+eight-entry response queue, and ``rd_req_ready`` is low whenever the queue
+could not hold every request in flight. Where a read at r1 and a write at c9
+name one word of one bank in the same clock, the read returns the data
+written in that clock.
+
+Trigger output
+~~~~~~~~~~~~~~
+
+``trig_valid`` is high for one clock for each accepted trigger, once its
+fraction has returned, with the trigger's channel, timestamp and fraction.
+
+Reset and crossings
+-------------------
+
+Each reset is asserted asynchronously and released through one two-stage
+synchronizer at the top. The sample reset then passes one retiming register
+inside each partition and one for the top's own sample logic, so all channels
+and the top leave reset on one clock edge. In ``test_mode`` the reset pin
+passes straight to every reset input that a register drives, at the
+synchronizers and after each retiming register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_sample_n`` alone
+     - 16 ``clk_sample`` cycles, which is at least 10 ``clk_reg`` cycles
+     - The acquisition stops, the FIFO and write positions clear, the
+       channels' shadow registers clear, the read port drops
+       ``rd_req_ready`` and any read in flight is lost. The register side
+       sees the sample side in reset within four ``clk_reg`` cycles. It then
+       clears ``ARM_REQUESTED``, the record copy and its half of the record
+       handshake. Register contents are kept.
+   * - ``rst_reg_n`` alone
+     - 10 ``clk_reg`` cycles, which is at least 16 ``clk_sample`` cycles
+     - The registers return to their reset values and the record copy
+       clears. A running acquisition goes on from its shadow copy. The sample
+       side ignores the arm request and the pop toggle while the register
+       side is in reset, and offers its oldest complete record again once the
+       register side is back.
+   * - Both
+     - the longer of the two
+     - Everything clears.
+
+After its reset ends, each side waits eight of its own cycles (the resume
+period) before its port accepts a transfer. In that time it learns the other
+side's state through the synchronizers. The register side then takes
+``ARM_REQUESTED`` from the sample side's acknowledge, so a ``clk_reg`` reset
+never arms or disarms. A register request in the first cycle after
+``rst_reg_n`` rises is acknowledged when the resume period ends, with the
+reset values. A read request in the first cycle after ``rst_sample_n`` rises
+waits for ``rd_req_ready``, which rises when the sample resume period ends.
+
+The crossings are the arm request and its acknowledge, the quasi-static
+settings (stable from the arm request until the disarm is acknowledged), the
+record offer toggle with the record (quasi-static while offered), the pop
+toggle, the status bits and each side's reset indication. Each is
+synchronized by two flops and bounded in the constraints by a maximum delay
+of one sample period, with no hold check. The sample side acts on a change of
+the arm request or the pop toggle only when it has held for two clocks with
+the register side's indication high throughout, because a ``clk_reg`` reset
+lowers both at once and their synchronizers may resolve a clock apart.
+
+Scan
+----
+
+Every register is scanned, in chains of one clock each. The partition has two
+chains (``scan_in[1:0]``, ``scan_out[1:0]``). The top has eleven: chains 0 to
+7 are partition ``c`` chain ``k`` as top chain ``2c + k``, chains 8 and 9 are
+the top's ``clk_sample`` registers and chain 10 its ``clk_reg`` registers. No
+chain ends on a synchronizer's first stage. Clock gates are
+``sky130_fd_sc_hd__sdlclkp`` with the test enable on ``scan_en``.
+
+Floorplan
+---------
+
+The figures here are the plan's estimates. The first synthesis and the
+floorplan run records give the measured values that replace them.
+
+The partition is twice as wide as tall at 52% utilization. With the sample
+delay line (about 1,100 flops from c0 to c8) the estimate is about 860 x
+430 um. Samples enter on the west edge in lane order, and everything else
+leaves on the east edge. It routes on met1 to met4, with its grid and power
+pins on met4.
+
+The top is about 1.3 wide to 1 tall. The four partitions are stacked on the
+west edge with channels of at most 40 um, so the stack is about 4 x 430 + 3
+x 40 = 1,840 um. East of them, the spine holds the sequencer, the crossbar and
+the write pipeline. The banks (683.1 x 416.5 um) stand in two columns of four
+with a gap of 60 um. The row channels are sized for the nets they carry, about
+80 um where one serves four write ports. The east strip holds the read port,
+the read return and the trigger outputs, and the register file and the FIFO's
+read side sit under the north edge. The die is about 2.6 x 2.0 mm, and about
+300 um of width remain for the spine and the east strip.
+
+The top routes signals on met1 to met4 and keeps met5 for the chip grid, whose
+straps cross the partitions and the banks and join their met4 pins. The
+static IR limit of 3% is shared as 1% inside the partition and 2% at the top,
+with 6 mW for each bank. The clock enters at the south edge, and the top's
+tree is balanced against each partition's insertion delay and each bank's
+clock pins.
+
+Port budgets
+------------
+
+A budget is the external delay that the constraints give a port: the part of
+the clock that lies outside the block, counted from the mean clock arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Top budget in ``func``
+     - Partition budget in ``func``
+   * - Samples
+     - input 5.0 ns
+     - input 5.5 ns, the top's 5.0 ns plus 0.5 ns of wire from the die edge
+       to the abutting partition
+   * - Event mask, record word, fraction
+     - (inside)
+     - output 8.5 ns, for about 300 um of wire to the spine's input register
+       and its setup; the partition's output registers need about 1 ns
+   * - Selection, configuration, ``run``
+     - (inside)
+     - input 7.0 ns, for the spine's output register and the wire
+   * - Trigger
+     - output 6.25 ns
+     - 
+   * - Read
+     - 5.6 ns each way
+     - 
+   * - Registers
+     - 9.0 ns each way
+     - 
+
+Minimum input and output delays are 0 ns against the mean clock arrival. In
+``shift`` every data port keeps the same budgets against the 50 ns period,
+and ``scan_in`` and ``scan_out`` have 10 ns each way. Inputs are driven by
+``sky130_fd_sc_hd__buf_4`` and outputs load 10 fF, the input pins of the
+neighbouring block.
+
+Power
+-----
+
+Standard-cell power with the trigger disarmed and samples still streaming
+must stay within 15% of full load. The trees up to the clock gates keep
+running, so the gates sit near the root of each register group and on each
+bank's clock pins.
