@@ -316,5 +316,12 @@ side holds them, and ``RECORD_VALID`` rises again for the same oldest record,
 since no pop reached the sample side. During a sample reset, the register side
 shows ``SAMPLE_RESET`` and clears ``ARM_REQUESTED``, ``ARMED``,
 ``ACKNOWLEDGED`` and ``RECORD_VALID``. A record being read at that moment is
-lost. A register request that meets either reset is answered after the
-resume period, or, for ``rst_reg_n`` itself, not at all.
+lost. The register port keeps answering during a sample reset, since it never
+waits for the sample domain, and ``ARM`` is ignored while ``SAMPLE_RESET`` is
+1. A register request that meets a ``clk_reg`` reset is answered after the
+resume period.
+
+A new ``ARM`` after a disarm or a refusal sets ``ARM_REQUESTED`` at once, and
+the request crosses once the old acknowledge has fallen. After a re-arm, a
+record copy left from the previous acquisition stays readable, and its
+``POP`` removes nothing from the new FIFO.

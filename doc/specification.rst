@@ -38,7 +38,8 @@ Levels, clocks and modes
    * - Resets
      - ``rst_sample_n`` and ``rst_reg_n``, active low, one for each domain
    * - Size parameter
-     - ``RECORD_DEPTH``, the record FIFO's entries, 8 to 24, planned 16
+     - ``RECORD_DEPTH``, the record FIFO's entries, 8 to 24, set to 24 from
+       the first synthesis (see the size run record)
    * - Selection delay
      - ``SELECT_DELAY`` = 4 clocks
 
@@ -131,8 +132,9 @@ only loop, and pipelining cannot break it. It holds:
 Start after arm
 ~~~~~~~~~~~~~~~
 
-Every pipeline valid bit is cleared while ``run`` is 0. The first valid word
-after ``run`` rises loads the carried state from its own samples. Its carried
+Every pipeline valid bit is cleared while ``run`` is 0. The channel registers
+``run`` once, so it takes a word at c0 only when ``run`` was 1 at the edge
+before. The first valid word after ``run`` rises loads the carried state from its own samples. Its carried
 state in is 1 for a comparator whose lane 0 sample is at or above its level,
 and 0 otherwise. No crossing is reported in that word, the runt state ends at
 0 and ``D`` ends at 65535. No event or record word can therefore come from a
@@ -345,7 +347,9 @@ channel: on the A channel at A's lane for modes none and delay, and on the B
 channel at the trigger lane for count. Only that channel's chosen lane is
 interpolated.
 
-Single mode stops the acquisition when its first record is complete. Normal
+The channels that run are the recording channels, the A channel, and the B
+channel in count mode. Single mode looks for no trigger after its first
+accepted one, and stops the acquisition when that record is complete. Normal
 mode goes on. A trigger whose word is not valid in the trigger's channel (B by
 delay only) is recorded with the positions of the next word written.
 
@@ -385,7 +389,8 @@ word that the channel writes.
   popped.
 
 A record waits for a recording channel whose samples stop arriving. Disarm
-drops records that are not complete and does not count them. Arm empties the
+drops records that are not complete and does not count them. Complete records
+stay in the FIFO after disarm and can still be read and popped. Arm empties the
 FIFO and sets every write position to 0.
 
 Bank map
@@ -447,16 +452,17 @@ The read address is ``{bank[2:0], row[8:0]}``. The read pipeline is:
 
 The latency is five clocks from an accepted request to an accepted response,
 from any bank. Responses that wait for ``rd_rsp_ready`` go into an
-eight-entry response queue, and ``rd_req_ready`` is low whenever the queue
-could not hold every request in flight. Where a read at r1 and a write at c9
+eight-entry response queue behind the response register, and ``rd_req_ready``
+is low whenever the queue and the register could not hold every request in
+flight, so at most nine responses are outstanding. Where a read at r1 and a write at c9
 name one word of one bank in the same clock, the read returns the data
 written in that clock.
 
 Trigger output
 ~~~~~~~~~~~~~~
 
-``trig_valid`` is high for one clock for each accepted trigger, once its
-fraction has returned, with the trigger's channel, timestamp and fraction.
+``trig_valid`` is high for one clock for each accepted trigger, two clocks
+after its fraction reaches the top's input register, with the trigger's channel, timestamp and fraction.
 
 Reset and crossings
 -------------------
