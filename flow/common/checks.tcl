@@ -1,0 +1,193 @@
+# Layout checks for one mode
+
+# Read the kit at the slow corner and the layout
+foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty $lib
+}
+read_db $::env(CHECK_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set faults 0
+set mode $::env(SDC_MODE)
+puts "checks: [file tail $::env(CHECK_DB)] in mode $mode, constraints [file tail $::env(LEVEL_SDC)]"
+
+# Record query patterns that match nothing
+set ::unmatched {}
+foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename ::$query ::checked_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+        set options {}
+        set patterns {}
+        for {set index 0} {$index < [llength $args]} {incr index} {
+            set word [lindex $args $index]
+            if {$word in {-filter -of_objects -hsc}} {
+                lappend options $word [lindex $args [incr index]]
+            } elseif {[string match -* $word]} {
+                lappend options $word
+            } else {
+                lappend patterns {*}$word
+            }
+        }
+        if {"-quiet" ni $options && "-of_objects" ni $options} {
+            foreach pattern $patterns {
+                if {![llength [::checked_QUERY -quiet {*}$options $pattern]]} {
+                    lappend ::unmatched "QUERY $pattern"
+                }
+            }
+        }
+        ::checked_QUERY {*}$args
+    }]
+}
+
+# Read the constraints
+read_sdc $::env(LEVEL_SDC)
+foreach miss $::unmatched {
+    puts "checks: FAULT constraint matches nothing: $miss"
+    incr faults
+}
+estimate_parasitics -placement
+
+# Look for unconstrained endpoints and other setup faults
+with_output_to_variable setup_report { check_setup -verbose }
+if {[string trim $setup_report] ne ""} {
+    puts $setup_report
+    puts "checks: FAULT timing setup is not clean"
+    incr faults
+}
+with_output_to_variable unconstrained_report { report_checks -unconstrained -path_delay max -format end -group_path_count 5 }
+puts $unconstrained_report
+
+# Check that every macro is placed, inside the core, on the grid and apart
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+        puts "checks: FAULT macro $name is not placed"
+        incr faults
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        puts "checks: FAULT macro $name lies outside the core"
+        incr faults
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid || $y % $grid} {
+        puts "checks: FAULT macro $name is off the manufacturing grid"
+        incr faults
+    }
+    foreach other $macros {
+        if {$other eq $inst || [string compare [$other getName] $name] < 0} continue
+        if {[$box overlaps [$other getBBox]] && [[$box intersect [$other getBBox]] area] > 0} {
+            puts "checks: FAULT macros $name and [$other getName] overlap"
+            incr faults
+        }
+    }
+}
+puts "checks: [llength $macros] macros"
+
+# Check that every supply pin is connected to a supply net
+set open_supplies 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [$iterm getSigType]
+        if {$type ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $type} {
+            if {$open_supplies < 10} {
+                puts "checks: FAULT [$inst getName]/[[$iterm getMTerm] getName] is not on a [string tolower $type] net"
+            }
+            incr open_supplies
+        }
+    }
+}
+if {$open_supplies} {
+    puts "checks: FAULT $open_supplies supply pins unconnected"
+    incr faults
+}
+
+# Check that each supply net reaches its pins
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    if {[catch {check_power_grid -net [$net getName]} message]} {
+        puts "checks: FAULT supply [$net getName]: $message"
+        incr faults
+    }
+}
+
+# Trace the scan chains from each scan input, through buffers, to its output
+# Each step gives the next flop's scan data pin, or else the output ports reached.
+proc scan_next {net} {
+    set seen {}
+    set ports {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[dict exists $seen [$net getId]]} continue
+        dict set seen [$net getId] 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend ports [$bterm getName]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                return [list flop $inst]
+            }
+            set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+            if {$cell ne "" && [get_property $cell is_buffer]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return [list ports $ports]
+}
+if {[info exists ::env(SCAN_CHAINS)]} {
+    set scan_in [expr {[info exists ::env(SCAN_IN)] ? $::env(SCAN_IN) : "scan_in"}]
+    set scan_out [expr {[info exists ::env(SCAN_OUT)] ? $::env(SCAN_OUT) : "scan_out"}]
+    set chained {}
+    set index [expr {[info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0}]
+    foreach entry $::env(SCAN_CHAINS) {
+        for {set count [lindex [split $entry :] 1]} {$count > 0} {incr count -1} {
+            set length 0
+            set hop [scan_next [[$block findBTerm "$scan_in\[$index\]"] getNet]]
+            while {[lindex $hop 0] eq "flop" && ![dict exists $chained [lindex $hop 1]]} {
+                set flop [lindex $hop 1]
+                dict set chained $flop $index
+                incr length
+                set hop [scan_next [[$flop findITerm Q] getNet]]
+            }
+            if {[lindex $hop 0] ne "ports" || "$scan_out\[$index\]" ni [lindex $hop 1]} {
+                puts "checks: FAULT scan chain $index breaks after $length flops"
+                incr faults
+            } else {
+                puts "checks: scan chain $index has $length flops"
+            }
+            incr index
+        }
+    }
+    set loose 0
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm SCD] ne "NULL" && ![dict exists $chained $inst]} {
+            incr loose
+        }
+    }
+    if {$loose} {
+        puts "checks: FAULT $loose scan flops are on no chain"
+        incr faults
+    }
+}
+
+# Report
+if {$faults} {
+    puts "checks: FAIL, $faults faults in mode $mode"
+    exit 1
+}
+puts "checks: PASS in mode $mode"

@@ -1,0 +1,381 @@
+# Scan stitch by location
+
+namespace eval ::scan_stitch {
+    # Read a setting, or its default
+    proc setting {name fallback} {
+        if {[info exists ::env($name)] && $::env($name) ne ""} {
+            return $::env($name)
+        }
+        return $fallback
+    }
+
+    # Centre of an instance or port
+    proc centre {object} {
+        set box [$object getBBox]
+        list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+
+    # Trace a clock net back through gates and buffers to its port
+    proc clock_root {net} {
+        for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT"} {
+                    return [$bterm getName]
+                }
+            }
+            set driver NULL
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                    break
+                }
+            }
+            if {$driver eq "NULL"} {
+                return ""
+            }
+            set clock_pin [$driver findITerm CLK]
+            if {$clock_pin ne "NULL"} {
+                set net [$clock_pin getNet]
+                continue
+            }
+            set inputs [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+            if {[llength $inputs] != 1} {
+                return ""
+            }
+            set net [[lindex $inputs 0] getNet]
+        }
+        return ""
+    }
+
+    # Tell whether a flop only feeds the data pin of one other flop
+    # A synchronizer's first stage is such a flop, and no chain may end on one.
+    proc feeds_one_flop {inst} {
+        set net [[$inst findITerm Q] getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} {
+            return 0
+        }
+        set loads [loads_of $net]
+        if {[llength $loads] != 1} {
+            return 0
+        }
+        set load [lindex $loads 0]
+        expr {[[$load getMTerm] getName] eq "D" && [[$load getInst] findITerm SCD] ne "NULL"}
+    }
+
+    # Order flops in a snake over strips, from the side and end nearest a point
+    proc snake {flops start_x start_y} {
+        set ys [lmap inst $flops { lindex [centre $inst] 1 }]
+        set xs [lmap inst $flops { lindex [centre $inst] 0 }]
+        set low [tcl::mathfunc::min {*}$ys]
+        set high [tcl::mathfunc::max {*}$ys]
+        set left [tcl::mathfunc::min {*}$xs]
+        set right [tcl::mathfunc::max {*}$xs]
+        set area [expr {max(1.0, double($high - $low) * ($right - $left))}]
+        set strip_height [expr {sqrt(2.0 * $area / [llength $flops])}]
+        set strips [expr {max(2, 2 * int(round(($high - $low) / $strip_height / 2.0)))}]
+        set strip_height [expr {max(1.0, double($high - $low + 1) / $strips)}]
+        set rows {}
+        for {set strip 0} {$strip < $strips} {incr strip} {
+            dict set rows $strip {}
+        }
+        foreach inst $flops x $xs y $ys {
+            set strip [expr {min($strips - 1, int(($y - $low) / $strip_height))}]
+            dict lappend rows $strip [list $x $inst]
+        }
+        set order [lsort -integer [dict keys $rows]]
+        if {abs($start_y - $high) < abs($start_y - $low)} {
+            set order [lreverse $order]
+        }
+        set westward [expr {abs($start_x - $right) < abs($start_x - $left)}]
+        set chain {}
+        foreach strip $order {
+            set row [lsort -integer -index 0 [dict get $rows $strip]]
+            if {$westward} {
+                set row [lreverse $row]
+            }
+            lappend chain {*}[lmap entry $row { lindex $entry 1 }]
+            set westward [expr {!$westward}]
+        }
+        return $chain
+    }
+
+    # Place a new cell at a point inside the core
+    proc place_at {inst x y} {
+        variable core
+        set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+        set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+
+    # Remove a driver that nothing reads any more, and the ties and buffers before it
+    proc remove_dead {inst} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                return
+            }
+        }
+        set inputs [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? [$iterm getNet] : [continue]} }]
+        odb::dbInst_destroy $inst
+        foreach net $inputs {
+            if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [loads_of $net]]} continue
+            foreach iterm [$net getITerms] {
+                set driver [$iterm getInst]
+                $iterm disconnect
+                remove_dead $driver
+            }
+            odb::dbNet_destroy $net
+        }
+    }
+
+    # Input pins on a net
+    proc loads_of {net} {
+        lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
+    }
+
+    # Tell whether an instance is a buffer, or an inverter
+    proc is_buffer {inst {kind is_buffer}} {
+        set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+        expr {$cell ne "" && [get_property $cell $kind]}
+    }
+
+    # Output net of an instance, or NULL
+    proc output_net {inst} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                return [$iterm getNet]
+            }
+        }
+        return NULL
+    }
+
+    # Follow an input port's net through the buffer that the flow put behind it
+    proc past_port_buffer {net} {
+        set loads [loads_of $net]
+        if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
+            return $net
+        }
+        set output [output_net [[lindex $loads 0] getInst]]
+        expr {$output eq "NULL" ? $net : $output}
+    }
+
+    # Collect the loads behind a net's buffers and inverter pairs
+    # Each entry is a load and the number of inverters before it.
+    proc loads_behind {net inverted cells} {
+        upvar $cells removed
+        set found {}
+        foreach iterm [loads_of $net] {
+            set inst [$iterm getInst]
+            set inverter [is_buffer $inst is_inverter]
+            if {!$inverter && ![is_buffer $inst]} {
+                lappend found [list $iterm $inverted]
+                continue
+            }
+            set output [output_net $inst]
+            lappend removed [list $inst $output]
+            if {$output ne "NULL"} {
+                lappend found {*}[loads_behind $output [expr {($inverted + $inverter) % 2}] removed]
+            }
+        }
+        return $found
+    }
+
+    # Remove the buffers and inverter pairs behind a net, moving their loads onto it
+    proc flatten_buffers {net} {
+        set removed {}
+        set loads [loads_behind $net 0 removed]
+        if {[llength [lsearch -all -index 1 $loads 1]]} {
+            puts "scan stitch: the scan enable reaches some loads inverted, so its buffers stay"
+            return
+        }
+        foreach entry $removed {
+            lassign $entry inst output
+            odb::dbInst_destroy $inst
+            if {$output ne "NULL"} {
+                odb::dbNet_destroy $output
+            }
+        }
+        foreach entry $loads {
+            set load [lindex $entry 0]
+            if {[$load getNet] ne "NULL"} {
+                $load disconnect
+            }
+            $load connect $net
+        }
+    }
+
+    # Build the scan enable tree by location, level by level
+    proc buffer_level {net loads level} {
+        variable block
+        variable buffer_master
+        variable enable_fanout
+        variable core
+        if {[llength $loads] <= $enable_fanout} {
+            return
+        }
+        set width [expr {[$core dx]}]
+        set height [expr {[$core dy]}]
+        set tiles [expr {double([llength $loads]) / $enable_fanout}]
+        set columns [expr {max(1, int(ceil(sqrt($tiles * $width / $height))))}]
+        set rows [expr {max(1, int(ceil($tiles / $columns)))}]
+        set groups {}
+        foreach iterm $loads {
+            lassign [centre [$iterm getInst]] x y
+            set column [expr {min($columns - 1, int(($x - [$core xMin]) * $columns / $width))}]
+            set row [expr {min($rows - 1, int(($y - [$core yMin]) * $rows / $height))}]
+            dict lappend groups "$column,$row" $iterm
+        }
+        set inputs {}
+        dict for {tile members} $groups {
+            set name "${net}_tree${level}_[string map {, _} $tile]"
+            set leaf_net [odb::dbNet_create $block $name]
+            set buffer [odb::dbInst_create $block $buffer_master $name]
+            set sum_x 0
+            set sum_y 0
+            foreach iterm $members {
+                lassign [centre [$iterm getInst]] x y
+                incr sum_x $x
+                incr sum_y $y
+                $iterm disconnect
+                $iterm connect $leaf_net
+            }
+            [$buffer findITerm X] connect $leaf_net
+            [$buffer findITerm A] connect [$block findNet $net]
+            place_at $buffer [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+            lappend inputs [$buffer findITerm A]
+        }
+        puts "scan stitch: level $level of the $net tree has [dict size $groups] buffers"
+        buffer_level $net $inputs [expr {$level + 1}]
+    }
+
+    proc stitch_all {} {
+        variable block
+        variable buffer_master
+        variable enable_fanout
+        variable core
+
+        # Settings
+        # SCAN_CHAINS lists clock:count pairs, numbered on from SCAN_FIRST_CHAIN
+        # (clk_sample:2 gives chains 0 and 1, both on clk_sample).
+        set scan_chains [setting SCAN_CHAINS "clk_sample:1"]
+        set first_chain [setting SCAN_FIRST_CHAIN 0]
+        set scan_in_port [setting SCAN_IN scan_in]
+        set scan_out_port [setting SCAN_OUT scan_out]
+        set scan_enable [setting SCAN_ENABLE scan_en]
+        set enable_fanout [setting SCAN_ENABLE_FANOUT 24]
+        set block [ord::get_db_block]
+        set core [$block getCoreArea]
+        set buffer_master [[ord::get_db] findMaster [setting SCAN_BUFFER sky130_fd_sc_hd__buf_4]]
+        if {$buffer_master eq "NULL"} {
+            error "scan stitch: no cell [setting SCAN_BUFFER sky130_fd_sc_hd__buf_4]"
+        }
+
+        # Group the scan flops by clock
+        set groups {}
+        set falling {}
+        foreach inst [$block getInsts] {
+            if {[$inst findITerm SCD] eq "NULL"} continue
+            set clock_pin [$inst findITerm CLK]
+            if {$clock_pin eq "NULL"} {
+                set clock_pin [$inst findITerm CLK_N]
+                dict set falling $inst 1
+            }
+            set root [clock_root [$clock_pin getNet]]
+            dict lappend groups $root $inst
+        }
+        dict for {root flops} $groups {
+            puts "scan stitch: [llength $flops] flops on clock '$root'"
+        }
+
+        # Stitch each clock's chains
+        set chain $first_chain
+        foreach entry $scan_chains {
+            lassign [split $entry :] clock count
+            if {![dict exists $groups $clock]} {
+                error "scan stitch: no flops on clock $clock"
+            }
+            set flops [lsort -integer -index 1 [lmap inst [dict get $groups $clock] { list $inst [lindex [centre $inst] 1] }]]
+            set flops [lmap entry $flops { lindex $entry 0 }]
+            dict unset groups $clock
+
+            # Pair south-to-north slices with ports in the same order
+            set ports {}
+            for {set index $chain} {$index < $chain + $count} {incr index} {
+                set scan_in [$block findBTerm "$scan_in_port\[$index\]"]
+                set scan_out [$block findBTerm "$scan_out_port\[$index\]"]
+                if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+                    error "scan stitch: no ports for chain $index"
+                }
+                lappend ports [list $index [lindex [centre $scan_in] 1] $scan_in $scan_out]
+            }
+            set ports [lsort -integer -index 1 $ports]
+            set size [expr {double([llength $flops]) / $count}]
+            for {set slice 0} {$slice < $count} {incr slice} {
+                lassign [lindex $ports $slice] index - scan_in scan_out
+                set members [lrange $flops [expr {int(round($slice * $size))}] [expr {int(round(($slice + 1) * $size)) - 1}]]
+
+                # Order rising-edge flops first, by location from the scan input
+                lassign [centre $scan_in] start_x start_y
+                set rising [lmap inst $members { expr {[dict exists $falling $inst] ? [continue] : $inst} }]
+                set fallers [lmap inst $members { expr {[dict exists $falling $inst] ? $inst : [continue]} }]
+                set order {}
+                if {[llength $rising]} {
+                    lappend order {*}[snake $rising $start_x $start_y]
+                }
+                if {[llength $fallers]} {
+                    lappend order {*}[snake $fallers $start_x $start_y]
+                }
+
+                # Move the last flop that is no synchronizer stage to the end
+                for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
+                    if {![feeds_one_flop [lindex $order $last]]} break
+                }
+                if {$last < 0} {
+                    error "scan stitch: chain $index has only flops that feed one flop"
+                }
+                set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
+                # Connect scan data through the chain
+                set previous [past_port_buffer [$scan_in getNet]]
+                foreach inst $order {
+                    [$inst findITerm SCD] connect $previous
+                    set q [$inst findITerm Q]
+                    if {[$q getNet] eq "NULL"} {
+                        $q connect [odb::dbNet_create $block "[$inst getName]_scan_q"]
+                    }
+                    set previous [$q getNet]
+                }
+
+                # Drive the scan output from the last flop through a buffer
+                set out_net [$scan_out getNet]
+                foreach iterm [$out_net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set old [$iterm getInst]
+                        $iterm disconnect
+                        remove_dead $old
+                    }
+                }
+                set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+                [$buffer findITerm A] connect $previous
+                [$buffer findITerm X] connect $out_net
+                place_at $buffer {*}[centre $scan_out]
+                puts "scan stitch: chain $index has [llength $order] flops, ends on [[lindex $order end] getName]"
+            }
+            incr chain $count
+        }
+        if {[dict size $groups]} {
+            error "scan stitch: no chain for clocks [join [dict keys $groups] {, }]"
+        }
+
+        # Build the scan enable tree anew by location
+        set enable_net [past_port_buffer [[$block findBTerm $scan_enable] getNet]]
+        flatten_buffers $enable_net
+        puts "scan stitch: [llength [loads_of $enable_net]] loads on the scan enable"
+        buffer_level [$enable_net getName] [loads_of $enable_net] 1
+
+        # Connect the new cells' supplies
+        global_connect
+    }
+}
+
+::scan_stitch::stitch_all

@@ -1,0 +1,75 @@
+# Channel partition flow settings
+
+LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(LEVEL_DIR)/../..)
+export FLOW_COMMON := $(PROJECT_ROOT)/flow/common
+
+# Design
+export DESIGN_NAME = trg_channel
+export DESIGN_NICKNAME = trg_channel
+export PLATFORM = sky130hd
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv $(PROJECT_ROOT)/rtl/common/*.v)) \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/channel/*.sv $(PROJECT_ROOT)/rtl/channel/*.v))
+export VERILOG_INCLUDE_DIRS = $(PROJECT_ROOT)/rtl/common
+
+# Constraints
+# The flow times func with scan_en and test_mode left free (SDC_MODE flow).
+export SDC_FILE = $(LEVEL_DIR)/trg_channel.sdc
+export LEVEL_SDC = $(SDC_FILE)
+export SDC_MODE = flow
+export SDC_MODES = func shift flow
+
+# Corners
+KIT_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+export FAST_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+export SYNTH_LIB = $(SLOW_LIB_FILES)
+
+# Synthesis
+export SYNTH_DONT_USE = sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* \
+                        sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
+export SYNTH_KEEP_CELLS = sky130_fd_sc_hd__sdlclkp*
+
+# Floorplan
+# The core holds the synthesized cells at 52% and the die is 2:1, as derived in
+# the run record on synthesis and outline. The outline stays fixed for the top.
+export DIE_AREA = 0 0 505.92 252.96
+export CORE_AREA = 3.68 2.72 501.86 250.24
+export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+
+# Scan
+export SCAN_CHAINS = clk_sample:2
+export SCAN_FIRST_CHAIN = 0
+export SCAN_ENABLE = scan_en
+export SCAN_BUFFER = sky130_fd_sc_hd__buf_4
+
+# Equivalence
+# Each proof holds test_mode at one value, because the reset bypass mux can
+# pulse a clear while test_mode switches. The tester holds it static, and the
+# two proofs cover both values.
+export EQUIVALENCE_CLOCKS = clk_sample
+export EQUIVALENCE_CONSTANTS = scan_en=0,test_mode=0 scan_en=0,test_mode=1
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_COMMON)/tie_padding.tcl
+export TIE_PADDING_CELLS = sky130_fd_sc_hd__conb_1
+
+# Clock tree
+# Port budgets follow the tree, so the constraints are read again once it is
+# built, and timing is repaired there.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_COMMON)/tie_padding.tcl
+export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/tie_padding.tcl

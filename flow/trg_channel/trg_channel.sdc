@@ -1,0 +1,101 @@
+# Channel partition constraints
+
+# Pick the mode: func, shift, or flow (the layout's)
+if {[info exists sdc_mode]} {
+    set mode $sdc_mode
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::env(SDC_MODE)]} {
+    set mode $::env(SDC_MODE)
+} else {
+    set mode func
+}
+if {$mode ni {func shift flow}} {
+    error "trg_channel.sdc: unknown mode $mode"
+}
+
+# Sample clock
+if {$mode eq "shift"} {
+    set period 50.0
+} else {
+    set period 12.5
+}
+create_clock -name clk_sample -period $period [get_ports clk_sample]
+set_clock_uncertainty -setup 0.4 [get_clocks clk_sample]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_sample]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test controls
+# The flow mode leaves scan_en and test_mode free, so that the layout also
+# repairs the shift paths and the reset bypass.
+if {$mode eq "func"} {
+    # Hold scan enable off, since no tester drives it in func
+    set_case_analysis 0 [get_ports scan_en]
+    # Hold the reset bypass off, so the reset is the retimed one
+    set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "shift"} {
+    # Hold scan enable on, as the tester does while shifting
+    set_case_analysis 1 [get_ports scan_en]
+    # Hold the reset bypass on, as the tester does in shift
+    set_case_analysis 1 [get_ports test_mode]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# Budgets against the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_sample]
+
+# Samples from the west edge
+set samples [get_ports {smp_data[*] smp_valid}]
+set_input_delay {*}$outside -max 5.5 $samples
+set_input_delay {*}$outside -min 0.0 $samples
+
+# Selection, configuration and run from the spine
+# The spine's output registers and the wire to the east edge take 7.0 ns.
+set spine_inputs [get_ports {sel_valid sel_lane[*] cfg_valid cfg_addr[*] cfg_data[*] run}]
+set_input_delay {*}$outside -max 7.0 $spine_inputs
+set_input_delay {*}$outside -min 0.0 $spine_inputs
+
+# Sample reset
+# The reset comes from the top's synchronizer, a clk_sample register, and is
+# retimed here, so it is a synchronous input. The synchronizer sits by the
+# reset pin at the south edge, so the reset gets the samples' 5.5 ns, which
+# allows for the wire across the top.
+set_input_delay {*}$outside -max 5.5 [get_ports rst_sample_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_sample_n]
+
+# Bound the reset bypass in shift
+# With test_mode at 1 the pin reaches every register's reset through the
+# bypass, and the tester releases it apart from the clock, so the reset is
+# asynchronous there.
+if {$mode eq "shift"} {
+    # Bound the release to half a shift period
+    set_max_delay 25.0 -ignore_clock_latency -from [get_ports rst_sample_n]
+    # Drop the hold check, since no clock edge launches the release
+    set_false_path -hold -from [get_ports rst_sample_n]
+}
+
+# Event mask, record word and fraction to the spine
+# Each is valid 4.0 ns after the edge, and 8.5 ns remain for the route.
+set spine_outputs [get_ports {evt_valid evt_mask[*] rec_valid rec_wide rec_data[*] frac_valid frac[*]}]
+set_output_delay {*}$outside -max 8.5 $spine_outputs
+set_output_delay {*}$outside -min 0.0 $spine_outputs
+
+# Scan ports
+# The chains' ports keep the shift budget in every mode, because the last
+# register of each chain drives scan_out in func as well. Scan enable and test
+# mode come from the south pins like the reset, and get its budget.
+set_input_delay {*}$outside -max 10.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 10.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max 5.5 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
