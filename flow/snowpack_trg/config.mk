@@ -1,0 +1,104 @@
+# Top level flow settings
+
+LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(LEVEL_DIR)/../..)
+export FLOW_COMMON := $(PROJECT_ROOT)/flow/common
+
+# Design
+# The partition is a macro here, so only its reset retiming register is read
+# from the channel's RTL.
+export DESIGN_NAME = snowpack_trg
+export DESIGN_NICKNAME = snowpack_trg
+export PLATFORM = sky130hd
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv $(PROJECT_ROOT)/rtl/common/*.v)) \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv $(PROJECT_ROOT)/rtl/top/*.v)) \
+                       $(if $(wildcard $(PROJECT_ROOT)/rtl/common/reset_retime.v),,$(PROJECT_ROOT)/rtl/channel/reset_retime.v)
+export VERILOG_INCLUDE_DIRS = $(PROJECT_ROOT)/rtl/common
+
+# Macros
+# The partition's views come from its own flow. The SRAM's Liberty and LEF are
+# run-time copies: the Liberty without the 0.04 ns limit on its address and
+# mask pins, which no cell meets and which stops repair at the slow corner,
+# and the LEF with a gate area on each input, so the router protects them.
+PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/trg_channel/abstract
+PARTITION_GDS ?= $(PROJECT_ROOT)/build/trg_channel/final/trg_channel.gds
+SRAM_NAME = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+VIEW_DIR = $(PROJECT_ROOT)/build/snowpack_trg/views
+SRAM_LIB = $(VIEW_DIR)/$(SRAM_NAME).lib
+SRAM_LEF = $(VIEW_DIR)/$(SRAM_NAME).lef
+ifneq ($(words $(wildcard $(SRAM_LIB) $(SRAM_LEF))),2)
+$(shell mkdir -p $(VIEW_DIR) && \
+  sed '/max_transition *: *0\.04 *;/d' $(SRAM_DIR)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib > $(SRAM_LIB).part && \
+  mv $(SRAM_LIB).part $(SRAM_LIB) && \
+  sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $(SRAM_DIR)/lef/$(SRAM_NAME).lef > $(SRAM_LEF).part && \
+  mv $(SRAM_LEF).part $(SRAM_LEF))
+endif
+export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/trg_channel.lef $(SRAM_LEF)
+export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/trg_channel_typical.lib $(SRAM_LIB)
+export ADDITIONAL_GDS = $(PARTITION_GDS) $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+
+# Constraints
+# The flow times func with scan_en and test_mode left free (SDC_MODE flow).
+export SDC_FILE = $(LEVEL_DIR)/func.sdc
+export LEVEL_SDC = $(SDC_FILE)
+export SDC_MODE = flow
+export SDC_MODES = func shift flow
+
+# Corners
+KIT_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+                        $(PARTITION_VIEWS)/trg_channel_slow.lib $(SRAM_LIB)
+export FAST_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+                        $(PARTITION_VIEWS)/trg_channel_fast.lib $(SRAM_LIB)
+export SYNTH_LIB = $(SLOW_LIB_FILES)
+
+# Synthesis
+export SYNTH_DONT_USE = sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* \
+                        sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
+export SYNTH_KEEP_CELLS = sky130_fd_sc_hd__sdlclkp*
+
+# Floorplan
+# The die is sized from the bank array and the partition stack. Its height is
+# the bank column with its channels, and its width the stack, the spine, two
+# bank columns with their gap and the east strip. floorplan.tcl places the
+# macros and every pin from these areas, and prints each channel and strip;
+# as a footprint script it makes the flow skip its own pin placement.
+export DIE_AREA = 0 0 2432.10 2013.60
+export CORE_AREA = 10.12 10.88 2421.90 2001.92
+export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/post_floorplan.tcl
+export MACRO_PLACE_HALO = 5 5
+export TAPCELL_TCL = $(LEVEL_DIR)/tapcell.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+
+# Scan
+# Chains 0 to 7 pass through the partitions in the RTL, so the top's own
+# registers start at chain 8.
+export SCAN_CHAINS = clk_sample:2 clk_reg:1
+export SCAN_FIRST_CHAIN = 8
+export SCAN_ENABLE = scan_en
+export SCAN_BUFFER = sky130_fd_sc_hd__buf_4
+
+# Placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_COMMON)/tie_padding.tcl
+export TIE_PADDING_CELLS = sky130_fd_sc_hd__conb_1
+
+# Clock tree
+# Port budgets follow the tree, so the constraints are read again once it is
+# built, and timing is repaired there.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_COMMON)/tie_padding.tcl
+export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.15
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/tie_padding.tcl
