@@ -8,7 +8,7 @@ LEVEL ?= trg_channel
 export NUM_CORES ?= 4
 BUILD := $(CURDIR)/build
 LEVELS := $(patsubst flow/%/config.mk,%,$(wildcard flow/*/config.mk))
-STEPS := synth floorplan place cts grt route final abstract checks timing netlist equivalence
+STEPS := synth floorplan place cts grt route final abstract checks timing netlist equivalence picture
 
 include tools/flow.mk
 
@@ -57,17 +57,41 @@ synth: $(LEVEL_RESULTS)/1_synth.odb
 floorplan place cts grt route: synth
 	$(layout) $@
 
+# Final layout, its GDS with pins drawn, and its netlist
+FINAL_DIR := $(LEVEL_BUILD)/final
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+
 final: synth
 	$(layout) finish
-	mkdir -p $(LEVEL_BUILD)/final
-	cp $(LEVEL_RESULTS)/6_final.def $(LEVEL_BUILD)/final/$(DESIGN_NAME).def
-	cp $(LEVEL_RESULTS)/6_final.gds $(LEVEL_BUILD)/final/$(DESIGN_NAME).gds
+	mkdir -p $(FINAL_DIR)
+	cp $(LEVEL_RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN_NAME).def
+	$(PYTHON) $(FLOW_COMMON)/gds_pins.py $(LEVEL_RESULTS)/6_final.gds $(FINAL_DIR)/$(DESIGN_NAME).gds
+	NETLIST_DB=$(LEVEL_RESULTS)/6_final.odb NETLIST_FILE=$(FINAL_DIR)/$(DESIGN_NAME).v \
+	  $(pnr_session) $(FLOW_COMMON)/netlist.tcl
 
-# Early abstract of the placed level, one session a corner
-ABSTRACT_SOURCE ?= 3_place
+$(LEVEL_RESULTS)/6_final.odb:
+	$(MAKE) --no-print-directory LEVEL=$(LEVEL) final
+
+# Picture of the final layout
+# The full-colour image is reduced to 32 colours, which keeps it under 300 kB.
+PICTURE ?= $(FINAL_DIR)/$(DESIGN_NAME).png
+PICTURE_WIDTH ?= 1000
+
+.PHONY: picture
+picture:
+	@test -f $(FINAL_DIR)/$(DESIGN_NAME).def || { echo "picture: no final layout of $(LEVEL)"; exit 1; }
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def PICTURE_FILE=$(FINAL_DIR)/picture_full.png \
+	  PICTURE_WIDTH=$(PICTURE_WIDTH) openroad -exit -no_init -no_splash $(FLOW_COMMON)/picture.tcl
+	magick $(FINAL_DIR)/picture_full.png -colors 32 PNG8:$(PICTURE)
+	@echo "picture: $(PICTURE), $$(stat -c %s $(PICTURE)) bytes"
+
+# Abstract of the final level, or of an earlier stage, one session a corner
+# Views of an earlier stage go to a folder of their own, so that the top
+# never reads them by mistake.
+ABSTRACT_SOURCE ?= 6_final
 ABSTRACT_CORNERS ?= slow typical fast
 TYPICAL_LIB_FILES ?= $(KIT_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
-ABSTRACT_DIR := $(LEVEL_BUILD)/abstract$(if $(filter-out 3_place,$(ABSTRACT_SOURCE)),_$(ABSTRACT_SOURCE))
+ABSTRACT_DIR := $(LEVEL_BUILD)/abstract$(if $(filter-out 6_final,$(ABSTRACT_SOURCE)),_$(ABSTRACT_SOURCE))
 
 .PHONY: abstract
 abstract: $(LEVEL_RESULTS)/$(ABSTRACT_SOURCE).odb

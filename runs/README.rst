@@ -32,3 +32,22 @@ hold.
      - ``trg_channel``
      - Flow check
      - fails as it must on a constraint that matches nothing
+   * - ``trg_channel_05_route_signoff.rst``
+     - ``trg_channel``
+     - Detailed route, GDS, final views, sign-off
+     - 0 DRC and antenna markers, 68.3%; setup +0.656 ns, hold +0.099 ns
+       (ff); timing, layout, decks and logic pass
+   * - ``snowpack_trg_01_floorplan.rst``
+     - ``snowpack_trg``
+     - Die, channels, spine
+     - 2432.10 x 2013.60 um die; spine 420 um chosen by overflow (9,091 to
+       414 tracks)
+   * - ``snowpack_trg_02_placement.rst``
+     - ``snowpack_trg``
+     - Floorplan, scan, placement
+     - 21.9% of rows; setup +0.37 ns, hold +0.05 ns (ff); 414 tracks of
+       overflow; floorplan check passes and fails on a moved pin
+   * - ``size_01_record_depth.rst``
+     - both
+     - Cell counts, ``RECORD_DEPTH``
+     - depth 24; 41,389 synthesized cells, about 60,100 placed

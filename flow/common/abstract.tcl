@@ -19,7 +19,13 @@ if {$built} {
     set_propagated_clock [all_clocks]
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Extract a routed stage, estimate an earlier one
+if {[regexp {^(5_2|5_3|5_route|6_)} [file tail $::env(ABSTRACT_DB)]]} {
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 
 # Count latency from the clock port, without a source latency
 set_clock_latency -source 0 [all_clocks]

@@ -227,9 +227,10 @@ namespace eval ::scan_stitch {
         }
         set inputs {}
         dict for {tile members} $groups {
+            # Name the buffer apart from its net, as Verilog keeps both in one scope
             set name "${net}_tree${level}_[string map {, _} $tile]"
             set leaf_net [odb::dbNet_create $block $name]
-            set buffer [odb::dbInst_create $block $buffer_master $name]
+            set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
             set sum_x 0
             set sum_y 0
             foreach iterm $members {

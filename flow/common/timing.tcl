@@ -21,7 +21,11 @@ if {[scan $stage %d] >= 4} {
     set_propagated_clock [all_clocks]
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {[scan $stage %d] >= 5} {
+
+# Extract a routed stage, estimate an earlier one
+if {[regexp {^(5_2|5_3|5_route|6_)} $stage]} {
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} elseif {[scan $stage %d] >= 5} {
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
