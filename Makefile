@@ -8,7 +8,7 @@ LEVEL ?= trg_channel
 export NUM_CORES ?= 4
 BUILD := $(CURDIR)/build
 LEVELS := $(patsubst flow/%/config.mk,%,$(wildcard flow/*/config.mk))
-STEPS := synth floorplan place cts grt route final abstract checks timing netlist equivalence picture
+STEPS := synth floorplan place cts grt route final abstract checks timing netlist equivalence def floorplan-check picture
 
 include tools/flow.mk
 
@@ -150,6 +150,22 @@ equivalence: netlist
 	  test -z "$$stale" || { echo "equivalence: $$stale is newer than the netlist; run the flow first"; exit 1; }
 	$(call prove_equal,$(NETLIST),$(LEVEL_BUILD)/equivalence)
 
+# DEF of a stage, for checks that read DEF
+DEF_STAGE ?= 3_place
+STAGE_DEF := $(LEVEL_BUILD)/def/$(DESIGN_NAME)_$(DEF_STAGE).def
+
+.PHONY: def
+def:
+	@test -f $(LEVEL_RESULTS)/$(DEF_STAGE).odb || { echo "def: no $(DEF_STAGE).odb"; exit 1; }
+	mkdir -p $(dir $(STAGE_DEF))
+	DEF_DB=$(LEVEL_RESULTS)/$(DEF_STAGE).odb DEF_FILE=$(STAGE_DEF) $(pnr_session) $(FLOW_COMMON)/write_def.tcl
+
+# Floorplan and scan targets of a placed level, and the check's own fault
+.PHONY: floorplan-check
+floorplan-check: def
+	python3 flow/check/floorplan_check.py $(LEVEL) $(STAGE_DEF)
+	python3 flow/check/floorplan_check.py $(LEVEL) $(STAGE_DEF) --fault pin_edge
+
 # Continuous integration of the flow
 .PHONY: ci-flow test
 ci-flow:
@@ -157,7 +173,7 @@ ci-flow:
 	$(MAKE) --no-print-directory LEVEL=trg_channel checks
 
 test:
-	@echo "test: no project tests are listed yet"
+	tests/ci.sh
 
 .PHONY: clean-%
 clean-%:

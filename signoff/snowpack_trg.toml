@@ -32,6 +32,38 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+[[timing.port]]
+name = ["smp*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["trig_*"]
+modes = ["shift"]
+output_ns = [0.0, 6.25]
+
+[[timing.port]]
+name = ["rd_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.6]
+output_ns = [0.0, 5.6]
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
 [[timing.macro_pin]]
 name = ["banks*.u_bank.u_sram/addr0*", "banks*.u_bank.u_sram/addr1*", "banks*.u_bank.u_sram/wmask0*"]
 reason = "the SRAM's typical view sets 0.04 ns on its address and mask pins, which no cell of the kit meets; they are held to the constraints' limit"

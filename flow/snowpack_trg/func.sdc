@@ -102,14 +102,10 @@ set_output_delay {*}$register_clock -max 9.0 $register_outputs
 set_output_delay {*}$register_clock -min 0.0 $register_outputs
 
 # Scan chains at the south edge
-# Only shift uses the chains' ports, with 10 ns each way. In the other modes
-# they get the whole period, though the last register of each chain still
-# drives its output. Chains 0 to 9 shift on clk_sample and chain 10 on clk_reg.
-if {$mode eq "shift"} {
-    set scan_budget 10.0
-} else {
-    set scan_budget 0.0
-}
+# The chains' ports keep the shift budget of 10 ns each way in every mode,
+# because the last register of each chain drives its output in func too.
+# Chains 0 to 9 shift on clk_sample and chain 10 on clk_reg.
+set scan_budget 10.0
 set sample_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
 set sample_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
 set_input_delay {*}$sample_clock -max $scan_budget $sample_scan_in
