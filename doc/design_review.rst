@@ -41,7 +41,7 @@ First review
      - Valid bits are never gated and clear while disarmed. The first valid
        word after arm loads the carried state with no crossing, widths start
        saturated, and the pre-trigger fill counts from arm.
-     - ``+test=rearm``
+     - ``+test=control``
    * - R3
      - A record head that crossed as a level was read torn or twice, and a
        binary drop counter read across the crossing gave 0x1FF or 0x000 on a
@@ -50,7 +50,7 @@ First review
      - The head is offered with a toggle and copied into ``clk_reg``
        registers. A pop clears the copy, and the next record is offered only
        after the pop arrives. Each record carries its own drop count.
-     - ``+test=records``, ``+test=resets``
+     - ``+test=pops``, ``+test=resets``
    * - R4
      - Top settings read live across the crossing snapped to reset values
        on a ``rst_reg_n`` alone, so one channel overwrote another's banks. A
@@ -60,7 +60,7 @@ First review
        configuration writes are refused with ``ERROR`` from the arm request
        until the disarm is acknowledged, and a ``clk_reg`` reset alone leaves
        the acquisition running.
-     - ``+test=resets``, ``+test=registers``
+     - ``+test=resets``, ``+test=control``
    * - R5
      - With ``test_mode`` at 1 in shift, the reset retiming registers were
        in the chains, so the first 0 shifted through them reset every
@@ -86,7 +86,7 @@ First review
      - medium
      - Lane 0 takes the last sample of the previous valid word, and the
        threshold is the one that switched the state.
-     - ``+test=interpolation``
+     - ``+test=crossings``
    * - R8
      - The floorplan assumed each row channel carries only write or only
        read wiring and left no gap between the bank columns, although the
@@ -133,4 +133,4 @@ Second review
      - Each channel has its own write position, and the record holds every
        recording channel's position of the trigger's word. Fill, acceptance
        and stop are judged in each ring.
-     - ``+test=maps``
+     - ``+test=overflow``, ``+test=maps``

@@ -293,7 +293,9 @@ stay high until ``DISARM``. ``ARM`` while ``ARM_REQUESTED`` is 1, or
 ``DISARM`` while it is 0, does nothing.
 
 Writes to ``TRIGGER`` through ``WIDTHS`` are refused from ``ARM`` until
-``ACKNOWLEDGED`` has fallen after ``DISARM``. A refused write changes nothing
+``ACKNOWLEDGED`` has fallen after ``DISARM``, or until a refused arm has
+cleared ``ARM_REQUESTED``. The channel fields of ``BANK_MAP`` for groups that
+the group size leaves unused are ignored. A refused write changes nothing
 and sets ``ERROR``, which stays until ``CLEAR_ERROR``. When one ``CONTROL``
 write sets both ``ARM`` and ``DISARM``, ``DISARM`` wins.
 

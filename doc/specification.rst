@@ -451,7 +451,7 @@ The read address is ``{bank[2:0], row[8:0]}``. The read pipeline is:
      - Response accepted with ``rd_rsp_ready`` held high
 
 The latency is five clocks from an accepted request to an accepted response,
-from any bank. Responses that wait for ``rd_rsp_ready`` go into an
+from any bank, when the response queue is empty. Responses that wait for ``rd_rsp_ready`` go into an
 eight-entry response queue behind the response register, and ``rd_req_ready``
 is low whenever the queue and the register could not hold every request in
 flight, so at most nine responses are outstanding. Where a read at r1 and a write at c9
@@ -491,7 +491,11 @@ synchronizers and after each retiming register.
    * - ``rst_reg_n`` alone
      - 10 ``clk_reg`` cycles, which is at least 16 ``clk_sample`` cycles
      - The registers return to their reset values and the record copy
-       clears. A running acquisition goes on from its shadow copy. The sample
+       clears. A running acquisition goes on from its shadow copy. An arm
+       that has not yet started is cancelled: the sample side waits four
+       clocks after loading the channels before it starts, and returns to
+       idle if it saw the register side in reset at any time from the arm
+       request on, since the settings it copied may have been cleared. The sample
        side ignores the arm request and the pop toggle while the register
        side is in reset, and offers its oldest complete record again once the
        register side is back.

@@ -53,6 +53,7 @@ module sample_control (
     localparam [2:0] STATE_RUN = 3'd3;
     localparam [2:0] STATE_DONE = 3'd4;
     localparam [2:0] STATE_REFUSED = 3'd5;
+    localparam [2:0] STATE_SETTLE = 3'd6;
 
     localparam [1:0] MODE_COUNT = 2'd2;
 
@@ -72,6 +73,7 @@ module sample_control (
     wire        pop_differs;
 
     reg  [3:0]  load_step;
+    reg  [1:0]  settle_step;
 
     reg  [1:0]  group_size;
     reg  [7:0]  group_channels;
@@ -285,10 +287,16 @@ module sample_control (
         end
     end
 
-    // Step through check, load and run
+    // Step through check, load, settle and run
+    // A register reset during the check or the load may have cleared the
+    // settings being copied, and its indication arrives two or three clocks
+    // late, so the arm waits four clocks after the load and is cancelled if
+    // the register side was seen in reset at any time before.
     always @(*) begin
         state_next = state;
         if (arm_change && !arm_line_sync) begin
+            state_next = STATE_IDLE;
+        end else if (!register_alive_sync && (state == STATE_CHECK || state == STATE_LOAD || state == STATE_SETTLE)) begin
             state_next = STATE_IDLE;
         end else begin
             case (state)
@@ -302,6 +310,11 @@ module sample_control (
                 end
                 STATE_LOAD: begin
                     if (load_step == 4'd15) begin
+                        state_next = STATE_SETTLE;
+                    end
+                end
+                STATE_SETTLE: begin
+                    if (settle_step == 2'd3) begin
                         state_next = STATE_RUN;
                     end
                 end
@@ -332,10 +345,21 @@ module sample_control (
             arm_ack <= (state_next == STATE_RUN) | (state_next == STATE_DONE);
             arm_refused <= (state_next == STATE_REFUSED);
             armed <= (state_next == STATE_RUN);
-            active <= (state_next == STATE_LOAD) | (state_next == STATE_RUN);
+            active <= (state_next == STATE_LOAD) | (state_next == STATE_SETTLE) | (state_next == STATE_RUN);
             arming <= (state == STATE_CHECK) & (state_next == STATE_LOAD);
             disarm <= arm_change & ~arm_line_sync;
             run <= (state_next == STATE_RUN) ? used : 4'd0;
+        end
+    end
+
+    // Count the settle clocks
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            settle_step <= 2'd0;
+        end else if (state == STATE_SETTLE) begin
+            settle_step <= settle_step + 2'd1;
+        end else begin
+            settle_step <= 2'd0;
         end
     end
 
