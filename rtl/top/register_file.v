@@ -121,11 +121,15 @@ module register_file (
                 ADDRESS_PRE: pre_setting <= reg_wdata[10:0];
                 ADDRESS_POST: post_setting <= reg_wdata[10:0];
                 default: begin
-                    case (channel_register)
-                        2'd0: levels_setting[32 * channel_index +: 32] <= reg_wdata;
-                        2'd1: qualifier_setting[6 * channel_index +: 6] <= {reg_wdata[5:4], 1'b0, reg_wdata[2:0]};
-                        default: widths_setting[32 * channel_index +: 32] <= reg_wdata;
-                    endcase
+                    for (channel = 0; channel < 4; channel = channel + 1) begin
+                        if (channel_index == channel[1:0]) begin
+                            case (channel_register)
+                                2'd0: levels_setting[32 * channel +: 32] <= reg_wdata;
+                                2'd1: qualifier_setting[6 * channel +: 6] <= {reg_wdata[5:4], 1'b0, reg_wdata[2:0]};
+                                default: widths_setting[32 * channel +: 32] <= reg_wdata;
+                            endcase
+                        end
+                    end
                 end
             endcase
         end

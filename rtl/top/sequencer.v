@@ -99,6 +99,7 @@ module sequencer (
     reg  [15:0] holdoff_lanes_next;
 
     integer lane;
+    integer channel;
     integer group;
     integer shift;
 
@@ -367,9 +368,11 @@ module sequencer (
             sel_lane <= 16'd0;
         end else begin
             sel_valid <= 4'd0;
-            if (select_valid && armed) begin
-                sel_valid[select_channel_held] <= 1'b1;
-                sel_lane[4 * select_channel_held +: 4] <= select_lane_held;
+            for (channel = 0; channel < 4; channel = channel + 1) begin
+                if (select_valid && armed && select_channel_held == channel[1:0]) begin
+                    sel_valid[channel] <= 1'b1;
+                    sel_lane[4 * channel +: 4] <= select_lane_held;
+                end
             end
         end
     end
