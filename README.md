@@ -1,0 +1,91 @@
+# Snowpack-TRG
+
+Snowpack-TRG is the four-channel digital trigger and record buffer of a
+handheld oscilloscope's acquisition ASIC, in sky130hd at 80 MHz. Each channel
+takes 16 eight-bit samples a clock (1.28 GS/s). The hardened channel
+partition `trg_channel`, placed four times, compares with hysteresis,
+qualifies edges, glitches, pulse widths and runts, interpolates the trigger
+to 1/64 sample and decimates the stream. The top `snowpack_trg` holds the A
+then B sequencer, the timebase, a record FIFO of 24 entries, a write crossbar
+into eight 512x32 SRAM banks, the read port and the register file.
+
+![Placed top level](runs/snowpack_trg_placed.png)
+
+The design is **not signed off**. Both levels are placed on their designed
+floorplans with the full RTL, the partition is routed to GDS, and the top is
+placed. The figures below come from commit `FIGURES_COMMIT`, and each names
+its run record in `runs/`.
+
+## Targets
+
+| Target | Limit | Measured | Run |
+| --- | --- | --- | --- |
+| Sample clock, setup at ss with 5% OCV and 0.4 ns uncertainty | 12.5 ns | partition +0.656 ns (routed, sign-off); top +0.37 ns (placed, ideal clocks) | `trg_channel_05`, `snowpack_trg_02` |
+| Register clock, setup at ss with 0.6 ns uncertainty | 20 ns | top +4.69 ns (placed) | `snowpack_trg_02` |
+| Scan shift, setup at ss | 50 ns | partition +15.3 ns; top +8.26 ns (placed) | `trg_channel_05`, `snowpack_trg_02` |
+| Hold with 50 ps uncertainty, ss and ff | >= 0 | partition +0.099 ns at ff; top +0.05 ns at ff (placed) | `trg_channel_05`, `snowpack_trg_02` |
+| Port budgets (samples 5.0, trigger 6.25, read 5.6, registers 9.0 ns) | as stated | constraints pass the early check at both levels | CI |
+| Top outline | about 1.3:1 | 2432.1 x 2013.6 um, 1.21:1 (open) | `snowpack_trg_01` |
+| Channels between partitions | <= 40 um | 38.08 um | `snowpack_trg_01` |
+| Partition outline | 2:1 at 52% | 505.92 x 252.96 um, 52.0% of synthesized cells, 68.3% routed | `trg_channel_01`, `trg_channel_05` |
+| Layers | partition met1-met4; top met1-met4, met5 grid | as stated | `trg_channel_05`, `snowpack_trg_02` |
+| Static IR drop | 1% partition, 2% top | partition 0.01%; top not run | `trg_channel_05` |
+| Read latency, any bank | <= 6 clocks | 5 clocks (RTL bench) | bench `test=workload` |
+| Recorded rate, four channels | >= 640 MS/s | 640 MS/s (RTL bench) | bench `test=workload` |
+| Sample-to-bank latency | equal for every bank | 9 clocks by construction | specification |
+| Idle power | <= 15% of full load | not measured | open |
+| Record FIFO depth | 8 to 24 | 24 | `size_01` |
+| Cells | about 76,000 placed | about 60,100 placed (6,454 a partition, 34,283 top) | `size_01` |
+
+## What is open
+
+The list of misses with their figures is `signoff/pending`. In short:
+
+- The top is placed, not routed. Global routing after placement overflows by
+  414 tracks at the spine's end of the read channel.
+- The mutant check catches 13 of 30 mutants over all modules at the top.
+- Flat timing across both levels, the scan shift simulation, the four-state
+  simulation, the idle power ratio and the read latency on the final
+  netlist are not written or not run yet.
+- The top's outline is 1.21:1, not about 1.3:1, since the measured
+  partition is a third of the planned size.
+- The locked planned cell counts are twice the requirements' estimates.
+- The Makefile redoes a stage when its inputs are newer, not when their
+  content changes.
+
+## Layout of the repository
+
+| Folder | Contents |
+| --- | --- |
+| `doc/` | Specification, interface, design review |
+| `rtl/` | RTL: `channel/`, `top/`, and `common/` wrappers of the SRAM, clock gate and synchronizer |
+| `model/` | Reference model and the generator of `tests/cases/` |
+| `tb/` | Self-checking top-level testbench |
+| `flow/` | Constraints by level and mode, floorplan, pin, grid, scan and check scripts |
+| `tools/` | Synthesis, place-and-route, simulation and equivalence tool layer, with versions (see `tools/README.rst`) |
+| `signoff/` | Sign-off configurations, locked limits and the pending list |
+| `runs/` | Run records and their table |
+
+## Use
+
+The project needs the machine's installed tools: the sign-off command
+`signoff`, the in-house synthesis, place-and-route, simulation and
+equivalence tools named in `tools/README.rst`, OpenROAD-flow-scripts in
+`$FLOW_HOME`, Verilator, KLayout and the sky130A kit in `$PDK_ROOT`.
+
+The test command, which CI runs:
+
+    make test
+
+It runs the sign-off command's lock, design, bench and mutant checks at both
+levels, the partition's flow through global placement with its checks,
+equivalence of that netlist to the RTL, the floorplan and scan check, the
+top's placement, and the early constraint check of both levels.
+
+Other targets:
+
+| Target | Does |
+| --- | --- |
+| `make STEP-LEVEL` | A flow step of a level: `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `abstract`, `checks`, `timing`, `netlist`, `equivalence`, `def`, `floorplan-check`, `picture` |
+| `make ci-flow` | The partition through global placement, with its checks |
+| `tests/run_bench.sh` | Every bench run in Verilator |
