@@ -596,7 +596,10 @@ the clock that lies outside the block, counted from the mean clock arrival.
 
 Minimum input and output delays are 0 ns against the mean clock arrival. In
 ``shift`` every data port keeps the same budgets against the 50 ns period,
-and ``scan_in`` and ``scan_out`` have 10 ns each way. Inputs are driven by
+and ``scan_in`` and ``scan_out`` have 10 ns each way. At the top the scan
+ports carry 2 ns in ``func``, where the chains do not shift and up to
+1.3 mm of wire lies between a scan pin and its partition. The partition keeps
+10 ns on its scan ports in both modes. Inputs are driven by
 ``sky130_fd_sc_hd__buf_4`` and outputs load 10 fF, the input pins of the
 neighbouring block.
 

@@ -51,3 +51,9 @@ hold.
      - both
      - Cell counts, ``RECORD_DEPTH``
      - depth 24; 41,389 synthesized cells, about 60,100 placed
+   * - ``snowpack_trg_03_route_signoff.rst``
+     - ``snowpack_trg``
+     - Clock tree, route, GDS, sign-off
+     - 0 router violations, 67%; overflow 414 to 110 tracks at global
+       route; setup -0.898 ns (scan ports), hold +0.134 ns (ff); antenna,
+       electrical and slack fail, DRC and LVS unjudged

@@ -56,8 +56,15 @@ output_ns = [0.0, 9.0]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = "*"
@@ -67,6 +74,36 @@ load_ff = 10
 [[timing.macro_pin]]
 name = ["banks*.u_bank.u_sram/addr0*", "banks*.u_bank.u_sram/addr1*", "banks*.u_bank.u_sram/wmask0*"]
 reason = "the SRAM's typical view sets 0.04 ns on its address and mask pins, which no cell of the kit meets; they are held to the constraints' limit"
+
+# Crossings between clk_sample and clk_reg, as the specification's section on
+# resets and crossings lists them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_record_fifo.offer_toggle", "u_register_file.arm_line", "u_register_file.pop_toggle", "u_register_file.register_alive", "u_sample_control.arm_ack", "u_sample_control.arm_refused", "u_sample_control.armed", "u_sample_control.resume_done"]
+reason = "arm request and acknowledge, refusal, pop and offer toggles, status bits and each side's reset indication, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_sample_n"]
+to = ["u_sample_reset_sync.first_stage", "u_sample_reset_sync.second_stage"]
+reason = "the sample reset is asserted at any time and released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_register_reset_sync.first_stage", "u_register_reset_sync.second_stage"]
+reason = "the register reset is asserted at any time and released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.trigger_setting", "u_register_file.b_param_setting", "u_register_file.holdoff_setting", "u_register_file.bank_map_setting", "u_register_file.pre_setting", "u_register_file.post_setting", "u_register_file.levels_setting", "u_register_file.qualifier_setting", "u_register_file.widths_setting"]
+reason = "quasi-static settings, stable from the arm request until the disarm is acknowledged; the sample side loads them after the synchronized arm request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_record_fifo.offer_record"]
+to = ["u_register_file.record_copy"]
+reason = "the offered record holds while it is offered; the register side copies it after the synchronized offer toggle"
 
 [power]
 workload = "test=workload"

@@ -358,7 +358,7 @@ def check_scan(design, masters, targets, report):
         return re.search(r"__(s|e|se)?df\w*_\d+$", master(inst)) is not None
 
     def is_buffer(inst):
-        return re.search(r"__(buf|clkbuf|inv|clkinv|dlygate\w*|dlymetal\w*)_\d+$", master(inst)) is not None
+        return re.search(r"__(buf|bufbuf|clkbuf|inv|clkinv|dlygate\w*|dlymetal\w*)_\d+$", master(inst)) is not None
 
     # Loads that a net reaches through buffers and inverters
     def reach(net, depth=16):

@@ -38,6 +38,22 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     }]
 }
 
+# Record the ports that a set_max_delay starts from
+set ::bounded_ports {}
+rename ::set_max_delay ::checked_set_max_delay
+proc ::set_max_delay {args} {
+    set from [lsearch -exact $args -from]
+    if {$from >= 0} {
+        foreach object [lindex $args $from+1] {
+            set name [get_full_name $object]
+            if {[llength [::checked_get_ports -quiet $name]]} {
+                lappend ::bounded_ports $name
+            }
+        }
+    }
+    ::checked_set_max_delay {*}$args
+}
+
 # Read the constraints
 read_sdc $::env(LEVEL_SDC)
 foreach miss $::unmatched {
@@ -47,7 +63,31 @@ foreach miss $::unmatched {
 estimate_parasitics -placement
 
 # Look for unconstrained endpoints and other setup faults
+# An asynchronous input, such as a reset pin, is bounded by set_max_delay
+# alone and has no input delay, as sign-off asks. Such ports are taken off the
+# list of inputs without a delay; every other line of the report is a fault.
 with_output_to_variable setup_report { check_setup -verbose }
+set kept {}
+set exempt {}
+set header ""
+set items {}
+foreach line [concat [split $setup_report "\n"] [list "end"]] {
+    if {[regexp {^\S} $line]} {
+        if {$header ne "" && ([llength $items] || ![string match "*missing set_input_delay*" $header])} {
+            lappend kept $header {*}$items
+        }
+        set header $line
+        set items {}
+    } elseif {[string match "*missing set_input_delay*" $header] && [string trim $line] in $::bounded_ports} {
+        lappend exempt [string trim $line]
+    } elseif {[string trim $line] ne ""} {
+        lappend items $line
+    }
+}
+set setup_report [join $kept "\n"]
+if {[llength $exempt]} {
+    puts "checks: [llength $exempt] inputs bounded by set_max_delay alone: [join $exempt {, }]"
+}
 if {[string trim $setup_report] ne ""} {
     puts $setup_report
     puts "checks: FAULT timing setup is not clean"
@@ -79,7 +119,9 @@ foreach inst $macros {
     }
     foreach other $macros {
         if {$other eq $inst || [string compare [$other getName] $name] < 0} continue
-        if {[$box overlaps [$other getBBox]] && [[$box intersect [$other getBBox]] area] > 0} {
+        set other_box [$other getBBox]
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+            [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
             puts "checks: FAULT macros $name and [$other getName] overlap"
             incr faults
         }

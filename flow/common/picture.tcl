@@ -5,6 +5,11 @@ read_lef $::env(TECH_LEF)
 foreach lef $::env(SC_LEF) {
     read_lef $lef
 }
+if {[info exists ::env(ADDITIONAL_LEFS)]} {
+    foreach lef $::env(ADDITIONAL_LEFS) {
+        read_lef $lef
+    }
+}
 read_def $::env(PICTURE_DEF)
 
 # Save the whole die without the grid and the fill cells, which hide the routing

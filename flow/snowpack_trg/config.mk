@@ -101,4 +101,20 @@ export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
 
 # Global route
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/tie_padding.tcl
+# The hook lowers the routing reserve on met2 to met4, buffers bare inputs
+# and puts diodes at the partitions' exposed inputs. Antennas are repaired
+# after global route with a 30% margin on the ratios, in place of the stock
+# pass, because the detailed routes run longer than the guides.
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/antenna_repair.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export ANTENNA_RATIO_MARGIN = 30
+
+# Detailed route
+# The hook repairs slews and loads on the extracted routes and routes again.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/post_detail_route.tcl
+
+# Fill
+# No metal fill, because the kit's fill rules also fill met5, which carries
+# the straps over the partitions and banks.
+export USE_FILL = 0

@@ -124,6 +124,24 @@ dict for {index inst} $banks {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
 }
 
+# Keep the row channels' west mouths free of cells
+# Every net of a row channel turns into the spine at its west mouth, and the
+# placer fills the mouth with logic and repair buffers, whose pins take the
+# horizontal tracks that those nets need. A hard blockage keeps the first
+# stretch of each channel for wires alone.
+set mouth_depth [expr {[info exists ::env(MOUTH_DEPTH)] ? $::env(MOUTH_DEPTH) : 40.0}]
+set previous_top $core_bottom
+foreach top [concat $tops [list $core_top]] {
+    set bottom [expr {$previous_top == $core_bottom ? $core_bottom : $previous_top}]
+    set upper [expr {$top == $core_top ? $core_top : $top - $bank_height}]
+    if {$mouth_depth > 0 && $upper > $bottom} {
+        odb::dbBlockage_create $block [expr {round(($west_column - $halo_x) * $dbu)}] [expr {round($bottom * $dbu)}] \
+            [expr {round(($west_column + $mouth_depth) * $dbu)}] [expr {round($upper * $dbu)}]
+        puts [format "floorplan: mouth blockage %.2f um deep, %.2f to %.2f" $mouth_depth $bottom $upper]
+    }
+    set previous_top $top
+}
+
 # Keep cells off the macros' edges
 # The tap step cuts the rows under the same halo, so no cell can stand there.
 foreach inst $planned {

@@ -67,7 +67,12 @@ set_load 0.010 [all_outputs]
 
 # Limit slews
 # The SRAM view's address and mask pins carry a 0.04 ns limit that no cell
-# meets. They are held to this limit instead, which is the view's own default.
+# meets, and its timing tables end there. They are held to 0.5 ns instead, the
+# view's own default, and sign-off holds the listed SRAM pins to the design's
+# limit, since set_max_transition takes no pins. The kit's cells allow 1.5 ns
+# at ss, but with that design-wide limit the placer moved logic into the row
+# channels and global routing overflowed by 684 tracks against 155, so the
+# tighter limit stays on the whole design.
 set_max_transition 0.5 [current_design]
 
 # Budgets against the mean clock arrival
@@ -102,10 +107,15 @@ set_output_delay {*}$register_clock -max 9.0 $register_outputs
 set_output_delay {*}$register_clock -min 0.0 $register_outputs
 
 # Scan chains at the south edge
-# The chains' ports keep the shift budget of 10 ns each way in every mode,
-# because the last register of each chain drives its output in func too.
+# Only shift uses the chains' ports, with 10 ns each way. In the other modes
+# they get 2 ns, since up to 1.3 mm of wire lies between a scan pin and its
+# partition, though the last register of each chain still drives its output.
 # Chains 0 to 9 shift on clk_sample and chain 10 on clk_reg.
-set scan_budget 10.0
+if {$mode eq "shift"} {
+    set scan_budget 10.0
+} else {
+    set scan_budget 2.0
+}
 set sample_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
 set sample_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
 set_input_delay {*}$sample_clock -max $scan_budget $sample_scan_in
