@@ -64,6 +64,7 @@
       "+test=control +reg_phase_ps=11900",
       "+test=sequencer",
       "+test=crossings +reg_phase_ps=500",
+      "+test=qualifiers +reg_phase_ps=4700",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },

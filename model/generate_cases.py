@@ -116,7 +116,7 @@ def sample(cycle, lane=0):
 
 class Session:
     def __init__(self, values, arm, disarm, end, flags=0, pop_hold=0, random_reads=0, action=0, action_record=0,
-                 max_pop=300, pop_gap=160, allow_stop=False, depth=16):
+                 max_pop=300, pop_gap=160, allow_stop=False, depth=16, occupancy=6):
         self.values = values
         self.arm = arm
         self.disarm = disarm
@@ -130,6 +130,7 @@ class Session:
         self.pop_gap = pop_gap
         self.allow_stop = allow_stop
         self.depth = depth
+        self.occupancy = occupancy
         self.expected = []
 
     @property
@@ -193,7 +194,7 @@ def exact_expectations(run, session, streams):
             assert not dropped, f"{run.name}: trigger at {dropped[0].time} dropped with pop delay {pop_delay}"
             if not session.allow_stop:
                 assert not any(done.lost.values()), f"{run.name}: writer stopped with pop delay {pop_delay}"
-            assert done.highest_occupancy <= 6, f"{run.name}: {done.highest_occupancy} records waiting"
+            assert done.highest_occupancy <= session.occupancy, f"{run.name}: {done.highest_occupancy} records waiting"
             keys = [(key(record), record.dropped) for record in done.records
                     if record.complete_cycle is not None and record.complete_cycle < early_end]
             if required is None:
@@ -724,6 +725,112 @@ def crossings():
     return run
 
 
+def qualifiers():
+    run = Run("qualifiers", 60000, "every qualifier and slope on every channel, at every lane, with B delays and a long POST")
+    rng = random.Random(19)
+    waves = [Wave(100, 0) for _ in range(4)]
+    cursor = [500]
+
+    # Draw levels whose thresholds leave room for full and runt pulses
+    def draw_levels():
+        while True:
+            level_a = rng.randrange(130, 215)
+            hysteresis_a = rng.randrange(1, 40)
+            level_b = rng.randrange(40, 110)
+            hysteresis_b = rng.randrange(1, 64)
+            if level_a + hysteresis_a > 248 or level_b - hysteresis_b < 8:
+                continue
+            if level_b + hysteresis_b + 6 > level_a + hysteresis_a or level_b - hysteresis_b + 6 > level_a - hysteresis_a:
+                continue
+            return level_a, hysteresis_a, level_b, hysteresis_b
+
+    def draw_widths(long_widths):
+        if long_widths:
+            low = rng.randrange(17, 120)
+            return low, low + rng.randrange(0, 90)
+        low = rng.randrange(4, 13)
+        return low, min(15, low + rng.randrange(0, 7))
+
+    # Draw bursts of one to three pulses at random lanes
+    def bursts(channel, first, last, kind, slope, thresholds, long_widths, width_pair):
+        level_a, hysteresis_a, level_b, hysteresis_b = thresholds
+        upper_a, lower_a = level_a + hysteresis_a, level_a - hysteresis_a
+        upper_b, lower_b = level_b + hysteresis_b, level_b - hysteresis_b
+        wave = waves[channel]
+        floor = min(lower_a, lower_b)
+        base = rng.randrange(0, floor - 2) if not slope else rng.randrange(upper_a + 2, 256)
+        wave.step(sample(first - 60), base)
+        index = sample(first, rng.randrange(16))
+        while index < sample(last):
+            for _ in range(rng.choice((1, 1, 2) if kind == 0 else (1, 1, 2, 3))):
+                if kind == 3 and rng.random() < 0.6:
+                    if slope:
+                        peak = rng.randrange(lower_b + 1, lower_a - 1)
+                    else:
+                        peak = rng.randrange(upper_b + 1, upper_a)
+                elif slope:
+                    peak = rng.randrange(0, floor - 1)
+                else:
+                    peak = rng.randrange(upper_a + 1, 256)
+                if kind == 1:
+                    width = rng.randrange(max(1, width_pair[0] - 12), width_pair[0] + 4)
+                elif kind == 2:
+                    width = rng.randrange(max(1, width_pair[0] - 3), width_pair[1] + 4)
+                else:
+                    width = rng.randrange(1, 18)
+                rise = rng.choice((0, 0, 1, 2, 3, 5))
+                fall = rng.choice((0, 0, 1, 2, 3, 5))
+                if rise:
+                    wave.ramp(index, rise, peak)
+                else:
+                    wave.step(index, peak)
+                index = wave.index + width
+                if fall:
+                    wave.ramp(index, fall, base)
+                else:
+                    wave.step(index, base)
+                index = wave.index + rng.randrange(1, 12)
+            index += 16 * rng.randrange(48, 72)
+        wave.hold(sample(last + 20))
+
+    def add_session(channel, kind, slope, events, b_mode=0, b_param=0, post=3, map_value=None, flags=0,
+                    long_widths=False, decimation=None):
+        start = cursor[0]
+        thresholds = draw_levels()
+        width_pair = draw_widths(long_widths)
+        decimation = decimation if decimation is not None else 1 + (kind + slope + channel) % 2
+        setting = (levels(*thresholds), qualifier(kind, slope, decimation), widths(*width_pair))
+        values = registers(trigger(channel, b_mode=b_mode), map_value or bank_map(0, [0, 1, 2, 3]), pre=2, post=post,
+                           b_param=b_param, channels={channel: setting})
+        length = 150 + 60 * events + post
+        made = run.add(Session(values, start, start + length, start + length + 400, flags, max_pop=80, pop_gap=30,
+                                occupancy=10))
+        bursts(channel, start + 130, start + length - 60 - post, kind, slope, thresholds, long_widths, width_pair)
+        cursor[0] = start + length + 850
+        return made
+
+    # Sweep the kinds, slopes and channels
+    # A long B delay gets a POST of 12, so that an older record still waits in the FIFO when a fraction comes
+    # before its trigger is decided. Its windows are not read, since those reads would hold the pops back.
+    delays = [0, 5, 9, 14, 23, 250, 333, 41]
+    for channel in range(4):
+        for slope in (0, 1):
+            delay = delays[2 * channel + slope]
+            add_session(channel, 0, slope, 9, b_mode=1, b_param=delay, post=12 if delay > 200 else 3,
+                        flags=0 if delay > 200 else WINDOW)
+            add_session(channel, 1, slope, 9)
+            add_session(channel, 2, slope, 9)
+            add_session(channel, 3, slope, 9)
+        add_session(channel, 1 + channel % 2, channel % 2, 8, long_widths=True)
+
+    # Record a POST past 256 words at full rate in one group of four pairs
+    add_session(0, 0, 0, 2, post=270, map_value=bank_map(2, [0]), decimation=0, flags=WINDOW)
+    assert cursor[0] < run.cycles, cursor[0]
+    for channel in range(4):
+        run.waves[channel] = waves[channel]
+    return run
+
+
 def resets():
     run = Run("resets", 40000, "each reset alone and both, mid-traffic and in each cycle of every transfer")
     rng = random.Random(18)
@@ -738,7 +845,7 @@ def resets():
     return run
 
 
-RUNS = [workload, idle, maps, overflow, pops, control, sequencer, crossings, resets]
+RUNS = [workload, idle, maps, overflow, pops, control, sequencer, crossings, qualifiers, resets]
 
 
 def main():

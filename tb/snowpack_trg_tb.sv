@@ -138,6 +138,7 @@ module snowpack_trg_tb;
       "control": run_control();
       "sequencer": run_sessions_only();
       "crossings": run_sessions_only();
+      "qualifiers": run_sessions_only();
       "resets": run_resets();
       default: fail({"no run named ", test});
     endcase

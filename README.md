@@ -9,41 +9,50 @@ to 1/64 sample and decimates the stream. The top `snowpack_trg` holds the A
 then B sequencer, the timebase, a record FIFO of 24 entries, a write crossbar
 into eight 512x32 SRAM banks, the read port and the register file.
 
-![Placed top level](runs/snowpack_trg_placed.png)
+![Routed top level](runs/snowpack_trg_routed.png)
 
-The design is **not signed off**. Both levels are placed on their designed
-floorplans with the full RTL, the partition is routed to GDS, and the top is
-placed. The figures below come from commit `FIGURES_COMMIT`, and each names
-its run record in `runs/`.
+The design is **not signed off**. Both levels are routed to GDS on their
+designed floorplans with the full RTL. The partition passes the sign-off
+command's timing, layout, deck and logic groups. The routed top still fails
+its antenna, electrical and slack checks, and its DRC and LVS have not
+finished. The figures below come from the run records of commit `8348db7`,
+and each names its record in `runs/`.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Sample clock, setup at ss with 5% OCV and 0.4 ns uncertainty | 12.5 ns | partition +0.656 ns (routed, sign-off); top +0.37 ns (placed, ideal clocks) | `trg_channel_05`, `snowpack_trg_02` |
+| Sample clock, setup at ss with 5% OCV and 0.4 ns uncertainty | 12.5 ns | partition +0.656 ns; top -0.898 ns, on scan ports only (open) | `trg_channel_05`, `snowpack_trg_03` |
 | Register clock, setup at ss with 0.6 ns uncertainty | 20 ns | top +4.69 ns (placed) | `snowpack_trg_02` |
-| Scan shift, setup at ss | 50 ns | partition +15.3 ns; top +8.26 ns (placed) | `trg_channel_05`, `snowpack_trg_02` |
-| Hold with 50 ps uncertainty, ss and ff | >= 0 | partition +0.099 ns at ff; top +0.05 ns at ff (placed) | `trg_channel_05`, `snowpack_trg_02` |
-| Port budgets (samples 5.0, trigger 6.25, read 5.6, registers 9.0 ns) | as stated | constraints pass the early check at both levels | CI |
+| Scan shift, setup at ss | 50 ns | partition +15.3 ns; top +8.59 ns | `trg_channel_05`, `snowpack_trg_03` |
+| Hold with 50 ps uncertainty, ss and ff | >= 0 | partition +0.099 ns at ff; top +0.134 ns at ff | `trg_channel_05`, `snowpack_trg_03` |
+| Port budgets (samples 5.0, trigger 6.25, read 5.6, registers 9.0 ns) | as stated | the constraints pass the early check at both levels | CI |
 | Top outline | about 1.3:1 | 2432.1 x 2013.6 um, 1.21:1 (open) | `snowpack_trg_01` |
 | Channels between partitions | <= 40 um | 38.08 um | `snowpack_trg_01` |
 | Partition outline | 2:1 at 52% | 505.92 x 252.96 um, 52.0% of synthesized cells, 68.3% routed | `trg_channel_01`, `trg_channel_05` |
-| Layers | partition met1-met4; top met1-met4, met5 grid | as stated | `trg_channel_05`, `snowpack_trg_02` |
-| Static IR drop | 1% partition, 2% top | partition 0.01%; top not run | `trg_channel_05` |
+| Layers | partition met1-met4; top met1-met4, met5 grid | as stated | `trg_channel_05`, `snowpack_trg_03` |
+| Static IR drop | 1% partition, 2% top | partition 0.01%, top 0.03%, both fed at their top straps (estimate) | `trg_channel_05`, `snowpack_trg_03` |
 | Read latency, any bank | <= 6 clocks | 5 clocks (RTL bench) | bench `test=workload` |
 | Recorded rate, four channels | >= 640 MS/s | 640 MS/s (RTL bench) | bench `test=workload` |
 | Sample-to-bank latency | equal for every bank | 9 clocks by construction | specification |
-| Idle power | <= 15% of full load | not measured | open |
+| Idle power | <= 15% of full load | not measured (open) | |
 | Record FIFO depth | 8 to 24 | 24 | `size_01` |
 | Cells | about 76,000 placed | about 60,100 placed (6,454 a partition, 34,283 top) | `size_01` |
 
+Figures on SRAM paths rest on the SRAM's typical-only timing view, derated by
+10%, and are estimates.
+
 ## What is open
 
-The list of misses with their figures is `signoff/pending`. In short:
+The misses with their figures are in `signoff/pending`. In short:
 
-- The top is placed, not routed. Global routing after placement overflows by
-  414 tracks at the spine's end of the read channel.
-- The mutant check catches 13 of 30 mutants over all modules at the top.
+- The routed top fails antenna (a partition input), electrical (partition
+  outputs over the 0.5 ns slew limit) and slack (scan ports, since given a
+  smaller budget in func but not routed again). Global routing still
+  overflows by 110 tracks, and the top's DRC and LVS have not finished.
+- The mutant check catches 19 of 30 mutants over all modules at the top, and
+  23 of 30 in the partition, against 26 needed. Both pass the control-logic
+  draw.
 - Flat timing across both levels, the scan shift simulation, the four-state
   simulation, the idle power ratio and the read latency on the final
   netlist are not written or not run yet.
@@ -51,7 +60,9 @@ The list of misses with their figures is `signoff/pending`. In short:
   partition is a third of the planned size.
 - The locked planned cell counts are twice the requirements' estimates.
 - The Makefile redoes a stage when its inputs are newer, not when their
-  content changes.
+  content changes, and has no target yet that rebuilds and signs off every
+  level or builds the hand-off views.
+- RTL freeze has not been declared.
 
 ## Layout of the repository
 
