@@ -535,31 +535,71 @@ chain ends on a synchronizer's first stage. Clock gates are
 Floorplan
 ---------
 
-The figures here are the plan's estimates. The first synthesis and the
-floorplan run records give the measured values that replace them.
+The plan estimated the partition at about 860 x 430 um and the die at about
+2.6 x 2.0 mm. The first synthesis measured the partition at 64,118 um2 of
+cells, a third of the estimate, and the outlines below are derived from it.
 
-The partition is twice as wide as tall at 52% utilization. With the sample
-delay line (about 1,100 flops from c0 to c8) the estimate is about 860 x
-430 um. Samples enter on the west edge in lane order, and everything else
-leaves on the east edge. It routes on met1 to met4, with its grid and power
-pins on met4.
+The partition is twice as wide as tall at 52% utilization of its synthesized
+cells: a core of 64,118 / 0.52 = 123,300 um2, snapped to 91 rows of 1,083
+sites (498.18 x 247.52 um), in a die of 505.92 x 252.96 um. Samples enter on
+the west edge in lane order, lane 0 at the south, and every other port leaves
+on the east edge. It routes on met1 to met4, with its grid and power pins on
+met4. The scan swap adds about 19% of cell area, so the routed partition
+holds 68% of its core.
 
-The top is about 1.3 wide to 1 tall. The four partitions are stacked on the
-west edge with channels of at most 40 um, so the stack is about 4 x 430 + 3
-x 40 = 1,840 um. East of them, the spine holds the sequencer, the crossbar and
-the write pipeline. The banks (683.1 x 416.5 um) stand in two columns of four
-with a gap of 60 um. The row channels are sized for the nets they carry, about
-80 um where one serves four write ports. The east strip holds the read port,
-the read return and the trigger outputs, and the register file and the FIFO's
-read side sit under the north edge. The die is about 2.6 x 2.0 mm, and about
-300 um of width remain for the spine and the east strip.
+The die's height is set by the bank column and its width by the partition,
+the spine, the bank columns and the east strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Height
+     - um
+     - Width
+     - um
+   * - Channel below the banks
+     - 42.58
+     - Strip for the sample pins' buffers
+     - 19.78
+   * - Four bank rows of 416.54
+     - 1,666.16
+     - Partition
+     - 505.92
+   * - Three row channels of 80.26
+     - 240.78
+     - Spine
+     - 419.60
+   * - Channel above the banks
+     - 41.52
+     - Two bank columns and their gap
+     - 1,426.46
+   * - Core margins
+     - 22.56
+     - East strip and core margins
+     - 60.34
+   * - Die
+     - 2,013.60
+     - Die
+     - 2,432.10
+
+The four partitions stand on the west edge in a stack of 4 x 252.96 um with
+channels of 38.08 um (1,126.08 um), each one's sample pins facing the die's
+``smpN_*`` pins. The register file and the FIFO's read side sit above the
+stack, under the north edge. The banks stand in two columns of four with a
+gap of 60.26 um, and rows 0 and 2 are mirrored so that each write channel
+serves four write ports. Every bank's top edge lies 0.8 um above a multiple of
+6.9 um, where the router reaches its pins. The spine is 420 um wide rather
+than the plan's 300 um, chosen by the global-route overflow at placement
+(9,091 tracks at 300 um, 414 at 420 um). The die is therefore 1.21:1 against
+the requirements' 1.3:1, because the partition stack is shorter than the bank
+column and the width follows the measured blocks.
 
 The top routes signals on met1 to met4 and keeps met5 for the chip grid, whose
 straps cross the partitions and the banks and join their met4 pins. The
 static IR limit of 3% is shared as 1% inside the partition and 2% at the top,
 with 6 mW for each bank. The clock enters at the south edge, and the top's
-tree is balanced against each partition's insertion delay and each bank's
-clock pins.
+tree is balanced against each partition's insertion delay (about 1.4 ns at
+ss) and each bank's clock pins.
 
 Port budgets
 ------------
