@@ -7,7 +7,7 @@ EQCHECK_EXE ?= $(shell command -v eqcheck)
 FLOW_HOME ?= /opt/orfs/flow
 
 # Synthesize the level: netlist $(1), stages folder $(2), reports folder $(3)
-# The constraints source signoff's helper from /opt/signoff.
+# The constraints source sdc.tcl of the sign-off command in /opt/signoff.
 define synthesize
 	mkdir -p $(dir $(1)) $(3)
 	SYNTH_NETLIST=$(1) SYNTH_STAGES=$(2) SYNTH_REPORTS=$(3) \
