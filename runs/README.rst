@@ -57,3 +57,8 @@ hold.
      - 0 router violations, 67%; overflow 414 to 110 tracks at global
        route; setup -0.898 ns (scan ports), hold +0.134 ns (ff); antenna,
        electrical and slack fail, DRC and LVS unjudged
+   * - ``snowpack_trg_04_checks_shift.rst``
+     - ``snowpack_trg``
+     - Flow check in shift
+     - partition reset pins bounded by set_max_delay no longer fail the
+       check; a copy without the bound still fails

@@ -61,7 +61,7 @@ check early_trg_channel signoff_partial "$out/early_trg_channel" \
 check views_trg_channel make final-trg_channel abstract-trg_channel
 
 # Top through global placement, with its checks and targets
-check flow_snowpack_trg make place-snowpack_trg checks-snowpack_trg SDC_MODES="func flow"
+check flow_snowpack_trg make place-snowpack_trg checks-snowpack_trg
 check floorplan_snowpack_trg make floorplan-check-snowpack_trg
 
 # Early constraint check of the placed top

@@ -38,8 +38,9 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     }]
 }
 
-# Record the ports that a set_max_delay starts from
+# Record the ports that a set_max_delay starts from, and the pins it ends at
 set ::bounded_ports {}
+set ::bounded_pins {}
 rename ::set_max_delay ::checked_set_max_delay
 proc ::set_max_delay {args} {
     set from [lsearch -exact $args -from]
@@ -49,6 +50,12 @@ proc ::set_max_delay {args} {
             if {[llength [::checked_get_ports -quiet $name]]} {
                 lappend ::bounded_ports $name
             }
+        }
+    }
+    set to [lsearch -exact $args -to]
+    if {$to >= 0} {
+        foreach object [lindex $args $to+1] {
+            lappend ::bounded_pins [get_full_name $object]
         }
     }
     ::checked_set_max_delay {*}$args
@@ -65,21 +72,28 @@ estimate_parasitics -placement
 # Look for unconstrained endpoints and other setup faults
 # An asynchronous input, such as a reset pin, is bounded by set_max_delay
 # alone and has no input delay, as sign-off asks. Such ports are taken off the
-# list of inputs without a delay; every other line of the report is a fault.
+# list of inputs without a delay. A pin that such a port alone drives, such
+# as a partition's reset input behind the test-mode bypass, has no arrival and
+# shows as an unconstrained endpoint: it is taken off that list only where a
+# set_max_delay names it as its end. Every other line of the report is a
+# fault.
 with_output_to_variable setup_report { check_setup -verbose }
 set kept {}
 set exempt {}
+set bounded_ends {}
 set header ""
 set items {}
 foreach line [concat [split $setup_report "\n"] [list "end"]] {
     if {[regexp {^\S} $line]} {
-        if {$header ne "" && ([llength $items] || ![string match "*missing set_input_delay*" $header])} {
+        if {$header ne "" && ([llength $items] || !([string match "*missing set_input_delay*" $header] || [string match "*unconstrained endpoint*" $header]))} {
             lappend kept $header {*}$items
         }
         set header $line
         set items {}
     } elseif {[string match "*missing set_input_delay*" $header] && [string trim $line] in $::bounded_ports} {
         lappend exempt [string trim $line]
+    } elseif {[string match "*unconstrained endpoint*" $header] && [string trim $line] in $::bounded_pins} {
+        lappend bounded_ends [string trim $line]
     } elseif {[string trim $line] ne ""} {
         lappend items $line
     }
@@ -87,6 +101,9 @@ foreach line [concat [split $setup_report "\n"] [list "end"]] {
 set setup_report [join $kept "\n"]
 if {[llength $exempt]} {
     puts "checks: [llength $exempt] inputs bounded by set_max_delay alone: [join $exempt {, }]"
+}
+if {[llength $bounded_ends]} {
+    puts "checks: [llength $bounded_ends] endpoints without arrival, bounded by set_max_delay: [join $bounded_ends {, }]"
 }
 if {[string trim $setup_report] ne ""} {
     puts $setup_report
