@@ -845,7 +845,83 @@ def resets():
     return run
 
 
-RUNS = [workload, idle, maps, overflow, pops, control, sequencer, crossings, qualifiers, resets]
+def thresholds():
+    run = Run("thresholds", 65000, "B levels bit by bit, and B by count over dense qualifier patterns at every lane")
+    rng = random.Random(20)
+    waves = [Wave(60, 0) for _ in range(4)]
+    cursor = [500]
+
+    def add_session(values, length):
+        start = cursor[0]
+        made = run.add(Session(values, start, start + length, start + length + 400, 0, max_pop=80, pop_gap=30,
+                               occupancy=10))
+        cursor[0] = start + length + 500
+        return made
+
+    # Walk single bits through the B level and hysteresis with runt pulses
+    # A pulse to exactly the upper B threshold must not set the runt state, one sample above must. The fall then
+    # steps across the lower B threshold by at most 64, so that the fraction shows every bit of it.
+    pairs = [(171, 1), (87, 2), (55, 4), (212, 8), (31, 16), (144, 32), (66, 64), (200, 130), (100, 0)]
+    for channel in range(4):
+        for level_b, hysteresis_b in pairs:
+            setting = (levels(240, 4, level_b, hysteresis_b), qualifier(3, 0, 1 + channel % 2), widths(0))
+            made = add_session(registers(trigger(channel), bank_map(0, [0, 1, 2, 3]), pre=2, post=3,
+                                         channels={channel: setting}), 400)
+            wave = waves[channel]
+            wave.step(sample(made.arm - 60), 0)
+            upper, lower = level_b + hysteresis_b, level_b - hysteresis_b
+            cycle = made.arm + 130
+            for above in (0, 1, 1, 0, 1, 1):
+                index = sample(cycle, rng.randrange(16))
+                peak = min(upper + above, 235)
+                wave.step(index, peak)
+                if above and upper + above <= 235:
+                    margin = min(rng.choice((1, 9, 23, 40, 57)), 243 - lower)
+                    wave.step(index + 3, lower + margin)
+                    wave.step(index + 4, max(0, lower - (64 - margin)))
+                else:
+                    wave.step(index + 3, 0)
+                wave.step(index + 5, 0)
+                cycle += 40
+
+    # Count every qualified lane of the B mask, with A on a clean edge of the next channel
+    # Dense runs of levels in and between the hysteresis bands make many events in a word, so that a wrong
+    # mask bit at any lane before the N-th event moves the trigger.
+    kinds = [(levels(200, 5, 80, 5), qualifier(3, 0, 1), widths(0), (20, 78, 150, 198, 230)),
+             (levels(200, 5, 80, 5), qualifier(3, 1, 1), widths(0), (20, 78, 150, 198, 230)),
+             (levels(120, 10), qualifier(2, 0, 1), widths(3, 6), (20, 115, 230)),
+             (levels(120, 10), qualifier(2, 1, 2), widths(2, 9), (20, 125, 230)),
+             (levels(120, 10), qualifier(1, 0, 1), widths(4), (20, 115, 230)),
+             (levels(120, 10), qualifier(1, 1, 2), widths(7), (20, 125, 230))]
+    for channel in range(4):
+        a_channel = (channel + 1) % 4
+        for level, kind, width, alphabet in kinds:
+            count = rng.randrange(2, 6)
+            values = registers(trigger(a_channel, channel, b_mode=2), bank_map(0, [0, 1, 2, 3]), pre=2, post=3,
+                               b_param=count, channels={a_channel: (levels(130, 12), qualifier(0, 0, 1), widths(0)),
+                                                        channel: (level, kind, width)})
+            blocks = 12
+            made = add_session(values, 200 + 50 * blocks)
+            wave = waves[channel]
+            base = alphabet[0]
+            wave.step(sample(made.arm - 60), base)
+            waves[a_channel].step(sample(made.arm - 60), 60)
+            for block in range(blocks):
+                cycle = made.arm + 130 + 50 * block
+                waves[a_channel].step(sample(cycle, rng.randrange(16)), 200)
+                waves[a_channel].step(sample(cycle + 8), 60)
+                index = sample(cycle - 1, rng.randrange(16))
+                while index < sample(cycle + 9):
+                    wave.step(index, rng.choice(alphabet))
+                    index += rng.choice((1, 1, 1, 2, 2, 3, 4, 5, 7, 9))
+                wave.step(index, base)
+    assert cursor[0] < run.cycles, cursor[0]
+    for channel in range(4):
+        run.waves[channel] = waves[channel]
+    return run
+
+
+RUNS = [workload, idle, maps, overflow, pops, control, sequencer, crossings, qualifiers, resets, thresholds]
 
 
 def main():

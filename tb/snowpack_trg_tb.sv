@@ -139,6 +139,7 @@ module snowpack_trg_tb;
       "sequencer": run_sessions_only();
       "crossings": run_sessions_only();
       "qualifiers": run_sessions_only();
+      "thresholds": run_sessions_only();
       "resets": run_resets();
       default: fail({"no run named ", test});
     endcase

@@ -50,9 +50,9 @@ The misses with their figures are in `signoff/pending`. In short:
   outputs over the 0.5 ns slew limit) and slack (scan ports, since given a
   smaller budget in func but not routed again). Global routing still
   overflows by 110 tracks, and the top's DRC and LVS have not finished.
-- The mutant check catches 19 of 30 mutants over all modules at the top, and
-  23 of 30 in the partition, against 26 needed. Both pass the control-logic
-  draw.
+- The mutant check catches 21 of 30 mutants over all modules at the top,
+  against 26 needed. The partition's draw passes (26 of 30), and both levels
+  pass the control-logic draw.
 - Flat timing across both levels, the scan shift simulation, the four-state
   simulation, the idle power ratio and the read latency on the final
   netlist are not written or not run yet.
