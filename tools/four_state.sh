@@ -1,0 +1,83 @@
+#!/usr/bin/env bash
+# Four-state reset check of the top's RTL in poppy
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=$PWD/build/four_state
+replace=()
+while [ $# -gt 0 ]; do
+    case "$1" in
+        --replace) replace+=("$2"); shift 2 ;;
+        --out) out=$2; shift 2 ;;
+        *) echo "four_state: unknown option $1" >&2; exit 2 ;;
+    esac
+done
+limit=${FOUR_STATE_LIMIT:-900}
+design=designs/snowpack_trg.json
+cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+mkdir -p "$out"
+faults=0
+
+# List the kit's models, the RTL and the testbench
+# A --replace ORIGINAL=COPY swaps one RTL file for a copy, to show a fault.
+sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' "$sram" > "$out/sram.v"
+mapfile -t sources < <(python3 -c "import json; print('\n'.join(json.load(open('$design'))['files']))")
+if [ ${#sources[@]} -eq 0 ]; then
+    echo "four_state: FAIL: no RTL listed in $design"
+    exit 1
+fi
+for pair in "${replace[@]}"; do
+    original=${pair%%=*}
+    copy=${pair#*=}
+    found=0
+    for index in "${!sources[@]}"; do
+        if [ "${sources[$index]}" = "$original" ]; then
+            sources[$index]=$copy
+            found=1
+        fi
+    done
+    [ $found -eq 1 ] || { echo "four_state: FAIL: $original is not in $design"; exit 1; }
+    echo "four_state: $original replaced by $copy"
+done
+{
+    echo "-DFUNCTIONAL"
+    echo "-DUNIT_DELAY="
+    echo "--timescale 1ns/1ps"
+    echo "$cells/primitives.v"
+    echo "$cells/sky130_fd_sc_hd.v"
+    echo "$out/sram.v"
+    printf '%s\n' "${sources[@]}"
+    echo "tests/four_state/four_state_tb.sv"
+} > "$out/files.f"
+while read -r file; do
+    case "$file" in
+        -*) ;;
+        *) [ -s "$file" ] || { echo "four_state: FAIL: missing $file"; exit 1; } ;;
+    esac
+done < "$out/files.f"
+
+# Run from X in functional mode and with the reset bypass
+for mode in func test_mode; do
+    plusargs=()
+    [ "$mode" = test_mode ] && plusargs=(+test_mode)
+    log=$out/$mode.log
+    echo "four_state: $mode: running"
+    start=$SECONDS
+    timeout "$limit" poppy sim -f "$out/files.f" --top four_state_tb --seed 1 --threads 4 "${plusargs[@]}" > "$log" 2>&1
+    code=$?
+    grep '^FOUR_STATE' "$log" | sed "s/^/four_state: $mode: /"
+    echo "four_state: $mode: exit $code in $((SECONDS - start)) s"
+    if [ $code -ne 0 ] || ! grep -q '^FOUR_STATE PASS' "$log"; then
+        grep -v '^FOUR_STATE' "$log" | grep -m 5 -i 'error\|fail' | sed "s/^/four_state: $mode: /"
+        echo "four_state: $mode: FAILED (exit $code, 124 is the time limit), see $log"
+        faults=$((faults + 1))
+    fi
+done
+
+if [ $faults -eq 0 ]; then
+    echo "four_state: PASS"
+else
+    echo "four_state: FAIL ($faults of 2 runs)"
+fi
+[ $faults -eq 0 ]
