@@ -178,3 +178,11 @@ test:
 .PHONY: clean-%
 clean-%:
 	rm -rf $(BUILD)/$*
+
+# Scan shift of the routed netlists, and the four-state reset check of the RTL
+.PHONY: scan-shift four-state
+scan-shift:
+	tests/scan_shift.sh
+
+four-state:
+	tools/four_state.sh

@@ -68,8 +68,8 @@ First review
      - high
      - In ``test_mode`` the reset pin passes straight to every reset input,
        after the synchronizers and after each retiming register.
-     - Scan shift simulation of every chain and the four-state simulation
-       (not yet written)
+     - Scan shift simulation of every chain (``make scan-shift``) and the
+       four-state simulation (``make four-state``)
    * - R6
      - In four-channel decimated normal mode the writer lapped the reader,
        so queued records named rows with newer data. Stopping after each

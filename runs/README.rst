@@ -62,3 +62,8 @@ hold.
      - Flow check in shift
      - partition reset pins bounded by set_max_delay no longer fail the
        check; a copy without the bound still fails
+   * - ``checks_01_scan_four_state.rst``
+     - both
+     - Scan shift and four-state simulation
+     - every chain of both routed netlists shifts whole; no unknown control
+       output after reset; both fail on a bad input

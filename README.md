@@ -53,9 +53,9 @@ The misses with their figures are in `signoff/pending`. In short:
 - The mutant check catches 21 of 30 mutants over all modules at the top,
   against 26 needed. The partition's draw passes (26 of 30), and both levels
   pass the control-logic draw.
-- Flat timing across both levels, the scan shift simulation, the four-state
-  simulation, the idle power ratio and the read latency on the final
-  netlist are not written or not run yet.
+- Flat timing across both levels, the idle power ratio and the read latency
+  on the final netlist are not written yet. The scan shift simulation and
+  the four-state simulation pass (`checks_01`).
 - The top's outline is 1.21:1, not about 1.3:1, since the measured
   partition is a third of the planned size.
 - The locked planned cell counts are twice the requirements' estimates.
@@ -99,4 +99,6 @@ Other targets:
 | --- | --- |
 | `make STEP-LEVEL` | A flow step of a level: `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `abstract`, `checks`, `timing`, `netlist`, `equivalence`, `def`, `floorplan-check`, `picture` |
 | `make ci-flow` | The partition through global placement, with its checks |
+| `make scan-shift` | Shift through every chain of both routed netlists (about 22 minutes) |
+| `make four-state` | Four-state simulation of the RTL through both resets |
 | `tests/run_bench.sh` | Every bench run in Verilator |
