@@ -11,6 +11,7 @@ LEVELS := $(patsubst flow/%/config.mk,%,$(wildcard flow/*/config.mk))
 STEPS := synth floorplan place cts grt route final abstract checks timing netlist equivalence def floorplan-check picture
 
 include tools/flow.mk
+include flow/check/final_checks.mk
 
 # Level settings
 LEVEL_CONFIG := $(CURDIR)/flow/$(LEVEL)/config.mk
