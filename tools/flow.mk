@@ -6,12 +6,16 @@ PNR_EXE ?= $(shell command -v laypnr)
 EQCHECK_EXE ?= $(shell command -v eqcheck)
 FLOW_HOME ?= /opt/orfs/flow
 
+# Versions and scripts of the tools, which count among the inputs of synthesis
+TOOL_VERSIONS = $(eval TOOL_VERSIONS := $$(shell $(SYNTH_EXE) --version 2>&1; $(PNR_EXE) -version 2>&1))$(TOOL_VERSIONS)
+SYNTH_SCRIPT := $(TOOLS_DIR)/synth.tcl
+
 # Synthesize the level: netlist $(1), stages folder $(2), reports folder $(3)
 # The constraints source sdc.tcl of the sign-off command in /opt/signoff.
 define synthesize
 	mkdir -p $(dir $(1)) $(3)
 	SYNTH_NETLIST=$(1) SYNTH_STAGES=$(2) SYNTH_REPORTS=$(3) \
-	  $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl 2>&1 | tee $(3)/synth.log
+	  $(SYNTH_EXE) $(SYNTH_SCRIPT) 2>&1 | tee $(3)/synth.log
 endef
 
 # Run the ORFS make flow on the level with laypnr
