@@ -6,7 +6,8 @@ SHELL := /usr/bin/env bash
 
 LEVEL ?= trg_channel
 export NUM_CORES ?= 4
-BUILD := $(CURDIR)/build
+override BUILD := $(abspath $(or $(BUILD),$(CURDIR)/build))
+export BUILD
 LEVELS := $(patsubst flow/%/config.mk,%,$(wildcard flow/*/config.mk))
 STEPS := synth floorplan place cts grt route final abstract checks timing netlist equivalence def floorplan-check picture
 

@@ -20,11 +20,11 @@ export VERILOG_INCLUDE_DIRS = $(PROJECT_ROOT)/rtl/common
 # run-time copies: the Liberty without the 0.04 ns limit on its address and
 # mask pins, which no cell meets and which stops repair at the slow corner,
 # and the LEF with a gate area on each input, so the router protects them.
-PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/trg_channel/abstract
-PARTITION_GDS ?= $(PROJECT_ROOT)/build/trg_channel/final/trg_channel.gds
+PARTITION_VIEWS ?= $(or $(BUILD),$(PROJECT_ROOT)/build)/trg_channel/abstract
+PARTITION_GDS ?= $(or $(BUILD),$(PROJECT_ROOT)/build)/trg_channel/final/trg_channel.gds
 SRAM_NAME = sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
-VIEW_DIR = $(PROJECT_ROOT)/build/snowpack_trg/views
+VIEW_DIR = $(or $(BUILD),$(PROJECT_ROOT)/build)/snowpack_trg/views
 SRAM_LIB = $(VIEW_DIR)/$(SRAM_NAME).lib
 SRAM_LEF = $(VIEW_DIR)/$(SRAM_NAME).lef
 ifneq ($(words $(wildcard $(SRAM_LIB) $(SRAM_LEF))),2)
