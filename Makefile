@@ -40,39 +40,154 @@ $(1)-%:
 endef
 $(foreach step,$(STEPS),$(eval $(call level_step,$(step))))
 
+# Stage stamps
+# A stage's stamp holds the hash of its inputs: its settings and the files they
+# name, its scripts, and the hash of the stage before it. The stage reruns when
+# that hash changes, and first removes its own results and those of later stages.
+STAGES := synth floorplan place cts grt route final abstract
+STAMP_DIR := $(LEVEL_BUILD)/stamps
+FLOW_SCRIPTS = $(wildcard $(FLOW_HOME)/Makefile $(FLOW_HOME)/scripts/*.* $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/*.tcl)
+CONFIG_SETTINGS = $(shell sed -n 's/^export  *\([A-Za-z0-9_]*\).*/\1/p' $(LEVEL_CONFIG))
+
+# Stages of the settings that the stock flow's variables.yaml does not list
+# Any other unlisted setting counts for synthesis, so that a change to it
+# reruns the whole level.
+SETTING_STAGES := SCAN_ENABLE:floorplan SCAN_PREFIX:floorplan LEVEL_SDC:floorplan \
+  MIN_CLK_ROUTING_LAYER:floorplan SCAN_CHAINS:place SCAN_FIRST_CHAIN:place SCAN_IN:place \
+  SCAN_OUT:place SCAN_BUFFER:place SCAN_ENABLE_FANOUT:place TIE_PADDING_CELLS:place \
+  ANTENNA_RATIO_MARGIN:grt USE_FILL:final SDC_MODES:none EQUIVALENCE_CLOCKS:none \
+  EQUIVALENCE_CONSTANTS:none
+
+# Files and text each stage reads besides its settings
+STAGE_FILES_synth = $(SYNTH_SCRIPT) $(FLOW_SCRIPTS)
+STAGE_TEXT_synth = $(TOOL_VERSIONS)
+STAGE_FILES_final = $(FLOW_COMMON)/gds_pins.py $(FLOW_COMMON)/netlist.tcl
+STAGE_FILES_abstract = $(FLOW_COMMON)/abstract.tcl $(TYPICAL_LIB_FILES)
+STAGE_TEXT_abstract = corners $(ABSTRACT_CORNERS)
+
+# Results of each stage, which are removed before it runs
+STAGE_RESULTS_synth = $(LEVEL_RESULTS)/1_* $(LEVEL_RESULTS)/synth_stages $(LEVEL_BUILD)/synth
+STAGE_RESULTS_floorplan = $(LEVEL_RESULTS)/2_*
+STAGE_RESULTS_place = $(LEVEL_RESULTS)/3_*
+STAGE_RESULTS_cts = $(LEVEL_RESULTS)/4_*
+STAGE_RESULTS_grt = $(LEVEL_RESULTS)/5_1_* $(LEVEL_RESULTS)/route.guide
+STAGE_RESULTS_route = $(LEVEL_RESULTS)/5_2_* $(LEVEL_RESULTS)/5_3_* $(LEVEL_RESULTS)/5_route.*
+STAGE_RESULTS_final = $(LEVEL_RESULTS)/6_* $(FINAL_DIR)
+STAGE_RESULTS_abstract = $(LEVEL_BUILD)/abstract*
+
+# The result that shows each stage has run
+STAGE_DONE_synth = $(LEVEL_RESULTS)/1_synth.odb
+STAGE_DONE_floorplan = $(LEVEL_RESULTS)/2_floorplan.odb
+STAGE_DONE_place = $(LEVEL_RESULTS)/3_place.odb
+STAGE_DONE_cts = $(LEVEL_RESULTS)/4_cts.odb
+STAGE_DONE_grt = $(LEVEL_RESULTS)/5_1_grt.odb
+STAGE_DONE_route = $(LEVEL_RESULTS)/5_route.odb
+STAGE_DONE_final = $(FINAL_DIR)/$(DESIGN_NAME).gds
+STAGE_DONE_abstract = $(LEVEL_BUILD)/abstract/$(DESIGN_NAME).lef
+
+# Stage $(1) and the stages after it in list $(2)
+stages_from = $(if $(filter $(1),$(firstword $(2))),$(2),$(if $(2),$(call stages_from,$(1),$(wordlist 2,99,$(2)))))
+stage_before = $(lastword $(filter-out $(call stages_from,$(1),$(STAGES)),$(STAGES)))
+quote = '$(subst ','\'',$(1))'
+
+# Hash of stage $(1), computed once a make run
+stage_hash_command = $(PYTHON3) $(FLOW_COMMON)/stage_hash.py --stage $(1) \
+  --previous '$(if $(call stage_before,$(1)),$(call stage_hash,$(call stage_before,$(1))))' \
+  --variables $(FLOW_HOME)/scripts/variables.yaml --own '$(SETTING_STAGES)' \
+  --root $(CURDIR) --build $(BUILD) --env PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(foreach file,$(STAGE_FILES_$(1)),--file $(file)) --text $(call quote,$(STAGE_TEXT_$(1))) \
+  $(foreach name,$(CONFIG_SETTINGS),$(call quote,$(name)=$($(name))))
+stage_hash = $(or $(STAGE_HASH_$(1)),$(eval STAGE_HASH_$(1) := $$(shell $$(call stage_hash_command,$(1))))$(if \
+  $(STAGE_HASH_$(1)),$(STAGE_HASH_$(1)),$(error $(1): can't hash the inputs of $(LEVEL))))
+stage_stamp = $(if $(wildcard $(STAMP_DIR)/$(1).hash),$(file < $(STAMP_DIR)/$(1).hash))
+stage_current = $(and $(wildcard $(STAGE_DONE_$(1))),$(filter $(call stage_hash,$(1)),$(call stage_stamp,$(1))))
+stage_due = $(if $(call stage_current,$(1)),,FORCE)
+stage_reason = $(if $(filter $(call stage_before,$(1)),$(STAGES_RUN)),the stage before it ran,$(if $(call stage_stamp,$(1)),$(if $(filter $(call stage_hash,$(1)),$(call stage_stamp,$(1))),$(if \
+  $(wildcard $(STAGE_DONE_$(1))),the stage before it ran,its result is missing),its inputs changed),it has no stamp))
+
+# Start stage $(1): say why, and remove its results and those of later stages
+define stage_start
+	$(eval STAGES_RUN += $(1))
+	@echo "$(1): $(LEVEL): $(call stage_reason,$(1)); running from $(1)"
+	@rm -rf $(foreach stage,$(call stages_from,$(1),$(STAGES)),$(STAGE_RESULTS_$(stage)) $(STAMP_DIR)/$(stage).hash)
+endef
+
+# Finish stage $(1): write its stamp
+define stage_finish
+	@mkdir -p $(STAMP_DIR)
+	@echo $(call stage_hash,$(1)) > $(STAMP_DIR)/$(1).hash
+	@echo "$(1): $(LEVEL): stamp $(call stage_hash,$(1))"
+endef
+
+.PHONY: FORCE inputs
+FORCE:
+
+# Print the inputs of a stage, with their hashes
+inputs:
+	@$(call stage_hash_command,$(or $(STAGE),synth)) --explain
+
+.SECONDEXPANSION:
+
 # Synthesis
 SYNTH_NETLIST := $(LEVEL_RESULTS)/1_2_yosys.v
-$(SYNTH_NETLIST): $(VERILOG_FILES) $(SDC_FILE) $(LEVEL_CONFIG) tools/synth.tcl
+
+$(STAMP_DIR)/synth.hash: $$(call stage_due,synth)
+	$(call stage_start,synth)
 	@test -n "$(VERILOG_FILES)" || { echo "synth: no RTL for $(LEVEL)"; exit 1; }
-	rm -rf $(LEVEL_RESULTS)/synth_stages
-	$(call synthesize,$@,$(LEVEL_RESULTS)/synth_stages,$(LEVEL_REPORTS))
+	$(call synthesize,$(SYNTH_NETLIST),$(LEVEL_RESULTS)/synth_stages,$(LEVEL_REPORTS))
 	cp $(SDC_FILE) $(LEVEL_RESULTS)/1_2_yosys.sdc
 	mkdir -p $(LEVEL_BUILD)/synth
-	cp $@ $(LEVEL_BUILD)/synth/$(DESIGN_NAME).v
-
-$(LEVEL_RESULTS)/1_synth.odb: $(SYNTH_NETLIST)
+	cp $(SYNTH_NETLIST) $(LEVEL_BUILD)/synth/$(DESIGN_NAME).v
 	$(layout) do-1_synth
+	$(call stage_finish,synth)
 
-.PHONY: synth floorplan place cts grt route final
-synth: $(LEVEL_RESULTS)/1_synth.odb
+# Floorplan to global route
+# The stock flow's do- targets run a stage without looking at dates, which
+# leaves the choice to the stamps.
+$(STAMP_DIR)/floorplan.hash: $(STAMP_DIR)/synth.hash $$(call stage_due,floorplan)
+	$(call stage_start,floorplan)
+	$(layout) do-floorplan
+	$(call stage_finish,floorplan)
 
-floorplan place cts grt route: synth
-	$(layout) $@
+$(STAMP_DIR)/place.hash: $(STAMP_DIR)/floorplan.hash $$(call stage_due,place)
+	$(call stage_start,place)
+	$(layout) do-place
+	$(call stage_finish,place)
+
+$(STAMP_DIR)/cts.hash: $(STAMP_DIR)/place.hash $$(call stage_due,cts)
+	$(call stage_start,cts)
+	$(layout) do-cts
+	$(call stage_finish,cts)
+
+$(STAMP_DIR)/grt.hash: $(STAMP_DIR)/cts.hash $$(call stage_due,grt)
+	$(call stage_start,grt)
+	$(layout) do-grt
+	$(call stage_finish,grt)
+
+# Detailed route and fill cells
+$(STAMP_DIR)/route.hash: $(STAMP_DIR)/grt.hash $$(call stage_due,route)
+	$(call stage_start,route)
+	$(layout) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call stage_finish,route)
 
 # Final layout, its GDS with pins drawn, and its netlist
 FINAL_DIR := $(LEVEL_BUILD)/final
 PYTHON ?= $(or $(PYTHON_EXE),python3)
+PYTHON3 ?= python3
 
-final: synth
-	$(layout) finish
+$(STAMP_DIR)/final.hash: $(STAMP_DIR)/route.hash $$(call stage_due,final)
+	$(call stage_start,final)
+	$(layout) do-finish do-gds
 	mkdir -p $(FINAL_DIR)
 	cp $(LEVEL_RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN_NAME).def
 	$(PYTHON) $(FLOW_COMMON)/gds_pins.py $(LEVEL_RESULTS)/6_final.gds $(FINAL_DIR)/$(DESIGN_NAME).gds
 	NETLIST_DB=$(LEVEL_RESULTS)/6_final.odb NETLIST_FILE=$(FINAL_DIR)/$(DESIGN_NAME).v \
 	  $(pnr_session) $(FLOW_COMMON)/netlist.tcl
+	$(call stage_finish,final)
 
-$(LEVEL_RESULTS)/6_final.odb:
-	$(MAKE) --no-print-directory LEVEL=$(LEVEL) final
+.PHONY: synth floorplan place cts grt route final
+synth floorplan place cts grt route final: $(STAMP_DIR)/$$@.hash
+	@echo "$@: $(LEVEL) is current"
 
 # Picture of the final layout
 # The full-colour image is reduced to 32 colours, which keeps it under 300 kB.
@@ -89,27 +204,43 @@ picture:
 
 # Abstract of the final level, or of an earlier stage, one session a corner
 # Views of an earlier stage go to a folder of their own, so that the top
-# never reads them by mistake.
+# never reads them by mistake. Only the final level's views have a stamp.
 ABSTRACT_SOURCE ?= 6_final
 ABSTRACT_CORNERS ?= slow typical fast
 TYPICAL_LIB_FILES ?= $(KIT_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 ABSTRACT_DIR := $(LEVEL_BUILD)/abstract$(if $(filter-out 6_final,$(ABSTRACT_SOURCE)),_$(ABSTRACT_SOURCE))
+ABSTRACT_SOURCE_STAGE := $(firstword $(foreach pair,5_1:grt 1_:synth 2_:floorplan 3_:place 4_:cts 5_:route 6_:final,\
+  $(if $(filter $(firstword $(subst :, ,$(pair)))%,$(ABSTRACT_SOURCE)),$(lastword $(subst :, ,$(pair))))))
 
-.PHONY: abstract
-abstract: $(LEVEL_RESULTS)/$(ABSTRACT_SOURCE).odb
+define write_abstract
 	mkdir -p $(ABSTRACT_DIR)
 	grep -v set_driving_cell $(LEVEL_SDC) > $(ABSTRACT_DIR)/$(DESIGN_NAME).sdc
 	for corner in $(ABSTRACT_CORNERS); do \
 	  libs=$$(case $$corner in slow) echo "$(SLOW_LIB_FILES)";; fast) echo "$(FAST_LIB_FILES)";; *) echo "$(TYPICAL_LIB_FILES)";; esac); \
 	  lef=$$([ $$corner = slow ] && echo $(ABSTRACT_DIR)/$(DESIGN_NAME).lef); \
-	  ABSTRACT_CORNER=$$corner ABSTRACT_LIB_FILES="$$libs" ABSTRACT_DB=$< ABSTRACT_LEF="$$lef" \
+	  ABSTRACT_CORNER=$$corner ABSTRACT_LIB_FILES="$$libs" ABSTRACT_DB=$(LEVEL_RESULTS)/$(ABSTRACT_SOURCE).odb ABSTRACT_LEF="$$lef" \
 	  ABSTRACT_SDC=$(ABSTRACT_DIR)/$(DESIGN_NAME).sdc ABSTRACT_DIR=$(ABSTRACT_DIR) \
 	    $(pnr_session) $(FLOW_COMMON)/abstract.tcl 2>&1 | tee $(ABSTRACT_DIR)/$$corner.log || exit 1; \
 	done
 	ls -l $(ABSTRACT_DIR)
+endef
 
-$(LEVEL_RESULTS)/3_place.odb:
-	$(MAKE) --no-print-directory LEVEL=$(LEVEL) place
+$(STAMP_DIR)/abstract.hash: $(STAMP_DIR)/final.hash $$(call stage_due,abstract)
+	$(call stage_start,abstract)
+	$(write_abstract)
+	$(call stage_finish,abstract)
+
+.PHONY: abstract early-abstract
+ifeq ($(ABSTRACT_SOURCE),6_final)
+abstract: $(STAMP_DIR)/abstract.hash
+	@echo "abstract: $(LEVEL) is current"
+else
+abstract: early-abstract
+endif
+
+early-abstract: $(ABSTRACT_SOURCE_STAGE)
+	@test -f $(LEVEL_RESULTS)/$(ABSTRACT_SOURCE).odb || { echo "abstract: no $(ABSTRACT_SOURCE).odb"; exit 1; }
+	$(write_abstract)
 
 # Checks of the placed level in every mode
 CHECK_DB ?= $(LEVEL_RESULTS)/3_place.odb
@@ -148,8 +279,7 @@ netlist:
 	NETLIST_DB=$(NETLIST_DB) NETLIST_FILE=$(NETLIST) $(pnr_session) $(FLOW_COMMON)/netlist.tcl
 
 equivalence: netlist
-	@stale=$$(find $(VERILOG_FILES) -newer $(SYNTH_NETLIST) | head -1); \
-	  test -z "$$stale" || { echo "equivalence: $$stale is newer than the netlist; run the flow first"; exit 1; }
+	@test -n "$(call stage_current,synth)" || { echo "equivalence: synthesis of $(LEVEL) is not current; run the flow first"; exit 1; }
 	$(call prove_equal,$(NETLIST),$(LEVEL_BUILD)/equivalence)
 
 # DEF of a stage, for checks that read DEF
