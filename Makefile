@@ -30,7 +30,7 @@ help:
 	@echo "Levels: $(LEVELS)"
 	@echo "Steps:  $(STEPS)"
 	@echo "Run a step as 'make STEP-LEVEL' (make place-trg_channel), or 'make STEP LEVEL=...'."
-	@echo "Also:   make ci-flow, make test"
+	@echo "Also:   make signoff, make ci-flow, make test"
 
 # Run a step of a named level
 define level_step
@@ -318,3 +318,45 @@ scan-shift:
 
 four-state:
 	tools/four_state.sh
+
+# Whole sign-off of every level, then the project's own checks of the layouts
+# Every step runs even when one before it fails, so that one run shows all
+# that is open. Steps run one at a time, as a whole sign-off run takes most of
+# the machine and the top reads the partition's views.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_LOGS := $(BUILD)/signoff_steps
+SIGNOFF_STEPS ?= final-trg_channel+abstract-trg_channel final-snowpack_trg+abstract-snowpack_trg \
+  signoff-run-trg_channel signoff-run-snowpack_trg scan-shift four-state \
+  floorplan-check-trg_channel floorplan-check-snowpack_trg flat-timing idle-ratio read-latency
+
+.PHONY: signoff
+signoff:
+	@if [ -n "$$CI" ]; then echo "signoff: runs outside CI only, since a whole run takes hours"; exit 1; fi
+	@rm -rf $(SIGNOFF_LOGS)
+	@passed=(); failed=(); \
+	for step in $(SIGNOFF_STEPS); do \
+	  mkdir -p $(SIGNOFF_LOGS); log=$(SIGNOFF_LOGS)/$$step.log; \
+	  echo "signoff: $$step, log $$log"; start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory -j1 $${step//+/ } 2>&1 | tee $$log; then \
+	    passed+=("$$step"); echo "signoff: $$step passed in $$((SECONDS - start)) s"; \
+	  else \
+	    verdict=$$(grep -o '^SIGNOFF [A-Z]*' $$log | tail -n 1); \
+	    failed+=("$$step$${verdict:+ ($$verdict)}"); echo "signoff: $$step FAILED in $$((SECONDS - start)) s"; \
+	  fi; \
+	done; \
+	echo "signoff: summary"; \
+	for step in "$${passed[@]}"; do echo "signoff: passed: $$step"; done; \
+	for step in "$${failed[@]}"; do echo "signoff: failed: $$step"; done; \
+	echo "$${#passed[@]} passed, $${#failed[@]} failed"; \
+	[ $${#failed[@]} -eq 0 ]
+
+# One whole sign-off run of a level, which passes on SIGNOFF PASS alone
+# The configurations name build/, so a run from another build folder would
+# judge other layouts than the ones just built.
+.PHONY: signoff-run-%
+signoff-run-%:
+	@test "$(BUILD)" = "$(CURDIR)/build" || { echo "signoff-run: the configurations read $(CURDIR)/build, not $(BUILD)"; exit 1; }
+	@mkdir -p $(SIGNOFF_LOGS)
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) | tee $(SIGNOFF_LOGS)/signoff_$*.out
+	@verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/signoff_$*.out); \
+	  [[ "$$verdict" == "SIGNOFF PASS" ]] || { echo "signoff-run: $* ends with '$$verdict', not SIGNOFF PASS"; exit 1; }
