@@ -30,7 +30,7 @@ help:
 	@echo "Levels: $(LEVELS)"
 	@echo "Steps:  $(STEPS)"
 	@echo "Run a step as 'make STEP-LEVEL' (make place-trg_channel), or 'make STEP LEVEL=...'."
-	@echo "Also:   make signoff, make ci-flow, make test"
+	@echo "Also:   make signoff, make handoff, make ci-flow, make test"
 
 # Run a step of a named level
 define level_step
@@ -360,3 +360,54 @@ signoff-run-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) | tee $(SIGNOFF_LOGS)/signoff_$*.out
 	@verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/signoff_$*.out); \
 	  [[ "$$verdict" == "SIGNOFF PASS" ]] || { echo "signoff-run: $* ends with '$$verdict', not SIGNOFF PASS"; exit 1; }
+
+# Hand-off views of every level
+# The SPEF comes from the whole sign-off run, which must have read the same
+# GDS. The SDC of each mode is written out whole by a layout session.
+HANDOFF_LEVELS := trg_channel snowpack_trg
+HANDOFF_DIR = $(BUILD)/handoff/$(LEVEL)
+HANDOFF_MODES ?= $(filter-out flow,$(SDC_MODES))
+SIGNOFF_DIR ?= $(CURDIR)/build/signoff
+SPEF_CORNERS := slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95
+HANDOFF_COPIES = $(FINAL_DIR)/$(DESIGN_NAME).gds=$(DESIGN_NAME).gds \
+  $(LEVEL_BUILD)/abstract/$(DESIGN_NAME).lef=$(DESIGN_NAME).lef \
+  $(foreach corner,slow typical fast,$(LEVEL_BUILD)/abstract/$(DESIGN_NAME)_$(corner).lib=$(DESIGN_NAME)_$(corner).lib) \
+  $(FINAL_DIR)/$(DESIGN_NAME).v=$(DESIGN_NAME).v \
+  $(foreach pair,$(SPEF_CORNERS),$(SIGNOFF_DIR)/$(LEVEL)/parasitics/$(lastword $(subst :, ,$(pair))).spef=$(DESIGN_NAME)_$(firstword $(subst :, ,$(pair))).spef)
+
+.PHONY: handoff handoff-% level-handoff
+handoff:
+	@failed=0; for level in $(HANDOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level level-handoff || failed=1; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "handoff: FAILED, see the missing views above"; exit 1; }
+
+handoff-%:
+	$(MAKE) --no-print-directory LEVEL=$* level-handoff
+
+level-handoff:
+	@echo "handoff: $(LEVEL) into $(HANDOFF_DIR)"
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	@missing=0; \
+	$(foreach stage,final abstract,$(if $(call stage_current,$(stage)),,\
+	  echo "handoff: $(LEVEL): $(stage) is not current; run make $(stage)-$(LEVEL)"; missing=1;)) \
+	for pair in $(HANDOFF_COPIES); do \
+	  source=$${pair%%=*}; \
+	  if [ -s $$source ]; then cp $$source $(HANDOFF_DIR)/$${pair#*=}; \
+	  else echo "handoff: $(LEVEL): missing $$source"; missing=1; fi; \
+	done; \
+	report=$(SIGNOFF_DIR)/$(LEVEL)/report.json; \
+	if [ ! -s $$report ]; then echo "handoff: $(LEVEL): missing $$report"; missing=1; \
+	elif [ -s $(HANDOFF_DIR)/$(DESIGN_NAME).gds ]; then \
+	  gds=$$(sha256sum < $(HANDOFF_DIR)/$(DESIGN_NAME).gds | cut -d' ' -f1); \
+	  grep -q $$gds $$report || { echo "handoff: $(LEVEL): $$report names another GDS, so its SPEF is not of this layout"; missing=1; }; \
+	fi; \
+	for mode in $(HANDOFF_MODES); do \
+	  sdc=$(dir $(LEVEL_CONFIG))$$mode.sdc; test -f $$sdc || sdc=$(LEVEL_SDC); \
+	  out=$(HANDOFF_DIR)/$(DESIGN_NAME)_$$mode.sdc; \
+	  SDC_MODE=$$mode SDC_SOURCE=$$sdc SDC_DB=$(LEVEL_RESULTS)/6_final.odb SDC_OUT=$$out \
+	    $(pnr_session) $(FLOW_COMMON)/write_sdc.tcl > $(LEVEL_BUILD)/handoff_$$mode.log 2>&1; \
+	  [ -s $$out ] || { echo "handoff: $(LEVEL): no SDC in mode $$mode, see $(LEVEL_BUILD)/handoff_$$mode.log"; missing=1; }; \
+	done; \
+	stat -c '%12s  %n' $(HANDOFF_DIR)/* 2>/dev/null | sed 's|^|handoff: |'; \
+	[ $$missing -eq 0 ] || { echo "handoff: $(LEVEL) is incomplete"; exit 1; }
