@@ -93,11 +93,60 @@ levels, the partition's flow through global placement with its checks,
 equivalence of that netlist to the RTL, the floorplan and scan check, the
 top's placement, and the early constraint check of both levels.
 
+A flow stage reruns when the content of its inputs changes: the settings in
+the level's `config.mk` and the files they name, the hooks and the scripts
+they source, the constraints, the RTL, the partition's views at the top, and
+the tool versions. A changed date alone reruns nothing. A stage that reruns
+removes its own results and those of every later stage first. What each
+stage's hash covers is described in `flow/common/README.rst`, and
+`make inputs LEVEL=trg_channel STAGE=place` prints it. You can move the whole
+build with `BUILD` on the command line, as in
+`make BUILD=/var/cache/snowpack/mk_build final-trg_channel`.
+
+To rebuild every level and sign it off:
+
+    make signoff
+
+This takes the partition to GDS and writes its abstract views (one session a
+corner), then does the same for the top. It then runs the sign-off command
+whole on the partition and then on the top (`-j 8`, one run at a time), the
+scan shift and four-state simulations, the floorplan check of both levels,
+and the flat timing, idle power ratio and read latency checks. Every step
+runs even when an earlier one fails. Each step's log goes to
+`build/signoff_steps/`, and the run ends with the steps that passed and
+failed and exits non-zero if any failed. A sign-off run counts as passed only
+on `SIGNOFF PASS`, so `SIGNOFF OPEN` counts as failed. The sign-off
+configurations read `build/`, so the sign-off runs refuse any other `BUILD`.
+A whole run takes well over an hour and is not part of CI.
+
+To collect the hand-off views after a sign-off:
+
+    make handoff
+
+It writes the views of each level into `build/handoff/LEVEL/` and lists them
+with their sizes:
+
+| View | Files | Source |
+| --- | --- | --- |
+| Layout | `LEVEL.gds` | `build/LEVEL/final`, with pins on the drawing datatype |
+| Abstract | `LEVEL.lef` | `build/LEVEL/abstract` |
+| Timing models | `LEVEL_slow.lib`, `LEVEL_typical.lib`, `LEVEL_fast.lib` | `build/LEVEL/abstract` |
+| Netlist | `LEVEL.v` | `build/LEVEL/final`, without taps, fill and decap |
+| Parasitics | `LEVEL_slow.spef`, `LEVEL_typical.spef`, `LEVEL_fast.spef` | the sign-off run's `build/signoff/LEVEL/parasitics` (`ss_100C_1v60`, `tt_025C_1v80`, `ff_n40C_1v95`) |
+| Constraints | `LEVEL_func.sdc`, `LEVEL_shift.sdc` | each mode's constraints read on the final layout and written out whole |
+
+The target fails if a view is missing, if the final layout or the abstract
+views are not current with their inputs, or if the sign-off run's report
+names a GDS other than the one handed off, since its SPEF would then be of
+another layout. `make handoff-LEVEL` collects one level.
+
 Other targets:
 
 | Target | Does |
 | --- | --- |
 | `make STEP-LEVEL` | A flow step of a level: `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `abstract`, `checks`, `timing`, `netlist`, `equivalence`, `def`, `floorplan-check`, `picture` |
+| `make signoff` | Every level rebuilt, signed off whole and checked, with a summary |
+| `make handoff` | The hand-off views of both levels in `build/handoff/` |
 | `make ci-flow` | The partition through global placement, with its checks |
 | `make scan-shift` | Shift through every chain of both routed netlists (about 22 minutes) |
 | `make four-state` | Four-state simulation of the RTL through both resets |
