@@ -230,7 +230,7 @@ Failure on bad inputs
    * - Partition parasitics folder without the SPEF
      - ``FAIL, missing file .../ss_100C_1v60.spef``
    * - Partition netlist of the new layout with the old SPEF
-     - 7,260 loaded nets without parasitics, 6,516 partly annotated,
+     - 744 loaded nets without parasitics, 6,516 partly annotated,
        16,722 loads not joined to their drivers, setup -7.963 ns, ``FAIL``
    * - The target's defaults, before the sign-off command has written
        parasitics under ``build/signoff``

@@ -117,15 +117,20 @@ with_output_to_variable annotation { report_parasitic_annotation -report_unannot
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
     ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     lappend flat(faults) "unparsed annotation report"
-    puts $annotation
     set unannotated 0
     set partial 0
 }
 set loaded {}
 set unloaded 0
+set listed_partial 0
+set section ""
 foreach line [split $annotation "\n"] {
     set name [string trim $line]
-    if {$name eq "" || [string match Found* $name]} continue
+    if {[regexp {^Found \d+ (unannotated|partially)} $name -> section] || $name eq ""} continue
+    if {$section eq "partially"} {
+        incr listed_partial
+        continue
+    }
     set pin [get_pins -quiet $name]
     if {![llength $pin]} {
         set pin [get_ports -quiet $name]
@@ -149,6 +154,9 @@ foreach line [split $annotation "\n"] {
     }
 }
 puts "flat_timing: parasitics: $unannotated drivers unannotated ($unloaded without a load), $partial partly annotated"
+if {$unloaded + [llength $loaded] != $unannotated || $listed_partial != $partial} {
+    lappend flat(faults) "the annotation report's lists do not match its counts"
+}
 if {[llength $loaded]} {
     lappend flat(faults) "[llength $loaded] loaded nets without parasitics"
     puts "flat_timing: loaded nets without parasitics:"
@@ -158,8 +166,8 @@ if {[llength $loaded]} {
 }
 if {$partial} {
     lappend flat(faults) "$partial drivers with partial parasitics"
-    puts $annotation
 }
+puts $annotation
 
 # Summarize the worst path of a full report: slack, ends and clock latencies
 proc path_summary {report} {
