@@ -1,0 +1,95 @@
+#!/usr/bin/env bash
+# Bench run of the final netlists in Poppy, with activity
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+test_name=""
+from_ns=0
+top_netlist=build/snowpack_trg/final/snowpack_trg.v
+partition_netlist=build/trg_channel/final/trg_channel.v
+out=$PWD/build/gate_activity
+threads=1
+while [ $# -gt 0 ]; do
+    case "$1" in
+        --test) test_name=$2; shift 2 ;;
+        --from-ns) from_ns=$2; shift 2 ;;
+        --top-netlist) top_netlist=$2; shift 2 ;;
+        --partition-netlist) partition_netlist=$2; shift 2 ;;
+        --out) out=$2; shift 2 ;;
+        --threads) threads=$2; shift 2 ;;
+        *) echo "gate_activity: unknown option $1" >&2; exit 2 ;;
+    esac
+done
+limit=${GATE_ACTIVITY_LIMIT:-1800}
+design=designs/snowpack_trg.json
+cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+
+fail() {
+    echo "gate_activity: $test_name: FAIL: $*"
+    exit 1
+}
+
+[ -n "$test_name" ] || { echo "gate_activity: FAIL: no --test given"; exit 1; }
+command -v poppy > /dev/null || fail "poppy is not on PATH"
+for file in "$top_netlist" "$partition_netlist" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$sram" "$design"; do
+    [ -s "$file" ] || fail "missing $file"
+done
+
+# Find the run and the clock period in the design description
+entry=$(python3 -c "import json, sys; print(next((e for e in json.load(open('$design'))['bench']['plusargs'] if e.split()[0] == '+test=$test_name'), ''))")
+[ -n "$entry" ] || fail "no run +test=$test_name in $design"
+period=$(python3 -c "import json; print(json.load(open('$design'))['clocks'][0]['period_ns'])")
+mapfile -t bench < <(python3 -c "import json; print('\n'.join(json.load(open('$design'))['bench']['files']))")
+
+# Copy the kit's models for the netlists
+# Every register output changes 1 ns after its edge, as in the scan shift
+# simulation, so that no register takes its neighbour's new value where their
+# clock leaves settle in different steps. The cells also lose `celldefine,
+# because poppy writes no activity inside a cell module, and the power
+# report takes each cell's activity from its own pins.
+models=$out/models_$test_name
+mkdir -p "$models"
+sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' "$sram" > "$models/sram.v"
+sed -E 's/^( *)buf +buf0 +\(Q +, +buf_Q +\);/\1assign #1 Q = buf_Q;/; s/^( *)not +not[0-9] +\(Q_N +, +buf_Q +\);/\1assign #1 Q_N = ~buf_Q;/; /`(end)?celldefine/d' \
+    "$cells/sky130_fd_sc_hd.v" > "$models/cells.v"
+grep -q 'assign #1 Q = buf_Q;' "$models/cells.v" || fail "register outputs not found in the cell models"
+! grep -q 'celldefine' "$models/cells.v" || fail "celldefine left in the cell models"
+
+# List the models, both netlists and the bench
+files=$out/$test_name.f
+{
+    echo "-DFUNCTIONAL"
+    echo "-DUNIT_DELAY="
+    echo "--timescale 1ns/1ps"
+    echo "+incdir+tb"
+    echo "$cells/primitives.v"
+    echo "$models/cells.v"
+    echo "$models/sram.v"
+    echo "$top_netlist"
+    echo "$partition_netlist"
+    printf '%s\n' "${bench[@]}"
+} > "$files"
+
+# Run from random register contents, with activity of the design from the window's start
+log=$out/$test_name.log
+saif=$out/$test_name.saif
+rm -f "$log" "$saif"
+from_ps=$(python3 -c "print(round($from_ns * 1000))")
+echo "gate_activity: $test_name: running $entry on $(basename "$top_netlist") and $(basename "$partition_netlist"), activity from $from_ns ns"
+start=$SECONDS
+# shellcheck disable=SC2086
+timeout "$limit" poppy sim -f "$files" --top snowpack_trg_tb --seed 1 -initreg random:1 --threads "$threads" \
+    --activity "$saif" --activity-scope snowpack_trg_tb.dut --activity-from "$from_ps" \
+    $entry +period_ns="$period" > "$log" 2>&1
+code=$?
+grep '^FIGURE' "$log" | sed "s/^/gate_activity: $test_name: /"
+echo "gate_activity: $test_name: exit $code in $((SECONDS - start)) s"
+if [ $code -ne 0 ] || ! grep -q '^BENCH PASS' "$log" || grep -q 'BENCH FAIL' "$log"; then
+    grep -m 5 'MISMATCH\|BENCH FAIL\|rror' "$log" | sed "s/^/gate_activity: $test_name: /"
+    fail "the run failed (exit $code, 124 is the time limit), see $log"
+fi
+[ -s "$saif" ] || fail "no activity written to $saif"
+duration=$(grep -m 1 -o '(DURATION [0-9]*)' "$saif" | tr -dc 0-9)
+[ "${duration:-0}" -gt 0 ] || fail "the activity in $saif covers no time"
+echo "gate_activity: $test_name: PASS, activity over $((duration / 1000)) ns in $saif"
