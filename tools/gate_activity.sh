@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 test_name=""
-from_ns=0
+from_ns=""
 top_netlist=build/snowpack_trg/final/snowpack_trg.v
 partition_netlist=build/trg_channel/final/trg_channel.v
 out=$PWD/build/gate_activity
@@ -71,23 +71,31 @@ files=$out/$test_name.f
     printf '%s\n' "${bench[@]}"
 } > "$files"
 
-# Run from random register contents, with activity of the design from the window's start
+# Run from random register contents, with activity of the design from --from-ns if given
 log=$out/$test_name.log
 saif=$out/$test_name.saif
 rm -f "$log" "$saif"
-from_ps=$(python3 -c "print(round($from_ns * 1000))")
-echo "gate_activity: $test_name: running $entry on $(basename "$top_netlist") and $(basename "$partition_netlist"), activity from $from_ns ns"
+activity=()
+if [ -n "$from_ns" ]; then
+    activity=(--activity "$saif" --activity-scope snowpack_trg_tb.dut --activity-from "$(python3 -c "print(round($from_ns * 1000))")")
+    echo "gate_activity: $test_name: running $entry on $(basename "$top_netlist") and $(basename "$partition_netlist"), activity from $from_ns ns"
+else
+    echo "gate_activity: $test_name: running $entry on $(basename "$top_netlist") and $(basename "$partition_netlist"), no activity"
+fi
 start=$SECONDS
 # shellcheck disable=SC2086
 timeout "$limit" poppy sim -f "$files" --top snowpack_trg_tb --seed 1 -initreg random:1 --threads "$threads" \
-    --activity "$saif" --activity-scope snowpack_trg_tb.dut --activity-from "$from_ps" \
-    $entry +period_ns="$period" > "$log" 2>&1
+    "${activity[@]}" $entry +period_ns="$period" > "$log" 2>&1
 code=$?
 grep '^FIGURE' "$log" | sed "s/^/gate_activity: $test_name: /"
 echo "gate_activity: $test_name: exit $code in $((SECONDS - start)) s"
 if [ $code -ne 0 ] || ! grep -q '^BENCH PASS' "$log" || grep -q 'BENCH FAIL' "$log"; then
     grep -m 5 'MISMATCH\|BENCH FAIL\|rror' "$log" | sed "s/^/gate_activity: $test_name: /"
     fail "the run failed (exit $code, 124 is the time limit), see $log"
+fi
+if [ -z "$from_ns" ]; then
+    echo "gate_activity: $test_name: PASS"
+    exit 0
 fi
 [ -s "$saif" ] || fail "no activity written to $saif"
 duration=$(grep -m 1 -o '(DURATION [0-9]*)' "$saif" | tr -dc 0-9)
