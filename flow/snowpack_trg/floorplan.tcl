@@ -3,8 +3,8 @@
 # Plan
 set west_strip 20.0
 set partition_channel 40.0
-set bank_gap 60.0
-set east_strip 40.0
+set bank_gap 100.0
+set east_strip 60.0
 set edge_channel 40.0
 set write_channel 80.0
 set read_channel 80.0
@@ -129,7 +129,7 @@ dict for {index inst} $banks {
 # placer fills the mouth with logic and repair buffers, whose pins take the
 # horizontal tracks that those nets need. A hard blockage keeps the first
 # stretch of each channel for wires alone.
-set mouth_depth [expr {[info exists ::env(MOUTH_DEPTH)] ? $::env(MOUTH_DEPTH) : 40.0}]
+set mouth_depth [expr {[info exists ::env(MOUTH_DEPTH)] ? $::env(MOUTH_DEPTH) : 80.0}]
 set previous_top $core_bottom
 foreach top [concat $tops [list $core_top]] {
     set bottom [expr {$previous_top == $core_bottom ? $core_bottom : $previous_top}]

@@ -56,20 +56,29 @@ foreach lef $::env(ADDITIONAL_LEFS) {
     }
 }
 set dbu [$block getDbUnitsPerMicron]
-# Place each diode just beyond the macros' 5 um halo
-set halo_x 5.0
+# Place each diode just beyond the macros' 5 um halo, on its pin's edge
+# A sample input's diode goes into the strip west of the stack, since one on
+# the east edge drew the net across the whole partition.
+set halo [expr {round(5.0 * $dbu)}]
+set diode_width [$diode_master getWidth]
 set diodes 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "trg_channel"} continue
-    set east [[$inst getBBox] xMax]
+    set box [$inst getBBox]
+    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
     foreach pin $exposed {
         set iterm [$inst findITerm $pin]
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
         lassign [$iterm getAvgXY] found x y
+        if {$x < $middle} {
+            set diode_x [expr {[$box xMin] - $halo - $diode_width}]
+        } else {
+            set diode_x [expr {[$box xMax] + $halo}]
+        }
         set diode [odb::dbInst_create $block $diode_master "[$inst getName]_[regsub -all {[\[\]]} $pin _]diode"]
         [$diode findITerm DIODE] connect $net
-        $diode setLocation [expr {$east + round($halo_x * $dbu)}] [expr {$y - $y % round(2.72 * $dbu)}]
+        $diode setLocation $diode_x [expr {$y - $y % round(2.72 * $dbu)}]
         $diode setPlacementStatus PLACED
         incr diodes
     }

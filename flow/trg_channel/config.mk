@@ -32,10 +32,11 @@ export SYNTH_DONT_USE = sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* \
 export SYNTH_KEEP_CELLS = sky130_fd_sc_hd__sdlclkp*
 
 # Floorplan
-# The core holds the synthesized cells at 52% and the die is 2:1, as derived in
-# the run record on synthesis and outline. The outline stays fixed for the top.
-export DIE_AREA = 0 0 505.92 252.96
-export CORE_AREA = 3.68 2.72 501.86 250.24
+# The core holds the routed partition's standard cells at 52% and the die is
+# 2:1, as derived in the specification's floorplan section. The outline stays
+# fixed for the top.
+export DIE_AREA = 0 0 582.08 291.04
+export CORE_AREA = 3.68 2.72 577.76 288.32
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl

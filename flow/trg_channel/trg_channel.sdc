@@ -47,7 +47,13 @@ if {$mode eq "func"} {
 
 # Drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
-set_load 0.010 [all_outputs]
+
+# Size the output drivers for the top's wires
+# The longest net that a partition output drives at the top carries about
+# 40 fF, and the top holds every pin to 0.5 ns of slew. Each output is sized
+# for that load with 0.1 ns left for the top's wire.
+set_load 0.040 [all_outputs]
+set_max_transition 0.4 [all_outputs]
 
 # Budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl
