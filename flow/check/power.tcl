@@ -1,0 +1,46 @@
+# Power of the final netlists over one run's activity
+
+# Read the typical views and both netlists
+foreach lef $::env(POWER_LEFS) {
+    read_lef $lef
+}
+foreach lib $::env(POWER_LIBERTY) {
+    read_liberty $lib
+}
+read_verilog $::env(POWER_TOP_NETLIST)
+read_verilog $::env(POWER_PARTITION_NETLIST)
+
+# Keep the hierarchy, so that the partition's parasitics and activity land in each instance
+link_design -hier snowpack_trg
+set run $::env(POWER_RUN)
+puts "power: $run: linked [llength [get_cells -hierarchical *]] instances"
+
+# Time the built tree in func
+set ::sdc_mode func
+set ::clock_tree_built 1
+read_sdc $::env(POWER_SDC)
+set_propagated_clock [all_clocks]
+
+# Read the top's parasitics, then the partition's into each instance
+read_spef $::env(POWER_TOP_SPEF)
+set partitions [get_cells -filter "ref_name =~ trg_channel*" *]
+if {[llength $partitions] != 4} {
+    puts "power: $run: FAIL found [llength $partitions] partition instances, expected 4"
+    exit 1
+}
+foreach partition $partitions {
+    read_spef -path [get_full_name $partition] $::env(POWER_PARTITION_SPEF)
+}
+puts "power: $run: nets [llength [get_nets -hierarchical *]]"
+report_parasitic_annotation
+
+# Annotate the run's activity
+read_saif -scope $::env(POWER_SAIF_SCOPE) $::env(POWER_SAIF)
+report_activity_annotation
+
+# Report power by group, then the banks alone
+report_power -digits 6
+set banks [get_cells -hierarchical -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8" *]
+puts "power: $run: banks [llength $banks]"
+report_power -instances $banks -digits 6
+puts "power: $run: done"
