@@ -30,6 +30,10 @@ while [ $# -gt 0 ]; do
         *) echo "idle_ratio: unknown option $1" >&2; exit 2 ;;
     esac
 done
+
+# Take the power session from the environment, as make does
+# openroad alone is the fallback, but its SAIF reader misses every instance
+# with an escaped name (each register here), so the activity floor fails there.
 session=${POWER_SESSION:-openroad -exit -no_init -threads 1}
 simulate=tools/gate_activity.sh
 mkdir -p "$out"
