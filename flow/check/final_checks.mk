@@ -34,3 +34,18 @@ flat-timing:
 	done; \
 	test -z "$$failed" || { echo "flat-timing: FAIL in$$failed"; exit 1; }; \
 	echo "flat-timing: PASS in every mode and corner"
+
+# Idle power ratio and read latency of the final netlists
+# The power report runs in the layout session, which links the hierarchy and
+# lands the partition's parasitics and activity in all four instances. Give
+# either script its options through IDLE_RATIO_OPTIONS or READ_LATENCY_OPTIONS,
+# such as --top-parasitics DIR to read another run's parasitics.
+IDLE_RATIO_OPTIONS ?=
+READ_LATENCY_OPTIONS ?=
+
+.PHONY: idle-ratio read-latency
+idle-ratio:
+	POWER_SESSION="$(pnr_session)" tests/idle_ratio.sh $(IDLE_RATIO_OPTIONS)
+
+read-latency:
+	tests/read_latency.sh $(READ_LATENCY_OPTIONS)
