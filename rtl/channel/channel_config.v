@@ -4,6 +4,7 @@ module channel_config (
     input  wire        clock,
     input  wire        reset_n,
     input  wire        run,
+    input  wire        scan_en,
     input  wire        cfg_valid,
     input  wire [3:0]  cfg_addr,
     input  wire [31:0] cfg_data,
@@ -31,11 +32,31 @@ module channel_config (
     reg  [7:0] hysteresis_b;
     wire       write;
     wire       rising;
+    reg        settle;
+    wire       config_clock;
 
     // Accept writes only while disarmed
     assign write = cfg_valid & ~run;
 
+    // Clock the settings only in a write and the clock after it
+    // The derived thresholds follow the fields one clock late, so the gate
+    // stays open for that clock too.
     always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            settle <= 1'b0;
+        end else begin
+            settle <= write;
+        end
+    end
+
+    clock_gate u_config_gate (
+        .CLK  (clock),
+        .GATE (write | settle),
+        .SCE  (scan_en),
+        .GCLK (config_clock)
+    );
+
+    always @(posedge config_clock or negedge reset_n) begin
         if (!reset_n) begin
             level_a <= 8'd0;
             hysteresis_a <= 8'd0;
@@ -49,7 +70,7 @@ module channel_config (
         end
     end
 
-    always @(posedge clock or negedge reset_n) begin
+    always @(posedge config_clock or negedge reset_n) begin
         if (!reset_n) begin
             kind <= 2'd0;
             slope <= 1'b0;
@@ -61,7 +82,7 @@ module channel_config (
         end
     end
 
-    always @(posedge clock or negedge reset_n) begin
+    always @(posedge config_clock or negedge reset_n) begin
         if (!reset_n) begin
             w1 <= 16'd0;
             w2 <= 16'd0;
@@ -73,7 +94,7 @@ module channel_config (
 
     // Derive the thresholds without wrapping, bit 8 of a lower one is its sign.
     // They follow the fields one clock late, which the arm sequence covers.
-    always @(posedge clock or negedge reset_n) begin
+    always @(posedge config_clock or negedge reset_n) begin
         if (!reset_n) begin
             upper_a <= 9'd0;
             lower_a <= 9'd0;
@@ -90,7 +111,7 @@ module channel_config (
     // Derive the interpolation threshold, the one that switched the qualifying crossing
     assign rising = (kind == KIND_EDGE) ? ~slope : slope;
 
-    always @(posedge clock or negedge reset_n) begin
+    always @(posedge config_clock or negedge reset_n) begin
         if (!reset_n) begin
             threshold <= 10'd0;
         end else if (rising) begin

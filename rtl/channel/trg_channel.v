@@ -118,6 +118,7 @@ module trg_channel (
         .clock        (clk_sample),
         .reset_n      (reset_n),
         .run          (run),
+        .scan_en      (scan_en),
         .cfg_valid    (cfg_valid),
         .cfg_addr     (cfg_addr),
         .cfg_data     (cfg_data),

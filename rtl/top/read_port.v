@@ -32,6 +32,7 @@ module read_port (
     wire         return_any;
 
     reg  [31:0]  queue_data [0:7];
+    wire         queue_clock;
     reg  [2:0]   queue_head;
     reg  [2:0]   queue_tail;
     reg  [3:0]   queue_count;
@@ -159,7 +160,14 @@ module read_port (
         end
     end
 
-    always @(posedge clock) begin
+    clock_gate u_queue_gate (
+        .CLK  (clock),
+        .GATE (queue_push),
+        .SCE  (scan_en),
+        .GCLK (queue_clock)
+    );
+
+    always @(posedge queue_clock) begin
         if (queue_push) begin
             queue_data[queue_tail] <= return_data;
         end

@@ -3,6 +3,7 @@
 module register_file (
     input  wire         clock,
     input  wire         reset_n,
+    input  wire         scan_en,
     input  wire         reg_req,
     input  wire         reg_write,
     input  wire [7:0]   reg_addr,
@@ -66,6 +67,9 @@ module register_file (
     reg          arm_requested_next;
     reg  [31:0]  read_value;
     wire [31:0]  status_value;
+    wire         settings_clock;
+    wire         record_load;
+    wire         record_clock;
 
     integer channel;
 
@@ -99,9 +103,15 @@ module register_file (
     assign clear_error_bit = control_write & reg_wdata[2];
     assign pop_bit = control_write & reg_wdata[3];
 
-    // Writable settings
+    // Writable settings, clocked only by a write
+    clock_gate u_settings_gate (
+        .CLK  (clock),
+        .GATE (config_write),
+        .SCE  (scan_en),
+        .GCLK (settings_clock)
+    );
 
-    always @(posedge clock or negedge reset_n) begin
+    always @(posedge settings_clock or negedge reset_n) begin
         if (!reset_n) begin
             trigger_setting <= 7'd0;
             b_param_setting <= 16'd0;
@@ -208,10 +218,19 @@ module register_file (
         end
     end
 
-    always @(posedge clock or negedge reset_n) begin
+    assign record_load = sample_alive_sync & register_alive & (offer_sync != offer_seen);
+
+    clock_gate u_record_gate (
+        .CLK  (clock),
+        .GATE (record_load),
+        .SCE  (scan_en),
+        .GCLK (record_clock)
+    );
+
+    always @(posedge record_clock or negedge reset_n) begin
         if (!reset_n) begin
             record_copy <= 108'd0;
-        end else if (sample_alive_sync && register_alive && offer_sync != offer_seen) begin
+        end else if (record_load) begin
             record_copy <= offer_record;
         end
     end

@@ -3,6 +3,7 @@
 module sample_control (
     input  wire         clock,
     input  wire         reset_n,
+    input  wire         scan_en,
     input  wire         arm_line_sync,
     input  wire         pop_toggle_sync,
     input  wire         register_alive_sync,
@@ -96,6 +97,11 @@ module sample_control (
     reg         bank_half_check [0:7];
     reg  [1:0]  bank_slot_check [0:7];
 
+    wire        copy_load;
+    wire        copy_clock;
+    wire        map_clock;
+    wire        channel_load_clock;
+
     integer channel;
     integer group;
     integer other;
@@ -160,7 +166,16 @@ module sample_control (
     end
 
     // Copy the settings at the arm request
-    always @(posedge clock or negedge reset_n) begin
+    assign copy_load = (state == STATE_IDLE) & arm_change & arm_line_sync;
+
+    clock_gate u_copy_gate (
+        .CLK  (clock),
+        .GATE (copy_load),
+        .SCE  (scan_en),
+        .GCLK (copy_clock)
+    );
+
+    always @(posedge copy_clock or negedge reset_n) begin
         if (!reset_n) begin
             single_mode <= 1'b0;
             b_mode <= 2'd0;
@@ -173,7 +188,7 @@ module sample_control (
             pre <= 11'd0;
             post <= 11'd0;
             decimations <= 8'd0;
-        end else if (state == STATE_IDLE && arm_change && arm_line_sync) begin
+        end else if (copy_load) begin
             single_mode <= trigger_setting[0];
             b_mode <= trigger_setting[2:1];
             a_channel <= trigger_setting[4:3];
@@ -263,7 +278,14 @@ module sample_control (
     end
 
     // Keep the derived map for the run
-    always @(posedge clock or negedge reset_n) begin
+    clock_gate u_map_gate (
+        .CLK  (clock),
+        .GATE (state == STATE_CHECK),
+        .SCE  (scan_en),
+        .GCLK (map_clock)
+    );
+
+    always @(posedge map_clock or negedge reset_n) begin
         if (!reset_n) begin
             recording <= 4'd0;
             ring_masks <= 44'd0;
@@ -368,8 +390,6 @@ module sample_control (
         if (!reset_n) begin
             load_step <= 4'd0;
             cfg_valid <= 4'd0;
-            cfg_addr <= 4'd0;
-            cfg_data <= 32'd0;
         end else begin
             if (state == STATE_LOAD) begin
                 load_step <= load_step + 4'd1;
@@ -380,6 +400,23 @@ module sample_control (
             if (state == STATE_LOAD && load_step[1:0] != 2'd3) begin
                 cfg_valid[load_step[3:2]] <= 1'b1;
             end
+        end
+    end
+
+    // Drive the load's address and data only while loading
+    // They hold between loads, where no cfg_valid reads them.
+    clock_gate u_channel_load_gate (
+        .CLK  (clock),
+        .GATE (state == STATE_LOAD),
+        .SCE  (scan_en),
+        .GCLK (channel_load_clock)
+    );
+
+    always @(posedge channel_load_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            cfg_addr <= 4'd0;
+            cfg_data <= 32'd0;
+        end else begin
             cfg_addr <= {2'b00, load_step[1:0]};
             case (load_step[1:0])
                 2'd0: cfg_data <= levels_setting[32 * load_step[3:2] +: 32];

@@ -222,6 +222,7 @@ module snowpack_trg #(
     register_file u_register_file (
         .clock             (clk_reg),
         .reset_n           (register_reset_n),
+        .scan_en           (scan_en),
         .reg_req           (reg_req),
         .reg_write         (reg_write),
         .reg_addr          (reg_addr),
@@ -252,6 +253,7 @@ module snowpack_trg #(
     sample_control u_sample_control (
         .clock               (clk_sample),
         .reset_n             (top_reset_n),
+        .scan_en             (scan_en),
         .arm_line_sync       (arm_line_sync),
         .pop_toggle_sync     (pop_toggle_sync),
         .register_alive_sync (register_alive_sync),
@@ -487,6 +489,7 @@ module snowpack_trg #(
     trigger_output u_trigger_output (
         .clock           (clk_sample),
         .reset_n         (top_reset_n),
+        .scan_en         (scan_en),
         .report_valid    (report_valid),
         .report_channel  (trigger_channel),
         .report_time     (report_time),
