@@ -536,19 +536,20 @@ Floorplan
 ---------
 
 The plan estimated the partition at about 860 x 430 um and the die at about
-2.6 x 2.0 mm. The first synthesis measured the partition at 64,118 um2 of
-cells, a third of the estimate, and the outlines below are derived from it.
+2.6 x 2.0 mm. The partition measured a third of that, and the outlines below
+are derived from its routed area.
 
-The partition is twice as wide as tall at 52% utilization of its synthesized
-cells: a core of 64,118 / 0.52 = 123,300 um2, snapped to 91 rows of 1,083
-sites (498.18 x 247.52 um), in a die of 505.92 x 252.96 um. Samples enter on
-the west edge in lane order, lane 0 at the south, and every other port leaves
-on the east edge. It routes on met1 to met4, with its grid and power pins on
-met4. The scan swap adds about 19% of cell area, so the routed partition
-holds 68% of its core.
+The partition is twice as wide as tall at 52% utilization of its routed
+standard cells. The partition routed in an outline sized from synthesis held
+84,252 um2 of cells (scan flops, taps, the clock tree and repair buffers
+included), so its core is 84,252 / 0.52 = 162,000 um2, snapped to 105 rows of
+1,248 sites (574.08 x 285.60 um), in a die of 582.08 x 291.04 um. Samples
+enter on the west edge in lane order, lane 0 at the south, and every other
+port leaves on the east edge. It routes on met1 to met4, with its grid and
+power pins on met4.
 
-The die's height is set by the bank column and its width by the partition,
-the spine, the bank columns and the east strip.
+The die's height is set by the bank column and its width is 1.3 times that.
+The width holds the partition, the spine, the bank columns and the east strip.
 
 .. list-table::
    :header-rows: 1
@@ -564,42 +565,66 @@ the spine, the bank columns and the east strip.
    * - Four bank rows of 416.54
      - 1,666.16
      - Partition
-     - 505.92
-   * - Three row channels of 80.26
-     - 240.78
+     - 582.08
+   * - Row channels of 66.46, 100.96 and 66.46
+     - 233.88
      - Spine
-     - 419.60
+     - 470.40
    * - Channel above the banks
-     - 41.52
-     - Two bank columns and their gap
-     - 1,426.46
+     - 48.42
+     - Two bank columns of 683.10 and their gap
+     - 1,466.48
    * - Core margins
      - 22.56
      - East strip and core margins
-     - 60.34
+     - 80.58
    * - Die
      - 2,013.60
      - Die
-     - 2,432.10
+     - 2,619.32
 
-The four partitions stand on the west edge in a stack of 4 x 252.96 um with
-channels of 38.08 um (1,126.08 um), each one's sample pins facing the die's
-``smpN_*`` pins. The register file and the FIFO's read side sit above the
-stack, under the north edge. The banks stand in two columns of four with a
-gap of 60.26 um, and rows 0 and 2 are mirrored so that each write channel
-serves four write ports. Every bank's top edge lies 0.8 um above a multiple of
-6.9 um, where the router reaches its pins. The spine is 420 um wide rather
-than the plan's 300 um, chosen by the global-route overflow at placement
-(9,091 tracks at 300 um, 414 at 420 um). The die is therefore 1.21:1 against
-the requirements' 1.3:1, because the partition stack is shorter than the bank
-column and the width follows the measured blocks.
+The die is 2,619.32 x 2,013.60 um (1.30:1, 5.27 mm2). The four partitions
+stand on the west edge in a stack of 4 x 291.04 um with channels of 38.08 um
+(1,278.40 um), each one's sample pins facing the die's ``smpN_*`` pins. The
+register file and the FIFO's read side sit above the stack, under the north
+edge. The banks stand in two columns of four, and rows 0 and 2 are mirrored
+so that each write channel serves four write ports. Every bank's top edge
+lies 0.8 um above a multiple of 6.9 um, where the router reaches its pins.
+The read channel between rows 1 and 2 carries four banks' read data with
+their capture and bypass registers, so it is wider than the two write
+channels, which carry four write ports each.
+
+The spine is wider than the plan's 300 um because the die follows the bank
+column at 1.3:1. The column gap is 100.28 um rather than the plan's 60 um and
+the east strip 60.26 um, since the banks' read data and bypass registers
+gather there, and the first 80 um of each row channel next to the spine is a
+placement blockage that keeps the channel's mouth for wires. The run records
+give the global-route overflow behind each choice.
 
 The top routes signals on met1 to met4 and keeps met5 for the chip grid, whose
 straps cross the partitions and the banks and join their met4 pins. The
 static IR limit of 3% is shared as 1% inside the partition and 2% at the top,
-with 6 mW for each bank. The clock enters at the south edge, and the top's
-tree is balanced against each partition's insertion delay (about 1.4 ns at
-ss) and each bank's clock pins.
+with 6 mW for each bank.
+
+Clock trees
+-----------
+
+The partition's clock enters on its east edge. Its tree feeds the three clock
+gates first and then the register groups behind them, so the gates sit near
+the root of each group. The tree builder balances the partition on its own,
+and its insertion delay at ss (clock pin to register) goes into the
+partition's timing views, about 1.44 ns.
+
+The top's ``clk_sample`` enters at the south edge. Its tree has three kinds of
+sink: the top's own registers and clock gates, the eight banks' ``clk0`` and
+``clk1`` pins, and the four partitions' clock pins. The tree builder reads
+each partition's insertion delay from its timing view and reaches the
+partition's pin that much earlier, so the partition's registers and the top's
+registers see the clock at about the same time. The bank clock pins are
+balanced as registers. ``clk_reg`` has a tree of its own for the register
+file. Skew and insertion delay across both levels at the registers on port
+paths and at the partition boundary are measured by the flat timing check,
+because the sign-off command counts only one level's registers.
 
 Port budgets
 ------------
@@ -640,8 +665,10 @@ and ``scan_in`` and ``scan_out`` have 10 ns each way. At the top the scan
 ports carry 2 ns in ``func``, where the chains do not shift and up to
 1.3 mm of wire lies between a scan pin and its partition. The partition keeps
 10 ns on its scan ports in both modes. Inputs are driven by
-``sky130_fd_sc_hd__buf_4`` and outputs load 10 fF, the input pins of the
-neighbouring block.
+``sky130_fd_sc_hd__buf_4``. The top's outputs load 10 fF, the input pins of
+the neighbouring block. The partition's outputs load 40 fF with a slew limit
+of 0.4 ns, because the longest wire that one drives at the top carries about
+40 fF and the top holds every pin to 0.5 ns.
 
 Power
 -----
