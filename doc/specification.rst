@@ -230,9 +230,15 @@ The channel's configuration sits in shadow registers that the top loads over
 ``cfg_valid``, ``cfg_addr`` and ``cfg_data`` while ``run`` is 0. They hold
 their value through resets of ``clk_reg`` alone, and reset to 0 with
 ``rst_sample_n``. Every other register group sits behind a clock gate whose
-enable is ``run``. The pipeline's valid bits and the configuration are on the
-free clock. A disarmed channel with samples still streaming clocks only its
-tree up to the gates.
+enable is ``run``. The configuration has a gate of its own, open in a
+write and in the clock after it, when the derived thresholds follow. The
+pipeline's valid bits are on the free clock. A disarmed channel with samples
+still streaming clocks only its tree up to the gates and its valid bits.
+
+At the top the same rule holds. The register file's settings and record copy,
+the sample side's shadow copies and channel-load registers, the read port's
+response queue and the trigger's output fields each sit behind a gate that
+only their own load opens.
 
 Top
 ---
@@ -609,11 +615,11 @@ with 6 mW for each bank.
 Clock trees
 -----------
 
-The partition's clock enters on its east edge. Its tree feeds the three clock
+The partition's clock enters on its east edge. Its tree feeds the four clock
 gates first and then the register groups behind them, so the gates sit near
 the root of each group. The tree builder balances the partition on its own,
 and its insertion delay at ss (clock pin to register) goes into the
-partition's timing views, about 1.44 ns.
+partition's timing views, about 2.0 ns.
 
 The top's ``clk_sample`` enters at the south edge. Its tree has three kinds of
 sink: the top's own registers and clock gates, the eight banks' ``clk0`` and
