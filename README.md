@@ -11,58 +11,55 @@ into eight 512x32 SRAM banks, the read port and the register file.
 
 ![Routed top level](runs/snowpack_trg_routed.png)
 
-The design is **not signed off**. Both levels are routed to GDS on their
-designed floorplans with the full RTL. The partition passes the sign-off
-command's timing, layout, deck and logic groups. The routed top still fails
-its antenna, electrical and slack checks, and its DRC and LVS have not
-finished. The figures below come from the run records of commit `8348db7`,
-and each names its record in `runs/`.
+The design is **not signed off**. Both levels are routed to GDS on outlines
+derived from their measured areas, with no router violations. The figures
+below come from commit `b81ba24` and the run records that each names: the
+sign-off command's timing, layout and logic groups (`build/so_ch_b`,
+`build/so_top_b`) and the project's own checks on the same layouts. What is
+still open is listed below and in `signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen at commit `5e2616c`. From there on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit
+message.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Sample clock, setup at ss with 5% OCV and 0.4 ns uncertainty | 12.5 ns | partition +0.656 ns; top -0.898 ns, on scan ports only (open) | `trg_channel_05`, `snowpack_trg_03` |
-| Register clock, setup at ss with 0.6 ns uncertainty | 20 ns | top +4.69 ns (placed) | `snowpack_trg_02` |
-| Scan shift, setup at ss | 50 ns | partition +15.3 ns; top +8.59 ns | `trg_channel_05`, `snowpack_trg_03` |
-| Hold with 50 ps uncertainty, ss and ff | >= 0 | partition +0.099 ns at ff; top +0.134 ns at ff | `trg_channel_05`, `snowpack_trg_03` |
-| Port budgets (samples 5.0, trigger 6.25, read 5.6, registers 9.0 ns) | as stated | the constraints pass the early check at both levels | CI |
-| Top outline | about 1.3:1 | 2432.1 x 2013.6 um, 1.21:1 (open) | `snowpack_trg_01` |
-| Channels between partitions | <= 40 um | 38.08 um | `snowpack_trg_01` |
-| Partition outline | 2:1 at 52% | 505.92 x 252.96 um, 52.0% of synthesized cells, 68.3% routed | `trg_channel_01`, `trg_channel_05` |
-| Layers | partition met1-met4; top met1-met4, met5 grid | as stated | `trg_channel_05`, `snowpack_trg_03` |
-| Static IR drop | 1% partition, 2% top | partition 0.01%, top 0.03%, both fed at their top straps (estimate) | `trg_channel_05`, `snowpack_trg_03` |
-| Read latency, any bank | <= 6 clocks | 5 clocks (RTL bench) | bench `test=workload` |
-| Recorded rate, four channels | >= 640 MS/s | 640 MS/s (RTL bench) | bench `test=workload` |
+| Sample clock, setup at ss with 5% OCV and 0.4 ns uncertainty | 12.5 ns | partition +0.653 ns; top +1.124 ns; flat +1.123 ns | `trg_channel_06`, `snowpack_trg_05` |
+| Register clock, setup at ss with 0.6 ns uncertainty | 20 ns | top +3.09 ns (reg_addr to reg_rdata) | `snowpack_trg_05` |
+| Scan shift, setup at ss | 50 ns | partition +15.08 ns; top +9.09 ns; flat +9.09 ns | `trg_channel_06`, `snowpack_trg_05` |
+| Hold with 50 ps uncertainty, ss and ff | >= 0 | partition +0.079 ns at ff; top +0.117 ns at ff; flat +0.117 ns | `trg_channel_06`, `snowpack_trg_05` |
+| Port budgets (samples 5.0, trigger 6.25, read 5.6, registers 9.0 ns) | as stated | met in both modes at ss and ff | `snowpack_trg_05` |
+| Top outline | about 1.3:1 | 2619.32 x 2013.60 um, 1.30:1 (5.27 mm2) | `snowpack_trg_05` |
+| Channels between partitions | <= 40 um | 38.08 um | `snowpack_trg_05` |
+| Partition outline | 2:1 at 52% | 582.08 x 291.04 um, 52.1% of the core routed | `trg_channel_06` |
+| Layers | partition met1-met4; top met1-met4, met5 grid | as stated | `trg_channel_06`, `snowpack_trg_05` |
+| Static IR drop | 1% partition, 2% top | partition 0.006%, top 0.03%, both fed at their top straps (estimate) | `trg_channel_06`, `snowpack_trg_05` |
+| Read latency, any bank | <= 6 clocks | 5 clocks on the final netlists | `snowpack_trg_05` |
+| Recorded rate, four channels | >= 640 MS/s | 640 MS/s (bench) | bench `test=workload` |
 | Sample-to-bank latency | equal for every bank | 9 clocks by construction | specification |
-| Idle power | <= 15% of full load | not measured (open) | |
+| Idle power | <= 15% of full load | 11.24% (8.16 of 72.59 mW of standard-cell power, tt) | `snowpack_trg_05` |
 | Record FIFO depth | 8 to 24 | 24 | `size_01` |
-| Cells | about 76,000 placed | about 60,100 placed (6,454 a partition, 34,283 top) | `size_01` |
+| Cells | about 76,000 placed | 63,841 placed (6,536 a partition, 37,697 top) | `trg_channel_06`, `snowpack_trg_05` |
 
 Figures on SRAM paths rest on the SRAM's typical-only timing view, derated by
-10%, and are estimates.
+10%, and are estimates. The idle ratio leaves out glitch power.
 
 ## What is open
 
 The misses with their figures are in `signoff/pending`. In short:
 
-- The routed top fails antenna (a partition input), electrical (partition
-  outputs over the 0.5 ns slew limit) and slack (scan ports, since given a
-  smaller budget in func but not routed again). Global routing still
-  overflows by 110 tracks, and the top's DRC and LVS have not finished.
-- The mutant check catches 21 of 30 mutants over all modules at the top,
-  against 26 needed. The partition's draw passes (26 of 30), and both levels
-  pass the control-logic draw.
-- Flat timing across both levels, the idle power ratio and the read latency
-  on the final netlist are not written yet. The scan shift simulation and
-  the four-state simulation pass (`checks_01`).
-- The top's outline is 1.21:1, not about 1.3:1, since the measured
-  partition is a third of the planned size.
+- Neither level has had a whole sign-off run since the last layouts, so the
+  DRC and LVS decks, gate-level simulation and the levels check are not
+  judged on them. The top's decks have never finished.
+- The mutant check at the top catches fewer than the 26 of 30 needed in the
+  draw over all modules; coverage has not been judged yet.
+- Global routing of the top ends with 52 tracks of overflow at the east
+  banks' write ports. Detailed routing is clean.
 - The locked planned cell counts are twice the requirements' estimates.
-- The Makefile redoes a stage when its inputs are newer, not when their
-  content changes, and has no target yet that rebuilds and signs off every
-  level or builds the hand-off views.
-- RTL freeze has not been declared.
 
 ## Layout of the repository
 
