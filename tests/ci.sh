@@ -40,9 +40,9 @@ cores=$(nproc)
 
 # Function checks of both levels
 check function_trg_channel signoff_partial "$out/function_trg_channel" \
-    signoff/trg_channel.toml --only lock,design,bench,mutants -j "$cores" --out "$out/signoff_trg_channel"
+    signoff/trg_channel.toml --only lock,design,bench,coverage,mutants -j "$cores" --out "$out/signoff_trg_channel"
 check function_snowpack_trg signoff_partial "$out/function_snowpack_trg" \
-    signoff/snowpack_trg.toml --only lock,design,bench,mutants -j "$cores" --out "$out/signoff_snowpack_trg"
+    signoff/snowpack_trg.toml --only lock,design,bench,coverage,mutants -j "$cores" --out "$out/signoff_snowpack_trg"
 
 # Partition flow through global placement, with its checks
 check flow_trg_channel make ci-flow

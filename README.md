@@ -85,7 +85,7 @@ The test command, which CI runs:
 
     make test
 
-It runs the sign-off command's lock, design, bench and mutant checks at both
+It runs the sign-off command's lock, design, bench, coverage and mutant checks at both
 levels, the partition's flow through global placement with its checks,
 equivalence of that netlist to the RTL, the floorplan and scan check, the
 top's placement, and the early constraint check of both levels.
