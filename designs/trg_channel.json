@@ -66,6 +66,7 @@
       "+test=crossings +reg_phase_ps=500",
       "+test=qualifiers +reg_phase_ps=4700",
       "+test=thresholds +reg_phase_ps=2300",
+      "+test=lanes +reg_phase_ps=9100",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },

@@ -403,7 +403,7 @@ def maps():
 
 
 def overflow():
-    run = Run("overflow", 44000, "triggers faster than pops: full FIFO, drops, the writer's stop and resume")
+    run = Run("overflow", 50000, "triggers faster than pops: full FIFO, drops, the writer's stop and resume")
     rng = random.Random(14)
     run.waves[0] = Wave(60, 2)
     noisy_edges(run.waves[0], rng, 500, 43800, 24)
@@ -420,6 +420,20 @@ def overflow():
                     16000, 30500, 30900, PROPERTY | WINDOW | EXPECT_DROPS))
     run.add(Session(registers(trigger(0), bank_map(2, [0]), pre=3, post=5, channels=fast),
                     34500, 41500, 41900, PROPERTY | WINDOW | EXPECT_DROPS | EXACT_DROPS))
+
+    # Fill the FIFO with records that are not yet complete, one edge every two words against a POST of 120, so that
+    # triggers keep coming while the oldest entry waits. Fifteen records taken one at a time first move the FIFO's
+    # pointers away from entry 0. The windows are not read, since each holds 124 words.
+    dense = run.add(Session(registers(trigger(0), bank_map(0, [0, 1, 2, 3]), pre=3, post=120, channels=fast),
+                            44300, 49000, 49400, PROPERTY | EXPECT_DROPS))
+    for record in range(15):
+        start = sample(dense.arm + 130 + 250 * record, rng.randrange(16))
+        run.waves[0].step(start, 200)
+        run.waves[0].step(start + 40, 60)
+    for cycle in range(dense.arm + 4000, dense.arm + 4200, 2):
+        start = sample(cycle, rng.randrange(12))
+        run.waves[0].step(start, 200)
+        run.waves[0].step(start + rng.randrange(4, 16), 60)
     return run
 
 
@@ -921,7 +935,99 @@ def thresholds():
     return run
 
 
-RUNS = [workload, idle, maps, overflow, pops, control, sequencer, crossings, qualifiers, resets, thresholds]
+def lanes():
+    run = Run("lanes", 29000, "runt thresholds and the carried runt state at every lane, in-word pulse widths at every end lane")
+    rng = random.Random(21)
+    waves = [Wave(0, 0) for _ in range(4)]
+    cursor = [400]
+
+    def add_session(channel, setting, events, spacing):
+        start = cursor[0]
+        length = 130 + spacing * events + 40
+        values = registers(trigger(channel), bank_map(0, [0, 1, 2, 3]), pre=2, post=3, channels={channel: setting})
+        made = run.add(Session(values, start, start + length, start + length + 400, 0, max_pop=80, pop_gap=30,
+                               occupancy=10))
+        cursor[0] = start + length + 450
+        return made
+
+    # Runt pulses with slope 0, one lane at a time
+    # Each slot first sets the runt state at lane L of a word that starts low, then falls through the lower B
+    # threshold at lane L of the next word by one step (lower, then lower - 1), so a threshold bit that reads 0
+    # moves the event. A full pulse then clears the state. A second pulse starts a word in the band and clears
+    # the state at lane L by rising above A, which must leave no event at the fall that follows.
+    def runt_rising(channel, lower_b, level_a, low, band, high):
+        setting = (levels(level_a, 4, lower_b + 1, 1), qualifier(3, 0, 1 + channel % 2), widths(0))
+        made = add_session(channel, setting, 16, 40)
+        wave = waves[channel]
+        wave.step(sample(made.arm - 60), low)
+        for lane in range(16):
+            cycle = made.arm + 130 + 40 * lane
+            wave.step(sample(cycle, lane), band)
+            wave.step(sample(cycle + 1, lane) - 1, lower_b)
+            wave.step(sample(cycle + 1, lane), lower_b - 1)
+            wave.step(sample(cycle + 1, lane) + 1, low)
+            wave.step(sample(cycle + 3, 5), high)
+            wave.step(sample(cycle + 5, 9), low)
+            wave.step(sample(cycle + 10, 3), band)
+            wave.step(sample(cycle + 11, lane), high)
+            wave.step(sample(cycle + 13, 7), low)
+
+    # Runt pulses with slope 1, the mirror image from a high level
+    # The event rises through the upper A threshold by one step, and the clearing pulse falls below B.
+    def runt_falling(channel, upper_a, level_b, low, band, high):
+        setting = (levels(upper_a - 5, 5, level_b, 5), qualifier(3, 1, 1 + channel % 2), widths(0))
+        made = add_session(channel, setting, 16, 40)
+        wave = waves[channel]
+        wave.step(sample(made.arm - 60), high)
+        for lane in range(16):
+            cycle = made.arm + 130 + 40 * lane
+            wave.step(sample(cycle, lane), band)
+            wave.step(sample(cycle + 1, lane) - 1, upper_a)
+            wave.step(sample(cycle + 1, lane), upper_a + 1)
+            wave.step(sample(cycle + 1, lane) + 1, high)
+            wave.step(sample(cycle + 3, 5), low)
+            wave.step(sample(cycle + 5, 9), high)
+            wave.step(sample(cycle + 10, 3), band)
+            wave.step(sample(cycle + 11, lane), low)
+            wave.step(sample(cycle + 13, 7), high)
+
+    # Pulses of exactly the qualified width, ending at every lane
+    # Pulses of width 1 at random lanes before each one give the width encoder earlier crossings to pass over.
+    def widths_at_lanes(channel, width, slope):
+        setting = (levels(120, 10), qualifier(2, slope, 1 + channel % 2), widths(width, width))
+        base, peak = (200, 40) if slope else (40, 200)
+        made = add_session(channel, setting, 16 - width, 36)
+        wave = waves[channel]
+        wave.step(sample(made.arm - 60), base)
+        for end in range(width, 16):
+            cycle = made.arm + 130 + 36 * (end - width)
+            start = end - width
+            lane = 0
+            while lane + 1 < start:
+                if rng.random() < 0.5:
+                    wave.step(sample(cycle, lane), peak)
+                    wave.step(sample(cycle, lane + 1), base)
+                    lane += 2
+                lane += 1
+            wave.step(sample(cycle, start), peak)
+            wave.step(sample(cycle, end), base)
+
+    for channel in range(4):
+        if channel % 2 == 0:
+            runt_rising(channel, 170, 240, 100, 200, 250)
+            runt_falling(channel, 85, 30, 5, 50, 150)
+        else:
+            runt_rising(channel, 85, 200, 40, 150, 250)
+            runt_falling(channel, 170, 80, 20, 120, 220)
+        for width in (2, 3, 4, 5):
+            widths_at_lanes(channel, width, (width + channel) % 2)
+    assert cursor[0] < run.cycles, cursor[0]
+    for channel in range(4):
+        run.waves[channel] = waves[channel]
+    return run
+
+
+RUNS = [workload, idle, maps, overflow, pops, control, sequencer, crossings, qualifiers, resets, thresholds, lanes]
 
 
 def main():

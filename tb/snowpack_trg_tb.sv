@@ -140,6 +140,7 @@ module snowpack_trg_tb;
       "crossings": run_sessions_only();
       "qualifiers": run_sessions_only();
       "thresholds": run_sessions_only();
+      "lanes": run_sessions_only();
       "resets": run_resets();
       default: fail({"no run named ", test});
     endcase
