@@ -208,6 +208,7 @@ int read_result_r1 [$];
 int read_latency_max = 0;
 int read_latency_count = 0;
 bit read_backpressure = 0;
+bit read_stall = 0;
 bit read_clean = 1;
 int read_generation = 0;
 semaphore read_lock = new(1);
@@ -241,7 +242,7 @@ always @(posedge clk_sample) begin
       void'(read_accept_address.pop_front());
     end
   end
-  if (read_backpressure)
+  if (read_backpressure || read_stall)
     read_clean = 0;
   else if (read_accept_cycle.size() == 0 && !rd_rsp_valid)
     read_clean = 1;
@@ -251,7 +252,24 @@ always @(posedge clk_sample) begin
   end else begin
     rd_req_valid <= #(DRIVE_DELAY) 0;
   end
-  rd_rsp_ready <= #(DRIVE_DELAY) read_backpressure ? hash32(32'(cycle) ^ 32'h5EED) % 3 != 0 : 1'b1;
+  rd_rsp_ready <= #(DRIVE_DELAY) read_stall ? 1'b0 : read_backpressure ? hash32(32'(cycle) ^ 32'h5EED) % 3 != 0 : 1'b1;
+end
+
+// Both resets act at once, with no clock edge needed.
+// Only resets after the power-on one are judged, since a random start may leave no edge on a reset net then.
+bit powered_up = 0;
+
+always @(negedge rst_sample_n) begin
+  #0.2;
+  if (powered_up && !rst_sample_n && (rd_req_ready || rd_rsp_valid || trig_valid))
+    fail($sformatf("0.2 ns into the sample reset: rd_req_ready %0b, rd_rsp_valid %0b, trig_valid %0b",
+                   rd_req_ready, rd_rsp_valid, trig_valid));
+end
+
+always @(negedge rst_reg_n) begin
+  #0.2;
+  if (powered_up && !rst_reg_n && (reg_ack || reg_rdata != 0))
+    fail($sformatf("0.2 ns into the register reset: reg_ack %0b, reg_rdata 0x%08h", reg_ack, reg_rdata));
 end
 
 // Drop reads in flight at a sample reset

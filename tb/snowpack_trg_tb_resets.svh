@@ -111,6 +111,7 @@ task automatic power_on_reset();
   join
   while (!origin_known)
     @(posedge clk_sample);
+  powered_up = 1;
   note($sformatf("out of reset, time origin at cycle %0d", origin));
 endtask
 
@@ -253,12 +254,40 @@ task automatic check_after_reset(int kind, string what);
   end
 endtask
 
+// A sample reset while read responses wait in the queue, none of which may come out after it
+task automatic reset_with_queued_reads();
+  logic [11:0] addresses [$];
+  int earliest [$];
+  logic [31:0] data [$];
+  int r1 [$];
+  bit complete;
+  note("rst_sample_n with read responses held by rd_rsp_ready");
+  read_stall = 1;
+  for (int entry = 0; entry < 9; entry++)
+    addresses.push_back(12'(hash32(32'(entry) ^ 32'h0DD5)));
+  fork
+    read_words(addresses, earliest, data, r1, complete);
+  join_none
+  wait_clocks(40);
+  if (!rd_rsp_valid || rd_req_ready)
+    fail($sformatf("9 held reads: rd_rsp_valid %0b, rd_req_ready %0b, expected 1 and 0", rd_rsp_valid, rd_req_ready));
+  fork
+    apply_reset(SAMPLE_KIND, 1);
+    begin
+      wait (!rst_sample_n);
+      read_stall = 0;
+    end
+  join
+  wait_clocks(20);
+endtask
+
 // The resets run
 task automatic run_resets();
   bit armed;
   bit taken;
   logic [31:0] status;
   power_on_reset();
+  reset_with_queued_reads();
   configure(0);
   derive_settings();
   wait_cycle(sessions[0].arm_cycle);
