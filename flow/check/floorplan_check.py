@@ -14,9 +14,12 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 # Targets of each level
 # The partition's rows may fill to 72%, the most that routed clean on met1 to
 # met4. The top's bound is for a placed layout: with a 300 um spine its rows
-# were 25.5% full and global routing overflowed, with 420 um 21.9%.
+# were 25.5% full and global routing overflowed, with 420 um 21.9%. The dies
+# keep the requirements' 2:1 and about 1.3:1, and the bank gap the
+# specification's 100 um.
 TARGETS = {
     "trg_channel": {
+        "aspect": (1.95, 2.05),
         "max_row_utilization": 0.72,
         "edges": [
             (r"smp_data\[\d+\]|smp_valid", "west"),
@@ -28,6 +31,7 @@ TARGETS = {
         "max_supply_layer": "met4",
     },
     "snowpack_trg": {
+        "aspect": (1.25, 1.35),
         "max_row_utilization": 0.25,
         "edges": [
             (r"smp[0-3]_.*", "west"),
@@ -44,7 +48,7 @@ TARGETS = {
         "max_partition_channel": 40.0,
         "bank_master": "sky130_sram_2kbyte_1rw1r_32x512_8",
         "bank_row_orients": ["FS", "N", "FS", "N"],
-        "bank_gap": (50.0, 70.0),
+        "bank_gap": (90.0, 110.0),
         "sram_grid": 6.9,
         "sram_top_offset": (0.6, 1.0),
     },
@@ -199,6 +203,9 @@ def bit_of(name):
 # Check utilization, halos and the tap rule
 def check_placement(design, masters, targets, halo, report):
     die = design["die"]
+    aspect = (die[2] - die[0]) / (die[3] - die[1])
+    low, high = targets["aspect"]
+    report.expect(low <= aspect <= high, f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {aspect:.3f}:1 ({low:g} to {high:g})")
     rows_area = sum(count * step * 2.72 for _, _, count, step in design["rows"])
     macros = {name: box_of(comp, masters) for name, comp in design["components"].items()
               if masters.get(comp[0], {}).get("class", "").startswith("BLOCK")}
