@@ -156,3 +156,15 @@ of the top's mean (3.576 ns at ss), and the banks' clock pins between 3.25 and
 is 5 clocks.
 
 .. image:: snowpack_trg_routed.png
+
+Floorplan check
+---------------
+
+The CI's floorplan check failed on this layout's 100.28 um column gap, since
+it still held the gap to 50 to 70 um. It now holds the gap to 90 to 110 um
+and each die to its aspect ratio. On this layout it passes, and on a copy of
+the placed DEF with the old 2432.10 um width it fails:
+
+::
+
+    check: FAULT die 2432.10 x 2013.60 um, 1.208:1 (1.25 to 1.35)
