@@ -936,7 +936,7 @@ def thresholds():
 
 
 def lanes():
-    run = Run("lanes", 29000, "runt thresholds and the carried runt state at every lane, in-word pulse widths at every end lane")
+    run = Run("lanes", 34000, "runt thresholds and the carried runt state at every lane, in-word pulse widths at every end lane")
     rng = random.Random(21)
     waves = [Wave(0, 0) for _ in range(4)]
     cursor = [400]
@@ -1012,7 +1012,31 @@ def lanes():
             wave.step(sample(cycle, start), peak)
             wave.step(sample(cycle, end), base)
 
+    # Runt pulses with A below B, slope 0
+    # The first valid word after arm is held back past the arm's latency and sets the runt state, which must
+    # still end at 0, so the fall once the pre-trigger fill is done gives no event. Each later pulse then passes a whole word
+    # above both thresholds with the runt state set, and its fall through B must be an event.
+    def runt_inverted(channel):
+        setting = (levels(80, 5, 180, 5), qualifier(3, 0, 1 + channel % 2), widths(0))
+        made = add_session(channel, setting, 8, 40)
+        wave = waves[channel]
+        wave.step(sample(made.arm - 60), 20)
+        first = made.arm + ARM_WINDOW + 40
+        run.invalid(channel, made.arm - 20, first - 1)
+        wave.step(sample(first, 5), 130)
+        wave.step(sample(first, 12), 230)
+        wave.step(sample(first + 3, 2), 130)
+        wave.step(sample(first + 3, 9), 20)
+        for pulse in range(8):
+            cycle = first + 20 + 40 * pulse
+            lane = (5 * pulse + 3) % 16
+            wave.step(sample(cycle, lane), 130)
+            wave.step(sample(cycle + 1, lane), 230)
+            wave.step(sample(cycle + 3, lane), 130)
+            wave.step(sample(cycle + 4, 5), 20)
+
     for channel in range(4):
+        runt_inverted(channel)
         if channel % 2 == 0:
             runt_rising(channel, 170, 240, 100, 200, 250)
             runt_falling(channel, 85, 30, 5, 50, 150)
