@@ -354,10 +354,12 @@ signoff:
 # The configurations name build/, so a run from another build folder would
 # judge other layouts than the ones just built.
 .PHONY: signoff-run-%
+# Each whole run records its main figures in runs/signoff.csv, which is
+# committed with the run's records.
 signoff-run-%:
 	@test "$(BUILD)" = "$(CURDIR)/build" || { echo "signoff-run: the configurations read $(CURDIR)/build, not $(BUILD)"; exit 1; }
 	@mkdir -p $(SIGNOFF_LOGS)
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) | tee $(SIGNOFF_LOGS)/signoff_$*.out
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record | tee $(SIGNOFF_LOGS)/signoff_$*.out
 	@verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/signoff_$*.out); \
 	  [[ "$$verdict" == "SIGNOFF PASS" ]] || { echo "signoff-run: $* ends with '$$verdict', not SIGNOFF PASS"; exit 1; }
 
