@@ -25,7 +25,8 @@ the RTL before its settings, shadow copies, response queue and trigger fields
 were put behind clock gates. The RTL changed while this work went on, and the
 draw changed with it, so the mutant numbers below belong to the run that names
 them. The final figures come from ``h_mutants_top4`` and
-``h_mutants_channel3``.
+``h_mutants_channel3``, and the last bench runs (``h_bench_top2``,
+``h_bench_channel2``) pass all twelve runs at both levels.
 
 Tests added
 -----------
