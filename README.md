@@ -57,7 +57,11 @@ The misses with their figures are in `signoff/pending`. In short:
   and mutants among them, except the levels check and the figure record. The
   partition's run passed every check but its mutant draw (25 of 30, 26
   needed, before the runt tests of commit `1197f69`) and the figure record,
-  so the top's levels check fails. Neither level is signed off.
+  so the top's levels check fails. Neither level is signed off. With the
+  runt tests, a mutant run of its own catches 27 of 30 at the partition and
+  26 of 30 at the top, and coverage is 100% of lines and 98.1% (top) and
+  99.2% (partition) of branches, with no exclusions (run record
+  `bench_01_mutants_coverage`).
 - The scan shift simulation passed on both routed netlists in the same
   session. The four-state, flat-timing, idle-ratio and read-latency steps of
   that `make signoff` had not finished when these figures were written; the
