@@ -361,7 +361,7 @@ signoff-run-%:
 	@mkdir -p $(SIGNOFF_LOGS)
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record | tee $(SIGNOFF_LOGS)/signoff_$*.out
 	@verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/signoff_$*.out); \
-	  [[ "$$verdict" == "SIGNOFF PASS" ]] || { echo "signoff-run: $* ends with '$$verdict', not SIGNOFF PASS"; exit 1; }
+	  [[ "$$verdict" == "SIGNOFF PASS "* ]] || { echo "signoff-run: $* ends with '$$verdict', not SIGNOFF PASS"; exit 1; }
 
 # Hand-off views of every level
 # The SPEF comes from the whole sign-off run, which must have read the same

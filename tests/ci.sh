@@ -36,13 +36,16 @@ signoff_partial() {
     tail -n 1 "$log.full" | grep -qE "^SIGNOFF (PARTIAL|PASS|OPEN)" || { echo "no verdict"; return 1; }
 }
 
-cores=$(nproc)
+# Pin the thread count, since the mutant check's proofs have a CPU time limit
+# that a fully loaded machine can push a proof past, and a run repeats only
+# at a fixed count.
+threads=8
 
 # Function checks of both levels
 check function_trg_channel signoff_partial "$out/function_trg_channel" \
-    signoff/trg_channel.toml --only lock,design,bench,coverage,mutants -j "$cores" --out "$out/signoff_trg_channel"
+    signoff/trg_channel.toml --only lock,design,bench,coverage,mutants -j "$threads" --out "$out/signoff_trg_channel"
 check function_snowpack_trg signoff_partial "$out/function_snowpack_trg" \
-    signoff/snowpack_trg.toml --only lock,design,bench,coverage,mutants -j "$cores" --out "$out/signoff_snowpack_trg"
+    signoff/snowpack_trg.toml --only lock,design,bench,coverage,mutants -j "$threads" --out "$out/signoff_snowpack_trg"
 
 # Partition flow through global placement, with its checks
 check flow_trg_channel make ci-flow
