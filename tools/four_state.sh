@@ -1,12 +1,14 @@
 #!/usr/bin/env bash
-# Four-state reset check of the top's RTL in poppy
+# Four-state reset check of the top in poppy
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=$PWD/build/four_state
 replace=()
+netlist=0
 while [ $# -gt 0 ]; do
     case "$1" in
+        --netlist) netlist=1; shift ;;
         --replace) replace+=("$2"); shift 2 ;;
         --out) out=$2; shift 2 ;;
         *) echo "four_state: unknown option $1" >&2; exit 2 ;;
@@ -19,13 +21,19 @@ sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1r
 mkdir -p "$out"
 faults=0
 
-# List the kit's models, the RTL and the testbench
+# List the kit's models, the design and the testbench
 # A --replace ORIGINAL=COPY swaps one RTL file for a copy, to show a fault.
 sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' "$sram" > "$out/sram.v"
-mapfile -t sources < <(python3 -c "import json; print('\n'.join(json.load(open('$design'))['files']))")
-if [ ${#sources[@]} -eq 0 ]; then
-    echo "four_state: FAIL: no RTL listed in $design"
-    exit 1
+# Take the final netlists of both levels with --netlist, else the RTL
+if [ $netlist -eq 1 ]; then
+    sources=(build/snowpack_trg/final/snowpack_trg.v build/trg_channel/final/trg_channel.v)
+    echo "four_state: the final netlists ${sources[*]}"
+else
+    mapfile -t sources < <(python3 -c "import json; print('\n'.join(json.load(open('$design'))['files']))")
+    if [ ${#sources[@]} -eq 0 ]; then
+        echo "four_state: FAIL: no RTL listed in $design"
+        exit 1
+    fi
 fi
 for pair in "${replace[@]}"; do
     original=${pair%%=*}
@@ -37,7 +45,7 @@ for pair in "${replace[@]}"; do
             found=1
         fi
     done
-    [ $found -eq 1 ] || { echo "four_state: FAIL: $original is not in $design"; exit 1; }
+    [ $found -eq 1 ] || { echo "four_state: FAIL: $original is not among the sources"; exit 1; }
     echo "four_state: $original replaced by $copy"
 done
 {
