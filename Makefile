@@ -311,13 +311,15 @@ test:
 clean-%:
 	rm -rf $(BUILD)/$*
 
-# Scan shift of the routed netlists, and the four-state reset check of the RTL
+# Scan shift of the routed netlists, and the four-state reset check of the
+# RTL and of the final netlists
 .PHONY: scan-shift four-state
 scan-shift:
 	tests/scan_shift.sh
 
 four-state:
 	tools/four_state.sh
+	tools/four_state.sh --netlist --out $(BUILD)/four_state_netlist
 
 # Whole sign-off of every level, then the project's own checks of the layouts
 # Every step runs even when one before it fails, so that one run shows all

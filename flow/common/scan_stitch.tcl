@@ -62,6 +62,12 @@ namespace eval ::scan_stitch {
         expr {[[$load getMTerm] getName] eq "D" && [[$load getInst] findITerm SCD] ne "NULL"}
     }
 
+    # Tell whether a flop has an asynchronous reset or set
+    proc has_reset {inst} {
+        set master [$inst getMaster]
+        expr {[$master findMTerm RESET_B] ne "NULL" || [$master findMTerm SET_B] ne "NULL"}
+    }
+
     # Order flops in a snake over strips, from the side and end nearest a point
     proc snake {flops start_x start_y} {
         set ys [lmap inst $flops { lindex [centre $inst] 1 }]
@@ -328,8 +334,18 @@ namespace eval ::scan_stitch {
                 }
 
                 # Move the last flop that is no synchronizer stage to the end
-                for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
-                    if {![feeds_one_flop [lindex $order $last]]} break
+                # A flop with a reset is taken where there is one, so that the
+                # scan output is known once the reset has acted.
+                set last -1
+                foreach wanted {reset any} {
+                    for {set candidate [expr {[llength $order] - 1}]} {$candidate >= 0} {incr candidate -1} {
+                        set inst [lindex $order $candidate]
+                        if {[feeds_one_flop $inst]} continue
+                        if {$wanted eq "reset" && ![has_reset $inst]} continue
+                        set last $candidate
+                        break
+                    }
+                    if {$last >= 0} break
                 }
                 if {$last < 0} {
                     error "scan stitch: chain $index has only flops that feed one flop"
