@@ -535,7 +535,9 @@ Every register is scanned, in chains of one clock each. The partition has two
 chains (``scan_in[1:0]``, ``scan_out[1:0]``). The top has eleven: chains 0 to
 7 are partition ``c`` chain ``k`` as top chain ``2c + k``, chains 8 and 9 are
 the top's ``clk_sample`` registers and chain 10 its ``clk_reg`` registers. No
-chain ends on a synchronizer's first stage. Clock gates are
+chain ends on a synchronizer's first stage, and every chain ends on a
+register with a reset, so every ``scan_out`` bit is known once the reset has
+acted, with ``scan_en`` low. Clock gates are
 ``sky130_fd_sc_hd__sdlclkp`` with the test enable on ``scan_en``.
 
 Floorplan
