@@ -53,6 +53,15 @@ foreach lef $::env(ADDITIONAL_LEFS) {
         if {$side / $gate > $side_ratio_limit / 2} {
             lappend exposed $pin
         }
+
+        # Take the clock input too
+        # Its gate is one input buffer, and the top's clock leaf reaches it on
+        # met3 over a length that the tree chooses. One leaf broke the met3
+        # side-area ratio at sign-off (477 against 400). The partition's clock
+        # pin has the name of the top's clock.
+        if {[llength [get_clocks -quiet $pin]]} {
+            lappend exposed $pin
+        }
     }
 }
 set dbu [$block getDbUnitsPerMicron]
