@@ -9,6 +9,10 @@ func. An empty cell was not measured in that run. Overflow is the global
 router's, and DRC counts the detailed router's violations; the sign-off
 command's deck results are in the records.
 
+``signoff.csv`` is written by the sign-off command's ``--record`` option in
+the whole runs that ``make signoff`` starts, one row for each figure of each
+level, and is committed with the record of that run.
+
 .. list-table::
    :header-rows: 1
 
@@ -132,6 +136,16 @@ command's deck results are in the records.
      - 0
      - 398,995
      - 2619.32 x 2013.60 um (1.30:1); antenna, electrical, slack pass; DRC and LVS in the whole run
+   * - ``snowpack_trg_06_overflow_trials.rst``
+     - snowpack_trg
+     - Global route
+     - 
+     - 
+     - 
+     - 218; 42
+     - 
+     - 
+     - two floorplan trials from the closure layout; neither reaches zero, the layout is kept
    * - ``size_01_record_depth.rst``
      - both
      - Synthesis
@@ -172,3 +186,43 @@ command's deck results are in the records.
      - 
      - 
      - flat timing passes on the layouts of snowpack_trg_03; fails on a bad input
+   * - ``bench_01_mutants_coverage.rst``
+     - both
+     - Bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - top mutants 21 to 26 of 30, partition 27 of 30; coverage 100% of lines at both levels
+   * - ``bench_02_mutant_draw.rst``
+     - snowpack_trg
+     - Bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - top draw 25 of 30 with fifteen threads, 26 of 30 with eight; the landing checks pin eight
+   * - ``signoff_01_whole_runs.rst``
+     - both
+     - Sign-off
+     - +0.653; +1.753
+     - 0
+     - +0.079; +0.129
+     - 65
+     - 0
+     - 82,605; 401,914
+     - SIGNOFF PASS at both levels on the layouts of 4fc2054, after an antenna fix at the top
+   * - ``checks_04_final_layouts.rst``
+     - both
+     - Own checks
+     - +1.238 (flat)
+     - 0
+     - +0.113 (flat)
+     - 
+     - 
+     - 
+     - four-state on the netlists found scan outputs unknown; fixed; every own check passes; idle ratio 11.59%

@@ -11,12 +11,14 @@ into eight 512x32 SRAM banks, the read port and the register file.
 
 ![Routed top level](runs/snowpack_trg_routed.png)
 
-The design is **not signed off**. Both levels are routed to GDS on outlines
-derived from their measured areas, with no router violations. The figures
-below come from commit `b81ba24` and the run records that each names: the
-sign-off command's timing, layout and logic groups (`build/so_ch_b`,
-`build/so_top_b`) and the project's own checks on the same layouts. What is
-still open is listed below and in `signoff/pending`.
+Both levels pass the sign-off command whole (SIGNOFF PASS), and the
+project's own checks pass on the same layouts. The design is **not signed
+off**, because global routing of the top still ends with overflow, and no
+single `make signoff` from a clean checkout has yet run every step in one go.
+The figures below come from the layouts of commit `4fc2054` and from
+the whole sign-off runs and checks of run record `signoff_01_whole_runs` and
+`checks_04_final_layouts`. What is still open is listed below and in
+`signoff/pending`.
 
 ## RTL freeze
 
@@ -28,22 +30,23 @@ message.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Sample clock, setup at ss with 5% OCV and 0.4 ns uncertainty | 12.5 ns | partition +0.653 ns; top +1.124 ns; flat +1.123 ns | `trg_channel_06`, `snowpack_trg_05` |
-| Register clock, setup at ss with 0.6 ns uncertainty | 20 ns | top +3.09 ns (reg_addr to reg_rdata) | `snowpack_trg_05` |
-| Scan shift, setup at ss | 50 ns | partition +15.08 ns; top +9.09 ns; flat +9.09 ns | `trg_channel_06`, `snowpack_trg_05` |
-| Hold with 50 ps uncertainty, ss and ff | >= 0 | partition +0.079 ns at ff; top +0.117 ns at ff; flat +0.117 ns | `trg_channel_06`, `snowpack_trg_05` |
-| Port budgets (samples 5.0, trigger 6.25, read 5.6, registers 9.0 ns) | as stated | met in both modes at ss and ff | `snowpack_trg_05` |
+| Sample clock, setup at ss with 5% OCV and 0.4 ns uncertainty | 12.5 ns | partition +0.653 ns; top +1.753 ns; flat +1.238 ns | `signoff_01`, `checks_04` |
+| Register clock, setup at ss with 0.6 ns uncertainty | 20 ns | met; every path of both clocks has at least the top's +1.753 ns | `signoff_01` |
+| Scan shift, setup at ss | 50 ns | partition +38.15 ns; top +9.005 ns; flat +9.005 ns | `signoff_01`, `checks_04` |
+| Hold with 50 ps uncertainty, ss and ff | >= 0 | partition +0.079 ns at ff; top +0.129 ns at ff; flat +0.113 ns | `signoff_01`, `checks_04` |
+| Port budgets (samples 5.0, trigger 6.25, read 5.6, registers 9.0 ns) | as stated | met in both modes at ss and ff | `signoff_01` |
+| Skew at port registers | 0.3 ns partition, 0.5 and 0.6 ns top | partition 0.042 ns; top 0.237 ns (`clk_sample`) | `signoff_01` |
 | Top outline | about 1.3:1 | 2619.32 x 2013.60 um, 1.30:1 (5.27 mm2) | `snowpack_trg_05` |
 | Channels between partitions | <= 40 um | 38.08 um | `snowpack_trg_05` |
 | Partition outline | 2:1 at 52% | 582.08 x 291.04 um, 52.1% of the core routed | `trg_channel_06` |
-| Layers | partition met1-met4; top met1-met4, met5 grid | as stated | `trg_channel_06`, `snowpack_trg_05` |
-| Static IR drop | 1% partition, 2% top | partition 0.006%, top 0.03%, both fed at their top straps (estimate) | `trg_channel_06`, `snowpack_trg_05` |
-| Read latency, any bank | <= 6 clocks | 5 clocks on the final netlists | `snowpack_trg_05` |
-| Recorded rate, four channels | >= 640 MS/s | 640 MS/s (bench) | bench `test=workload` |
+| Layers | partition met1-met4; top met1-met4, met5 grid | as stated | `signoff_01` |
+| Static IR drop | 1% partition, 2% top | partition 0.006%, top 0.033%, both fed at their top straps (estimate) | `signoff_01` |
+| Read latency, any bank | <= 6 clocks | 5 clocks on the final netlists | `checks_04` |
+| Recorded rate, four channels | >= 640 MS/s | 640 MS/s (bench) | `signoff_01` |
 | Sample-to-bank latency | equal for every bank | 9 clocks by construction | specification |
-| Idle power | <= 15% of full load | 11.24% (8.16 of 72.59 mW of standard-cell power, tt) | `snowpack_trg_05` |
+| Idle power | <= 15% of full load | 11.59% (8.44 of 72.86 mW of standard-cell power, tt) | `checks_04` |
 | Record FIFO depth | 8 to 24 | 24 | `size_01` |
-| Cells | about 76,000 placed | 63,841 placed (6,536 a partition, 37,697 top) | `trg_channel_06`, `snowpack_trg_05` |
+| Cells | about 76,000 placed | 62,806 placed (6,536 a partition, 36,662 top) | `signoff_01` |
 
 Figures on SRAM paths rest on the SRAM's typical-only timing view, derated by
 10%, and are estimates. The idle ratio leaves out glitch power.
@@ -52,23 +55,18 @@ Figures on SRAM paths rest on the SRAM's typical-only timing view, derated by
 
 The misses with their figures are in `signoff/pending`. In short:
 
-- A whole sign-off run of both levels (`make signoff`, on commit `a84fce2`)
-  passed every check of the top, DRC, LVS, gate-level simulation, coverage
-  and mutants among them, except the levels check and the figure record. The
-  partition's run passed every check but its mutant draw (25 of 30, 26
-  needed, before the runt tests of commit `1197f69`) and the figure record,
-  so the top's levels check fails. Neither level is signed off. With the
-  runt tests, a mutant run of its own catches 27 of 30 at the partition and
-  26 of 30 at the top, and coverage is 100% of lines and 98.1% (top) and
-  99.2% (partition) of branches, with no exclusions (run record
-  `bench_01_mutants_coverage`).
-- The scan shift simulation passed on both routed netlists in the same
-  session. The four-state, flat-timing, idle-ratio and read-latency steps of
-  that `make signoff` had not finished when these figures were written; the
-  same checks passed on the same layouts earlier (`snowpack_trg_05`).
-- Global routing of the top ends with 52 tracks of overflow at the east
-  banks' write ports. Detailed routing is clean.
+- Global routing of the top ends with 65 tracks of overflow, in met1 to
+  met3 at the bank columns' channel mouths and in the spine. Detailed routing
+  is clean. The floorplan and placement trials of run records
+  `snowpack_trg_05` and `snowpack_trg_06` moved it between 42 and 218 tracks
+  without removing it.
+- The top's mutant draw meets its bar with no spare. Mutant 15 counts as
+  caught only when its proof finishes in the sign-off command's time limit,
+  which it did with eight threads and not with fifteen, so CI pins eight
+  (run record `bench_02_mutant_draw`).
 - The locked planned cell counts are twice the requirements' estimates.
+- The steps of `make signoff` ran one at a time on the same build, not in one
+  run from a clean checkout.
 
 ## Layout of the repository
 
@@ -155,5 +153,5 @@ Other targets:
 | `make handoff` | The hand-off views of both levels in `build/handoff/` |
 | `make ci-flow` | The partition through global placement, with its checks |
 | `make scan-shift` | Shift through every chain of both routed netlists (about 22 minutes) |
-| `make four-state` | Four-state simulation of the RTL through both resets |
+| `make four-state` | Four-state simulation through both resets, of the RTL and of the final netlists |
 | `tests/run_bench.sh` | Every bench run in Verilator |
