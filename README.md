@@ -96,6 +96,9 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks a
 levels, the partition's flow through global placement with its checks,
 equivalence of that netlist to the RTL, the floorplan and scan check, the
 top's placement, and the early constraint check of both levels.
+It runs the sign-off command with eight threads, so that a run repeats,
+and takes about 34 minutes on a clean checkout, most of it in the mutant
+and coverage checks.
 
 A flow stage reruns when the content of its inputs changes: the settings in
 the level's `config.mk` and the files they name, the hooks and the scripts
