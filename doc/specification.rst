@@ -574,12 +574,12 @@ The width holds the partition, the spine, the bank columns and the east strip.
      - 1,666.16
      - Partition
      - 582.08
-   * - Row channels of 66.46, 100.96 and 66.46
-     - 233.88
+   * - Row channels of 80.26, 87.16 and 80.26
+     - 247.68
      - Spine
      - 470.40
    * - Channel above the banks
-     - 48.42
+     - 42.78
      - Two bank columns of 683.10 and their gap
      - 1,466.48
    * - Core margins
@@ -587,11 +587,11 @@ The width holds the partition, the spine, the bank columns and the east strip.
      - East strip and core margins
      - 80.58
    * - Die
-     - 2,013.60
+     - 2,021.76
      - Die
      - 2,619.32
 
-The die is 2,619.32 x 2,013.60 um (1.30:1, 5.27 mm2). The four partitions
+The die is 2,619.32 x 2,021.76 um (1.30:1, 5.30 mm2). The four partitions
 stand on the west edge in a stack of 4 x 291.04 um with channels of 38.08 um
 (1,278.40 um), each one's sample pins facing the die's ``smpN_*`` pins. The
 register file and the FIFO's read side sit above the stack, under the north
@@ -599,8 +599,10 @@ edge. The banks stand in two columns of four, and rows 0 and 2 are mirrored
 so that each write channel serves four write ports. Every bank's top edge
 lies 0.8 um above a multiple of 6.9 um, where the router reaches its pins.
 The read channel between rows 1 and 2 carries four banks' read data with
-their capture and bypass registers, so it is wider than the two write
-channels, which carry four write ports each.
+their capture and bypass registers, and each write channel carries four
+write ports with their input registers. The three are about equally full, so
+they are about equally wide, and the read channel takes one step of the
+6.9 um grid more because the east column's read mouth overflowed at 80 um.
 
 The spine is wider than the plan's 300 um because the die follows the bank
 column at 1.3:1. The column gap is 100.28 um rather than the plan's 60 um and
@@ -610,7 +612,11 @@ placement blockage that keeps the channel's mouth for wires. The run records
 give the global-route overflow behind each choice.
 
 The top routes signals on met1 to met4 and keeps met5 for the chip grid, whose
-straps cross the partitions and the banks and join their met4 pins. The
+straps cross the partitions and the banks and join their met4 pins. In the
+top's own rows, met4 straps 1.6 um wide join the met1 rails to met5 every
+54.28 um. A strap takes about three of the seven met4 tracks of a 6.9 um
+routing cell, and the drop stays far below the 2% share at this pitch, so
+the straps are no denser than that. The
 static IR limit of 3% is shared as 1% inside the partition and 2% at the top,
 with 6 mW for each bank.
 

@@ -65,8 +65,8 @@ export SYNTH_KEEP_CELLS = sky130_fd_sc_hd__sdlclkp*
 # bank columns with their gap and the east strip. floorplan.tcl places the
 # macros and every pin from these areas, and prints each channel and strip;
 # as a footprint script it makes the flow skip its own pin placement.
-export DIE_AREA = 0 0 2619.32 2013.60
-export CORE_AREA = 10.12 10.88 2609.12 2001.92
+export DIE_AREA = 0 0 2619.32 2021.76
+export CORE_AREA = 10.12 10.88 2609.12 2010.08
 export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/post_floorplan.tcl
 export MACRO_PLACE_HALO = 5 5

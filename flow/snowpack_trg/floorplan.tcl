@@ -6,8 +6,12 @@ set partition_channel 40.0
 set bank_gap 100.0
 set east_strip 60.0
 set edge_channel 40.0
-set write_channel 64.0
-set read_channel 100.0
+# Size the row channels for their nets
+# A write channel serves four write ports and a read channel four read ports.
+# At 64 um the write channels' east mouths overflowed, and at 80 um so did the
+# read channel's.
+set write_channel 80.0
+set read_channel 86.0
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 set sram_grid 6.9
 set sram_top_offset 0.8

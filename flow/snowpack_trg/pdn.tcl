@@ -17,7 +17,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # banks as well as the top's own rows, and they are the top's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
-add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
+# Space the met4 straps twice as far apart as the met5 straps
+# Each one takes three of the seven met4 tracks of a routing cell, and the
+# spine's vertical turns overflowed at half this pitch. The drop is far under
+# its share either way.
+add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 54.28 -offset 27.14
 add_pdn_stripe -grid core -layer met5 -width 3.2 -pitch 27.2 -offset 13.6
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
