@@ -94,7 +94,9 @@ First review
      - low
      - A 60 um gap between the columns, channels sized for the nets they
        carry, read addresses in the gap and the east strip.
-     - Top floorplan and global placement run, with its congestion map
+     - Top floorplan and global placement run, with its congestion map, and
+       the global-route trials of the row channels
+       (``snowpack_trg_07_channels_grid``)
    * - R9
      - The sample delay line was missing from the partition's area.
      - medium

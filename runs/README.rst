@@ -146,6 +146,16 @@ level, and is committed with the record of that run.
      - 
      - 
      - two floorplan trials from the closure layout; neither reaches zero, the layout is kept
+   * - ``snowpack_trg_07_channels_grid.rst``
+     - snowpack_trg
+     - GDS
+     - 
+     - 
+     - 
+     - 65; 27; 6
+     - 0
+     - 
+     - row channels 80, 87 and 80 um, met4 straps every 54.28 um, die 2619.32 x 2021.76 um; 6 tracks left
    * - ``size_01_record_depth.rst``
      - both
      - Synthesis
@@ -226,3 +236,13 @@ level, and is committed with the record of that run.
      - 
      - 
      - four-state on the netlists found scan outputs unknown; fixed; every own check passes; idle ratio 11.59%
+   * - ``signoff_02_clean_run.rst``
+     - both
+     - Sign-off
+     - +0.653; +1.380; +1.238 (flat)
+     - 0
+     - +0.079; +0.126; +0.107 (flat)
+     - 6
+     - 0
+     - 82,605; 396,386
+     - ``make signoff`` from a clean checkout of 4d80295: SIGNOFF PASS at both levels and every own check passes; idle ratio 11.76%
