@@ -155,7 +155,7 @@ level, and is committed with the record of that run.
      - 65; 27; 6
      - 0
      - 
-     - row channels 80, 87 and 80 um, met4 straps every 54.28 um, die 2619.32 x 2021.76 um; 6 tracks left
+     - row channels 80, 87 and 80 um, met4 straps every 54.28 um, die 2619.32 x 2021.76 um; 6 tracks left; partial blockages gave 94 and were dropped
    * - ``size_01_record_depth.rst``
      - both
      - Synthesis

@@ -78,12 +78,18 @@ still 1.30:1.
 
 Trial C was kept (commit ``4d80295``). Its six remaining tracks are one
 track each: two at the east column's read mouth, three within 25 um of
-partitions 1 and 2's east edges, where record-data bits get their hold
-buffers, and one in the spine at the west column's read mouth. The placement
+partition 2's east edge, where record-data bits get their hold buffers, and one in the spine at the west column's read mouth. The placement
 put 809 hold buffers into the layout, against 648 before, and the flow's
 setup slack after its repair at global route is +1.04 ns, against +1.57 ns.
 Detailed routing ended with no violations, and the flow's final report gives
 a worst setup slack of +1.28 ns at ss.
+
+A later trial D, from the layout of trial C, gave the placer partial
+blockages at 40% density in a 30 um strip beside each partition's east edge
+and over the read channel's crossing with the column gap. It ended with 94
+tracks at the first route (met1 30, met2 20, met3 40, met4 4) and 92 after
+repair, tightest at (621, 1256) to (649, 1283), 119%, inside the strip beside
+partition 2, so it was dropped.
 
 What was not done
 -----------------
@@ -91,6 +97,7 @@ What was not done
 The six tracks stay in ``signoff/pending`` as ``top_global_route``. A wider
 halo on the partitions' east edges was considered for the three tracks
 beside them and not tried, because those cells lie 15 to 22 um from the
-edge, beyond any halo that leaves the spine its width. The whole sign-off
-run and the project's checks of this layout are in ``signoff_02_clean_run``.
-The router's own lines are in ``tools/log_excerpts.rst``.
+edge, beyond any halo that leaves the spine its width. Trial D was not
+routed in detail. The whole sign-off run and the project's checks of this
+layout are in ``signoff_02_clean_run``. The router's own lines are in
+``tools/log_excerpts.rst``.

@@ -57,7 +57,7 @@ Figures on SRAM paths rest on the SRAM's typical-only timing view, derated by
 The misses with their figures are in `signoff/pending`. In short:
 
 - Global routing of the top ends with 6 tracks of overflow, one track each,
-  at the bank columns' read mouths and beside two partitions' east edges.
+  at the bank columns' read mouths and beside partition 2's east edge.
   Detailed routing is clean. Wider row channels and sparser met4 straps took
   it down from 65 tracks (run record `snowpack_trg_07`), after the trials of
   `snowpack_trg_05` and `snowpack_trg_06`.
