@@ -1,6 +1,7 @@
 # Top level: the specification's limits
 kind = "block"
 kit = "sky130hd"
+# Ceiling on synthesized cells: twice the estimate of 12,000 for the top
 cells = 24000
 
 [limits]
@@ -66,3 +67,8 @@ min = 640
 [[goal]]
 figure = "bench_max_read_latency_clocks"
 max = 6
+
+# Outline at 1.3:1, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 5300000

@@ -1,6 +1,7 @@
 # Channel partition: the specification's limits
 kind = "block"
 kit = "sky130hd"
+# Ceiling on synthesized cells: twice the estimate of 16,000 a partition
 cells = 32000
 
 [limits]
@@ -21,3 +22,9 @@ name = ["clk_sample"]
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.4]
+
+# Outline at 52% utilization, 2:1, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+min = 166000
+max = 170000

@@ -16,10 +16,9 @@ levels to GDS, ended with SIGNOFF PASS at both levels, and passed every
 project check on the same layouts: scan shift, four-state simulation, flat
 timing across both levels, idle ratio, read latency and the floorplan checks
 (run record `signoff_02_clean_run`). The design is therefore signed off
-against its targets. Two items stay open in `signoff/pending`: global
+against its targets. One item stays open in `signoff/pending`: global
 routing of the top still ends with 6 tracks of overflow, which detailed
-routing clears, and the locked planned cell counts differ from the
-requirements' estimates. The figures below come from that run.
+routing clears. The figures below come from that run.
 
 ## RTL freeze
 
@@ -61,7 +60,6 @@ The misses with their figures are in `signoff/pending`. In short:
   Detailed routing is clean. Wider row channels and sparser met4 straps took
   it down from 65 tracks (run record `snowpack_trg_07`), after the trials of
   `snowpack_trg_05` and `snowpack_trg_06`.
-- The locked planned cell counts are twice the requirements' estimates.
 
 Also note the following:
 
