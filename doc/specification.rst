@@ -654,8 +654,9 @@ the clock that lies outside the block, counted from the mean clock arrival.
      - Partition budget in ``func``
    * - Samples
      - input 5.0 ns
-     - input 5.5 ns, the top's 5.0 ns plus 0.5 ns of wire from the die edge
-       to the abutting partition
+     - input 6.0 ns, the top's 5.0 ns plus 1.0 ns for the input buffer, the
+       wire from the die edge to the abutting partition and the hold buffers
+       that the offset between the two levels' trees needs
    * - Event mask, record word, fraction
      - (inside)
      - output 8.5 ns, for about 300 um of wire to the spine's input register
@@ -675,10 +676,18 @@ the clock that lies outside the block, counted from the mean clock arrival.
 
 Minimum input and output delays are 0 ns against the mean clock arrival. In
 ``shift`` every data port keeps the same budgets against the 50 ns period,
-and ``scan_in`` and ``scan_out`` have 10 ns each way. At the top the scan
-ports carry 2 ns in ``func``, where the chains do not shift and up to
-1.3 mm of wire lies between a scan pin and its partition. The partition keeps
-10 ns on its scan ports in both modes. Inputs are driven by
+and the top's ``scan_in`` and ``scan_out`` have 10 ns each way. At the top
+the scan ports carry 2 ns in ``func``, where the chains do not shift and up
+to 1.3 mm of wire lies between a scan pin and its partition. The partition's
+scan ports have 14 ns in ``shift``, the top's 10 ns and that wire, and 10 ns
+in ``func``.
+
+The flat timing check measures the delay outside the partition at each of
+its ports and prints it beside the budget. The first partition budgets (5.5
+ns on the samples, 10 ns on the scan ports in ``shift``) were 0.12 ns and
+2.2 ns short of what the top's layout takes, and were raised to the figures
+above. Each raise makes the partition's own timing harder, and takes
+nothing from the top's budgets. Inputs are driven by
 ``sky130_fd_sc_hd__buf_4``. The top's outputs load 10 fF, the input pins of
 the neighbouring block. The partition's outputs load 40 fF with a slew limit
 of 0.4 ns, because the longest wire that one drives at the top carries about

@@ -27,6 +27,16 @@ load_ff = 10
 name = ["sel_*", "cfg_*", "run"]
 input_ns = [0.0, 7.0]
 
+[[timing.port]]
+name = ["smp*"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 14.0]
+output_ns = [0.0, 14.0]
+
 # The top's bench, which tests the partition in place, holds the banks
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"

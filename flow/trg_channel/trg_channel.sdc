@@ -60,8 +60,11 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_sample]
 
 # Samples from the west edge
+# The top's 5.0 ns, its input buffer and the hold buffers that its tree's
+# offset needs take 5.62 ns to these pins in the flat timing run, so the
+# budget is 6.0 ns.
 set samples [get_ports {smp_data[*] smp_valid}]
-set_input_delay {*}$outside -max 5.5 $samples
+set_input_delay {*}$outside -max 6.0 $samples
 set_input_delay {*}$outside -min 0.0 $samples
 
 # Selection, configuration and run from the spine
@@ -73,8 +76,8 @@ set_input_delay {*}$outside -min 0.0 $spine_inputs
 # Sample reset
 # The reset comes from the top's synchronizer, a clk_sample register, and is
 # retimed here, so it is a synchronous input. The synchronizer sits by the
-# reset pin at the south edge, so the reset gets the samples' 5.5 ns, which
-# allows for the wire across the top.
+# reset pin at the south edge, and 5.5 ns allows for the wire across the
+# top.
 set_input_delay {*}$outside -max 5.5 [get_ports rst_sample_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_sample_n]
 
@@ -96,12 +99,19 @@ set_output_delay {*}$outside -max 8.5 $spine_outputs
 set_output_delay {*}$outside -min 0.0 $spine_outputs
 
 # Scan ports
-# The chains' ports keep the shift budget in every mode, because the last
-# register of each chain drives scan_out in func as well. Scan enable and test
-# mode come from the south pins like the reset, and get its budget.
-set_input_delay {*}$outside -max 10.0 [get_ports {scan_in[*]}]
+# In shift the top's 10 ns and up to 1.3 mm of wire between a scan pin and
+# the partition take 12.2 ns, so the partition gets 14 ns. In func the last
+# register of each chain drives scan_out as well, and 10 ns fits the period.
+# Scan enable and test mode come from the south pins like the reset, and get
+# its budget.
+if {$mode eq "shift"} {
+    set scan_budget 14.0
+} else {
+    set scan_budget 10.0
+}
+set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 10.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 set_input_delay {*}$outside -max 5.5 [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
