@@ -49,3 +49,12 @@ idle-ratio:
 
 read-latency:
 	tests/read_latency.sh $(READ_LATENCY_OPTIONS)
+
+# Sample-to-bank latency of the RTL and the final netlists
+# Give the script its options through SAMPLE_TO_BANK_OPTIONS, such as --rtl,
+# --netlist or --top-netlist FILE.
+SAMPLE_TO_BANK_OPTIONS ?=
+
+.PHONY: sample-to-bank
+sample-to-bank:
+	tests/sample_to_bank.sh $(SAMPLE_TO_BANK_OPTIONS)
