@@ -329,7 +329,8 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS := $(BUILD)/signoff_steps
 SIGNOFF_STEPS ?= final-trg_channel+abstract-trg_channel final-snowpack_trg+abstract-snowpack_trg \
   signoff-run-trg_channel signoff-run-snowpack_trg scan-shift four-state \
-  floorplan-check-trg_channel floorplan-check-snowpack_trg flat-timing idle-ratio read-latency
+  floorplan-check-trg_channel floorplan-check-snowpack_trg flat-timing idle-ratio read-latency \
+  sample-to-bank
 
 .PHONY: signoff
 signoff:
@@ -369,6 +370,8 @@ signoff-run-%:
 # The SPEF comes from the whole sign-off run, which must have read the same
 # GDS. The SDC of each mode is written out whole by a layout session.
 HANDOFF_LEVELS := trg_channel snowpack_trg
+HANDOFF_PARTITION := trg_channel
+HANDOFF_TOP := snowpack_trg
 HANDOFF_DIR = $(BUILD)/handoff/$(LEVEL)
 HANDOFF_MODES ?= $(filter-out flow,$(SDC_MODES))
 SIGNOFF_DIR ?= $(CURDIR)/build/signoff
@@ -378,6 +381,20 @@ HANDOFF_COPIES = $(FINAL_DIR)/$(DESIGN_NAME).gds=$(DESIGN_NAME).gds \
   $(foreach corner,slow typical fast,$(LEVEL_BUILD)/abstract/$(DESIGN_NAME)_$(corner).lib=$(DESIGN_NAME)_$(corner).lib) \
   $(FINAL_DIR)/$(DESIGN_NAME).v=$(DESIGN_NAME).v \
   $(foreach pair,$(SPEF_CORNERS),$(SIGNOFF_DIR)/$(LEVEL)/parasitics/$(lastword $(subst :, ,$(pair))).spef=$(DESIGN_NAME)_$(firstword $(subst :, ,$(pair))).spef)
+
+# Reports of the sign-off run's idle ratio and read latency checks, which
+# simulate the top with its partitions, so they go with the top
+HANDOFF_NETLISTS = $(BUILD)/$(HANDOFF_TOP)/final/$(HANDOFF_TOP).v $(BUILD)/$(HANDOFF_PARTITION)/final/$(HANDOFF_PARTITION).v
+HANDOFF_REPORTS = $(if $(filter $(HANDOFF_TOP),$(LEVEL)),$(SIGNOFF_LOGS)/idle-ratio.log=$(DESIGN_NAME)_idle_ratio.log \
+  $(SIGNOFF_LOGS)/read-latency.log=$(DESIGN_NAME)_read_latency.log \
+  $(SIGNOFF_LOGS)/sample-to-bank.log=$(DESIGN_NAME)_sample_to_bank.log \
+  $(BUILD)/idle_ratio/idle.power.log=$(DESIGN_NAME)_idle_power.log \
+  $(BUILD)/idle_ratio/workload.power.log=$(DESIGN_NAME)_workload_power.log \
+  $(BUILD)/idle_ratio/workload.log=$(DESIGN_NAME)_workload.log)
+HANDOFF_PASSES = $(if $(filter $(HANDOFF_TOP),$(LEVEL)),$(SIGNOFF_LOGS)/idle-ratio.log=idle_ratio $(SIGNOFF_LOGS)/read-latency.log=read_latency \
+  $(SIGNOFF_LOGS)/sample-to-bank.log=sample_to_bank)
+HANDOFF_RUNS = $(if $(filter $(HANDOFF_TOP),$(LEVEL)),$(BUILD)/idle_ratio/idle.f $(BUILD)/idle_ratio/workload.f)
+HANDOFF_RUN_NETLISTS = /$(HANDOFF_TOP)/final/$(HANDOFF_TOP).v /$(HANDOFF_PARTITION)/final/$(HANDOFF_PARTITION).v
 
 .PHONY: handoff handoff-% level-handoff
 handoff:
@@ -412,6 +429,31 @@ level-handoff:
 	  SDC_MODE=$$mode SDC_SOURCE=$$sdc SDC_DB=$(LEVEL_RESULTS)/6_final.odb SDC_OUT=$$out \
 	    $(pnr_session) $(FLOW_COMMON)/write_sdc.tcl > $(LEVEL_BUILD)/handoff_$$mode.log 2>&1; \
 	  [ -s $$out ] || { echo "handoff: $(LEVEL): no SDC in mode $$mode, see $(LEVEL_BUILD)/handoff_$$mode.log"; missing=1; }; \
+	done; \
+	$(PYTHON3) $(FLOW_COMMON)/port_budgets.py --level $(DESIGN_NAME) \
+	  $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(mode).sdc) \
+	  --out $(HANDOFF_DIR)/$(DESIGN_NAME)_budgets.txt || missing=1; \
+	$(PYTHON3) $(FLOW_COMMON)/pin_order.py table $(FINAL_DIR)/$(DESIGN_NAME).def \
+	  --out $(HANDOFF_DIR)/$(DESIGN_NAME)_pins.txt || missing=1; \
+	$(if $(filter $(HANDOFF_TOP),$(LEVEL)),$(PYTHON3) $(FLOW_COMMON)/pin_order.py lanes --top $(FINAL_DIR)/$(DESIGN_NAME).def \
+	  --partition $(BUILD)/$(HANDOFF_PARTITION)/final/$(HANDOFF_PARTITION).def \
+	  --out $(HANDOFF_DIR)/$(DESIGN_NAME)_lanes.txt || missing=1;) \
+	for pair in $(HANDOFF_REPORTS); do \
+	  source=$${pair%%=*}; \
+	  if [ ! -s $$source ]; then echo "handoff: $(LEVEL): missing $$source"; missing=1; continue; fi; \
+	  for netlist in $(HANDOFF_NETLISTS); do \
+	    [ $$source -nt $$netlist ] || { echo "handoff: $(LEVEL): $$source is older than $$netlist"; missing=1; }; \
+	  done; \
+	  cp $$source $(HANDOFF_DIR)/$${pair#*=}; \
+	done; \
+	for pair in $(HANDOFF_PASSES); do \
+	  [ "$$(tail -n 1 $${pair%%=*} 2>/dev/null)" = "$${pair#*=}: PASS" ] || \
+	    { echo "handoff: $(LEVEL): $${pair%%=*} does not end with $${pair#*=}: PASS"; missing=1; }; \
+	done; \
+	for list in $(HANDOFF_RUNS); do \
+	  for netlist in $(HANDOFF_RUN_NETLISTS); do \
+	    grep -q "$$netlist$$" $$list 2>/dev/null || { echo "handoff: $(LEVEL): $$list does not simulate the final $$netlist"; missing=1; }; \
+	  done; \
 	done; \
 	stat -c '%12s  %n' $(HANDOFF_DIR)/* 2>/dev/null | sed 's|^|handoff: |'; \
 	[ $$missing -eq 0 ] || { echo "handoff: $(LEVEL) is incomplete"; exit 1; }

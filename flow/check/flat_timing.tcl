@@ -411,6 +411,257 @@ foreach {label pins} [list "into the partitions" $boundary_inputs "out of the pa
     }
 }
 
+# Read the partition's port budgets
+# Its constraints are evaluated in a child interpreter with stand-ins for the
+# SDC commands, so that they only record each delay and never touch the flat
+# design.
+proc partition_budgets {sdc} {
+    set child [interp create]
+    $child eval {
+        set ::records {}
+        set ::folder ""
+        proc record {kind words} {
+            set value ""
+            set side both
+            set targets {}
+            for {set index 0} {$index < [llength $words]} {incr index} {
+                set word [lindex $words $index]
+                switch -- $word {
+                    -max { set side max }
+                    -min { set side min }
+                    -setup { set side max }
+                    -hold { set side min }
+                    -clock - -reference_pin - -to - -through - -period - -name - -waveform { incr index }
+                    -from { incr index; set targets [lindex $words $index] }
+                    default {
+                        if {[string index $word 0] eq "-" && ![string is double -strict $word]} continue
+                        if {[string is double -strict $word] && $value eq ""} {
+                            set value $word
+                        } elseif {[lindex $word 0] in {ports clocks}} {
+                            set targets $word
+                        }
+                    }
+                }
+            }
+            lappend ::records [list $kind $side $value [lrange $targets 1 end]]
+            return ""
+        }
+        proc get_ports {args} { list ports {*}[lindex $args end] }
+        proc all_inputs {} { list ports }
+        proc all_outputs {} { list ports }
+        proc get_clocks {args} { list clocks {*}[lindex $args end] }
+        proc at_mean_arrival {clock} { list -clock $clock }
+        proc set_input_delay {args} { record input $args }
+        proc set_output_delay {args} { record output $args }
+        proc set_max_delay {args} { record max_delay $args }
+        proc set_clock_uncertainty {args} { record uncertainty $args }
+        proc unknown {args} { return "" }
+        rename source tcl_source
+        proc source {file} {
+            if {[file dirname [file normalize $file]] ne $::folder} return
+            uplevel #0 [list tcl_source $file]
+        }
+    }
+    $child eval [list set ::folder [file dirname [file normalize $sdc]]]
+    $child eval [list source $sdc]
+    set records [$child eval { set ::records }]
+    interp delete $child
+    return $records
+}
+
+# Find the last record of a kind and side that names a port
+proc budget_of {records kind side port} {
+    set found ""
+    foreach record $records {
+        lassign $record record_kind record_side value patterns
+        if {$record_kind ne $kind || $record_side ni [list $side both]} continue
+        foreach pattern $patterns {
+            if {[string match [string map {[ \\[ ] \\]} $pattern] $port]} {
+                set found $value
+            }
+        }
+    }
+    return $found
+}
+
+# Read the early and late times of clk_sample's rising edge from a report
+# A report without such a line, at a constant or unclocked pin, gives none.
+proc rising_times {text} {
+    set earlies {}
+    set lates {}
+    set other 0
+    foreach {match clock edge rise_early rise_late fall_early fall_late} \
+        [regexp -all -inline {\((\S+) (\^|v)\) r (\S+):(\S+) f (\S+):(\S+)} $text] {
+        if {$clock ne "clk_sample" || $edge ne "^"} {
+            incr other
+            continue
+        }
+        foreach value [list $rise_early $fall_early] {
+            if {[string is double -strict $value]} {
+                lappend earlies $value
+            }
+        }
+        foreach value [list $rise_late $fall_late] {
+            if {[string is double -strict $value]} {
+                lappend lates $value
+            }
+        }
+    }
+    list $earlies $lates $other
+}
+
+# Pick the least or greatest of a list, or nothing from an empty one
+proc least {values} {
+    expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : ""}
+}
+proc greatest {values} {
+    expr {[llength $values] ? [tcl::mathfunc::max {*}$values] : ""}
+}
+
+# Report the delay outside each partition interface against its budget
+# An input's outside delay is its arrival at the partition pin, and an
+# output's is the period less the required time at the pin. Both are counted
+# as the partition's constraints count them, from the clock at its register
+# nearest the mean arrival: late for the setup budget and early for the hold
+# budget, and the output's required time gets back the clock uncertainty that
+# the partition's own timing also takes off.
+proc boundary_report {} {
+    set sdc [expr {[info exists ::env(FLAT_PARTITION_SDC)] && $::env(FLAT_PARTITION_SDC) ne "" ? $::env(FLAT_PARTITION_SDC) :
+        [file join [file dirname [file dirname $::flat(sdc)]] $::flat(partition) $::flat(mode).sdc]}]
+    if {![file readable $sdc]} {
+        puts "flat_timing: boundary report not made, no partition constraints at $sdc"
+        return
+    }
+    set records [partition_budgets $sdc]
+    set setup_uncertainty [budget_of $records uncertainty max clk_sample]
+    set hold_uncertainty [budget_of $records uncertainty min clk_sample]
+    if {$setup_uncertainty eq "" || $hold_uncertainty eq ""} {
+        puts "flat_timing: boundary report not made, no clock uncertainty in $sdc"
+        return
+    }
+    set period [get_property [get_clocks clk_sample] period]
+    puts "flat_timing: boundary budgets from [file normalize $sdc], period [format %.3f $period] ns"
+
+    # Find each partition's reference register
+    set references {}
+    foreach partition $::flat(partitions) {
+        set entries {}
+        dict for {pin entry} [dict get $::arrivals clk_sample] {
+            if {[lindex $entry 0] eq $partition} {
+                lappend entries $entry
+            }
+        }
+        set mean [lindex [statistics [lmap entry $entries { lindex $entry 3 }]] 2]
+        set nearest [lindex [lsort -real -index 0 [lmap entry $entries { list [expr {abs([lindex $entry 3] - $mean)}] {*}$entry }]] 0]
+        dict set references $partition [list [lindex $nearest 2] [lindex $nearest 3]]
+        puts "flat_timing: boundary reference $partition clock [ns [lindex $nearest 2]] to [ns [lindex $nearest 3]] ns"
+    }
+
+    # Measure every pin of every partition
+    set interfaces {
+        samples {smp_data smp_valid} selection {sel_valid sel_lane} configuration {cfg_valid cfg_addr cfg_data}
+        run run reset rst_sample_n event {evt_valid evt_mask} record {rec_valid rec_wide rec_data}
+        fraction {frac_valid frac} scan {scan_in scan_out} test {scan_en test_mode}
+    }
+    set measured {}
+    set other_clocks 0
+    set untimed {}
+    foreach partition $::flat(partitions) {
+        lassign [dict get $references $partition] reference_early reference_late
+        foreach pin [get_pins -of_objects [get_cells $partition]] {
+            set port [string range [get_full_name $pin] [string length $partition/] end]
+            if {$port eq "clk_sample"} continue
+            set base [regsub {\[[0-9]+\]$} $port ""]
+            set interface $base
+            dict for {name bases} $interfaces {
+                if {$base in $bases} {
+                    set interface $name
+                }
+            }
+            set direction [get_property $pin direction]
+            set key [list $interface $direction]
+            if {$direction eq "input"} {
+                if {[catch { with_output_to_variable text { report_arrival -digits 4 $pin } } message]} {
+                    lappend untimed "[get_full_name $pin] ($message)"
+                    set text ""
+                }
+                lassign [rising_times $text] earlies lates other
+                set early [least $earlies]
+                set late [greatest $lates]
+                set budget_max [budget_of $records input max $port]
+                set budget_min [budget_of $records input min $port]
+                set outside_max [expr {$late eq "" ? "" : $late - $reference_late}]
+                set outside_min [expr {$early eq "" ? "" : $early - $reference_early}]
+            } else {
+                if {[catch { with_output_to_variable text { report_required -digits 4 $pin } } message]} {
+                    lappend untimed "[get_full_name $pin] ($message)"
+                    set text ""
+                }
+                lassign [rising_times $text] earlies lates other
+                set hold_required [greatest $earlies]
+                set setup_required [least $lates]
+                set budget_max [budget_of $records output max $port]
+                set budget_min [budget_of $records output min $port]
+                set outside_max [expr {$setup_required eq "" ? "" : $period + $reference_early - $setup_uncertainty - $setup_required}]
+                set outside_min [expr {$hold_required eq "" ? "" : $reference_late + $hold_uncertainty - $hold_required}]
+            }
+            incr other_clocks $other
+            dict lappend measured $key [list [get_full_name $pin] $budget_max $outside_max $budget_min $outside_min \
+                [budget_of $records max_delay max $port]]
+        }
+    }
+    if {$other_clocks} {
+        puts "flat_timing: boundary note: $other_clocks arrivals of other clocks or edges at partition pins are left out"
+    }
+    if {[llength $untimed]} {
+        puts "flat_timing: boundary note: the timer gave no time at [llength $untimed] pins: [join $untimed {, }]"
+    }
+
+    # Print the worst pin of each interface and direction
+    foreach key [lsort [dict keys $measured]] {
+        lassign $key interface direction
+        set rows [dict get $measured $key]
+        set budgets [lsort -unique -real [lmap row $rows { if {[lindex $row 1] eq ""} continue; lindex $row 1 }]]
+        set budget_text [expr {[llength $budgets] == 1 ? "[ns [lindex $budgets 0]] ns" :
+            [llength $budgets] ? "[ns [lindex $budgets 0]] to [ns [lindex $budgets end]] ns" : "none"}]
+        set bounds [lsort -unique [lmap row $rows { if {[lindex $row 5] eq ""} continue; lindex $row 5 }]]
+        set bound_text [expr {[llength $bounds] ? ", max delay [join [lmap bound $bounds { ns $bound }] {, }] ns" : ""}]
+        set worst ""
+        set earliest ""
+        foreach row $rows {
+            lassign $row pin budget_max outside_max budget_min outside_min
+            if {$outside_max ne "" && $budget_max ne ""} {
+                set margin [expr {$budget_max - $outside_max}]
+                if {$worst eq "" || $margin < [lindex $worst 0]} {
+                    set worst [list $margin $outside_max $budget_max $pin]
+                }
+            }
+            if {$outside_min ne "" && $budget_min ne ""} {
+                set margin [expr {$outside_min - $budget_min}]
+                if {$earliest eq "" || $margin < [lindex $earliest 0]} {
+                    set earliest [list $margin $outside_min $budget_min $pin]
+                }
+            }
+        }
+        if {$worst eq ""} {
+            puts "flat_timing: boundary $interface $direction no clocked path at [llength $rows] pins, budget $budget_text$bound_text"
+            continue
+        }
+        lassign $worst margin outside budget pin
+        puts "flat_timing: boundary $interface $direction worst outside delay [ns $outside] ns, budget [ns $budget] ns, margin [ns $margin] ns, at $pin$bound_text"
+        if {$earliest ne ""} {
+            lassign $earliest margin outside budget pin
+            puts "flat_timing: boundary $interface $direction earliest outside delay [ns $outside] ns, hold budget [ns $budget] ns, margin [ns $margin] ns, at $pin"
+        }
+    }
+}
+# Make the boundary report
+# It only reports, so an error in it is printed and leaves the verdict to the
+# checks above.
+if {[catch boundary_report message]} {
+    puts "flat_timing: boundary report not made: $message"
+}
+
 # Report the timer's own skew and latency
 report_clock_skew -digits 3
 report_clock_skew -hold -digits 3
