@@ -1,9 +1,11 @@
 Snowpack-TRG interface
 ======================
 
-This document gives every port and register of both levels, and the outcome
-wherever two requests can meet on one address or resource. Times and
-pipelines are in the specification.
+Snowpack-TRG receives the samples of its four channels on the west edge. The
+trigger output and the read port of the banks are on the east edge, and the
+register port is on the north edge. The ports and registers of both levels
+follow, with the outcome wherever two requests can meet on one address or
+resource. Times and pipelines are given in the specification.
 
 Top ports
 ---------
@@ -156,7 +158,8 @@ A request is accepted at a rising edge where ``rd_req_valid`` and
 response queue otherwise. Responses leave in request order. ``rd_req_ready``
 is 0 while the sample domain is in reset or resuming, and while the response
 queue could not take every request in flight. A bank or row beyond the map in
-use returns whatever the bank holds. Requests may be accepted in every clock.
+use returns whatever the bank contains. Requests may be accepted in every
+clock.
 
 A read and a write of one word in one clock return the data written in that
 clock. Reads never disturb writes, and two reads of one bank in successive
@@ -166,12 +169,12 @@ Register port
 -------------
 
 The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
-``reg_wdata`` and holds them until it sees ``reg_ack``. ``reg_ack`` is high for
-one cycle, the cycle after the request is taken, with ``reg_rdata`` for a
-read (0 for a write). The requester may start the next request in the cycle
-after the acknowledge, so a transfer takes two cycles. No request is taken
-while ``rst_reg_n`` is low or during the eight cycles of the resume period.
-Unmapped addresses read 0 and ignore writes.
+``reg_wdata`` and holds them until it sees ``reg_ack``. ``reg_ack`` is
+asserted for one cycle, the cycle after the request is taken, with
+``reg_rdata`` for a read (0 for a write). The requester may start the next
+request in the cycle after the acknowledge, so a transfer takes two cycles. No
+request is taken while ``rst_reg_n`` is low or during the eight cycles of the
+resume period. Unmapped addresses read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -187,8 +190,8 @@ Unmapped addresses read 0 and ignore writes.
    * - 0x01
      - ``CONTROL``
      - write
-     - bit 0 ``ARM``, bit 1 ``DISARM``, bit 2 ``CLEAR_ERROR``, bit 3 ``POP``;
-       reads 0
+     - bit 0 ``ARM``, bit 1 ``DISARM``, bit 2 ``CLEAR_ERROR``, bit 3 ``POP``,
+       and reads 0
    * - 0x02
      - ``STATUS``
      - read

@@ -6,15 +6,14 @@ the sample streams for the acquisition controller. Each channel delivers 16
 samples per 12.5 ns clock (1.28 GS/s) on a 128-bit bus with a valid. A hardened
 channel partition, ``trg_channel``, is placed four times as ``u_channel0`` to
 ``u_channel3``. It compares, qualifies and interpolates the trigger and
-decimates the stream. The top, ``snowpack_trg``, holds the sequencer, the
+decimates the stream. The top, ``snowpack_trg``, contains the sequencer, the
 timebase, the record FIFO, the write crossbar, eight 512x32 SRAM banks, the
 read port and the register file. The kit is sky130hd and every bank is the
 kit's ``sky130_sram_2kbyte_1rw1r_32x512_8``.
 
-The ports and registers are given in the interface document. This document
-gives the function, the pipelines, the resets, the clocking and the floorplan.
-The reference model in ``model/`` follows it, and where the two differ this
-document wins.
+The ports and registers are given in the interface document. The reference
+model in ``model/`` follows the specification, and where the two differ the
+specification wins.
 
 Levels, clocks and modes
 ------------------------
@@ -39,7 +38,7 @@ Levels, clocks and modes
      - ``rst_sample_n`` and ``rst_reg_n``, active low, one for each domain
    * - Size parameter
      - ``RECORD_DEPTH``, the record FIFO's entries, 8 to 24, set to 24 from
-       the first synthesis (see the size run record)
+       the first synthesis (run record ``size_01_record_depth``)
    * - Selection delay
      - ``SELECT_DELAY`` = 4 clocks
 
@@ -51,7 +50,7 @@ drives both clocks at 20 MHz and holds ``scan_en`` and ``test_mode`` at 1.
 Samples and time
 ----------------
 
-A sample word holds lanes 0 to 15, with lane ``i`` in bits ``8i+7:8i`` and
+A sample word contains lanes 0 to 15, with lane ``i`` in bits ``8i+7:8i`` and
 lane 0 the earliest. Samples are unsigned. A word is valid when its
 ``smpN_valid`` is 1. An invalid word carries no samples, changes no carried
 state and produces no record word.
@@ -78,17 +77,19 @@ stages below are named by the edge at which their result is registered.
    * - c0
      - Input register of ``smp_data`` and ``smp_valid``, at the west edge
    * - c1
-     - Comparator flags: set and clear of A and B for all 16 lanes
+     - Set and clear flags of comparators A and B for all 16 lanes
    * - c2
-     - Carried state: Schmitt states of A and B, runt state and distance to
-       the last A crossing, written back in the same clock; crossing masks
+     - Carried state (Schmitt states of A and B, runt state and distance to
+       the last A crossing), written back in the same clock, and the
+       crossing masks
    * - c3
      - Pulse widths of every crossing lane
    * - c4
      - Event mask output register (``evt_valid``, ``evt_mask``) and record
        output register (``rec_valid``, ``rec_wide``, ``rec_data``)
    * - c8
-     - Selection input register: ``sel_valid`` and ``sel_lane`` for this word
+     - Selection input register (``sel_valid`` and ``sel_lane``) for this
+       word
    * - c9
      - Interpolation pair and threshold
    * - c10 to c15
@@ -120,7 +121,7 @@ Carried state
 
 The carried state is computed as a parallel prefix over the 16 lanes, starting
 from its registers, and written back in the same clock. This is the channel's
-only loop, and pipelining cannot break it. It holds:
+only loop, and pipelining cannot break it. It contains:
 
 * the Schmitt states of A and B;
 * the runt state (below);
@@ -134,11 +135,11 @@ Start after arm
 
 Every pipeline valid bit is cleared while ``run`` is 0. The channel registers
 ``run`` once, so it takes a word at c0 only when ``run`` was 1 at the edge
-before. The first valid word after ``run`` rises loads the carried state from its own samples. Its carried
-state in is 1 for a comparator whose lane 0 sample is at or above its level,
-and 0 otherwise. No crossing is reported in that word, the runt state ends at
-0 and ``D`` ends at 65535. No event or record word can therefore come from a
-sample that entered before arm.
+before. The first valid word after ``run`` rises loads the carried state from
+its own samples. Its carried state in is 1 for a comparator whose lane 0
+sample is at or above its level, and 0 otherwise. No crossing is reported in
+that word, the runt state ends at 0 and ``D`` ends at 65535. No event or
+record word can therefore come from a sample that entered before arm.
 
 Qualifiers
 ~~~~~~~~~~
@@ -189,10 +190,10 @@ Interpolation
 ~~~~~~~~~~~~~
 
 When ``sel_valid`` arrives with lane ``k`` for a word, the channel takes the
-pair ``x0``, ``x1``: samples ``k - 1`` and ``k`` of that word, where lane 0
-takes lane 15 of the previous valid word. ``T`` is the qualifier's
-interpolated threshold from the table above, which is the one that switched
-the state, so the pair always brackets it. For a rising crossing
+pair ``x0``, ``x1``, which are samples ``k - 1`` and ``k`` of that word. For
+``k`` = 0, ``x0`` is lane 15 of the previous valid word. ``T`` is the
+qualifier's interpolated threshold from the table above, which is the one
+that switched the state, so the pair always brackets it. For a rising crossing
 ``frac = floor(64 (T - x0) / (x1 - x0))`` and for a falling one
 ``frac = floor(64 (x0 - T) / (x0 - x1))``. The result lies in 0 to 63 and is
 the crossing's position after sample ``k - 1`` in 1/64 sample. A selection of
@@ -216,29 +217,29 @@ its word's event mask.
      - all 16 lanes, as received
      - 1
    * - 1 alternate
-     - byte ``k`` is lane ``2k``, ``k`` = 0 to 7; bits 127:64 are 0
+     - byte ``k`` is lane ``2k``, ``k`` = 0 to 7, and bits 127:64 are 0
      - 0
    * - 2 peak
      - for group ``g`` = 0 to 3 of lanes ``4g`` to ``4g+3``, byte ``2g`` is
-       the minimum and byte ``2g+1`` the maximum; bits 127:64 are 0
+       the minimum and byte ``2g+1`` the maximum, and bits 127:64 are 0
      - 0
 
 Configuration and clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The channel's configuration sits in shadow registers that the top loads over
-``cfg_valid``, ``cfg_addr`` and ``cfg_data`` while ``run`` is 0. They hold
-their value through resets of ``clk_reg`` alone, and reset to 0 with
-``rst_sample_n``. Every other register group sits behind a clock gate whose
-enable is ``run``. The configuration has a gate of its own, open in a
-write and in the clock after it, when the derived thresholds follow. The
-pipeline's valid bits are on the free clock. A disarmed channel with samples
-still streaming clocks only its tree up to the gates and its valid bits.
+The channel's configuration is held in shadow registers that the top loads
+over ``cfg_valid``, ``cfg_addr`` and ``cfg_data`` while ``run`` is 0. They
+hold their value through resets of ``clk_reg`` alone, and reset to 0 with
+``rst_sample_n``. Every other register group has a clock gate whose enable is
+``run``. The configuration has a gate of its own, open in a write and in the
+clock after it, when the derived thresholds follow. The pipeline's valid bits
+are on the free clock. A disarmed channel with samples still streaming clocks
+only its tree up to the gates and its valid bits.
 
 At the top the same rule holds. The register file's settings and record copy,
 the sample side's shadow copies and channel-load registers, the read port's
-response queue and the trigger's output fields each sit behind a gate that
-only their own load opens.
+response queue and the trigger's output fields each have a gate that only
+their own load opens.
 
 Top
 ---
@@ -281,9 +282,9 @@ Top
      - Four record streams to eight banks, with a map fixed at arm.
    * - Banks
      - ``clk_sample``
-     - Eight wrappers around the SRAM: port 0 writes, port 1 reads. Input
-       registers, a read data capture register and a bypass for a read and
-       a write of one word in one clock.
+     - Eight wrappers around the SRAM, with port 0 for writes and port 1
+       for reads. Input registers, a read data capture register and a
+       bypass for a read and a write of one word in one clock.
    * - Read port
      - ``clk_sample``
      - Valid and ready request with a 12-bit address, valid and ready
@@ -306,11 +307,11 @@ The top continues the partition's edge numbering.
    * - c5
      - Spine input registers of every channel's event mask and record word
    * - c6
-     - Sequencer and writer decision for the word, registered; carried
-       sequencer state written back
+     - Sequencer and writer decision for the word, registered, with the
+       carried sequencer state written back
    * - c7
-     - Selection output register (to the channel's c8); spine write register
-       with bank, row and enable
+     - Selection output register (to the channel's c8) and spine write
+       register with bank, row and enable
    * - c8
      - Bank input register beside each bank
    * - c9
@@ -348,9 +349,9 @@ At most one trigger is decided in a word. After the trigger's word the
 sequencer looks for A again, from the next word on, and the holdoff end is
 the trigger's sample time plus ``HOLDOFF``.
 
-The selection returns ``SELECT_DELAY`` clocks after the mask left the
-channel: on the A channel at A's lane for modes none and delay, and on the B
-channel at the trigger lane for count. Only that channel's chosen lane is
+The selection returns ``SELECT_DELAY`` clocks after the mask left the channel.
+It goes to the A channel with A's lane for modes none and delay, and to the B
+channel with the trigger lane for count. Only that channel's chosen lane is
 interpolated.
 
 The channels that run are the recording channels, the A channel, and the B
@@ -420,7 +421,7 @@ word, and only its enable follows the slot.
 Record FIFO
 ~~~~~~~~~~~
 
-The FIFO holds ``RECORD_DEPTH`` records in flops. A record holds the
+The FIFO holds ``RECORD_DEPTH`` records in flops. A record contains the
 timestamp, the fraction, the trigger's channel, every recording channel's
 position and the number of triggers dropped since the previous accepted one,
 saturating at 255. Its four words are in the interface document.
@@ -452,23 +453,25 @@ The read address is ``{bank[2:0], row[8:0]}``. The read pipeline is:
    * - r3
      - Return register in the spine
    * - r4
-     - Response register at the east edge; ``rd_rsp_valid`` is high from r4
+     - Response register at the east edge, with ``rd_rsp_valid`` asserted
+       from r4
    * - r5
      - Response accepted with ``rd_rsp_ready`` held high
 
 The latency is five clocks from an accepted request to an accepted response,
-from any bank, when the response queue is empty. Responses that wait for ``rd_rsp_ready`` go into an
-eight-entry response queue behind the response register, and ``rd_req_ready``
-is low whenever the queue and the register could not hold every request in
-flight, so at most nine responses are outstanding. Where a read at r1 and a write at c9
-name one word of one bank in the same clock, the read returns the data
-written in that clock.
+from any bank, when the response queue is empty. Responses that wait for
+``rd_rsp_ready`` go into an eight-entry response queue behind the response
+register, and ``rd_req_ready`` is low whenever the queue and the register
+could not hold every request in flight, so at most nine responses are
+outstanding. Where a read at r1 and a write at c9 name one word of one bank
+in the same clock, the read returns the data written in that clock.
 
 Trigger output
 ~~~~~~~~~~~~~~
 
-``trig_valid`` is high for one clock for each accepted trigger, two clocks
-after its fraction reaches the top's input register, with the trigger's channel, timestamp and fraction.
+``trig_valid`` is asserted for one clock for each accepted trigger, two
+clocks after its fraction reaches the top's input register, with the
+trigger's channel, timestamp and fraction.
 
 Reset and crossings
 -------------------
@@ -498,13 +501,13 @@ synchronizers and after each retiming register.
      - 10 ``clk_reg`` cycles, which is at least 16 ``clk_sample`` cycles
      - The registers return to their reset values and the record copy
        clears. A running acquisition goes on from its shadow copy. An arm
-       that has not yet started is cancelled: the sample side waits four
+       that has not yet started is cancelled. The sample side waits four
        clocks after loading the channels before it starts, and returns to
        idle if it saw the register side in reset at any time from the arm
-       request on, since the settings it copied may have been cleared. The sample
-       side ignores the arm request and the pop toggle while the register
-       side is in reset, and offers its oldest complete record again once the
-       register side is back.
+       request on, since the settings it copied may have been cleared. The
+       sample side ignores the arm request and the pop toggle while the
+       register side is in reset, and offers its oldest complete record
+       again once the register side is back.
    * - Both
      - the longer of the two
      - Everything clears.
@@ -544,17 +547,19 @@ Floorplan
 ---------
 
 The plan estimated the partition at about 860 x 430 um and the die at about
-2.6 x 2.0 mm. The partition measured a third of that, and the outlines below
-are derived from its routed area.
+2.6 x 2.0 mm. The partition measured a third of that (run record
+``trg_channel_01_synthesis``), and the outlines below are derived from its
+routed area.
 
 The partition is twice as wide as tall at 52% utilization of its routed
-standard cells. The partition routed in an outline sized from synthesis held
-84,252 um2 of cells (scan flops, taps, the clock tree and repair buffers
-included), so its core is 84,252 / 0.52 = 162,000 um2, snapped to 105 rows of
-1,248 sites (574.08 x 285.60 um), in a die of 582.08 x 291.04 um. Samples
-enter on the west edge in lane order, lane 0 at the south, and every other
-port leaves on the east edge. It routes on met1 to met4, with its grid and
-power pins on met4.
+standard cells. Routed in an outline sized from synthesis, the partition
+contained 84,252 um2 of cells (scan flops, taps, the clock tree and repair
+buffers included, run record ``trg_channel_06_outline_outputs``), so its core
+is 84,252 / 0.52 = 162,000 um2, snapped to 105 rows of 1,248 sites
+(574.08 x 285.60 um), in a die of 582.08 x 291.04 um. Samples enter on the
+west edge in lane order, lane 0 at the south, and every other port leaves on
+the east edge. It routes on met1 to met4, with its grid and power pins on
+met4.
 
 The die's height is set by the bank column and its width is 1.3 times that.
 The width holds the partition, the spine, the bank columns and the east strip.
@@ -591,18 +596,19 @@ The width holds the partition, the spine, the bank columns and the east strip.
      - Die
      - 2,619.32
 
-The die is 2,619.32 x 2,021.76 um (1.30:1, 5.30 mm2). The four partitions
-stand on the west edge in a stack of 4 x 291.04 um with channels of 38.08 um
+The die is 2,619.32 x 2,021.76 um (1.30:1, 5.30 mm2). The four partitions are
+placed on the west edge in a stack of 4 x 291.04 um with channels of 38.08 um
 (1,278.40 um), each one's sample pins facing the die's ``smpN_*`` pins. The
-register file and the FIFO's read side sit above the stack, under the north
-edge. The banks stand in two columns of four, and rows 0 and 2 are mirrored
-so that each write channel serves four write ports. Every bank's top edge
-lies 0.8 um above a multiple of 6.9 um, where the router reaches its pins.
-The read channel between rows 1 and 2 carries four banks' read data with
-their capture and bypass registers, and each write channel carries four
-write ports with their input registers. The three are about equally full, so
-they are about equally wide, and the read channel takes one step of the
-6.9 um grid more because the east column's read mouth overflowed at 80 um.
+register file and the FIFO's read side are placed above the stack, under the
+north edge. The banks are placed in two columns of four, and rows 0 and 2 are
+mirrored so that each write channel serves four write ports. Every bank's top
+edge lies 0.8 um above a multiple of 6.9 um, where the router reaches its
+pins. The read channel between rows 1 and 2 carries four banks' read data with
+their capture and bypass registers, and each write channel carries four write
+ports with their input registers. The three are about equally full, so they
+are about equally wide, and the read channel takes one step of the 6.9 um grid
+more because the east column's read mouth overflowed at 80 um (run record
+``snowpack_trg_07_channels_grid``).
 
 The spine is wider than the plan's 300 um because the die follows the bank
 column at 1.3:1. The column gap is 100.28 um rather than the plan's 60 um and
@@ -616,18 +622,18 @@ straps cross the partitions and the banks and join their met4 pins. In the
 top's own rows, met4 straps 1.6 um wide join the met1 rails to met5 every
 54.28 um. A strap takes about three of the seven met4 tracks of a 6.9 um
 routing cell, and the drop stays far below the 2% share at this pitch, so
-the straps are no denser than that. The
-static IR limit of 3% is shared as 1% inside the partition and 2% at the top,
-with 6 mW for each bank.
+the straps are no denser than that. The static IR limit of 3% is shared as
+1% inside the partition and 2% at the top, with 6 mW for each bank.
 
 Clock trees
 -----------
 
 The partition's clock enters on its east edge. Its tree feeds the four clock
-gates first and then the register groups behind them, so the gates sit near
-the root of each group. The tree builder balances the partition on its own,
-and its insertion delay at ss (clock pin to register) goes into the
-partition's timing views, about 2.0 ns.
+gates first and then the register groups behind them, so the gates are placed
+near the root of each group. The tree builder balances the partition on its
+own, and its insertion delay at ss (clock pin to register) goes into the
+partition's timing views, about 2.0 ns (1.997 ns in run record
+``signoff_02_clean_run``).
 
 The top's ``clk_sample`` enters at the south edge. Its tree has three kinds of
 sink: the top's own registers and clock gates, the eight banks' ``clk0`` and
@@ -682,21 +688,21 @@ to 1.3 mm of wire lies between a scan pin and its partition. The partition's
 scan ports have 14 ns in ``shift``, the top's 10 ns and that wire, and 10 ns
 in ``func``.
 
-The flat timing check measures the delay outside the partition at each of
-its ports and prints it beside the budget. The first partition budgets (5.5
-ns on the samples, 10 ns on the scan ports in ``shift``) were 0.12 ns and
-2.2 ns short of what the top's layout takes, and were raised to the figures
-above. Each raise makes the partition's own timing harder, and takes
-nothing from the top's budgets. Inputs are driven by
-``sky130_fd_sc_hd__buf_4``. The top's outputs load 10 fF, the input pins of
-the neighbouring block. The partition's outputs load 40 fF with a slew limit
-of 0.4 ns, because the longest wire that one drives at the top carries about
-40 fF and the top holds every pin to 0.5 ns.
+The flat timing check measures the delay outside the partition at each of its
+ports and prints it beside the budget. The first partition budgets (5.5 ns on
+the samples, 10 ns on the scan ports in ``shift``) were 0.12 ns and 2.2 ns
+short of what the top's layout takes (flat timing on the layouts of run record
+``signoff_02_clean_run``), and were raised to the figures above. Each raise
+makes the partition's own timing harder, and takes nothing from the top's
+budgets. Inputs are driven by ``sky130_fd_sc_hd__buf_4``. The top's outputs
+load 10 fF, the input pins of the neighbouring block. The partition's outputs
+load 40 fF with a slew limit of 0.4 ns, because the longest wire that one
+drives at the top carries about 40 fF and the top holds every pin to 0.5 ns.
 
 Power
 -----
 
 Standard-cell power with the trigger disarmed and samples still streaming
 must stay within 15% of full load. The trees up to the clock gates keep
-running, so the gates sit near the root of each register group and on each
-bank's clock pins.
+running, so the gates are placed near the root of each register group and
+on each bank's clock pins.

@@ -82,7 +82,7 @@ In ``h_mutants_top`` the survivors were 8 (``lower_b[5]`` of channel 0 in lane
 15), 19, 21, 27, 30 and 32, and in control logic 92 and 108. The lanes run
 caught 8, 14 and 16, and the reset timing check caught 108. After the clock
 gates came in, ``h_mutants_top2`` still had 16 (channel 1's encoder with the
-previous crossing at lane 10) and 30 (``~full`` in the load of entry 15); the
+previous crossing at lane 10) and 30 (``~full`` in the load of entry 15). The
 random pulses before each width and the FIFO session that starts at entry 15
 caught them.
 

@@ -1,10 +1,11 @@
 Bench: the top's mutant draw at the bar
 =======================================
 
-The top's mutant check failed in the landing checks of commit ``1b74674``,
-where it had passed in ``h_mutants_top4`` and in the whole sign-off run on
-the same RTL. This record gives the cause and the change to the landing
-checks that followed.
+The top's mutant check failed in the CI run of commit ``1b74674``, where it
+had passed in ``h_mutants_top4`` and in the whole sign-off run on the same
+RTL. It failed because the proof of mutant 15 did not finish in its time
+limit with fifteen threads, and CI now runs the sign-off command with eight
+threads.
 
 Runs
 ----
@@ -16,8 +17,8 @@ Runs
 
 ``mut_top_s7`` ran beside a whole sign-off run of the partition (eight
 threads), so about fourteen threads shared the fifteen cores. ``mut_top_j8``
-ran alone. The landing checks ran the same check alone with one thread for
-each of the fifteen cores.
+ran alone. CI ran the same check alone with one thread for each of the fifteen
+cores.
 
 Results
 -------
@@ -47,7 +48,7 @@ caught only when its proof finishes:
      - proved equivalent
      - 26 of 30, pass
      - 18 of 20, pass
-   * - Landing checks of ``1b74674``
+   * - CI of ``1b74674``
      - 15
      - undecided
      - 25 of 30, fail
@@ -93,8 +94,7 @@ written, and the design was not changed.
 Outcome
 -------
 
-The landing checks now run the sign-off command with eight threads, as the
-whole runs do, in place of one for each core. A run on a loaded machine can
-still leave mutant 15 undecided and miss the bar by one, and that risk is
-not removed. The partition's draw is not affected: 27 of 30 and 17 of 20 in
-its whole run.
+CI now runs the sign-off command with eight threads, as the whole runs do, in
+place of one for each core. A run on a loaded machine can still leave mutant
+15 undecided and miss the bar by one, and that risk is not removed. The
+partition's draw is not affected, with 27 of 30 and 17 of 20 in its whole run.

@@ -1,9 +1,10 @@
 Scan shift and four-state simulation
 ====================================
 
-This run wrote and ran the project's own scan shift simulation and
-four-state simulation, which cover review finding R5 (no shifted value may
-reset a register), on the routed netlists of both levels and on the RTL.
+This run wrote and ran the project's own scan shift simulation and four-state
+simulation on the routed netlists of both levels and on the RTL. They check
+finding R5 of the design review, section "First review" (no shifted value may
+reset a register).
 
 Scan shift
 ----------
@@ -53,5 +54,5 @@ output (``trig_valid``, ``rd_req_ready``, ``rd_rsp_valid``, ``reg_ack``,
 ``STATUS`` 0. A copy of the register file without the reset of ``reg_ack``
 failed in both, as did a missing file and a time limit of 10 ms.
 
-Not covered: the read port's data, since the banks start unknown, and resets
-longer than the minimum.
+The read port's data was not checked, since the banks start unknown, and
+neither were resets longer than the minimum.

@@ -61,11 +61,11 @@ Inputs
 
 The default inputs are the final netlists under ``build/*/final`` and the
 sign-off command's parasitics under ``build/signoff``. A new layout of both
-levels was being built during this run: the partition's final netlist was
-replaced at 09:15, and the top's final folder was removed while it was
-rebuilt, and no sign-off run has written parasitics for the new layouts
-yet. The run therefore read the netlists that the sign-off command exported
-from the layouts that it extracted, with their parasitics:
+levels was being built during this run. The partition's final netlist was
+replaced at 09:15, the top's final folder was removed while it was rebuilt,
+and no sign-off run has written parasitics for the new layouts yet. The run
+therefore read the netlists that the sign-off command exported from the
+layouts that it extracted, with their parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -75,11 +75,11 @@ from the layouts that it extracted, with their parasitics:
      - Parasitics
    * - ``snowpack_trg``
      - ``build/signoff_snowpack_trg_try3/layout/final.v``, the routed top
-       of the top level's route and sign-off record
+       of run record ``snowpack_trg_03_route_signoff``
      - ``build/signoff_snowpack_trg_try3/parasitics/tt_025C_1v80.spef``
    * - ``trg_channel``
      - ``build/signoff_trg_channel_try2/layout/final.v``, the routed
-       partition of the partition's route and sign-off record
+       partition of run record ``trg_channel_05_route_signoff``
      - ``build/signoff_trg_channel_try2/parasitics/tt_025C_1v80.spef``
 
 ::
@@ -170,8 +170,8 @@ Failures on bad inputs
    * - ``GATE_ACTIVITY_LIMIT=5``
      - FAIL, both simulations at the time limit (exit 124)
    * - openroad as the power session
-     - FAIL, activity on 66.82% of pins: its SAIF reader misses every
-       instance with an escaped name, which covers every register
+     - FAIL, activity on 66.82% of pins, because its SAIF reader misses
+       every instance with an escaped name, and every register has one
    * - The partition's new netlist against the partition's old SPEF
      - FAIL, parasitics on 88.16% of nets (1,187 drivers without, 6,516
        in part)

@@ -29,16 +29,16 @@ last sign-off runs of both levels:
         FLAT_PARTITION_PARASITICS=$PWD/build/signoff_trg_channel_try2/parasitics
 
 The netlists are the ones that the sign-off command exported from the layouts
-that it extracted: the routed top of the top level's route and sign-off
-record, and the routed partition of the partition's route and sign-off
-record. They match their SPEF files exactly. The top's
-``build/snowpack_trg/final/snowpack_trg.v`` is the same layout without its
-antenna diodes. It gave the same slack to the picosecond in ``func`` at ss,
-with 932 warnings from the SPEF reader, 803 of them on the missing diodes.
-The partition's ``build/trg_channel/final/trg_channel.v`` was replaced by
-the new layout (a 582.08 x 291.04 um die) while this run went on, so it no
-longer matches the partition's SPEF. The four sessions took 10 s together
-on 3 threads, and the logs are in ``build/flat_timing``.
+that it extracted, the routed top of run record
+``snowpack_trg_03_route_signoff`` and the routed partition of run record
+``trg_channel_05_route_signoff``. They match their SPEF files exactly. The
+top's ``build/snowpack_trg/final/snowpack_trg.v`` is the same layout without
+its antenna diodes. It gave the same slack to the picosecond in ``func`` at
+ss, with 932 warnings from the SPEF reader, 803 of them on the missing diodes.
+The partition's ``build/trg_channel/final/trg_channel.v`` was replaced by the
+new layout (a 582.08 x 291.04 um die) while this run went on, so it no longer
+matches the partition's SPEF. The four sessions took 10 s together on 3
+threads, and the logs are in ``build/flat_timing``.
 
 Slack
 -----
@@ -154,11 +154,11 @@ sign-off allows a design with macros.
      - 1.441
      - 1.300 to 1.565
 
-The top's tree reaches the partitions' clock pins at 2.485 and 2.586 ns at
-ss (0.896 and 0.911 ns at ff), and the partition adds 1.437 to 1.442 ns
-inside (0.522 ns at ff), the 1.443 ns that its own sign-off measured. The
-balance against the partitions' insertion delay therefore holds to within
-0.13 to 0.23 ns at ss. The partitions' registers sit that much before the
+The top's tree reaches the partitions' clock pins at 2.485 and 2.586 ns at ss
+(0.896 and 0.911 ns at ff), and the partition adds 1.437 to 1.442 ns inside
+(0.522 ns at ff), the 1.443 ns that its own sign-off measured. The balance
+against the partitions' insertion delay therefore holds to within 0.13 to
+0.23 ns at ss. The partitions' registers are clocked that much before the
 top's, and the SRAMs' pins spread over 0.42 ns around the top's mean.
 ``clk_reg`` reaches only top registers (519, 1.042 to 1.177 ns at ss).
 

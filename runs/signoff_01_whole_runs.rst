@@ -11,7 +11,7 @@ eight threads and ``--record``, one run at a time:
 
 Five whole runs decided something. The last pair, on the layouts of commit
 ``4fc2054`` (RTL frozen at ``5e2616c``, bench of ``1b74674``), both end with
-SIGNOFF PASS, and ``runs/signoff.csv`` holds their figures.
+SIGNOFF PASS, and ``runs/signoff.csv`` contains their figures.
 
 .. list-table::
    :header-rows: 1

@@ -12,7 +12,7 @@ Run
 The top was synthesized at ss (1.60 V, 100 C) with the four partitions as
 black boxes, at three depths, with constraints that set only the clocks. The
 partition was synthesized once by its flow (``make synth-trg_channel``, run
-record ``trg_channel_01_synthesis.rst``). The counts include the eight SRAMs
+record ``trg_channel_01_synthesis``). The counts include the eight SRAMs
 and the four partition instances as one cell each.
 
 .. list-table::
@@ -49,8 +49,8 @@ synthesized total is about 41,000 cells, not 76,000. No function was added or
 removed to move the count.
 
 After layout the counts grow with scan, repair buffers and the clock tree.
-The routed partition holds 6,454 cells (run record
-``trg_channel_05_route_signoff.rst``), and the placed top 34,283, of which
+The routed partition contains 6,454 cells (run record
+``trg_channel_05_route_signoff``), and the placed top 34,283, of which
 about 12,000 are buffers for the 0.5 ns slew limit (run record
-``snowpack_trg_02_placement.rst``). That gives about 60,100 placed cells
+``snowpack_trg_02_placement``). That gives about 60,100 placed cells
 without tap and fill cells, against the plan's 76,000.

@@ -5,7 +5,7 @@ These runs set the top's die from the hardened partition and the SRAM banks,
 and chose the width of the spine by the global router's overflow after
 placement. They replace the plan's estimate of 2.6 x 2.0 mm, which assumed a
 partition of 860 x 430 um, with the partition's outline of 505.92 x 252.96 um
-from its synthesis record.
+from run record ``trg_channel_01_synthesis``.
 
 Run
 ---

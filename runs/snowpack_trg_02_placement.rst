@@ -1,10 +1,10 @@
 Top level: floorplan and placement
 ==================================
 
-This run took the synthesized top through the floorplan of the first record,
-the power grid, the scan swap, global placement with the scan stitch, repair
-and detailed placement. It decided whether the floorplan goes on to the clock
-tree.
+This run took the synthesized top through the floorplan of run record
+``snowpack_trg_01_floorplan``, the power grid, the scan swap, global placement
+with the scan stitch, repair and detailed placement. It decided whether the
+floorplan goes on to the clock tree.
 
 Run
 ---
@@ -53,7 +53,7 @@ Cell area counts the standard cells and the 25,612 tap cells. Utilization
 counts them with the macros (2,788,226 um2) over the core of 4,801,951 um2.
 The rows, 1,877,683 um2 of the core, are 21.9% full. Most of the growth in
 global placement is its timing-driven repair, which inserted 12,120 buffers,
-largely for the 0.5 ns slew limit (see the first record).
+largely for the 0.5 ns slew limit (run record ``snowpack_trg_01_floorplan``).
 
 Timing
 ------
@@ -120,8 +120,8 @@ Pictures of this run:
 
 .. image:: snowpack_trg_placed.png
 
-The logic sits in the spine's upper two thirds, in the register file's room
-above the stack and in the row channels. The room below the stack and the
+The logic is placed in the spine's upper two thirds, in the register file's
+room above the stack and in the row channels. The room below the stack and the
 channel below row 0 stay almost empty.
 
 Checks

@@ -1,12 +1,12 @@
 Top level: clock tree, route and sign-off
 =========================================
 
-This run took ``snowpack_trg`` from the placement of the second record
-through the clock tree, global and detailed routing, antenna repair and the
-final stage to its GDS and final netlist, and ran the sign-off groups timing,
-layout, decks and logic on it. It used the partition's final views in
-``build/trg_channel/abstract`` and the RTL of this day, in which the sample
-side cancels an arm that meets a register reset.
+This run took ``snowpack_trg`` from the placement of run record
+``snowpack_trg_02_placement`` through the clock tree, global and detailed
+routing, antenna repair and the final stage to its GDS and final netlist, and
+ran the sign-off groups timing, layout, decks and logic on it. It used the
+partition's final views in ``build/trg_channel/abstract`` and the RTL of this
+day, in which the sample side cancels an arm that meets a register reset.
 
 Run
 ---
@@ -27,7 +27,7 @@ The whole flow from synthesis to GDS takes about four minutes on 8 threads.
 Congestion
 ----------
 
-The overflow after placement sat at the spine's end of the read channel. The
+The overflow after placement lay at the spine's end of the read channel. The
 placer had filled the first tens of microns of each row channel with logic and
 slew buffers (cells covered 46% of the rows at the read channel's mouth), and
 every net of the channel turns into the spine there, so the cells' pins took
@@ -89,7 +89,7 @@ cells before global routing. The overflow there was 29, 230 and 110 tracks
 in the three routed runs, with the router's resources varying between runs
 of the same settings (1,535,000 to 1,685,000 tracks). The last run has 112
 antenna diodes at the partitions' east edges and about 950 hold buffers from
-the repair at global route. The overflow sits at the inner ends of the mouth
+the repair at global route. The overflow lies at the inner ends of the mouth
 blockages and at the partitions' east edges, with the tightest gcells at 118%
 of what detailed routing can fill (993.6 to 1021.2 um by 1007.4 to
 1035.0 um). Detailed routing ended with no violations in every run, so the
@@ -129,11 +129,11 @@ declares inside an input pin, and sign-off found one net over the met3
 side-area ratio (``u_channel0/cfg_data[21]``, 450 against 400). The hook
 before global routing now puts a diode beside each partition input whose own
 met3 side area is over half the limit (28 inputs a partition). It also buffers
-each input port whose net reaches logic other than a buffer or an inverter (``rd_rsp_ready`` in the first run). The hook
-after detailed routing repairs slews and loads on the extracted wires, since
-hold buffers from the repair at global route drove long nets at up to 2.4 ns
-of slew at ss. The GDS has the pin shapes copied to the drawing datatype
-(870 shapes on met2, met3 and met5).
+each input port whose net reaches logic other than a buffer or an inverter
+(``rd_rsp_ready`` in the first run). The hook after detailed routing repairs
+slews and loads on the extracted wires, since hold buffers from the repair at
+global route drove long nets at up to 2.4 ns of slew at ss. The GDS has the
+pin shapes copied to the drawing datatype (870 shapes on met2, met3 and met5).
 
 Checks
 ------
@@ -249,7 +249,7 @@ The sign-off items and what changed for each:
 The partitions' event mask and record outputs are slow at their own pins. The
 partition's view gives ``rec_data[12]`` a rise transition of 0.43 ns at its
 smallest load, so any wire at the top, or an antenna diode on the net, takes
-it over 0.5 ns at ss, and a buffer at the top can't mend it. That needs
+it over 0.5 ns at ss, and a buffer at the top can't fix it. That needs
 stronger drivers at the partition's outputs.
 
 The antenna check of the router does not count the metal inside a partition's
@@ -260,13 +260,13 @@ inside.
 Not checked
 -----------
 
-The scan ports miss in func because their budget of 10 ns in every mode
-leaves about 0.5 ns at 12.5 ns for the wire between the south edge and a
-partition's scan pins, which are up to 1.3 mm away. That needs a decision on
-the budget or on the place of the pins, not a layout change. Neither DRC nor
-LVS finished on the first two routed runs, because each was stopped when the
-final files were written again, and the last run's decks had not finished
-when this record was written. Static drop was computed with ideal supplies at
-the met5 pins, so the chip grid's share is still to be checked. The function group and the levels check did not run. The
-floorplan check passes on the last placement, after two-stage buffers
-(``bufbuf``) were counted as buffers on the scan paths.
+The scan ports miss in func because their budget of 10 ns in every mode leaves
+about 0.5 ns at 12.5 ns for the wire between the south edge and a partition's
+scan pins, which are up to 1.3 mm away. That needs a decision on the budget or
+on the place of the pins, not a layout change. Neither DRC nor LVS finished on
+the first two routed runs, because each was stopped when the final files were
+written again, and the last run's decks had not finished when this record was
+written. Static drop was computed with ideal supplies at the met5 pins, so the
+chip grid's share is still to be checked. The function group and the levels
+check did not run. The floorplan check passes on the last placement, after
+two-stage buffers (``bufbuf``) were counted as buffers on the scan paths.

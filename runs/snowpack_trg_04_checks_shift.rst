@@ -48,4 +48,5 @@ other unconstrained endpoint is still a fault.
 The copy with the bound removed lies in ``build/flow_check/bad_level``, and
 the check was run on it with ``make checks LEVEL=snowpack_trg
 LEVEL_CONFIG=build/flow_check/bad_level/config.mk``. The database was the
-placed top of the previous record. CI runs the check in all three modes.
+placed top of run record ``snowpack_trg_03_route_signoff``. CI runs the check
+in all three modes.

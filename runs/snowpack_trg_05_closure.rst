@@ -1,5 +1,5 @@
 Top level: 1.3:1 die, channel widths and closure of antenna, slew and slack
-==========================================================================
+===========================================================================
 
 This run record covers the top's layouts after ``snowpack_trg_03``. The die
 became 1.3:1, the partition grew to its derived outline (``trg_channel_06``),
@@ -26,7 +26,7 @@ The requirements ask for a rectangle of about 1.3 to 1, and the last layout
 was 1.21:1. The height stays set by the bank column (2,013.60 um), and the
 width is now 2,619.32 um (1.30:1). With the partition 76 um wider, the extra
 width went to the spine (470.40 um), the column gap (100.28 um) and the east
-strip (60.26 um). The specification's floorplan section has the table.
+strip (60.26 um). The table is in the specification, section "Floorplan".
 
 Antenna
 -------
@@ -41,9 +41,9 @@ The last sign-off failed one net:
           Required ratio: 3486.68 (Side area) (VIOLATED)
 
 The diode that the hook before global routing puts at an exposed partition
-input always stood east of the partition. ``smp_valid`` is on the west edge,
-so its net ran 513 um of met3 across the partition to reach the diode. The
-hook now places each diode on its pin's edge, and the check passes.
+input was always placed east of the partition. ``smp_valid`` is on the west
+edge, so its net ran 513 um of met3 across the partition to reach the diode.
+The hook now places each diode on its pin's edge, and the check passes.
 
 Global-route overflow
 ---------------------
@@ -65,7 +65,8 @@ overflow moved with every change, so the place is given as well.
      - read channel just past its mouth blockage
    * - Mouth blockages 80 um deep
      - 44
-     - spread: spine by the partitions' east edges, read channel
+     - spread over the spine by the partitions' east edges and the read
+       channel
    * - Placement density 0.45 instead of 0.55
      - 136
      - more logic in the channels
@@ -82,7 +83,7 @@ overflow moved with every change, so the place is given as well.
 The read channel between bank rows 1 and 2 carries four banks' read data with
 their capture and bypass registers (``write_data_held``, ``bypass_data``), and
 the placer gathers those registers at its west end and at the gap. Neither
-placement density helped. The last floorplan is kept. Its overflow sits at
+placement density helped. The last floorplan is kept. Its overflow lies at
 the other crossing of channel and gap, and detailed routing ended with no
 violations in every routed run, so the row ``top_global_route`` in
 ``signoff/pending`` keeps the figure.
@@ -148,12 +149,12 @@ of it, nor the function group and the levels check.
 
 Flat timing on this layout with the same parasitics (``make flat-timing`` with
 ``FLAT_TOP_PARASITICS=build/so_top_b/parasitics`` and the partition's from
-``build/so_ch_b``) passes in both modes at ss and ff: setup +1.123 ns at ss,
-hold +0.117 ns at ff. The partitions' registers see the clock within 0.05 ns
-of the top's mean (3.576 ns at ss), and the banks' clock pins between 3.25 and
-3.83 ns. The idle-ratio check on the same netlists and parasitics gives
-11.24% (8.16 of 72.59 mW), and the read latency on the gate-level workload run
-is 5 clocks.
+``build/so_ch_b``) passes in both modes at ss and ff, with setup +1.123 ns at
+ss and hold +0.117 ns at ff. The partitions' registers see the clock within
+0.05 ns of the top's mean (3.576 ns at ss), and the banks' clock pins between
+3.25 and 3.83 ns. The idle-ratio check on the same netlists and parasitics
+gives 11.24% (8.16 of 72.59 mW), and the read latency on the gate-level
+workload run is 5 clocks.
 
 .. image:: snowpack_trg_routed.png
 

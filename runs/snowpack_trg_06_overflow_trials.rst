@@ -46,13 +46,14 @@ of 10 tracks. The floorplan of ``snowpack_trg_05`` is kept, and the
 ``top_global_route`` row in ``signoff/pending`` keeps its figure. Neither
 trial was routed in detail or timed beyond the placement's repair.
 
-The scan stitch later moved a register with a reset to the end of chains 8
-and 9 (``checks_04_final_layouts``). That small change of the netlist after
-placement moved the overflow to 69 tracks (met1 23, met2 27, met3 17, met4 2):
-20 cells at the east column's mouths, 19 in the spine and 15 elsewhere, with
-the tightest area at (1849, 1477) to (1877, 1504), 117%. Detailed routing of
-that layout again ended with no violations. A diode at each partition's clock
-input then followed from the top's antenna check (``signoff_01_whole_runs``),
-and the final layout ends global routing with 65 tracks (met1 15, met2 24,
-met3 19, met4 7), tightest at (1076, 538) to (1104, 566), 117%, at the west
-column's mouth beside bank 2, and detailed routing with no violations.
+The scan stitch later moved a register with a reset to the end of chains 8 and
+9 (``checks_04_final_layouts``). That small change of the netlist after
+placement moved the overflow to 69 tracks (met1 23, met2 27, met3 17, met4 2).
+Of its cells, 20 lay at the east column's mouths, 19 in the spine and 15
+elsewhere, and the tightest area was (1849, 1477) to (1877, 1504), at 117%.
+Detailed routing of that layout again ended with no violations. A diode at
+each partition's clock input then followed from the top's antenna check
+(``signoff_01_whole_runs``), and the final layout ends global routing with 65
+tracks (met1 15, met2 24, met3 19, met4 7), tightest at (1076, 538) to
+(1104, 566), 117%, at the west column's mouth beside bank 2, and detailed
+routing with no violations.

@@ -42,7 +42,7 @@ The write channels were 64 um, against the plan's 80 um for four write
 ports. The read channel was 100 um and never overflowed. Trial B gave all
 three row channels 80 um on the same die, and halved the top's met4 strap
 count (54.28 um pitch), since the static drop at the top was 0.033% against
-its 2% share. Its only new overflow stood at the east column's read mouth,
+its 2% share. Its only new overflow lay at the east column's read mouth,
 so trial C gave the read channel one more step of the banks' 6.9 um grid and
 the die three more rows (8.16 um). The die is now 2,619.32 x 2,021.76 um,
 still 1.30:1.
@@ -76,13 +76,14 @@ still 1.30:1.
      - 6
      - (593, 787) to (621, 814), 118%
 
-Trial C was kept (commit ``4d80295``). Its six remaining tracks are one
-track each: two at the east column's read mouth, three within 25 um of
-partition 2's east edge, where record-data bits get their hold buffers, and one in the spine at the west column's read mouth. The placement
-put 809 hold buffers into the layout, against 648 before, and the flow's
-setup slack after its repair at global route is +1.04 ns, against +1.57 ns.
-Detailed routing ended with no violations, and the flow's final report gives
-a worst setup slack of +1.28 ns at ss.
+Trial C was kept (commit ``4d80295``). Its six remaining tracks are one track
+each: two at the east column's read mouth, three within 25 um of partition 2's
+east edge, where record-data bits get their hold buffers, and one in the spine
+at the west column's read mouth. The placement put 809 hold buffers into the
+layout, against 648 before, and the flow's setup slack after its repair at
+global route is +1.04 ns, against +1.57 ns. Detailed routing ended with no
+violations, and the flow's final report gives a worst setup slack of +1.28 ns
+at ss.
 
 A later trial D, from the layout of trial C, gave the placer partial
 blockages at 40% density in a 30 um strip beside each partition's east edge
@@ -95,9 +96,9 @@ What was not done
 -----------------
 
 The six tracks stay in ``signoff/pending`` as ``top_global_route``. A wider
-halo on the partitions' east edges was considered for the three tracks
-beside them and not tried, because those cells lie 15 to 22 um from the
-edge, beyond any halo that leaves the spine its width. Trial D was not
-routed in detail. The whole sign-off run and the project's checks of this
-layout are in ``signoff_02_clean_run``. The router's own lines are in
-``tools/log_excerpts.rst``.
+halo on the partitions' east edges was considered for the three tracks beside
+them and not tried, because those cells lie 15 to 22 um from the edge, beyond
+any halo that leaves the spine its width. Trial D was not routed in detail.
+The whole sign-off run and the project's checks of this layout are in
+``signoff_02_clean_run``. The router's own lines are in the "Log excerpts"
+document of ``tools/``, section "Top level".

@@ -4,19 +4,19 @@ Channel partition: synthesis and outline
 This run synthesized ``trg_channel`` from the RTL in ``rtl/channel`` and
 ``rtl/common`` as it stood once its files had stopped changing, and derived
 the partition's outline from the measured cell area. It replaces the plan's
-estimate of 860 x 430 um in the specification's floorplan section.
+estimate of 860 x 430 um in the specification, section "Floorplan".
 
 Run
 ---
 
-``make synth-trg_channel`` with the constraints in mode ``flow`` (func
-timing, ``scan_en`` and ``test_mode`` free), the slow Liberty
-(ss, 1.60 V, 100 C), the kit's LEF, registers kept as written and every
-register storing its own value. Scan flops are barred here, since they are
-swapped in after the floorplan. Synthesis took 1.1 s on 4 threads and gave
-the same netlist byte for byte when repeated. By its own estimate of the
-layout the 12.5 ns clock is met with 0.05 ns to spare. The synthesis tool's
-line is among the tools' log excerpts (section Channel partition).
+``make synth-trg_channel`` with the constraints in mode ``flow`` (func timing,
+``scan_en`` and ``test_mode`` free), the slow Liberty (ss, 1.60 V, 100 C), the
+kit's LEF, registers kept as written and every register storing its own value.
+Scan flops are barred here, since they are swapped in after the floorplan.
+Synthesis took 1.1 s on 4 threads and gave the same netlist byte for byte when
+repeated. By its own estimate of the layout the 12.5 ns clock is met with
+0.05 ns to spare. The synthesis tool's line is in the "Log excerpts" document
+of ``tools/``, section "Channel partition".
 
 .. list-table::
    :header-rows: 1
@@ -40,9 +40,10 @@ line is among the tools' log excerpts (section Channel partition).
      - 3772
      - 23420.0
 
-The sample delay line and the pipeline hold 1951 registers, against the plan's
-1,100 or so for the delay line alone. The cell area is a third of the plan's,
-because the plan sized 860 x 430 um at 52% for about 192,000 um2 of cells.
+The sample delay line and the pipeline contain 1951 registers, against the
+plan's 1,100 or so for the delay line alone. The cell area is a third of the
+plan's, because the plan sized 860 x 430 um at 52% for about 192,000 um2 of
+cells.
 
 Outline
 -------
@@ -75,11 +76,11 @@ as tall, and snapped to the site (0.46 x 2.72 um).
      - 64117.7 / 123310
      - 52.0%
 
-These numbers stand in ``flow/trg_channel/config.mk`` as ``DIE_AREA`` and
-``CORE_AREA``, so the outline stays put for the top while the netlist moves a
-little. The top's floorplan must be scaled from this outline, since its plan
-assumed four partitions of 430 um stacked on the west edge. Four of these
-stack to 4 x 252.96 + 3 x 40 = 1132 um.
+These numbers are set in ``flow/trg_channel/config.mk`` as ``DIE_AREA`` and
+``CORE_AREA``, so the outline stays fixed for the top while the netlist
+changes a little. The top's floorplan must be scaled from this outline, since
+its plan assumed four partitions of 430 um stacked on the west edge. Four of
+these stack to 4 x 252.96 + 3 x 40 = 1132 um.
 
 Earlier runs
 ------------

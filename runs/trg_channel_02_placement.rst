@@ -8,14 +8,14 @@ global placement with the scan stitch, repair and detailed placement, with
 Run
 ---
 
-The outline is the one derived in the synthesis record (505.92 x 252.96 um
-die). The grid has met1 rails and met4 straps of 1.6 um at a pitch of
-27.14 um, which are the supply pins, and nothing above met4. The 129 samples
-stand on the west edge in lane order, bit 0 to the south and ``smp_valid`` at
-the north end, and the other 205 ports on the east edge in groups. Placement
-is timing driven and routability driven at a target density of 0.62 (the
-placer raised it to 0.66). The whole run, synthesis and checks included, took
-11.5 s on 4 threads.
+The outline is the one derived in run record ``trg_channel_01_synthesis``
+(505.92 x 252.96 um die). The grid has met1 rails and met4 straps of 1.6 um at
+a pitch of 27.14 um, which are the supply pins, and nothing above met4. The
+129 sample pins are placed on the west edge in lane order, bit 0 to the south
+and ``smp_valid`` at the north end, and the other 205 ports on the east edge
+in groups. Placement is timing driven and routability driven at a target
+density of 0.62 (the placer raised it to 0.66). The whole run, synthesis and
+checks included, took 11.5 s on 4 threads.
 
 .. list-table::
    :header-rows: 1
@@ -99,7 +99,7 @@ routing.
 Checks
 ------
 
-``make checks`` passed in func, shift and flow: every constraint pattern
+``make checks`` passed in func, shift and flow. Every constraint pattern
 matches, ``check_setup`` is clean, both chains trace from ``scan_in`` to
 ``scan_out`` through all 1951 scan flops, and every supply pin is on VDD or
 VSS, both of which pass ``check_power_grid``. The netlist of this stage was

@@ -42,9 +42,9 @@ Global route
 ------------
 
 Global routing on met1 to met4 took 1.0 s and ended with no overflow and
-392.5 mm of wire. Its most used layer is met3, which carries the east and
-west pins. The tools' own lines for the tree and the route are among the
-tools' log excerpts.
+392.5 mm of wire. Its most used layer is met3, which carries the east and west
+pins. The tools' own lines for the tree and the route are in the
+"Log excerpts" document of ``tools/``, section "Channel partition".
 
 .. list-table::
    :header-rows: 1

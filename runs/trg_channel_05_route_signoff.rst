@@ -10,9 +10,9 @@ Run
 ---
 
 The flow is the one of the earlier records, with the spine input budget at
-7.0 ns, as the specification's port budgets give it. The whole flow from
-synthesis to GDS took 26 s on 4 threads, and detailed routing 1 s of that.
-You repeat the run with these targets:
+7.0 ns, as the specification gives it in section "Port budgets". The whole
+flow from synthesis to GDS took 26 s on 4 threads, and detailed routing 1 s of
+that. You repeat the run with these targets:
 
 ::
 
@@ -27,7 +27,7 @@ You repeat the run with these targets:
 Antennas are repaired after global routing with a margin of 30% below the
 kit's ratios, in place of the stock repair up to the ratio itself. That pass
 found 3 nets. The repair after detailed routing, which works to the ratio,
-then found 61 nets over it, mended them with 63 metal bridges and 3 diodes
+then found 61 nets over it, repaired them with 63 metal bridges and 3 diodes
 and routed again. The router's check and the antenna check then found
 nothing. Fill cells are placed, but no metal fill is drawn, because the kit's
 fill rules also fill met5, which the top keeps for the straps that cross the
@@ -133,8 +133,8 @@ now hold in every mode. The constraints were already right.
     fail input_delay/shift: cfg_addr[0], cfg_addr[1], cfg_addr[2] and 40 more:
       no [[timing.port]] gives input_ns (the SDC has [0, 7] ns ...)
 
-The partition's power is that of the top's bench, which holds the banks, and
-the bench did not build without an entry for the bank macro. The sign-off
+The partition's power is that of the top's bench, which contains the banks,
+and the bench did not build without an entry for the bank macro. The sign-off
 configuration now names it.
 
 ::

@@ -22,7 +22,7 @@ Outline
 
 The previous outline (505.92 x 252.96 um) held the synthesized cells at 52%,
 and the routed partition filled 68.3% of its core with 84,252 um2 of standard
-cells. The outline is now derived from that routed area: a core of
+cells. The outline is now derived from that routed area. The core is
 84,252 / 0.52 = 162,000 um2 at 2:1, snapped to 105 rows of 1,248 sites
 (574.08 x 285.60 um), in a die of 582.08 x 291.04 um. The routed cells fill
 52.1% of it.
@@ -51,7 +51,7 @@ Configuration gate
 
 The idle-ratio check (``checks_02``) found the four partitions' configuration
 registers clocked in every cycle while disarmed, 1.7 mW of the 14.7 mW idle
-figure. They now sit behind a clock gate opened by a write and in the clock
+figure. They now have a clock gate that is open in a write and in the clock
 after it, when the derived thresholds follow. The RTL change is in commit
 ``5e2616c``, and the bench passes every run.
 
