@@ -136,3 +136,58 @@ Second review
        recording channel's position of the trigger's word. Fill, acceptance
        and stop are judged in each ring.
      - ``+test=overflow``, ``+test=maps``
+   * - S3
+     - A reset could pass for a pop or an offer. With a record offered
+       unread and the pop toggle at 1, ``rst_reg_n`` lowers the toggle and
+       the register side's indication together. When the toggle's
+       synchronizer resolves one ``clk_sample`` cycle ahead, a sample side
+       that acts on one clock of change pops the unread record, and it is
+       never offered again. A sample reset with the offer toggle at 1 lowers
+       it to 0, and a register side still holding 1 takes that as an offer
+       and copies the cleared head as a new record.
+     - high
+     - The sample side acts on a change of the pop toggle only when it has
+       held for two clocks with the register side's indication high
+       throughout, and offers its oldest complete record again once the
+       register side is back (specification, *Reset and crossings*). During
+       a sample reset the register side clears ``RECORD_VALID`` and its half
+       of the record handshake (interface, *Both resets*).
+     - ``+test=resets``. The simulator resolves both synchronizers of one
+       reset on the same edge, so the run places a real ``POP`` one
+       ``clk_sample`` cycle ahead of the ``rst_reg_n`` indication, with the
+       toggle going from 1 to 0 and from 0 to 1, and two cycles ahead as the
+       reference that is taken. It places the offer that follows a pop one
+       ``clk_reg`` cycle ahead of the ``rst_sample_n`` indication, and resets
+       the sample side with an unread record and the offer toggle at 1.
+   * - S4
+     - A pop could remove a record of the next acquisition. A single-mode
+       record of channel 0 in one group of four pairs (``BANK_MAP`` 0x392)
+       is copied and left unpopped, the map changes to channel 2 (0x34a) and
+       ``ARM`` is written. Arm empties the FIFO, but the old copy's ``POP``
+       still arrives, and taken as a pop of the head it removes the new
+       acquisition's first record, which is complete and waiting behind the
+       old copy.
+     - high
+     - After a re-arm, a record copy left from the previous acquisition
+       stays readable, and its ``POP`` removes nothing from the new FIFO
+       (interface, *Both resets*). Arm empties the FIFO and sets every write
+       position to 0 (specification, *Record writer*).
+     - ``+test=maps``, which pops the old copy only once the new
+       acquisition's first record is complete, and then takes every record
+       of the new acquisition
+   * - S5
+     - The first word after arm could take its state from before arm. With
+       the A level at 100 and a hysteresis of 20, a first valid word with
+       lane 0 at 100 and lanes 1 to 15 at 80 lies inside the band of 80 to
+       120, so no lane sets or clears A. A state kept from the previous
+       acquisition (0), or one taken from lane 15, then misses the falling
+       crossing when the signal drops below 80. With lane 0 at 99, the other
+       lanes at 120 and A at 1 before arm, the first fall is reported
+       although A never left 0.
+     - high
+     - The first valid word after arm loads each comparator from its lane 0
+       sample against the level, reports no crossing, and leaves the runt
+       state at 0 and ``D`` at 65535 (specification, *Start after arm*).
+     - ``+test=control``, with both first words on a falling-edge
+       qualifier, A in the other state before arm, invalid words around the
+       first arm and the arm anywhere in its 64-clock window

@@ -29,6 +29,8 @@ COLLISIONS = 128
 EXACT_DROPS = 256
 REG_RESET_IN_RECORD = 1
 SAMPLE_RESET_IN_RECORD = 2
+KEEP_OVER_REARM = 3
+FIRST_WORD_IN_BAND = 4
 
 
 # Register values
@@ -231,6 +233,44 @@ def candidates(streams, session, start, end):
     return found
 
 
+def check_first_word(run, session, previous):
+    """The first valid word after any arm in the window lies in the band, and A before arm is the other state.
+
+    session.action_record holds the state that lane 0 must give. The previous session must leave A in the other
+    state whatever its arm and disarm latency, and the last valid word before the band must lie beyond it.
+    """
+    streams = run.streams()
+    settings = session.settings
+    channel = settings.a_channel
+    level, hysteresis = settings.levels[channel][:2]
+    lower, upper = level - hysteresis, level + hysteresis
+    carried = session.action_record
+    stream = streams[channel]
+    for arm in range(session.arm, session.arm + ARM_WINDOW + 1):
+        first = arm
+        while not stream.valid(first):
+            first += 1
+        samples = stream.samples(first)
+        assert all(lower <= value <= upper for value in samples), f"{run.name}: word {first} leaves the band"
+        assert int(samples[0] >= level) == carried, f"{run.name}: lane 0 of word {first} gives the wrong state"
+
+    # state that the previous session leaves
+    single = bool(previous.flags & SINGLE)
+    ends = [previous.end] if single else [previous.disarm - DISARM_MARGIN, previous.disarm + DISARM_LAG]
+    for arm in (previous.arm, previous.arm + ARM_WINDOW // 2, previous.arm + ARM_WINDOW):
+        for end in ends:
+            done = simulate(streams, previous, arm, end, 0)
+            assert done.channels[channel].state_a == 1 - carried, f"{run.name}: A before arm {session.arm}"
+
+    # the last valid word before the band lies wholly on the other side
+    cycle = session.arm - 9
+    while not stream.valid(cycle):
+        cycle -= 1
+    samples = stream.samples(cycle)
+    side = all(value > upper for value in samples) if carried == 0 else all(value < lower for value in samples)
+    assert side, f"{run.name}: word {cycle} before arm {session.arm} is not on the other side of the band"
+
+
 def window_selfcheck(run, session, streams):
     """The model's own banks hold the first records' windows where their positions say."""
     settings = session.settings
@@ -312,6 +352,13 @@ def square_steps(wave, start, end, period, low, high):
         index += period
 
 
+def band_words(wave, first_cycle, last_cycle, lane0, others):
+    """Words that hold lane0 at lane 0 and others at lanes 1 to 15."""
+    for cycle in range(first_cycle, last_cycle + 1):
+        wave.step(sample(cycle), lane0)
+        wave.step(sample(cycle, 1), others)
+
+
 def noisy_edges(wave, rng, first_cycle, last_cycle, spacing, low=60, high=200, quiet=()):
     """Steps from low to high at random lanes, spacing cycles apart on average, held a few words.
 
@@ -373,7 +420,8 @@ def idle():
 
 
 def maps():
-    run = Run("maps", 27000, "the three bank maps, both decimations and full rate, reads and collisions")
+    run = Run("maps", 27000, "the three bank maps, both decimations and full rate, reads and collisions,"
+              " a record kept over a re-arm with a new map")
     rng = random.Random(13)
     for channel in range(4):
         run.waves[channel] = Wave(60, 3)
@@ -390,12 +438,17 @@ def maps():
     run.add(Session(registers(trigger(1, b_mode=1), bank_map(1, [1, 3]), pre=10, post=30, b_param=100, holdoff=9600,
                               channels=channel_set({0: 1, 1: 0, 2: 1, 3: 1})),
                     4700, 9000, 9400, WINDOW | COLLISIONS, random_reads=12, max_pop=400))
-    run.add(Session(registers(trigger(0, single=1), bank_map(2, [0]), pre=500, post=523, holdoff=0xFFFFFF,
-                              channels=channel_set({0: 0, 1: 1, 2: 1, 3: 1})),
-                    9700, 0, 13000, WINDOW | SINGLE, allow_stop=True))
-    run.add(Session(registers(trigger(3), bank_map(2, [2]), pre=40, post=60, holdoff=9600,
-                              channels={**channel_set({0: 1, 2: 2, 3: 1}), 1: (quiet[0], qualifier(0, 0, 3), 0)}),
-                    16000, 20500, 20900, WINDOW | COLLISIONS | BACKPRESSURE, random_reads=12, max_pop=400))
+
+    # The single-mode record stays unpopped while the map changes and the next session arms, and is popped only once
+    # that session's first record waits complete behind it.
+    kept = run.add(Session(registers(trigger(0, single=1), bank_map(2, [0]), pre=500, post=523, holdoff=0xFFFFFF,
+                                     channels=channel_set({0: 0, 1: 1, 2: 1, 3: 1})),
+                           9700, 0, 13000, WINDOW | SINGLE, action=KEEP_OVER_REARM, allow_stop=True))
+    after = run.add(Session(registers(trigger(3), bank_map(2, [2]), pre=40, post=60, holdoff=9600,
+                                      channels={**channel_set({0: 1, 2: 2, 3: 1}), 1: (quiet[0], qualifier(0, 0, 3), 0)}),
+                            16000, 20500, 20900, WINDOW | COLLISIONS | BACKPRESSURE, random_reads=12, max_pop=400))
+    assert kept.values[model.BANK_MAP] != after.values[model.BANK_MAP]
+
     run.add(Session(registers(trigger(0, 3, b_mode=2), bank_map(1, [3, 0]), pre=20, post=30, b_param=2, holdoff=9600,
                               channels=channel_set({0: 0, 1: 1, 2: 1, 3: 2})),
                     21300, 25800, 26200, WINDOW | COLLISIONS, random_reads=12, max_pop=400))
@@ -455,7 +508,8 @@ def pops():
 
 
 def control():
-    run = Run("control", 22000, "registers, arm refusals, writes while armed, re-arm on steady levels, single mode")
+    run = Run("control", 22000, "registers, arm refusals, writes while armed, re-arm on steady levels, single mode,"
+              " first word after arm inside the band")
     rng = random.Random(16)
     base = {0: (levels(100, 20), qualifier(0, 0, 1), 0)}
 
@@ -510,10 +564,35 @@ def control():
     single = run.add(Session(good({model.TRIGGER: trigger(0, single=1), model.HOLDOFF: 0xFFFFFF}),
                              glitch.disarm + 700, 0, glitch.disarm + 1700, WINDOW | SINGLE | WRITE_WHILE_ARMED))
     wave.hold(sample(single.arm + 200))
-    noisy_edges(wave, rng, single.arm + 200, run.cycles - 200, 100)
+    noisy_edges(wave, rng, single.arm + 200, single.end + 300, 100)
+
+    # first word after arm inside the band, then a fall through the lower threshold
+    # The first session's lane 0 sits on the level and the rest on the lower threshold, with A low before arm and the
+    # words around arm invalid. The second's lane 0 sits one below the level and the rest on the upper threshold, with
+    # A high before arm, so only its second fall is an event.
+    falling = good({model.qualifier_address(0): qualifier(0, 1, 1)})
+    at_level = run.add(Session(falling, single.end + 1200, single.end + 1800, single.end + 2200, WINDOW,
+                               action=FIRST_WORD_IN_BAND, action_record=1, max_pop=250, pop_gap=200))
+    first_valid = at_level.arm + ARM_WINDOW + 17
+    run.invalid(0, at_level.arm - 4, first_valid - 1)
+    band_words(wave, first_valid, at_level.arm + 110, 100, 80)
+    wave.step(sample(at_level.arm + 130, 3), 110)
+    wave.ramp(sample(at_level.arm + 130, 9), 5, 50)
+    wave.step(sample(at_level.arm + 250, 6), 160)
+    wave.ramp(sample(at_level.arm + 420, 2), 7, 40)
+    wave.step(sample(at_level.arm + 480, 11), 160)
+    below_level = run.add(Session(falling, at_level.disarm + 700, at_level.disarm + 1300, at_level.disarm + 1700,
+                                  WINDOW, action=FIRST_WORD_IN_BAND, action_record=0, max_pop=250, pop_gap=200))
+    band_words(wave, below_level.arm - 8, below_level.arm + 110, 99, 120)
+    wave.step(sample(below_level.arm + 130, 4), 115)
+    wave.ramp(sample(below_level.arm + 130, 8), 6, 50)
+    wave.step(sample(below_level.arm + 200, 5), 160)
+    wave.ramp(sample(below_level.arm + 300, 7), 4, 60)
     run.waves[0] = wave
     for channel in (1, 2, 3):
         run.waves[channel] = Wave(128, 50)
+    check_first_word(run, at_level, single)
+    check_first_word(run, below_level, at_level)
     return run
 
 

@@ -117,6 +117,8 @@ module snowpack_trg_tb;
       expected_fraction[corrupt] = (expected_fraction[corrupt] + 1) % 64;
       note($sformatf("expected record %0d deliberately made wrong", corrupt));
     end
+    if ($value$plusargs("corrupt_case=%s", corrupt_case))
+      note({"the expectations of case ", corrupt_case, " deliberately made wrong"});
     forget_registers();
     start_stream();
     stream_on = 1;

@@ -2,6 +2,9 @@
 
 int error_count = 0;
 bit verbose = $test$plusargs("verbose");
+
+// S3, S4 or S5: that case's checks expect the wrong outcome
+string corrupt_case = "";
 bit origin_known = 0;
 int origin = 0;
 int sample_reset_cycle = 0;

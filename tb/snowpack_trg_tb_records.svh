@@ -11,6 +11,8 @@ localparam int COLLISIONS = 128;
 localparam int EXACT_DROPS = 256;
 localparam int REG_RESET_IN_RECORD = 1;
 localparam int SAMPLE_RESET_IN_RECORD = 2;
+localparam int KEEP_OVER_REARM = 3;
+localparam int FIRST_WORD_IN_BAND = 4;
 
 typedef struct {
   int flags;
@@ -219,6 +221,12 @@ int record_phase_bins [8] = '{default: 0};
 logic [31:0] expect_next_word0;
 bit expect_next_word0_known;
 bit session_aborted;
+
+// A record copy kept unpopped into the next session
+bit held_copy = 0;
+logic [31:0] held_words [4];
+longint held_index;
+logic [31:0] held_map;
 
 function automatic int candidate_at(int session_index, longint index);
   int low;
@@ -474,11 +482,14 @@ task automatic take_record();
         if (match)
           session_arm = start;
       end
-      if (session_arm < 0)
+      if (session_arm < 0) begin
         fail($sformatf("positions %0d %0d %0d %0d of the first record fit no arm in cycles %0d to %0d", positions[0],
                        positions[1], positions[2], positions[3], session.arm_cycle, session.arm_cycle + session.arm_window));
-      else
+      end else begin
         note($sformatf("first record: armed words start at cycle %0d", session_arm));
+        if (session.action == FIRST_WORD_IN_BAND)
+          check_first_word(session);
+      end
     end else begin
       for (int other = 0; other < 4; other++)
         if (recording[other] && (valid_before[other][clock] - valid_before[other][session_arm]) % ring[other] != positions[other])
@@ -507,10 +518,145 @@ task automatic take_record();
   if (session.random_reads > 0 && session_arm >= 0 && cycle + 400 < session.disarm_cycle)
     check_random_reads(session.random_reads, (session.flags & COLLISIONS) != 0);
 
+  // keep the record for the next session to pop
+  if (session.action == KEEP_OVER_REARM) begin
+    held_words = words;
+    held_index = index;
+    held_map = registers[BANK_MAP];
+    held_copy = 1;
+    note($sformatf("S4: single-mode record at sample %0d left unpopped for the next arm", index));
+    return;
+  end
+
   // pop, then read at once
   if (session.pop_hold > 0)
     reg_idle(session.pop_hold);
   pop_record();
+endtask
+
+// Lowest and highest sample of a word
+function automatic void lane_range(logic [127:0] word, output int low, output int high);
+  low = 255;
+  high = 0;
+  for (int lane = 0; lane < 16; lane++) begin
+    if (int'(word[8*lane +: 8]) < low)
+      low = int'(word[8*lane +: 8]);
+    if (int'(word[8*lane +: 8]) > high)
+      high = int'(word[8*lane +: 8]);
+  end
+endfunction
+
+// The first valid word after arm lies in the A channel's band, and lane 0 against the level gives A's state
+function automatic void check_first_word(session_t session);
+  int channel;
+  int level;
+  int lower;
+  int upper;
+  int at;
+  int earlier;
+  int low;
+  int high;
+  int state;
+  int wanted;
+  string side;
+  string wanted_side;
+  logic [127:0] word;
+  channel = int'(registers[TRIGGER][5:4]);
+  level = int'(registers[8'h10 + 4 * channel][7:0]);
+  lower = level - int'(registers[8'h10 + 4 * channel][15:8]);
+  upper = level + int'(registers[8'h10 + 4 * channel][15:8]);
+  wanted = session.action_record;
+  if (corrupt_case == "S5")
+    wanted = 1 - wanted;
+  at = session_arm;
+  while (!valid_flag[channel][at])
+    at++;
+  word = word_of(channel, at);
+  lane_range(word, low, high);
+  state = int'(word[7:0]) >= level;
+  note($sformatf("S5: first valid word after arm at cycle %0d (first armed clock %0d), lanes %0d to %0d in the band %0d to %0d, lane 0 at %0d against the level %0d, so A starts at %0d",
+                 at, session_arm, low, high, lower, upper, word[7:0], level, state));
+  if (low < lower || high > upper)
+    fail($sformatf("S5: the first valid word after arm (cycle %0d) leaves the band", at));
+  if (state != wanted)
+    fail($sformatf("S5: lane 0 of the first valid word gives A %0d, the case needs %0d", state, wanted));
+
+  // the last valid word before it that was not in the band
+  earlier = at - 1;
+  while (earlier > 0) begin
+    if (valid_flag[channel][earlier]) begin
+      lane_range(word_of(channel, earlier), low, high);
+      if (low < lower || high > upper)
+        break;
+    end
+    earlier--;
+  end
+  side = low > upper ? "above" : high < lower ? "below" : "across";
+  wanted_side = wanted ? "below" : "above";
+  note($sformatf("S5: before it the channel's last valid word outside the band is at cycle %0d, %0d clocks before the first armed clock, %s the band",
+                 earlier, session_arm - earlier, side));
+  if (side != wanted_side)
+    fail($sformatf("S5: the word at cycle %0d lies %s the band, the case needs it %s", earlier, side, wanted_side));
+endfunction
+
+// Hold the old copy until the new acquisition's first record is complete behind it, then read and pop it
+task automatic release_held_copy(int session_index);
+  session_t session;
+  logic [31:0] status;
+  logic [31:0] words [4];
+  logic [31:0] expected [4];
+  longint index;
+  int clock;
+  int ready;
+  int last;
+  bit same;
+  session = sessions[session_index];
+  note($sformatf("S4: armed with BANK_MAP 0x%03h while the copy of sample %0d, taken with BANK_MAP 0x%03h, is unpopped",
+                 registers[BANK_MAP], held_index, held_map));
+  while (trigger_seen.size() <= trigger_first && cycle < session.end_cycle)
+    wait_clocks(16);
+  ready = cycle;
+  if (trigger_seen.size() <= trigger_first) begin
+    fail("S4: the new acquisition gave no record to wait behind the old copy");
+  end else begin
+    // complete once every recording channel has written POST words after the trigger's word
+    index = trigger_seen[trigger_first].index;
+    clock = int'(index >> 4);
+    ready = trigger_seen[trigger_first].cycle;
+    for (int channel = 0; channel < 4; channel++)
+      if (recording[channel]) begin
+        last = valid_cycle[channel][valid_before[channel][clock] + post_words] + 10;
+        if (last > ready)
+          ready = last;
+      end
+    wait_cycle(ready + 16);
+  end
+
+  // the old copy still reads as it did
+  reg_read_word(STATUS, status);
+  if (!status[RECORD_VALID])
+    fail($sformatf("S4: RECORD_VALID is 0 after the re-arm, STATUS 0x%02h", status));
+  for (int word = 0; word < 4; word++)
+    reg_read_word(RECORD0 + 8'(word), words[word]);
+  expected = held_words;
+  if (corrupt_case == "S4")
+    expected[0] = expected[0] ^ 32'h1;
+  same = 1;
+  for (int word = 0; word < 4; word++)
+    if (words[word] !== expected[word])
+      same = 0;
+  if (!same)
+    fail($sformatf("S4: after the re-arm the old copy reads %08h %08h %08h %08h, expected %08h %08h %08h %08h", words[0],
+                   words[1], words[2], words[3], expected[0], expected[1], expected[2], expected[3]));
+  note($sformatf("S4: old copy reads %08h %08h %08h %08h at cycle %0d; the new first record (sample %0d, trig_valid at cycle %0d) is complete by cycle %0d",
+                 words[0], words[1], words[2], words[3], cycle, index, trigger_seen[trigger_first].cycle, ready));
+
+  // its pop removes nothing, and the waiting record follows at once
+  held_copy = 0;
+  pop_record();
+  note($sformatf("S4: old copy popped at cycle %0d", cycle));
+  if (corrupt_case == "S4")
+    expected_cursor++;
 endtask
 
 task automatic pop_record();
@@ -657,6 +803,8 @@ task automatic run_session(int session_index);
   session_aborted = 0;
   expect_next_word0_known = 0;
   read_backpressure = (session.flags & BACKPRESSURE) != 0;
+  if (corrupt_case == "S5" && session.action == FIRST_WORD_IN_BAND)
+    expected_cursor = 1;
   note($sformatf("session %0d: settings, arm at cycle %0d", session_index, session.arm_cycle));
   configure(session_index);
   derive_settings();
@@ -669,6 +817,8 @@ task automatic run_session(int session_index);
     read_backpressure = 0;
     return;
   end
+  if (held_copy)
+    release_held_copy(session_index);
 
   // handle records until disarmed and drained
   disarmed = 0;
@@ -691,7 +841,7 @@ task automatic run_session(int session_index);
       disarm_and_check(session_index);
       disarmed = 1;
     end
-    if (status[RECORD_VALID]) begin
+    if (status[RECORD_VALID] && !held_copy) begin
       take_record();
       quiet = 0;
       continue;

@@ -4,6 +4,9 @@ localparam int SAMPLE_KIND = 0;
 localparam int REG_KIND = 1;
 localparam int BOTH_KIND = 2;
 
+// Pops since the last reset of either side, whose count gives both toggles
+int pops_since_reset = 0;
+
 function automatic string kind_name(int kind);
   return kind == SAMPLE_KIND ? "rst_sample_n" : kind == REG_KIND ? "rst_reg_n" : "both resets";
 endfunction
@@ -57,6 +60,7 @@ task automatic apply_reset(int kind, bit check_reg_value);
   if (kind != SAMPLE_KIND)
     rst_reg_n = 0;
   started = reg_edge;
+  pops_since_reset = 0;
   fork
     repeat (16) @(posedge clk_sample);
     repeat (10) @(posedge clk_reg);
@@ -98,6 +102,7 @@ task automatic power_on_reset();
   #0.5;
   rst_sample_n = 0;
   rst_reg_n = 0;
+  pops_since_reset = 0;
   fork
     repeat (16) @(posedge clk_sample);
     repeat (10) @(posedge clk_reg);
@@ -178,6 +183,7 @@ task automatic take_loose_record(bit repeat_allowed, output bit taken);
   if (verbose)
     note($sformatf("record at sample %0d, popped", index));
   reg_write_word(CONTROL, POP);
+  pops_since_reset++;
   taken = 1;
 endtask
 
@@ -281,6 +287,191 @@ task automatic reset_with_queued_reads();
   wait_clocks(20);
 endtask
 
+// A record offered and not read, with the pop toggle at the given value
+task automatic wait_offered(int toggle);
+  logic [31:0] status;
+  for (int poll = 0; poll < 800; poll++) begin
+    reg_read_word(STATUS, status);
+    if (status[RECORD_VALID] && pops_since_reset % 2 == toggle)
+      return;
+    if (status[RECORD_VALID])
+      next_loose_record(0);
+  end
+  fail("S3: no record offered");
+endtask
+
+// POP driven on the port directly, so that the clk_reg edge that takes it is known
+task automatic pop_unread(output realtime taken);
+  reg_lock.get(1);
+  if ($realtime != reg_free_time)
+    @(posedge clk_reg);
+  reg_req <= #(DRIVE_DELAY) 1;
+  reg_write <= #(DRIVE_DELAY) 1;
+  reg_addr <= #(DRIVE_DELAY) CONTROL;
+  reg_wdata <= #(DRIVE_DELAY) POP;
+  @(posedge clk_reg);
+  taken = $realtime;
+  pops_since_reset++;
+  fork
+    begin
+      @(posedge clk_reg or negedge rst_reg_n);
+      reg_req <= #(DRIVE_DELAY) 0;
+      reg_free_time = $realtime;
+      reg_lock.put(1);
+    end
+  join_none
+endtask
+
+// The record at the register port, without popping it
+task automatic read_offered(output longint index);
+  logic [31:0] status;
+  logic [31:0] low;
+  logic [31:0] high;
+  index = -1;
+  for (int poll = 0; poll < 400; poll++) begin
+    reg_read_word(STATUS, status);
+    if (status[RECORD_VALID]) begin
+      reg_read_word(RECORD0, low);
+      reg_read_word(RECORD0 + 8'd1, high);
+      index = longint'({high[15:0], low}) + 16 * longint'(origin);
+      return;
+    end
+  end
+  fail("S3: no record offered after rst_reg_n");
+endtask
+
+// An unread record popped, with rst_reg_n placed so that its indication reaches clk_sample clocks after the pop toggle.
+// The toggle enters its synchronizer at the first clk_sample edge after the taking clk_reg edge, and the reset's
+// indication at the first edge after the reset, so a reset in the middle of clock N after that edge puts the two
+// N clocks apart.
+task automatic pop_into_reg_reset(int clocks, int toggle);
+  realtime taken;
+  realtime entered;
+  realtime asserted;
+  longint index;
+  int expected;
+  string outcome;
+  wait_offered(toggle);
+  pop_unread(taken);
+  @(posedge clk_sample);
+  entered = $realtime;
+  repeat (clocks - 1)
+    @(posedge clk_sample);
+  #(sample_period_ns / 2.0);
+  asserted = $realtime;
+  note($sformatf("S3: POP of the unread record at sample %0d taken at %0t ps, pop toggle %0d to %0d enters clk_sample at %0t ps, rst_reg_n at %0t ps: indication %0d clock(s) after the toggle",
+                 trigger_seen[loose_next].index, taken, toggle, 1 - toggle, entered, asserted, clocks));
+  if (entered - taken < 0.2)
+    fail($sformatf("S3: the pop toggle changed %0.3f ns before a clk_sample edge, too close to place the reset", entered - taken));
+  apply_reset(REG_KIND, 1);
+  check_after_reset(REG_KIND, "S3");
+
+  // one clock apart the pop is not taken and the record comes again, two apart it is taken
+  expected = clocks == 1 ? loose_next : loose_next + 1;
+  if (corrupt_case == "S3")
+    expected = clocks == 1 ? loose_next + 1 : loose_next;
+  read_offered(index);
+  outcome = index == trigger_seen[loose_next].index ? "offered again"
+            : loose_next + 1 < trigger_seen.size() && index == trigger_seen[loose_next + 1].index ? "popped, the next one offered"
+            : "neither";
+  note($sformatf("S3: after rst_reg_n the record at sample %0d is %s", trigger_seen[loose_next].index, outcome));
+  if (expected >= trigger_seen.size() || index != trigger_seen[expected].index)
+    fail($sformatf("S3: with the pop %0d clock(s) before the indication the record at sample %0d is %s",
+                   clocks, trigger_seen[loose_next].index, outcome));
+  loose_next = expected;
+  next_loose_record(0);
+endtask
+
+// No record may reach the register side from a FIFO that a sample reset cleared
+task automatic no_record_after_sample_reset();
+  logic [31:0] status;
+  bit wanted;
+  wanted = corrupt_case == "S3";
+  for (int poll = 0; poll < 30; poll++) begin
+    reg_read_word(STATUS, status);
+    if (status[RECORD_VALID] != wanted) begin
+      fail($sformatf("S3: RECORD_VALID %0b at read %0d after the sample reset, STATUS 0x%02h", status[RECORD_VALID], poll,
+                     status));
+      return;
+    end
+  end
+  note("S3: no record offered in the 60 clk_reg cycles after the sample reset");
+endtask
+
+// The next record offered as the pop arrives, with rst_sample_n placed so that its indication reaches clk_reg one
+// clock after the offer toggle rises to 1.
+// The sample side takes the pop three clocks after the toggle enters its synchronizer and offers the next complete
+// record in the clock after. A STATUS read taken at the third clk_reg edge after the reset then shows the copy together
+// with SAMPLE_RESET, which happens only if the toggle came one clock ahead.
+task automatic offer_into_sample_reset();
+  realtime taken;
+  realtime first;
+  realtime offered;
+  realtime entered;
+  realtime asserted;
+  realtime read_at;
+  logic [31:0] status;
+  bit acknowledged;
+  bit wanted;
+  wait_offered(1);
+  while (!(loose_next + 1 < trigger_seen.size() && trigger_seen[loose_next + 1].cycle + 24 < cycle))
+    wait_clocks(8);
+  pop_unread(taken);
+  loose_next++;
+  @(posedge clk_sample);
+  first = $realtime;
+  if (first - taken < 0.2)
+    fail($sformatf("S3: the pop toggle changed %0.3f ns before a clk_sample edge, too close to place the offer", first - taken));
+  repeat (4)
+    @(posedge clk_sample);
+  offered = $realtime;
+  @(posedge clk_reg);
+  entered = $realtime;
+  reg_lock.get(1);
+  #((reg_period_ns + reg_drift_ns) / 2.0);
+  asserted = $realtime;
+  note($sformatf("S3: offer toggle 0 to 1 for the record at sample %0d at %0t ps, enters clk_reg at %0t ps, rst_sample_n at %0t ps",
+                 trigger_seen[loose_next].index, offered, entered, asserted));
+  if (entered - offered < 0.2)
+    fail($sformatf("S3: the offer toggle changed %0.3f ns before a clk_reg edge, too close to place the reset", entered - offered));
+  fork
+    apply_reset(SAMPLE_KIND, 1);
+    begin
+      repeat (2)
+        @(posedge clk_reg);
+      reg_req <= #(DRIVE_DELAY) 1;
+      reg_write <= #(DRIVE_DELAY) 0;
+      reg_addr <= #(DRIVE_DELAY) STATUS;
+      reg_wdata <= #(DRIVE_DELAY) 0;
+      @(posedge clk_reg);
+      read_at = $realtime;
+      #(DRIVE_DELAY);
+      status = reg_rdata;
+      acknowledged = reg_ack;
+      @(posedge clk_reg);
+      reg_req <= #(DRIVE_DELAY) 0;
+      reg_free_time = $realtime;
+      reg_lock.put(1);
+    end
+  join
+  note($sformatf("S3: STATUS read taken at %0t ps gives 0x%02h", read_at, status));
+  wanted = corrupt_case != "S3";
+  if (!acknowledged || (status[RECORD_VALID] && status[SAMPLE_RESET]) != wanted)
+    fail($sformatf("S3: STATUS 0x%02h (acknowledged %0b) does not show the copy with SAMPLE_RESET, so the offer toggle did not come one clock ahead",
+                   status, acknowledged));
+  check_after_reset(SAMPLE_KIND, "S3");
+  no_record_after_sample_reset();
+endtask
+
+// A sample reset while the offer toggle is at 1 and its record unread
+task automatic sample_reset_unread();
+  wait_offered(0);
+  note($sformatf("S3: rst_sample_n with the offer toggle at 1 and the record at sample %0d unread", trigger_seen[loose_next].index));
+  apply_reset(SAMPLE_KIND, 1);
+  check_after_reset(SAMPLE_KIND, "S3");
+  no_record_after_sample_reset();
+endtask
+
 // The resets run
 task automatic run_resets();
   bit armed;
@@ -352,6 +543,17 @@ task automatic run_resets();
   reg_read_word(STATUS, status);
   if (status[ARMED])
     disarm_loose();
+
+  // pop and offer toggles one clock ahead of the other side's reset indication
+  arm_loose(armed);
+  pop_into_reg_reset(1, 1);
+  pop_into_reg_reset(1, 0);
+  pop_into_reg_reset(2, 0);
+  offer_into_sample_reset();
+  arm_loose(armed);
+  next_loose_record(0);
+  note($sformatf("S3: first record after the sample reset is the new acquisition's, at sample %0d", loose_last));
+  sample_reset_unread();
 
   // a last clean acquisition
   arm_loose(armed);

@@ -4,6 +4,8 @@ task automatic run_sessions_only();
   power_on_reset();
   foreach (sessions[index])
     run_session(index);
+  if (held_copy)
+    fail("S4: the kept record was never popped");
 endtask
 
 // Sustained four-channel acquisition with reads, and its figures
