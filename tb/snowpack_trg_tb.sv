@@ -131,19 +131,26 @@ module snowpack_trg_tb;
         finish_run();
       end
     join_none
+    // Call each long task from one place, which keeps the compiled bench small
+    if (test != "resets") begin
+      power_on_reset();
+      if (test == "control")
+        check_registers();
+      foreach (sessions[index]) begin
+        if (index > 0 && (test == "workload" || test == "idle"))
+          break;
+        run_session(index);
+      end
+      if (held_copy)
+        fail("S4: the kept record was never popped");
+    end
     case (test)
-      "workload": run_workload();
-      "idle": run_idle();
-      "maps": run_maps();
-      "overflow": run_overflow();
-      "pops": run_pops();
-      "control": run_control();
-      "sequencer": run_sessions_only();
-      "crossings": run_sessions_only();
-      "qualifiers": run_sessions_only();
-      "thresholds": run_sessions_only();
-      "lanes": run_sessions_only();
+      "workload": workload_figures();
+      "idle": idle_tail();
+      "maps": maps_check();
+      "pops": pops_check();
       "resets": run_resets();
+      "overflow", "control", "sequencer", "crossings", "qualifiers", "thresholds", "lanes": ;
       default: fail({"no run named ", test});
     endcase
     finish_run();

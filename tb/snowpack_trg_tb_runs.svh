@@ -1,21 +1,11 @@
 // Runs
 
-task automatic run_sessions_only();
-  power_on_reset();
-  foreach (sessions[index])
-    run_session(index);
-  if (held_copy)
-    fail("S4: the kept record was never popped");
-endtask
-
 // Sustained four-channel acquisition with reads, and its figures
-task automatic run_workload();
+task automatic workload_figures();
   real lowest;
   real rate;
   int words;
   int clocks;
-  power_on_reset();
-  run_session(0);
   lowest = -1.0;
   if (session_arm < 0 || records_taken < 2) begin
     fail("the workload has too few records to measure its rate");
@@ -38,12 +28,10 @@ task automatic run_workload();
 endtask
 
 // Disarmed with samples streaming, for power
-task automatic run_idle();
+task automatic idle_tail();
   logic [31:0] status;
   int triggers;
   realtime start;
-  power_on_reset();
-  run_session(0);
   wait_cycle(int'(run_parameter[0]));
   triggers = trigger_seen.size();
   start = $realtime;
@@ -59,19 +47,13 @@ task automatic run_idle();
     fail("trig_valid while disarmed");
 endtask
 
-task automatic run_maps();
-  run_sessions_only();
+task automatic maps_check();
   if (collision_hits == 0)
     fail("no read met a write in one clock");
 endtask
 
-task automatic run_overflow();
-  run_sessions_only();
-endtask
-
 // Pops at every phase of the two clocks
-task automatic run_pops();
-  run_sessions_only();
+task automatic pops_check();
   for (int bin = 0; bin < 8; bin++) begin
     note($sformatf("pops in phase bin %0d: %0d", bin, record_phase_bins[bin]));
     if (record_phase_bins[bin] == 0)
@@ -80,13 +62,6 @@ task automatic run_pops();
 endtask
 
 // Registers, refusals, re-arm and single mode
-task automatic run_control();
-  power_on_reset();
-  check_registers();
-  foreach (sessions[index])
-    run_session(index);
-endtask
-
 task automatic check_registers();
   logic [7:0] writable [$];
   logic [7:0] unmapped [$];
