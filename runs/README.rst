@@ -246,3 +246,33 @@ level, and is committed with the record of that run.
      - 0
      - 82,605; 396,386
      - ``make signoff`` from a clean checkout of 4d80295: SIGNOFF PASS at both levels and every own check passes; idle ratio 11.76%
+   * - ``bench_03_control_survivors.rst``
+     - both
+     - Bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - no control-logic survivor (top 91, 102, 107; partition 95, 104, 111) can be reached by a legal input; reasons written
+   * - ``bench_04_review_cases.rst``
+     - snowpack_trg
+     - Bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - S3 to S5 added to the resets, maps and control runs and pass; bench build from about 5 to 2 minutes
+   * - ``ci_01_landing_time.rst``
+     - both
+     - CI
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - landing checks in three lanes: 1,687 s to 407 s, same checks and verdicts
