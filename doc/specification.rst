@@ -660,9 +660,9 @@ the clock that lies outside the block, counted from the mean clock arrival.
      - Partition budget in ``func``
    * - Samples
      - input 5.0 ns
-     - input 7.0 ns, the top's 5.0 ns plus 2.0 ns for the input buffer, the
-       wire from the die edge to the abutting partition, the hold buffers
-       that the offset between the two levels' trees needs, and that offset
+     - input 6.0 ns, the top's 5.0 ns plus 1.0 ns for the input buffer, the
+       wire from the die edge to the abutting partition and the hold buffers
+       that the offset between the two levels' trees needs
    * - Event mask, record word, fraction
      - (inside)
      - output 8.5 ns, for about 300 um of wire to the spine's input register
@@ -692,11 +692,13 @@ The flat timing check measures the delay outside the partition at each of its
 ports and prints it beside the budget. The first partition budgets (5.5 ns on
 the samples, 10 ns on the scan ports in ``shift``) were 0.12 ns and 2.2 ns
 short of what the top's layout takes (flat timing on the layouts of run record
-``signoff_02_clean_run``). A sample budget of 6.0 ns was then 0.24 ns short on
-the layouts that it gave (run record ``release_1_0``), because the top's hold
-buffers on the sample nets follow the partition's layout, so the samples have
-7.0 ns and the scan ports 14 ns in ``shift``. Each raise makes the partition's
-own timing harder, and takes nothing from the top's budgets. Inputs are driven by ``sky130_fd_sc_hd__buf_4``. The top's outputs
+``signoff_02_clean_run``), and were raised to the figures above. On the
+layouts that they gave, the samples still arrive 0.24 ns past the 6.0 ns
+budget (run record ``release_1_0``), because the top's hold buffers on the
+sample nets follow the partition's input hold, which moves with its layout.
+A budget of 7.0 ns gave a top that broke the antenna rule on two nets, so the
+budget stays at 6.0 ns and the overrun is listed as open. Each raise makes the
+partition's own timing harder, and takes nothing from the top's budgets. Inputs are driven by ``sky130_fd_sc_hd__buf_4``. The top's outputs
 load 10 fF, the input pins of the neighbouring block. The partition's outputs
 load 40 fF with a slew limit of 0.4 ns, because the longest wire that one
 drives at the top carries about 40 fF and the top holds every pin to 0.5 ns.

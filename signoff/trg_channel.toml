@@ -29,7 +29,7 @@ input_ns = [0.0, 7.0]
 
 [[timing.port]]
 name = ["smp*"]
-input_ns = [0.0, 7.0]
+input_ns = [0.0, 6.0]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
