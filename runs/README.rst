@@ -276,3 +276,13 @@ level, and is committed with the record of that run.
      - 
      - 
      - landing checks in three lanes: 1,687 s to 407 s, same checks and verdicts
+   * - ``release_1_0.rst``
+     - both
+     - Sign-off and release
+     - +0.620; +1.668; +1.033 (flat)
+     - 0
+     - +0.071; +0.134; +0.123 (flat)
+     - 4; 10
+     - 0
+     - 82,833; 393,610
+     - ``make signoff`` from a clean checkout of 7c57173: SIGNOFF PASS at both levels, every own check passes, ``--release`` passes; samples 0.244 ns over the partition's budget; idle ratio 10.91%

@@ -11,14 +11,20 @@ into eight 512x32 SRAM banks, the read port and the register file.
 
 ![Routed top level](runs/snowpack_trg_routed.png)
 
-One `make signoff` from a clean checkout of commit `4d80295` rebuilt both
+This is release 1.0, commit `7c57173`. One `make signoff` from a clean
+checkout of that commit, with the locked limits beside it, rebuilt both
 levels to GDS, ended with SIGNOFF PASS at both levels, and passed every
 project check on the same layouts: scan shift, four-state simulation, flat
-timing across both levels, idle ratio, read latency and the floorplan checks
-(run record `signoff_02_clean_run`). The design is therefore signed off
-against its targets. One item stays open in `signoff/pending`: global
-routing of the top still ends with 6 tracks of overflow, which detailed
-routing clears. The figures below come from that run.
+timing across both levels, idle ratio, read latency, sample-to-bank latency
+and the floorplan checks. `signoff run --release` then passed at both levels
+(run record `release_1_0`). The design is signed off against its targets.
+Two items stay open in `signoff/pending`, and neither is judged by a check:
+the samples reach the partitions' pins 0.244 ns past the partition's own
+input budget, and global routing of the top ends with 10 tracks of overflow,
+which detailed routing clears. The figures below come from that run.
+
+The integration notes for the chip are in `doc/integration.rst`. The tool
+layer, with its versions and which tool runs each step, is in `tools/`.
 
 ## RTL freeze
 
@@ -30,23 +36,24 @@ message.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Sample clock, setup at ss with 5% OCV and 0.4 ns uncertainty | 12.5 ns | partition +0.653 ns; top +1.380 ns; flat +1.238 ns | `signoff_02` |
-| Register clock, setup at ss with 0.6 ns uncertainty | 20 ns | met; every path of both clocks has at least the top's +1.380 ns | `signoff_02` |
-| Scan shift, setup at ss | 50 ns | partition +38.15 ns; top +9.084 ns; flat +9.083 ns | `signoff_02` |
-| Hold with 50 ps uncertainty, ss and ff | >= 0 | partition +0.079 ns at ff; top +0.126 ns at ff; flat +0.107 ns | `signoff_02` |
-| Port budgets (samples 5.0, trigger 6.25, read 5.6, registers 9.0 ns) | as stated | met in both modes at ss and ff | `signoff_02` |
-| Skew at port registers | 0.3 ns partition, 0.5 and 0.6 ns top | partition 0.042 ns; top 0.323 ns (`clk_sample`), 0.044 ns (`clk_reg`) | `signoff_02` |
-| Top outline | about 1.3:1 | 2619.32 x 2021.76 um, 1.30:1 (5.30 mm2) | `snowpack_trg_07` |
+| Sample clock, setup at ss with 5% OCV and 0.4 ns uncertainty | 12.5 ns | partition +0.620 ns; top +1.668 ns; flat +1.033 ns | `release_1_0` |
+| Register clock, setup at ss with 0.6 ns uncertainty | 20 ns | met; every path of both clocks has at least the top's +1.668 ns | `release_1_0` |
+| Scan shift, setup at ss | 50 ns | partition +34.12 ns; top +8.976 ns; flat +8.975 ns | `release_1_0` |
+| Hold with 50 ps uncertainty, ss and ff | >= 0 | partition +0.071 ns at ff; top +0.134 ns at ff; flat +0.123 ns | `release_1_0` |
+| Port budgets (samples 5.0, trigger 6.25, read 5.6, registers 9.0 ns) | as stated | met in both modes at ss and ff | `release_1_0` |
+| Partition port budgets | the specification's | every interface within its budget but the samples, 6.244 ns against 6.0 ns (open) | `release_1_0` |
+| Skew at port registers | 0.3 ns partition, 0.5 and 0.6 ns top | partition 0.041 ns; top 0.338 ns (`clk_sample`), 0.022 ns (`clk_reg`) | `release_1_0` |
+| Top outline | about 1.3:1, at most 5.3 mm2 | 2619.32 x 2021.76 um, 1.30:1 (5.296 mm2) | `release_1_0` |
 | Channels between partitions | <= 40 um | 38.08 um | `snowpack_trg_05` |
-| Partition outline | 2:1 at 52% | 582.08 x 291.04 um, 52.1% of the core routed | `trg_channel_06` |
-| Layers | partition met1-met4; top met1-met4, met5 grid | as stated | `signoff_02` |
-| Static IR drop | 1% partition, 2% top | partition 0.006%, top 0.033%, both fed at their top straps (estimate) | `signoff_02` |
-| Read latency, any bank | <= 6 clocks | 5 clocks on the final netlists | `signoff_02` |
-| Recorded rate, four channels | >= 640 MS/s | 640 MS/s (bench) | `signoff_02` |
-| Sample-to-bank latency | equal for every bank | 9 clocks by construction | specification |
-| Idle power | <= 15% of full load | 11.76% (8.57 of 72.84 mW of standard-cell power, tt) | `signoff_02` |
+| Partition outline | 2:1 at 52%, 166,000 to 170,000 um2 | 582.08 x 291.04 um (169,409 um2), sized at 52% from synthesis | `trg_channel_06`, `release_1_0` |
+| Layers | partition met1-met4; top met1-met4, met5 grid | as stated | `release_1_0` |
+| Static IR drop | 1% partition, 2% top | partition 0.006%, top 0.033%, both fed at their top straps (estimate) | `release_1_0` |
+| Read latency, any bank | <= 6 clocks | 5 clocks on the final netlists | `release_1_0` |
+| Recorded rate, four channels | >= 640 MS/s | 640 MS/s (bench) | `release_1_0` |
+| Sample-to-bank latency | equal for every bank | 9 clocks for every bank, map and decimation, on the RTL and the final netlists | `release_1_0` |
+| Idle power | <= 15% of full load | 10.91% (7.76 of 71.13 mW of standard-cell power, tt) | `release_1_0` |
 | Record FIFO depth | 8 to 24 | 24 | `size_01` |
-| Cells | about 76,000 placed | 63,209 placed (6,536 a partition, 37,065 top) | `signoff_02` |
+| Cells | about 76,000 placed | 63,921 placed (6,486 a partition, 37,977 top); synthesized 5,733 and 19,725, under the ceilings of 32,000 and 24,000 | `release_1_0` |
 
 Figures on SRAM paths rest on the SRAM's typical-only timing view, derated by
 10%, and are estimates. The idle ratio leaves out glitch power.
@@ -55,18 +62,27 @@ Figures on SRAM paths rest on the SRAM's typical-only timing view, derated by
 
 The misses with their figures are in `signoff/pending`. In short:
 
-- Global routing of the top ends with 6 tracks of overflow, one track each,
-  at the bank columns' read mouths and beside partition 2's east edge.
-  Detailed routing is clean. Wider row channels and sparser met4 straps took
-  it down from 65 tracks (run record `snowpack_trg_07`), after the trials of
+- The samples reach the partitions' `smp` pins 6.244 ns after the
+  partition's mean clock arrival, 0.244 ns past its input budget of 6.0 ns.
+  The top's hold buffers on those nets follow the partition's input hold, so
+  the figure moves with the partition's layout. A 7.0 ns budget gave a top
+  that failed the antenna check on two nets, so the budget stayed at 6.0 ns.
+  No timing check fails, and the flat setup slack is +1.033 ns (run record
+  `release_1_0`).
+- Global routing of the top ends with 10 tracks of overflow on 9 gcell
+  edges, most at the east bank column's read mouth between bank rows 1 and
+  2, and the partition's with 4. Detailed routing is clean at both levels.
+  Wider row channels and sparser met4 straps took the top down from 65
+  tracks (run record `snowpack_trg_07`), after the trials of
   `snowpack_trg_05` and `snowpack_trg_06`.
 
 Also note the following:
 
 - The top's mutant draw meets its bar with no spare. Mutant 15 counts as
   caught only when its proof finishes in the sign-off command's time limit,
-  which it did with eight threads and not with fifteen, so CI pins eight
-  (run record `bench_02_mutant_draw`).
+  which needs a lightly loaded machine (run record `bench_02_mutant_draw`).
+  No survivor of either draw can be reached by a legal input (run records
+  `bench_01_mutants_coverage` and `bench_03_control_survivors`).
 
 ## Layout of the repository
 
@@ -126,8 +142,8 @@ runs even when an earlier one fails. Each step's log goes to
 failed and exits non-zero if any failed. A sign-off run counts as passed only
 on `SIGNOFF PASS`, so `SIGNOFF OPEN` counts as failed. The sign-off
 configurations read `build/`, so the sign-off runs refuse any other `BUILD`.
-A whole run took 74 minutes from a clean checkout (run record
-`signoff_02_clean_run`) and is not part of CI.
+A whole run took 64 minutes from a clean checkout (run record
+`release_1_0`) and is not part of CI.
 
 To collect the hand-off views after a sign-off:
 
