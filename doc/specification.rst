@@ -698,7 +698,9 @@ budget (run record ``release_1_0``), because the top's hold buffers on the
 sample nets follow the partition's input hold, which moves with its layout.
 A budget of 7.0 ns gave a top that broke the antenna rule on two nets, so the
 budget stays at 6.0 ns and the overrun is listed as open. Each raise makes the
-partition's own timing harder, and takes nothing from the top's budgets. Inputs are driven by ``sky130_fd_sc_hd__buf_4``. The top's outputs
+partition's own timing harder, and takes nothing from the top's budgets.
+
+Inputs are driven by ``sky130_fd_sc_hd__buf_4``. The top's outputs
 load 10 fF, the input pins of the neighbouring block. The partition's outputs
 load 40 fF with a slew limit of 0.4 ns, because the longest wire that one
 drives at the top carries about 40 fF and the top holds every pin to 0.5 ns.
