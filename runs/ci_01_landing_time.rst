@@ -50,6 +50,11 @@ Both runs are ``.ci/run`` on a clean clone, with an empty ``HOME``.
    ci: took 407 s
    10 passed, 0 failed
 
+A second run on commit ``592706d``, which has the same bench and flows,
+took 554 s (partition lane 403 s, top lane 554 s) and passed the same ten
+checks. The cause of the difference was not looked into; both runs are well
+under 20 minutes.
+
 The checks and their verdicts are the same as before: lock (now compared
 with the locked limits beside the checkout), design, bench, coverage and
 mutants at both levels, with the same survivors (top 18, 20, 27 and 32 over
