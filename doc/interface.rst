@@ -131,7 +131,7 @@ Partition ports
      - out
      - east
      - Qualified lanes of a valid word, at c4
-   * - ``rec_valid``, ``rec_wide``, ``rec_data[127:0]``
+   * - ``rec_valid``, ``rec_data[127:0]``
      - out
      - east
      - Record word of a valid word, at c4

@@ -86,7 +86,7 @@ stages below are named by the edge at which their result is registered.
      - Pulse widths of every crossing lane
    * - c4
      - Event mask output register (``evt_valid``, ``evt_mask``) and record
-       output register (``rec_valid``, ``rec_wide``, ``rec_data``)
+       output register (``rec_valid``, ``rec_data``)
    * - c8
      - Selection input register (``sel_valid`` and ``sel_lane``) for this
        word
@@ -212,17 +212,16 @@ its word's event mask.
 
    * - Decimation
      - Record word
-     - ``rec_wide``
    * - 0 full
      - all 16 lanes, as received
-     - 1
    * - 1 alternate
      - byte ``k`` is lane ``2k``, ``k`` = 0 to 7, and bits 127:64 are 0
-     - 0
    * - 2 peak
      - for group ``g`` = 0 to 3 of lanes ``4g`` to ``4g+3``, byte ``2g`` is
        the minimum and byte ``2g+1`` the maximum, and bits 127:64 are 0
-     - 0
+
+The record word carries no width flag. The top's write side takes each
+channel's width from its own copy of the decimation setting, made at arm.
 
 Configuration and clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

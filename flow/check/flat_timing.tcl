@@ -560,7 +560,7 @@ proc boundary_report {} {
     # Measure every pin of every partition
     set interfaces {
         samples {smp_data smp_valid} selection {sel_valid sel_lane} configuration {cfg_valid cfg_addr cfg_data}
-        run run reset rst_sample_n event {evt_valid evt_mask} record {rec_valid rec_wide rec_data}
+        run run reset rst_sample_n event {evt_valid evt_mask} record {rec_valid rec_data}
         fraction {frac_valid frac} scan {scan_in scan_out} test {scan_en test_mode}
     }
     set measured {}

@@ -67,7 +67,7 @@ namespace eval ::pins {
         # Place every other port on the east edge, grouped by interface, south to north
         set east {}
         foreach group {
-            {rec_data[*] rec_wide rec_valid}
+            {rec_data[*] rec_valid}
             {evt_mask[*] evt_valid}
             {rst_sample_n clk_sample}
             {frac[*] frac_valid}

@@ -94,7 +94,7 @@ if {$mode eq "shift"} {
 
 # Event mask, record word and fraction to the spine
 # Each is valid 4.0 ns after the edge, and 8.5 ns remain for the route.
-set spine_outputs [get_ports {evt_valid evt_mask[*] rec_valid rec_wide rec_data[*] frac_valid frac[*]}]
+set spine_outputs [get_ports {evt_valid evt_mask[*] rec_valid rec_data[*] frac_valid frac[*]}]
 set_output_delay {*}$outside -max 8.5 $spine_outputs
 set_output_delay {*}$outside -min 0.0 $spine_outputs
 

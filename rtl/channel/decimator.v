@@ -5,7 +5,6 @@ module decimator (
     input  wire         reset_n,
     input  wire [1:0]   decimation,
     input  wire [127:0] samples,
-    output reg          rec_wide,
     output reg  [127:0] rec_data
 );
 
@@ -67,10 +66,8 @@ module decimator (
     // Register the record word
     always @(posedge gated_clock or negedge reset_n) begin
         if (!reset_n) begin
-            rec_wide <= 1'b0;
             rec_data <= 128'd0;
         end else begin
-            rec_wide <= (decimation != DECIMATE_ALTERNATE) & (decimation != DECIMATE_PEAK);
             rec_data <= record;
         end
     end

@@ -12,7 +12,6 @@ module trg_channel (
     output wire         evt_valid,
     output wire [15:0]  evt_mask,
     output wire         rec_valid,
-    output wire         rec_wide,
     output wire [127:0] rec_data,
     input  wire         sel_valid,
     input  wire [3:0]   sel_lane,
@@ -255,7 +254,6 @@ module trg_channel (
         .reset_n     (reset_n),
         .decimation  (decimation),
         .samples     (record_samples),
-        .rec_wide    (rec_wide),
         .rec_data    (rec_data)
     );
 

@@ -36,7 +36,6 @@ module channel_scan_tb;
         .evt_valid    (),
         .evt_mask     (),
         .rec_valid    (),
-        .rec_wide     (),
         .rec_data     (),
         .sel_valid    (1'b0),
         .sel_lane     (4'd0),
