@@ -101,8 +101,9 @@ export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
 
 # Global route
-# The hook lowers the routing reserve on met2 to met4, buffers bare inputs
-# and puts diodes at the partitions' exposed inputs. Antennas are repaired
+# The hook lowers the routing reserve on met2 to met4 and buffers bare
+# inputs. The partitions protect their own inputs, each with a diode at its
+# pin that the partition's abstract declares. Antennas are repaired
 # after global route with a 30% margin on the ratios, in place of the stock
 # pass, because the detailed routes run longer than the guides.
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
