@@ -659,9 +659,7 @@ the clock that lies outside the block, counted from the mean clock arrival.
      - Partition budget in ``func``
    * - Samples
      - input 5.0 ns
-     - input 6.0 ns, the top's 5.0 ns plus 1.0 ns for the input buffer, the
-       wire from the die edge to the abutting partition and the hold buffers
-       that the offset between the two levels' trees needs
+     - input 6.0 ns, and -0.3 ns for hold, which the partition pads itself
    * - Event mask, record word, fraction
      - (inside)
      - output 8.5 ns, for about 300 um of wire to the spine's input register
@@ -688,16 +686,28 @@ scan ports have 14 ns in ``shift``, the top's 10 ns and that wire, and 10 ns
 in ``func``.
 
 The flat timing check measures the delay outside the partition at each of its
-ports and prints it beside the budget. The first partition budgets (5.5 ns on
-the samples, 10 ns on the scan ports in ``shift``) were 0.12 ns and 2.2 ns
-short of what the top's layout takes (flat timing on the layouts of run record
-``signoff_02_clean_run``), and were raised to the figures above. On the
-layouts that they gave, the samples still arrive 0.24 ns past the 6.0 ns
-budget (run record ``release_1_0``), because the top's hold buffers on the
-sample nets follow the partition's input hold, which moves with its layout.
-A budget of 7.0 ns gave a top that broke the antenna rule on two nets, so the
-budget stays at 6.0 ns and the overrun is listed as open. Each raise makes the
-partition's own timing harder, and takes nothing from the top's budgets.
+ports and prints it beside the budget.
+
+The sample budget is the sum of what the top spends on a sample net. The
+top's own budget is 5.0 ns. Its input buffer and the wire to the abutting
+partition take 0.1 to 0.4 ns at ss, the most on ``smp_valid``, whose buffer
+drives about 50 fF. The partition's mean clock arrival lies up to 0.25 ns
+before the top's, since each mean is taken over its own level's registers.
+That gives at most 5.65 ns, and the budget of 6.0 ns leaves 0.35 ns for the
+next layout. Hold repair is
+not part of the sum, because the partition does it. Its input registers stand
+at the pins, and their clock arrives up to about 0.2 ns after the top's mean
+arrival, so the partition takes a minimum budget of -0.3 ns and its own flow
+pads each sample input. The top then delivers the samples unpadded, at 0 ns or
+later against its mean clock arrival. With a minimum budget of 0 ns the top
+did the padding instead, with a delay cell of 1.24 ns at ss on every sample
+net, and the samples arrived 6.244 ns after the partition's mean clock,
+0.244 ns past the budget (run record ``release_1_0``).
+
+The scan ports' budget in ``shift`` was raised from 10 ns to 14 ns once the
+flat timing check showed the top's layout taking 2.2 ns more (run record
+``signoff_02_clean_run``). A raise makes the partition's own timing harder
+and takes nothing from the top's budgets.
 
 Inputs are driven by ``sky130_fd_sc_hd__buf_4``. The top's outputs
 load 10 fF, the input pins of the neighbouring block. The partition's outputs

@@ -60,12 +60,14 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_sample]
 
 # Samples from the west edge
-# The top's 5.0 ns, its input buffer and the hold buffers that its tree's
-# offset needs take 5.62 ns to these pins in the flat timing run, so the
-# budget is 6.0 ns.
+# The input registers stand at these pins, and their clock arrives up to
+# about 0.2 ns after the top's mean arrival. The minimum budget of -0.3 ns
+# makes this level pad its own inputs for hold, so that the top's wire needs
+# no hold buffer and the maximum budget covers only the top's 5.0 ns, its
+# input buffer and its wire.
 set samples [get_ports {smp_data[*] smp_valid}]
 set_input_delay {*}$outside -max 6.0 $samples
-set_input_delay {*}$outside -min 0.0 $samples
+set_input_delay {*}$outside -min -0.3 $samples
 
 # Selection, configuration and run from the spine
 # The spine's output registers and the wire to the east edge take 7.0 ns.
