@@ -112,8 +112,12 @@ export SKIP_ANTENNA_REPAIR = 1
 export ANTENNA_RATIO_MARGIN = 30
 
 # Detailed route
-# The hook repairs slews and loads on the extracted routes and routes again.
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/post_detail_route.tcl
+# The hook repairs slews and loads on the extracted routes and routes again,
+# then sizes up every clock driver whose loads see over 90% of the slew
+# limit, since timing repair leaves clock nets alone.
+export ROUTED_REPAIR_TCL = $(PROJECT_ROOT)/tools/post_detail_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/post_detail_route.tcl
+export CLOCK_SLEW_SHARE = 0.9
 
 # Fill
 # No metal fill, because the kit's fill rules also fill met5, which carries
