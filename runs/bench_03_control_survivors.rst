@@ -83,12 +83,17 @@ Survivors
    * - partition 111
      - ``rec_wide`` left out of reset
      - no
-     - The top leaves ``rec_wide`` of every channel unconnected (the
-       write side takes each channel's width from its own shadow copy of
-       the decimation setting at arm), so no port of the top depends on it.
+     - The top left ``rec_wide`` of every channel unconnected (the write
+       side takes each channel's width from its own shadow copy of the
+       decimation setting at arm), so no port of the top depended on it.
+       The port and its register were removed in release 1.1, because they
+       served no function, and the mutant left the draw with them.
 
 No survivor of the control draw can be reached, so no test was added for
-them, and the design was not changed. Note that top 107 and partitions 95
+them, and the design was not changed for them. Since the removal of
+``rec_wide`` (release 1.1), the partition's control draw catches 18 of 20,
+and its survivors are 95 and 104 (run ``fn_ch_j5`` in run record
+``bench_05_top_mutant_verdict``). Note that top 107 and partitions 95
 and 104 depend on the order of the arm sequence: a later change that ends a
 channel's load with another word would make them reachable, and the
 ``control`` run's re-arm with changed settings would then be the test to
