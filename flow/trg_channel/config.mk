@@ -73,11 +73,12 @@ export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # Global route
-# The first hook puts a diode at every input pin. The second repairs antennas
+# The first hook puts two diodes at every input pin. The second repairs antennas
 # with a 30% margin on the ratios, because the detailed routes run longer
 # than the guides. It replaces the stock pass, which repairs only up to the
 # limit.
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
+export INPUT_DIODES = 2
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/antenna_repair.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export ANTENNA_RATIO_MARGIN = 30

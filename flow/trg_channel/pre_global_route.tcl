@@ -3,12 +3,14 @@
 # Keep a site free beside each tie cell
 source $::env(FLOW_COMMON)/tie_padding.tcl
 
-# Put a diode at every input pin
+# Put diodes at every input pin
 # The top's wire to an input ends on this pin and reaches the partition's
-# gates through it, and the top sees only the abstract. A diode beside each
-# pin, joined to it below met3, gives every input its own diffusion area in
+# gates through it, and the top sees only the abstract. Diodes beside each
+# pin, joined to it below met3, give every input its own diffusion area in
 # the abstract, so the top's router and the sign-off antenna check both count
-# it and no top net needs a diode for a partition pin.
+# it. With one diode, the top's long met4 run to one cfg_valid pin broke the
+# met4 side-area ratio by 3% (3,943 against 3,843), so each input takes
+# INPUT_DIODES of them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
@@ -38,16 +40,18 @@ foreach bterm [$block getBTerms] {
     set row [expr {max(0, ($pin_y - [$core yMin]) / $row_height)}]
     set diode_y [expr {[$core yMin] + $row * $row_height}]
 
-    # Place the diode and join it to the pin's net
-    set name "[regsub -all {[\[\]]} [$bterm getName] _]input_diode"
-    set diode [odb::dbInst_create $block $diode_master $name]
-    [$diode findITerm DIODE] connect $net
-    $diode setLocation $diode_x $diode_y
-    $diode setPlacementStatus PLACED
-    incr diodes
+    # Place the diodes and join them to the pin's net
+    for {set index 0} {$index < $::env(INPUT_DIODES)} {incr index} {
+        set name "[regsub -all {[\[\]]} [$bterm getName] _]input_diode$index"
+        set diode [odb::dbInst_create $block $diode_master $name]
+        [$diode findITerm DIODE] connect $net
+        $diode setLocation $diode_x $diode_y
+        $diode setPlacementStatus PLACED
+        incr diodes
+    }
 }
 global_connect
-puts "pre_global_route: $diodes input diodes placed at their pins"
+puts "pre_global_route: $diodes input diodes placed at the pins"
 
 # Legalize them beside the pins
 detailed_placement
