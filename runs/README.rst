@@ -156,6 +156,16 @@ level, and is committed with the record of that run.
      - 0
      - 
      - row channels 80, 87 and 80 um, met4 straps every 54.28 um, die 2619.32 x 2021.76 um; 6 tracks left; partial blockages gave 94 and were dropped
+   * - ``snowpack_trg_08_partition_pins.rst``
+     - both
+     - GDS
+     - +0.693; +1.222
+     - 0
+     - +0.094; +0.130
+     - 1; 7
+     - 0
+     - 84,500; 394,740
+     - diodes at every partition input, the top's diode rule removed; samples padded inside the partition (5.606 ns against 6.0); clock slew step after routing; one diode an input left one top net needing two diodes, so two an input
    * - ``size_01_record_depth.rst``
      - both
      - Synthesis
@@ -286,3 +296,23 @@ level, and is committed with the record of that run.
      - 0
      - 82,833; 393,610
      - ``make signoff`` from a clean checkout of 7c57173: SIGNOFF PASS at both levels, every own check passes, ``--release`` passes; samples 0.244 ns over the partition's budget; idle ratio 10.91%
+   * - ``bench_05_top_mutant_verdict.rst``
+     - snowpack_trg
+     - Bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the top's draw meets its bar only when the proof of mutant 15 finishes (7 to 15 s of 26); passed at 8, 6 and 14 threads; no survivor reachable
+   * - ``release_1_1.rst``
+     - both
+     - Sign-off and release
+     - +0.687; +2.023; +0.715 (flat)
+     - 0
+     - +0.094; +0.130; +0.130 (flat)
+     - 0; 1
+     - 0
+     - 84,939; 397,883
+     - ``make signoff`` from a clean checkout of d1d7132: SIGNOFF PASS at both levels, every own check passes, ``--release`` passes; every partition interface within its budget; idle ratio 11.07%

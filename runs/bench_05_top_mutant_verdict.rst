@@ -148,6 +148,20 @@ finishes. The times below are the CPU times that the proofs print.
      - 26
      - 26 of 30, pass
      - 17 of 20, pass
+   * - ``release_1_1``, ``make signoff``
+     - 8, alone
+     - 10.78
+     - not finished (set aside)
+     - 26
+     - 26 of 30, pass
+     - 16 of 20, pass
+   * - ``release_1_1``, release bars
+     - 8, alone
+     - 11.43
+     - 19.09
+     - 26
+     - 26 of 30, pass
+     - 17 of 20, pass
    * - second machine, ``a5ffea1``
      - 
      - not finished
@@ -158,9 +172,11 @@ finishes. The times below are the CPU times that the proofs print.
 
 Patience does not change the limit: ``mut_top_p8`` ran its proofs under
 the same ``prlimit --cpu=20`` and ``--cpu=26`` as the others. On this
-machine each proof of mutant 15 takes 7 to 15 s of its 26 s, at every
-thread count tried, so a machine about twice as slow fails the bar by one
-mutant.
+machine each proof of mutant 15 takes 7 to 19 s of its 26 s, at every
+thread count tried, and in one run the second proof did not finish. A
+machine about twice as slow fails the bar by one mutant. The control draw
+varies the same way with mutant 103, between 16 and 17 of 20, well over its
+bar of 14.
 
 Outcome
 -------

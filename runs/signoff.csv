@@ -3,33 +3,33 @@ snowpack_trg,bench_idle_end_ns,72773.1
 snowpack_trg,bench_idle_start_ns,37506.3
 snowpack_trg,bench_read_latency_clocks,5
 snowpack_trg,bench_record_msps,640
-snowpack_trg,cell_area_um2,393613
+snowpack_trg,cell_area_um2,397883
 snowpack_trg,core_area_um2,5.19592e+06
 snowpack_trg,die_area_um2,5.29564e+06
 snowpack_trg,excepted_endpoints,3714
 snowpack_trg,exceptions,16
-snowpack_trg,hold_slack_ns,0.134005
+snowpack_trg,hold_slack_ns,0.130207
 snowpack_trg,max_delays_ns,57.5
 snowpack_trg,period_ns,12.5
-snowpack_trg,power_mw,133.152
-snowpack_trg,setup_slack_ns,1.66822
-snowpack_trg,synth_cells,19725
+snowpack_trg,power_mw,134.242
+snowpack_trg,setup_slack_ns,2.023
+snowpack_trg,synth_cells,19861
 snowpack_trg,timed_endpoints,32365
-snowpack_trg,wire_length_um,2.67712e+06
+snowpack_trg,wire_length_um,2.67229e+06
 trg_channel,bench_idle_end_ns,72773.1
 trg_channel,bench_idle_start_ns,37506.3
 trg_channel,bench_read_latency_clocks,5
 trg_channel,bench_record_msps,640
-trg_channel,cell_area_um2,82833.2
+trg_channel,cell_area_um2,84939
 trg_channel,core_area_um2,163957
 trg_channel,die_area_um2,169409
-trg_channel,excepted_endpoints,622
+trg_channel,excepted_endpoints,624
 trg_channel,exceptions,6
-trg_channel,hold_slack_ns,0.070783
+trg_channel,hold_slack_ns,0.093792
 trg_channel,max_delays_ns,25
 trg_channel,period_ns,12.5
-trg_channel,power_mw,11.0247
-trg_channel,setup_slack_ns,0.620023
-trg_channel,synth_cells,5733
-trg_channel,timed_endpoints,8748
-trg_channel,wire_length_um,280957
+trg_channel,power_mw,11.2769
+trg_channel,setup_slack_ns,0.687028
+trg_channel,synth_cells,5692
+trg_channel,timed_endpoints,8742
+trg_channel,wire_length_um,282178
