@@ -2,10 +2,11 @@ Design review
 =============
 
 The plan was reviewed before any design work against the requirements, with
-concrete cases worked through it. A second set of cases was taken from a
-later reading of the plan. Each finding below is fixed in the specification,
-and each names the bench run, script or flow run that covers it. Bench runs
-are named by their ``+test=`` argument.
+concrete cases worked through it. A second set of cases was taken from later
+readings of the plan, and S6 to S8 from the layouts of release 1.0. Each
+finding below is fixed in the specification, and each names the bench run,
+script or flow run that covers it. Bench runs are named by their ``+test=``
+argument.
 
 First review
 ------------
@@ -191,3 +192,37 @@ Second review
      - ``+test=control``, with both first words on a falling-edge
        qualifier, A in the other state before arm, invalid words around the
        first arm and the arm anywhere in its 64-clock window
+   * - S6
+     - The partition's ``rec_wide`` output drove nothing. The top left it
+       open on all four instances and took each channel's record width from
+       its own copy of the decimation setting, so a port and a register of
+       the hard macro served no function.
+     - low
+     - The port and its register are removed, with the pin order and the
+       output budget's port list (specification, *Decimator*).
+     - Both benches, the partition's pin order in the hand-off views
+   * - S7
+     - The top guessed which partition inputs needed a diode. Its sign-off
+       antenna check counts the metal that an input carries inside the
+       partition, its own check does not, and a rule that put diodes at
+       inputs over half the ratio limit missed two nets on a trial layout
+       (``u_channel1/scan_in[0]`` at 636 and ``u_channel3/cfg_data[8]`` at
+       458, against 400 on met3).
+     - medium
+     - The partition puts two diodes at every input pin, joined below met3,
+       and its abstract declares that diffusion on each input. The top
+       places no diode of its own for a partition pin.
+     - The sign-off antenna check of both levels (run record
+       ``release_1_1``)
+   * - S8
+     - The partition's sample budget did not count the top's hold repair.
+       With a minimum budget of 0 ns and the input registers at the pins,
+       the top padded each sample net with a 1.24 ns delay cell, and the
+       samples arrived 6.244 ns after the partition's mean clock against a
+       6.0 ns budget.
+     - medium
+     - The partition takes a minimum sample budget of -0.3 ns and pads its
+       own inputs, and the specification derives the budget from the top's
+       wire, input buffer and clock offset (specification, *Port budgets*).
+     - Boundary report of the flat timing check (run record
+       ``release_1_1``)

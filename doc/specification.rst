@@ -558,7 +558,10 @@ is 84,252 / 0.52 = 162,000 um2, snapped to 105 rows of 1,248 sites
 (574.08 x 285.60 um), in a die of 582.08 x 291.04 um. Samples enter on the
 west edge in lane order, lane 0 at the south, and every other port leaves on
 the east edge. It routes on met1 to met4, with its grid and power pins on
-met4.
+met4. Two antenna diodes stand at every input pin and are declared in the
+abstract, so that the top's wire to a pin is judged against the diffusion
+limit. With them and the samples' hold buffers the partition is 53.5%
+utilized in the same outline (run record ``release_1_1``).
 
 The die's height is set by the bank column and its width is 1.3 times that.
 The width holds the partition, the spine, the bank columns and the east strip.

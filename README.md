@@ -11,17 +11,19 @@ into eight 512x32 SRAM banks, the read port and the register file.
 
 ![Routed top level](runs/snowpack_trg_routed.png)
 
-This is release 1.0, commit `7c57173`. One `make signoff` from a clean
+This is release 1.1, commit `d1d7132`. One `make signoff` from a clean
 checkout of that commit, with the locked limits beside it, rebuilt both
 levels to GDS, ended with SIGNOFF PASS at both levels, and passed every
 project check on the same layouts: scan shift, four-state simulation, flat
 timing across both levels, idle ratio, read latency, sample-to-bank latency
 and the floorplan checks. `signoff run --release` then passed at both levels
-(run record `release_1_0`). The design is signed off against its targets.
-Two items stay open in `signoff/pending`, and neither is judged by a check:
-the samples reach the partitions' pins 0.244 ns past the partition's own
-input budget, and global routing of the top ends with 10 tracks of overflow,
-which detailed routing clears. The figures below come from that run.
+(run record `release_1_1`). The design is signed off against its targets,
+and every partition interface keeps a positive margin against its budget.
+One item stays open in `signoff/pending`, and it is not judged by a check:
+global routing of the top ends with one track of overflow, which detailed
+routing clears. The top's mutant check passes only when one proof finishes
+within its time limit, which a slower machine can miss (below). The figures
+below come from the release run.
 
 The integration notes for the chip are in `doc/integration.rst`. The tool
 layer, with its versions and which tool runs each step, is in `tools/`.
@@ -30,59 +32,60 @@ layer, with its versions and which tool runs each step, is in `tools/`.
 
 The RTL is frozen at commit `5e2616c`. From there on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit
-message.
+message. One such change has been made since: the partition's unused
+`rec_wide` output and its register were removed in commit `7d232b9`, after
+the review of release 1.0 found that nothing in the chip reads them.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Sample clock, setup at ss with 5% OCV and 0.4 ns uncertainty | 12.5 ns | partition +0.620 ns; top +1.668 ns; flat +1.033 ns | `release_1_0` |
-| Register clock, setup at ss with 0.6 ns uncertainty | 20 ns | met; every path of both clocks has at least the top's +1.668 ns | `release_1_0` |
-| Scan shift, setup at ss | 50 ns | partition +34.12 ns; top +8.976 ns; flat +8.975 ns | `release_1_0` |
-| Hold with 50 ps uncertainty, ss and ff | >= 0 | partition +0.071 ns at ff; top +0.134 ns at ff; flat +0.123 ns | `release_1_0` |
-| Port budgets (samples 5.0, trigger 6.25, read 5.6, registers 9.0 ns) | as stated | met in both modes at ss and ff | `release_1_0` |
-| Partition port budgets | the specification's | every interface within its budget but the samples, 6.244 ns against 6.0 ns (open) | `release_1_0` |
-| Skew at port registers | 0.3 ns partition, 0.5 and 0.6 ns top | partition 0.041 ns; top 0.338 ns (`clk_sample`), 0.022 ns (`clk_reg`) | `release_1_0` |
-| Top outline | about 1.3:1, at most 5.3 mm2 | 2619.32 x 2021.76 um, 1.30:1 (5.296 mm2) | `release_1_0` |
-| Channels between partitions | <= 40 um | 38.08 um | `snowpack_trg_05` |
-| Partition outline | 2:1 at 52%, 166,000 to 170,000 um2 | 582.08 x 291.04 um (169,409 um2), sized at 52% from synthesis | `trg_channel_06`, `release_1_0` |
-| Layers | partition met1-met4; top met1-met4, met5 grid | as stated | `release_1_0` |
-| Static IR drop | 1% partition, 2% top | partition 0.006%, top 0.033%, both fed at their top straps (estimate) | `release_1_0` |
-| Read latency, any bank | <= 6 clocks | 5 clocks on the final netlists | `release_1_0` |
-| Recorded rate, four channels | >= 640 MS/s | 640 MS/s (bench) | `release_1_0` |
-| Sample-to-bank latency | equal for every bank | 9 clocks for every bank, map and decimation, on the RTL and the final netlists | `release_1_0` |
-| Idle power | <= 15% of full load | 10.91% (7.76 of 71.13 mW of standard-cell power, tt) | `release_1_0` |
-| Record FIFO depth | 8 to 24 | 24 | `size_01` |
-| Cells | about 76,000 placed | 63,921 placed (6,486 a partition, 37,977 top); synthesized 5,733 and 19,725, under the ceilings of 32,000 and 24,000 | `release_1_0` |
+| Sample clock, setup at ss with 5% OCV and 0.4 ns uncertainty | 12.5 ns | partition +0.687 ns; top +2.023 ns; flat +0.715 ns | `release_1_1` |
+| Register clock, setup at ss with 0.6 ns uncertainty | 20 ns | met; every path of both clocks has at least the top's +2.023 ns | `release_1_1` |
+| Scan shift, setup at ss | 50 ns | partition +14.15 ns; top +8.950 ns; flat +8.950 ns | `release_1_1` |
+| Hold with 50 ps uncertainty, ss and ff | >= 0 | partition +0.094 ns at ff; top +0.130 ns at ff; flat +0.130 ns | `release_1_1` |
+| Port budgets (samples 5.0, trigger 6.25, read 5.6, registers 9.0 ns) | as stated | met in both modes at ss and ff | `release_1_1` |
+| Partition port budgets | the specification's | every interface within its budget; samples 5.484 ns against 6.0 ns, and at ff 0.065 ns against the hold budget of -0.3 ns | `release_1_1` |
+| Skew at port registers | 0.3 ns partition, 0.5 and 0.6 ns top | partition 0.050 ns; top 0.241 ns (`clk_sample`), 0.042 ns (`clk_reg`) | `release_1_1` |
+| Top outline | about 1.3:1, at most 5.3 mm2 | 2619.32 x 2021.76 um, 1.30:1 (5.296 mm2) | `release_1_1` |
+| Channels between partitions | <= 40 um | 38.08 um (partitions at y 369.92, 699.04, 1,028.16 and 1,357.28 um, 291.04 um tall) | `release_1_1` |
+| Partition outline | 2:1 at 52%, 166,000 to 170,000 um2 | 582.08 x 291.04 um (169,409 um2), 53.5% utilized | `release_1_1` |
+| Layers | partition met1-met4; top met1-met4, met5 grid | as stated | `release_1_1` |
+| Static IR drop | 1% partition, 2% top | partition 0.0056%, top 0.033%, both fed at their top straps (estimate) | `release_1_1` |
+| Read latency, any bank | <= 6 clocks | 5 clocks on the final netlists | `release_1_1` |
+| Recorded rate, four channels | >= 640 MS/s | 640 MS/s (bench) | `release_1_1` |
+| Sample-to-bank latency | equal for every bank | 9 clocks for every bank, map and decimation, on the RTL and the final netlists | `release_1_1` |
+| Idle power | <= 15% of full load | 11.07% (8.01 of 72.32 mW of standard-cell power, tt) | `release_1_1` |
+| Record FIFO depth | 8 to 24 | 24 | `release_1_1` (chosen in `size_01`) |
+| Cells | about 76,000 placed | 65,727 placed (7,095 a partition, 37,347 top); synthesized 5,692 and 19,861, under the ceilings of 32,000 and 24,000 | `release_1_1` |
 
 Figures on SRAM paths rest on the SRAM's typical-only timing view, derated by
 10%, and are estimates. The idle ratio leaves out glitch power.
 
 ## What is open
 
-The misses with their figures are in `signoff/pending`. In short:
+The one open row of `signoff/pending`:
 
-- The samples reach the partitions' `smp` pins 6.244 ns after the
-  partition's mean clock arrival, 0.244 ns past its input budget of 6.0 ns.
-  The top's hold buffers on those nets follow the partition's input hold, so
-  the figure moves with the partition's layout. A 7.0 ns budget gave a top
-  that failed the antenna check on two nets, so the budget stayed at 6.0 ns.
-  No timing check fails, and the flat setup slack is +1.033 ns (run record
-  `release_1_0`).
-- Global routing of the top ends with 10 tracks of overflow on 9 gcell
-  edges, most at the east bank column's read mouth between bank rows 1 and
-  2, and the partition's with 4. Detailed routing is clean at both levels.
-  Wider row channels and sparser met4 straps took the top down from 65
-  tracks (run record `snowpack_trg_07`), after the trials of
-  `snowpack_trg_05` and `snowpack_trg_06`.
+- Global routing of the top ends with one track of overflow on one gcell
+  edge, where the channel between bank rows 1 and 2 meets the west bank
+  column. Detailed routing is clean at both levels, and the partition's
+  global route ends with none. Release 1.0 had 10 tracks, and the first
+  routes 65 (run records `release_1_0` and `snowpack_trg_07`).
 
 Also note the following:
 
-- The top's mutant draw meets its bar with no spare. Mutant 15 counts as
-  caught only when its proof finishes in the sign-off command's time limit,
-  which needs a lightly loaded machine (run record `bench_02_mutant_draw`).
-  No survivor of either draw can be reached by a legal input (run records
-  `bench_01_mutants_coverage` and `bench_03_control_survivors`).
+- The top's mutant check depends on the machine. Its draw reaches the bar
+  of 26 of 30 only when the proof of mutant 15, which no legal input can
+  show, finishes within the sign-off command's CPU time limit of 26 s. Here
+  it takes 7 to 19 s at every thread count tried, and it passed in every
+  run; on a machine of the same kind that ran about twice as slow it did
+  not finish, and the check failed with 25 of 30. A failure with survivor
+  15 and no other change means that the proof did not finish. No survivor
+  of either draw can be reached by a legal input (run records
+  `bench_03_control_survivors` and `bench_05_top_mutant_verdict`).
+- Every partition input carries two diodes at its pin, which its abstract
+  declares, and the top puts no diode of its own on a net to a partition
+  pin (run records `snowpack_trg_08_partition_pins` and `release_1_1`).
 
 ## Layout of the repository
 
@@ -143,8 +146,8 @@ runs even when an earlier one fails. Each step's log goes to
 failed and exits non-zero if any failed. A sign-off run counts as passed only
 on `SIGNOFF PASS`, so `SIGNOFF OPEN` counts as failed. The sign-off
 configurations read `build/`, so the sign-off runs refuse any other `BUILD`.
-A whole run took 64 minutes from a clean checkout (run record
-`release_1_0`) and is not part of CI.
+A whole run took 66 minutes from a clean checkout (run record
+`release_1_1`) and is not part of CI.
 
 To collect the hand-off views after a sign-off:
 
