@@ -117,9 +117,10 @@ equivalence of that netlist to the RTL, the floorplan and scan check, the
 top's placement, and the early constraint check of both levels. The
 function checks of each level and the flows run side by side, with the
 thread counts pinned (eight for the top's sign-off checks, five for the
-partition's, four for the flows) so that a run repeats. It took 407 s on a
-clean checkout of commit `5e115c5` and 554 s on commit `592706d` (run
-record `ci_01_landing_time`).
+partition's, four for the flows) so that a run repeats. On a clean
+checkout with an empty `HOME` it took 535 s on commit `a6a5ebd`, and the
+commits after it change only documents (earlier figures in run record
+`ci_01_landing_time`).
 
 A flow stage reruns when the content of its inputs changes: the settings in
 the level's `config.mk` and the files they name, the hooks and the scripts
