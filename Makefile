@@ -329,8 +329,8 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS := $(BUILD)/signoff_steps
 SIGNOFF_STEPS ?= final-trg_channel+abstract-trg_channel final-snowpack_trg+abstract-snowpack_trg \
   signoff-run-trg_channel signoff-run-snowpack_trg scan-shift four-state \
-  floorplan-check-trg_channel floorplan-check-snowpack_trg flat-timing idle-ratio read-latency \
-  sample-to-bank
+  floorplan-check-trg_channel floorplan-check-snowpack_trg flat-timing sram-pin-slew idle-ratio \
+  cell-classes read-latency sample-to-bank
 
 .PHONY: signoff
 signoff:

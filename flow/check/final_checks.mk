@@ -35,6 +35,40 @@ flat-timing:
 	test -z "$$failed" || { echo "flat-timing: FAIL in$$failed"; exit 1; }; \
 	echo "flat-timing: PASS in every mode and corner"
 
+# Slew at the SRAM input pins of the top, at ss with extracted parasitics
+# The constraints' design-wide transition limit may exceed what the SRAM's
+# view supports, so this holds every SRAM input to the view's own default.
+# The top is linked alone, with the partitions' slow abstract as macros. Set
+# SRAM_PIN_SLEW_LIMIT (ns) to replace the view's limit.
+SRAM_PIN_SLEW_DIR ?= $(BUILD)/sram_pin_slew
+SRAM_PIN_SLEW_NETLIST ?= $(BUILD)/snowpack_trg/final/snowpack_trg.v
+SRAM_PIN_SLEW_PARTITION_LIB ?= $(BUILD)/trg_channel/abstract/trg_channel_slow.lib
+SRAM_PIN_SLEW_PARASITICS ?= $(BUILD)/signoff/snowpack_trg/parasitics/ss_100C_1v60.spef
+SRAM_PIN_SLEW_KIT_LIB ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_PIN_SLEW_SRAM_LIB ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+SRAM_PIN_SLEW_SDC ?= $(CURDIR)/flow/snowpack_trg/func.sdc
+SRAM_PIN_SLEW_LIMIT ?=
+
+.PHONY: sram-pin-slew
+sram-pin-slew:
+	@test -x "$(PNR_EXE)" || { echo "sram_pin_slew: FAIL, no place-and-route tool"; exit 1; }
+	@mkdir -p $(SRAM_PIN_SLEW_DIR)
+	@log=$(SRAM_PIN_SLEW_DIR)/sram_pin_slew.log; \
+	echo "sram-pin-slew: log $$log"; \
+	SRAM_PIN_SLEW_NETLIST=$(SRAM_PIN_SLEW_NETLIST) SRAM_PIN_SLEW_PARTITION_LIB=$(SRAM_PIN_SLEW_PARTITION_LIB) \
+	SRAM_PIN_SLEW_PARASITICS=$(SRAM_PIN_SLEW_PARASITICS) SRAM_PIN_SLEW_KIT_LIB=$(SRAM_PIN_SLEW_KIT_LIB) \
+	SRAM_PIN_SLEW_SRAM_LIB=$(SRAM_PIN_SLEW_SRAM_LIB) SRAM_PIN_SLEW_SDC=$(SRAM_PIN_SLEW_SDC) \
+	SRAM_PIN_SLEW_LIMIT=$(SRAM_PIN_SLEW_LIMIT) \
+	  $(pnr_session) $(CURDIR)/flow/check/sram_pin_slew.tcl > $$log 2>&1; status=$$?; \
+	grep '^sram_pin_slew: ' $$log; \
+	verdict=$$(tail -n 1 $$log); \
+	if [ $$status -eq 0 ] && [ "$$verdict" = "sram_pin_slew: PASS" ]; then exit 0; fi; \
+	case "$$verdict" in \
+	  "sram_pin_slew: FAIL"*) ;; \
+	  *) tail -n 5 $$log; echo "sram_pin_slew: FAIL, the session ended with status $$status and no verdict";; \
+	esac; \
+	exit 1
+
 # Idle power ratio and read latency of the final netlists
 # The power report runs in the layout session, which links the hierarchy and
 # lands the partition's parasitics and activity in all four instances. Give
@@ -58,3 +92,14 @@ SAMPLE_TO_BANK_OPTIONS ?=
 .PHONY: sample-to-bank
 sample-to-bank:
 	tests/sample_to_bank.sh $(SAMPLE_TO_BANK_OPTIONS)
+
+# Cell classes of the top's final layout
+# The layout session reads the top's final database, so the report names the
+# flow's own cells. Give the script its options through CELL_CLASSES_OPTIONS,
+# such as --out DIR, or --saif-floor-pct N for a trial layout whose netlist
+# differs from the simulated one.
+CELL_CLASSES_OPTIONS ?=
+
+.PHONY: cell-classes
+cell-classes:
+	POWER_SESSION="$(pnr_session)" tests/cell_classes.sh --build $(BUILD) $(CELL_CLASSES_OPTIONS)
