@@ -20,9 +20,12 @@ endef
 
 # Run the ORFS make flow on the level with laypnr
 # Synthesis is done above, so its netlist and constraints count as up to date.
+# A level's CTS_SKEW_LIMIT (ns) bounds the tree's skew, which makes the
+# tree builder balance the tree instead of spending skew on data paths.
 layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(LEVEL_CONFIG) WORK_HOME=$(LEVEL_BUILD) FLOW_HOME=$(FLOW_HOME) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) \
+	$(if $(CTS_SKEW_LIMIT),CTS_ARGS='-max_skew $(CTS_SKEW_LIMIT)') \
 	-o $(LEVEL_RESULTS)/1_2_yosys.v -o $(LEVEL_RESULTS)/1_2_yosys.sdc
 
 # Run one layout session on a script, with the level's settings in the environment
