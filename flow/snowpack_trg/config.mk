@@ -17,23 +17,26 @@ export VERILOG_INCLUDE_DIRS = $(PROJECT_ROOT)/rtl/common
 
 # Macros
 # The partition's views come from its own flow. The SRAM's Liberty and LEF are
-# run-time copies: the Liberty without the 0.04 ns limit on its address and
-# mask pins, which no cell meets and which stops repair at the slow corner,
-# and the LEF with a gate area on each input, so the router protects them.
+# run-time copies, written again whenever their recipe changes. The Liberty
+# holds every SRAM input to SRAM_PIN_SLEW at the pin, the view's own default
+# limit, in place of the 0.04 ns on its address and mask pins, which no cell
+# meets and which stops repair at the slow corner. The LEF gets a gate area on
+# each input, so the router protects them.
 PARTITION_VIEWS ?= $(or $(BUILD),$(PROJECT_ROOT)/build)/trg_channel/abstract
 PARTITION_GDS ?= $(or $(BUILD),$(PROJECT_ROOT)/build)/trg_channel/final/trg_channel.gds
 SRAM_NAME = sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_PIN_SLEW = 0.5
 VIEW_DIR = $(or $(BUILD),$(PROJECT_ROOT)/build)/snowpack_trg/views
 SRAM_LIB = $(VIEW_DIR)/$(SRAM_NAME).lib
 SRAM_LEF = $(VIEW_DIR)/$(SRAM_NAME).lef
-ifneq ($(words $(wildcard $(SRAM_LIB) $(SRAM_LEF))),2)
 $(shell mkdir -p $(VIEW_DIR) && \
-  sed '/max_transition *: *0\.04 *;/d' $(SRAM_DIR)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib > $(SRAM_LIB).part && \
-  mv $(SRAM_LIB).part $(SRAM_LIB) && \
-  sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $(SRAM_DIR)/lef/$(SRAM_NAME).lef > $(SRAM_LEF).part && \
-  mv $(SRAM_LEF).part $(SRAM_LEF))
-endif
+  sed -e '/max_transition *: *0\.04 *;/d' \
+      -e '/direction *: *input *;/a\        max_transition : $(SRAM_PIN_SLEW) ;' \
+      $(SRAM_DIR)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib > $(SRAM_LIB).$$$$ && \
+  { cmp -s $(SRAM_LIB).$$$$ $(SRAM_LIB) && rm $(SRAM_LIB).$$$$ || mv $(SRAM_LIB).$$$$ $(SRAM_LIB); } && \
+  sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $(SRAM_DIR)/lef/$(SRAM_NAME).lef > $(SRAM_LEF).$$$$ && \
+  { cmp -s $(SRAM_LEF).$$$$ $(SRAM_LEF) && rm $(SRAM_LEF).$$$$ || mv $(SRAM_LEF).$$$$ $(SRAM_LEF); })
 export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/trg_channel.lef $(SRAM_LEF)
 export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/trg_channel_typical.lib $(SRAM_LIB)
 export ADDITIONAL_GDS = $(PARTITION_GDS) $(SRAM_DIR)/gds/$(SRAM_NAME).gds
@@ -70,6 +73,13 @@ export CORE_AREA = 10.12 10.88 2609.12 2010.08
 export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/post_floorplan.tcl
 export MACRO_PLACE_HALO = 5 5
+
+# The first MOUTH_DEPTH um of each row channel next to the spine is kept for
+# wires. With the slew limit at 1.0 ns the banks' write registers gather at the
+# read channel's west mouth, and their long nets to the far banks take its
+# horizontal tracks there; 120 um in place of 80 took the global route's
+# overflow from 27 tracks to 8 (run record snowpack_trg_09_slew_limit).
+export MOUTH_DEPTH = 120
 export TAPCELL_TCL = $(LEVEL_DIR)/tapcell.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = met1
@@ -94,11 +104,20 @@ export TIE_PADDING_CELLS = sky130_fd_sc_hd__conb_1
 
 # Clock tree
 # Port budgets follow the tree, so the constraints are read again once it is
-# built, and timing is repaired there.
+# built, and timing is repaired there. Unbounded, the tree builder spent skew
+# on data paths and hung four or five registers on each leaf; bounded at
+# 0.3 ns, it builds a balanced tree with about 40% fewer cells (run record
+# snowpack_trg_10_capture_clock_tree).
 export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_SKEW_LIMIT = 0.3
 export PRE_CTS_TCL = $(FLOW_COMMON)/tie_padding.tcl
-export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
+
+# The hook moves each channel's capture gate up the tree until the capture
+# registers' hold slack reaches the margin above and this guard, in place of
+# hold cells on every record bit (run record snowpack_trg_10_capture_clock_tree).
+export CAPTURE_HOLD_GUARD = 0.15
 
 # Global route
 # The hook lowers the routing reserve on met2 to met4 and buffers bare

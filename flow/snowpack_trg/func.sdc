@@ -66,14 +66,17 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # Limit slews
-# The SRAM view's address and mask pins carry a 0.04 ns limit that no cell
-# meets, and its timing tables end there. They are held to 0.5 ns instead, the
-# view's own default, and sign-off holds the listed SRAM pins to the design's
-# limit, since set_max_transition takes no pins. The kit's cells allow 1.5 ns
-# at ss, but with that design-wide limit the placer moved logic into the row
-# channels and global routing overflowed by 684 tracks against 155, so the
-# tighter limit stays on the whole design.
-set_max_transition 0.5 [current_design]
+# The kit's cells are characterized up to 1.5 ns at ss. At 0.5 ns, the SRAM
+# view's own default, repair put about 12,000 buffers into the top. Trials at
+# 0.5, 0.75, 1.0 and 1.5 ns (run record snowpack_trg_09_slew_limit) set the
+# limit at 1.0 ns. It halves those buffers and takes 17% off the cell area. At
+# 1.5 ns the slower edges added 1.3 mW of internal power to the logic that they
+# drive, against 0.8 mW at 1.0 ns, and hold cells rose from about 800 to
+# between 950 and 2,800, for no further saving of power. The SRAM inputs keep
+# the view's 0.5 ns at the pin, from the flow's copy of its Liberty, because
+# set_max_transition takes no pins. Sign-off holds the listed SRAM pins to the
+# limit below, and the project's own check holds them to 0.5 ns at ss.
+set_max_transition 1.0 [current_design]
 
 # Budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl
