@@ -117,7 +117,11 @@ export HOLD_SLACK_MARGIN = 0.15
 # The hook moves each channel's capture gate up the tree until the capture
 # registers' hold slack reaches the margin above and this guard, in place of
 # hold cells on every record bit (run record snowpack_trg_10_capture_clock_tree).
-export CAPTURE_HOLD_GUARD = 0.15
+# A move stops before the capture registers take the clock more than
+# CAPTURE_EARLY_LIMIT ahead of the mean register at ss: some of them end scan
+# chains, and sign-off holds registers on port paths within 0.5 ns of it.
+export CAPTURE_HOLD_GUARD = 0.25
+export CAPTURE_EARLY_LIMIT = 0.35
 
 # Global route
 # The hook lowers the routing reserve on met2 to met4 and buffers bare
@@ -132,11 +136,13 @@ export ANTENNA_RATIO_MARGIN = 30
 
 # Detailed route
 # The hook repairs slews and loads on the extracted routes and routes again,
-# then sizes up every clock driver whose loads see over 90% of the slew
-# limit, since timing repair leaves clock nets alone.
+# then sizes up every driver whose loads see over 90% of the slew limit on a
+# clock net or 70% on a signal net, since timing repair leaves clock nets and
+# hold buffers alone.
 export ROUTED_REPAIR_TCL = $(PROJECT_ROOT)/tools/post_detail_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/post_detail_route.tcl
 export CLOCK_SLEW_SHARE = 0.9
+export SIGNAL_SLEW_SHARE = 0.7
 
 # Fill
 # No metal fill, because the kit's fill rules also fill met5, which carries

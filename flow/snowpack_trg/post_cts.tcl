@@ -28,9 +28,28 @@ proc inverting {inst} {
 proc earliest {pin} {
     get_property [get_pins [escaped $pin]] arrival_min_rise
 }
+proc latest {pin} {
+    get_property [get_pins [escaped $pin]] arrival_max_rise
+}
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
 
 set block [ord::get_db_block]
 set hold_goal [expr {$::env(HOLD_SLACK_MARGIN) + $::env(CAPTURE_HOLD_GUARD)}]
+
+# Find the mean clock arrival of the registers at the slow corner
+set arrivals {}
+foreach inst [$block getInsts] {
+    if {![regexp {__s?df} [[$inst getMaster] getName]] || [$inst findITerm CLK] eq "NULL"} continue
+    set arrival [latest [$inst getName]/CLK]
+    if {$arrival ne ""} {
+        lappend arrivals $arrival
+    }
+}
+set mean_late [mean $arrivals]
+set earliest_allowed [expr {$mean_late - $::env(CAPTURE_EARLY_LIMIT)}]
+puts [format "post_cts: %d registers, mean clock arrival %.3f ns at the slow corner" [llength $arrivals] $mean_late]
 set gates {}
 foreach inst [$block getInsts] {
     if {[regexp {^u_write_crossbar\.capture\\?\[(\d+)\\?\]\.u_capture_gate\.u_cell$} [$inst getName] -> channel]} {
@@ -77,6 +96,8 @@ foreach {channel gate} $gates {
     }
     set need [expr {$hold_goal - $worst}]
     set gate_arrival [earliest [$gate getName]/CLK]
+    set gate_late [latest [$gate getName]/CLK]
+    set capture_late [mean [lmap register $registers { latest $register/CLK }]]
     puts [format "post_cts: capture %s: %d registers, worst hold slack %.3f ns, clock %.3f ns" \
         $channel [llength $registers] $worst $gate_arrival]
     if {$need <= 0} continue
@@ -102,7 +123,12 @@ foreach {channel gate} $gates {
         if {$input eq ""} break
         set net [$input getNet]
         if {$inversions % 2} continue
-        set gain [expr {$gate_arrival - [earliest [$inst getName]/[[$input getMTerm] getName]]}]
+        set pin [$inst getName]/[[$input getMTerm] getName]
+        if {$capture_late - ($gate_late - [latest $pin]) < $earliest_allowed} {
+            puts "post_cts: capture $channel: [$net getName] would clock the registers too early at the slow corner"
+            break
+        }
+        set gain [expr {$gate_arrival - [earliest $pin]}]
         set target [list $net $gain]
         if {$gain >= $need} break
     }
