@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before any design work against the requirements, with
 concrete cases worked through it. A second set of cases was taken from later
-readings of the plan, and S6 to S8 from the layouts of release 1.0. Each
+readings of the plan, S6 to S8 from the layouts of release 1.0, and S9 and
+S10 from the changes of release 1.2. Each
 finding below is fixed in the specification, and each names the bench run,
 script or flow run that covers it. Bench runs are named by their ``+test=``
 argument.
@@ -226,3 +227,29 @@ Second review
        wire, input buffer and clock offset (specification, *Port budgets*).
      - Boundary report of the flat timing check (run record
        ``release_1_1``)
+   * - S9
+     - Raising the top's design-wide slew limit from 0.5 ns to 1.0 ns let
+       the edges at the partitions' pins slow to 0.91 ns at ss
+       (``u_channel1/cfg_data[31]``) where the specification had said the top
+       held every pin to 0.5 ns, and left the SRAMs' write data pins at up to
+       0.79 ns when only the address and mask pins kept 0.5 ns in the
+       flow's copy of the SRAM view.
+     - medium
+     - The partition's timing views are characterized for input transitions
+       up to 1.5 ns, so the top times the slower edges, and the flat timing
+       check times them through the partition. The flow's SRAM view gives
+       every SRAM input 0.5 ns, and an own check measures it at ss
+       (specification, *Slew limits*).
+     - ``make sram-pin-slew`` and the flat timing check in ``make signoff``
+       (run record ``release_1_2``)
+   * - S10
+     - Moving the crossbar's capture gates up the tree for the record word's
+       hold put some capture registers 0.51 ns ahead of the mean clock at
+       ss. They lie on scan port paths, and the sign-off command holds such
+       registers within 0.5 ns of the mean.
+     - medium
+     - A move stops before the capture registers come more than 0.35 ns
+       ahead of the mean at ss, and hold cells cover what is left
+       (specification, *Clock trees*).
+     - The sign-off command's clock check of the top (run record
+       ``release_1_2``)

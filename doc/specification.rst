@@ -312,7 +312,7 @@ The top continues the partition's edge numbering.
      - Selection output register (to the channel's c8) and spine write
        register with bank, row and enable
    * - c8
-     - Bank input register beside each bank
+     - Bank input register of each bank
    * - c9
      - SRAM port 0 captures the write (the bank's own input latch), and the
        word is stored at the falling edge
@@ -607,17 +607,23 @@ mirrored so that each write channel serves four write ports. Every bank's top
 edge lies 0.8 um above a multiple of 6.9 um, where the router reaches its
 pins. The read channel between rows 1 and 2 carries four banks' read data with
 their capture and bypass registers, and each write channel carries four write
-ports with their input registers. The three are about equally full, so they
-are about equally wide, and the read channel takes one step of the 6.9 um grid
-more because the east column's read mouth overflowed at 80 um (run record
-``snowpack_trg_07_channels_grid``).
+ports. The three are about equally full, so they are about equally wide, and
+the read channel takes one step of the 6.9 um grid more because the east
+column's read mouth overflowed at 80 um (run record
+``snowpack_trg_07_channels_grid``). The banks' input registers (stage c8) are
+placed in the spine beside the crossbar's spine registers, not in the write
+channels, so each write data and address bit runs from the spine to its SRAM
+pin. A region that held them beside their banks' write pins overflowed the
+write channels by 66 to 272 tracks (run record ``snowpack_trg_09_slew_limit``).
 
 The spine is wider than the plan's 300 um because the die follows the bank
 column at 1.3:1. The column gap is 100.28 um rather than the plan's 60 um and
 the east strip 60.26 um, since the banks' read data and bypass registers
-gather there, and the first 80 um of each row channel next to the spine is a
-placement blockage that keeps the channel's mouth for wires. The run records
-give the global-route overflow behind each choice.
+gather there, and the first 120 um of each row channel next to the spine is a
+placement blockage that keeps the channel's mouth for wires. It was 80 um
+until the slew limit rose to 1.0 ns, when the far banks' input registers
+gathered just past it. The run records give the global-route overflow behind
+each choice.
 
 The top routes signals on met1 to met4 and keeps met5 for the chip grid, whose
 straps cross the partitions and the banks and join their met4 pins. In the
@@ -644,7 +650,18 @@ each partition's insertion delay from its timing view and reaches the
 partition's pin that much earlier, so the partition's registers and the top's
 registers see the clock at about the same time. The bank clock pins are
 balanced as registers. ``clk_reg`` has a tree of its own for the register
-file. Skew and insertion delay across both levels at the registers on port
+file. The tree builder's skew is bounded at 0.3 ns, so that it builds a
+balanced tree rather than spending skew on data paths, which had hung four or
+five registers on each leaf (run record ``snowpack_trg_10_capture_clock_tree``).
+
+Once the tree is built, each channel's capture gate in the crossbar is moved
+up its branch, so that the capture registers take the clock before the
+partition's registers that launch the record word, with the flow's hold
+margin and 0.25 ns more. A move stops before the capture registers take the
+clock more than 0.35 ns ahead of the mean register at ss, since some of them
+lie on scan port paths, which the sign-off command holds within 0.5 ns of the
+mean. The record bits that the bound leaves short of the margin get a hold
+cell. Skew and insertion delay across both levels at the registers on port
 paths and at the partition boundary are measured by the flat timing check,
 because the sign-off command counts only one level's registers.
 
@@ -713,9 +730,30 @@ flat timing check showed the top's layout taking 2.2 ns more (run record
 and takes nothing from the top's budgets.
 
 Inputs are driven by ``sky130_fd_sc_hd__buf_4``. The top's outputs
-load 10 fF, the input pins of the neighbouring block. The partition's outputs
-load 40 fF with a slew limit of 0.4 ns, because the longest wire that one
-drives at the top carries about 40 fF and the top holds every pin to 0.5 ns.
+load 10 fF, the input pins of the neighbouring block. The partition is signed
+off with 40 fF on its outputs and a slew limit of 0.4 ns there. At the top a
+record output drives up to 172 fF, since the capture registers stand in the
+spine up to 540 um from the pin, and the partition's timing views give the
+delay and transition at that load (0.79 ns at ss in release 1.2).
+
+Slew limits
+-----------
+
+The top holds every net to a transition of 1.0 ns at ss, and every SRAM input
+to 0.5 ns at the pin. The kit's cells are characterized up to 1.5 ns. The SRAM
+view's own default limit is 0.5 ns, and its 0.04 ns on the address and mask
+pins is where its tables end, which no cell meets, so the flow's copy of the
+view gives every SRAM input 0.5 ns and repair holds the pins there. The
+sign-off command holds the listed SRAM pins to the constraints' limit, and
+``make sram-pin-slew`` holds every SRAM input to 0.5 ns at ss with the sign-off
+parasitics. The design-wide limit was 0.5 ns until release 1.1. At 1.0 ns
+the top has about half the slew buffers and 16% less cell area, and the
+slower edges add less internal power in the logic that they drive than at
+1.5 ns, which also needed up to 2,800 hold cells (run record
+``snowpack_trg_09_slew_limit``). The partition's timing views are
+characterized for input transitions up to 1.5 ns, so they time the top's
+slower edges at the partition's pins, and the flat timing check times them
+through the partition.
 
 Power
 -----

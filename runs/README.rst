@@ -166,6 +166,26 @@ level, and is committed with the record of that run.
      - 0
      - 84,500; 394,740
      - diodes at every partition input, the top's diode rule removed; samples padded inside the partition (5.606 ns against 6.0); clock slew step after routing; one diode an input left one top net needing two diodes, so two an input
+   * - ``snowpack_trg_09_slew_limit.rst``
+     - snowpack_trg
+     - GDS (trials); sign-off groups on the chosen layout
+     - +0.537 (sign-off, ss)
+     - 0
+     - +0.136 (sign-off, ff)
+     - 6 (chosen); 1 to 456 in trials
+     - 0
+     - 397,883 (0.5 ns) to 323,371 (1.5 ns); 332,000 at 1.0 ns
+     - design-wide limit 1.0 ns, SRAM inputs held at 0.5 ns at the pin; half the slew buffers gone; regions beside the banks overflowed more, a 120 um mouth blockage less; signal drivers over 70% of the limit sized after routing
+   * - ``snowpack_trg_10_capture_clock_tree.rst``
+     - snowpack_trg
+     - GDS (trials)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - capture gates moved up the tree, record-bit hold cells 569 to 166 under the port skew bound; tree skew bounded at 0.3 ns, about 40% fewer tree cells; no clock gate left on in idle
    * - ``size_01_record_depth.rst``
      - both
      - Synthesis
@@ -276,6 +296,16 @@ level, and is committed with the record of that run.
      - 
      - 
      - S3 to S5 added to the resets, maps and control runs and pass; bench build from about 5 to 2 minutes
+   * - ``checks_05_cell_classes_sram_slew.rst``
+     - snowpack_trg
+     - Own checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - cell class report and SRAM pin slew check on release 1.1; both fail on a bad input
    * - ``ci_01_landing_time.rst``
      - both
      - CI
@@ -316,3 +346,13 @@ level, and is committed with the record of that run.
      - 0
      - 84,939; 397,883
      - ``make signoff`` from a clean checkout of d1d7132: SIGNOFF PASS at both levels, every own check passes, ``--release`` passes; every partition interface within its budget; idle ratio 11.07%
+   * - ``release_1_2.rst``
+     - both
+     - Sign-off and release
+     - +0.687; +0.537; +0.537 (flat)
+     - 0
+     - +0.094; +0.136; +0.119 (flat)
+     - 0; 6
+     - 0
+     - 84,939; 333,845
+     - ``make signoff`` from a clean checkout of a4a9337: SIGNOFF PASS at both levels, every own check passes, ``--release`` passes; top cell area -16%, top workload power -7.8% (21.74 mW); record-word hold margin 0.111 ns; idle ratio 11.84%
