@@ -140,7 +140,7 @@ top's placement, and the early constraint check of both levels. The
 function checks of each level and the flows run side by side, with the
 thread counts pinned (eight for the top's sign-off checks, five for the
 partition's, four for the flows) so that a run repeats. On a clean
-checkout with an empty `HOME` it took 535 s on commit `a6a5ebd`, and the
+checkout with an empty `HOME` it took 543 s on commit `d154071`, and the
 commits after it change only documents (earlier figures in run record
 `ci_01_landing_time`).
 
