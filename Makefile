@@ -54,7 +54,7 @@ CONFIG_SETTINGS = $(shell sed -n 's/^export  *\([A-Za-z0-9_]*\).*/\1/p' $(LEVEL_
 # reruns the whole level.
 SETTING_STAGES := SCAN_ENABLE:floorplan SCAN_PREFIX:floorplan LEVEL_SDC:floorplan \
   MIN_CLK_ROUTING_LAYER:floorplan SCAN_CHAINS:place SCAN_FIRST_CHAIN:place SCAN_IN:place \
-  SCAN_OUT:place SCAN_BUFFER:place SCAN_ENABLE_FANOUT:place TIE_PADDING_CELLS:place \
+  SCAN_OUT:place SCAN_BUFFER:place SCAN_BLOCK_TABLE:place SCAN_TABLE:place SCAN_ENABLE_FANOUT:place TIE_PADDING_CELLS:place \
   ANTENNA_RATIO_MARGIN:grt USE_FILL:final SDC_MODES:none EQUIVALENCE_CLOCKS:none \
   EQUIVALENCE_CONSTANTS:none ROUTED_REPAIR_TCL:route CLOCK_SLEW_SHARE:route SIGNAL_SLEW_SHARE:route INPUT_DIODES:grt CAPTURE_HOLD_GUARD:cts CAPTURE_EARLY_LIMIT:cts CTS_SKEW_LIMIT:cts MOUTH_DEPTH:floorplan
 
@@ -183,6 +183,7 @@ $(STAMP_DIR)/final.hash: $(STAMP_DIR)/route.hash $$(call stage_due,final)
 	$(PYTHON) $(FLOW_COMMON)/gds_pins.py $(LEVEL_RESULTS)/6_final.gds $(FINAL_DIR)/$(DESIGN_NAME).gds
 	NETLIST_DB=$(LEVEL_RESULTS)/6_final.odb NETLIST_FILE=$(FINAL_DIR)/$(DESIGN_NAME).v \
 	  $(pnr_session) $(FLOW_COMMON)/netlist.tcl
+	cp $(LEVEL_RESULTS)/3_scan_chains.csv $(FINAL_DIR)/$(DESIGN_NAME)_scan_chains.csv
 	$(call stage_finish,final)
 
 .PHONY: synth floorplan place cts grt route final
@@ -297,6 +298,7 @@ def:
 floorplan-check: def
 	python3 flow/check/floorplan_check.py $(LEVEL) $(STAGE_DEF)
 	python3 flow/check/floorplan_check.py $(LEVEL) $(STAGE_DEF) --fault pin_edge
+	python3 flow/check/floorplan_check.py $(LEVEL) $(STAGE_DEF) --fault scan_break
 
 # Continuous integration of the flow
 .PHONY: ci-flow test
@@ -328,7 +330,7 @@ four-state:
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS := $(BUILD)/signoff_steps
 SIGNOFF_STEPS ?= final-trg_channel+abstract-trg_channel final-snowpack_trg+abstract-snowpack_trg \
-  signoff-run-trg_channel signoff-run-snowpack_trg scan-shift four-state \
+  signoff-run-trg_channel signoff-run-snowpack_trg scan-shift scan-wires four-state \
   floorplan-check-trg_channel floorplan-check-snowpack_trg flat-timing sram-pin-slew idle-ratio \
   cell-classes read-latency sample-to-bank
 
@@ -380,6 +382,7 @@ HANDOFF_COPIES = $(FINAL_DIR)/$(DESIGN_NAME).gds=$(DESIGN_NAME).gds \
   $(LEVEL_BUILD)/abstract/$(DESIGN_NAME).lef=$(DESIGN_NAME).lef \
   $(foreach corner,slow typical fast,$(LEVEL_BUILD)/abstract/$(DESIGN_NAME)_$(corner).lib=$(DESIGN_NAME)_$(corner).lib) \
   $(FINAL_DIR)/$(DESIGN_NAME).v=$(DESIGN_NAME).v \
+  $(FINAL_DIR)/$(DESIGN_NAME)_scan_chains.csv=$(DESIGN_NAME)_scan_chains.csv \
   $(foreach pair,$(SPEF_CORNERS),$(SIGNOFF_DIR)/$(LEVEL)/parasitics/$(lastword $(subst :, ,$(pair))).spef=$(DESIGN_NAME)_$(firstword $(subst :, ,$(pair))).spef)
 
 # Reports of the sign-off run's idle ratio and read latency checks, which

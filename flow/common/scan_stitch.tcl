@@ -115,7 +115,8 @@ namespace eval ::scan_stitch {
     }
 
     # Remove a driver that nothing reads any more, and the ties and buffers before it
-    proc remove_dead {inst} {
+    # The net named by keep stays, with its driver.
+    proc remove_dead {inst {keep ""}} {
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
                 return
@@ -124,11 +125,11 @@ namespace eval ::scan_stitch {
         set inputs [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? [$iterm getNet] : [continue]} }]
         odb::dbInst_destroy $inst
         foreach net $inputs {
-            if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [loads_of $net]]} continue
+            if {$net eq "NULL" || $net eq $keep || [llength [$net getBTerms]] || [llength [loads_of $net]]} continue
             foreach iterm [$net getITerms] {
                 set driver [$iterm getInst]
                 $iterm disconnect
-                remove_dead $driver
+                remove_dead $driver $keep
             }
             odb::dbNet_destroy $net
         }
@@ -255,11 +256,231 @@ namespace eval ::scan_stitch {
         buffer_level $net $inputs [expr {$level + 1}]
     }
 
+    # Order a chain's flops from a point, and end it on a flop that may end a chain
+    # A flop with a reset is taken where there is one, so that the scan output
+    # is known once the reset has acted.
+    proc chain_order {index members start_x start_y} {
+        variable falling
+        set rising [lmap inst $members { expr {[dict exists $falling $inst] ? [continue] : $inst} }]
+        set fallers [lmap inst $members { expr {[dict exists $falling $inst] ? $inst : [continue]} }]
+        set order {}
+        if {[llength $rising]} {
+            lappend order {*}[snake $rising $start_x $start_y]
+        }
+        if {[llength $fallers]} {
+            lappend order {*}[snake $fallers $start_x $start_y]
+        }
+
+        # Move the last flop that is no synchronizer stage to the end
+        set last -1
+        foreach wanted {reset any} {
+            for {set candidate [expr {[llength $order] - 1}]} {$candidate >= 0} {incr candidate -1} {
+                set inst [lindex $order $candidate]
+                if {[feeds_one_flop $inst]} continue
+                if {$wanted eq "reset" && ![has_reset $inst]} continue
+                set last $candidate
+                break
+            }
+            if {$last >= 0} break
+        }
+        if {$last < 0} {
+            error "scan stitch: chain $index has only flops that feed one flop"
+        }
+        concat [lreplace $order $last $last] [list [lindex $order $last]]
+    }
+
+    # Connect scan data from a net through a chain of flops, and return the last net
+    proc connect_chain {previous order} {
+        variable block
+        foreach inst $order {
+            [$inst findITerm SCD] connect $previous
+            set q [$inst findITerm Q]
+            if {[$q getNet] eq "NULL"} {
+                $q connect [odb::dbNet_create $block "[$inst getName]_scan_q"]
+            }
+            set previous [$q getNet]
+        }
+        return $previous
+    }
+
+    # Drive a scan output port from a net through a buffer, in place of its old driver
+    proc drive_scan_output {index scan_out net {keep ""}} {
+        variable block
+        variable buffer_master
+        set out_net [$scan_out getNet]
+        foreach iterm [$out_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set old [$iterm getInst]
+                $iterm disconnect
+                remove_dead $old $keep
+            }
+        }
+        set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $out_net
+        place_at $buffer {*}[centre $scan_out]
+    }
+
+    # Read a level's chain table: one dict a chain
+    proc read_table {path} {
+        set stream [open $path]
+        set lines [split [string trim [read $stream]] \n]
+        close $stream
+        set header [split [lindex $lines 0] ,]
+        if {[lsearch $header length] < 0 || [lsearch $header chain] < 0 || [lsearch $header clock] < 0} {
+            error "scan stitch: $path has no chain table header"
+        }
+        set rows {}
+        foreach line [lrange $lines 1 end] {
+            set fields [split $line ,]
+            if {[llength $fields] != [llength $header]} {
+                error "scan stitch: $path: unreadable line '$line'"
+            }
+            set row {}
+            foreach name $header value $fields {
+                dict set row $name $value
+            }
+            lappend rows $row
+        }
+        if {![llength $rows]} {
+            error "scan stitch: $path holds no chains"
+        }
+        return $rows
+    }
+
+    # Find the port that a net reaches through buffers and inverter pairs
+    # Timing-driven placement may already have buffered the port.
+    proc port_behind {net} {
+        for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+            foreach bterm [$net getBTerms] {
+                return $bterm
+            }
+            set loads [loads_of $net]
+            if {[llength $loads] != 1} {
+                return NULL
+            }
+            set load [[lindex $loads 0] getInst]
+            if {![is_buffer $load] && ![is_buffer $load is_inverter]} {
+                return NULL
+            }
+            set net [output_net [[lindex $loads 0] getInst]]
+        }
+        return NULL
+    }
+
+    # Find the chains of hardened blocks, each with its scan output pin and port
+    # A block's table names its chains; the blocks are the instances with those pins.
+    proc block_joins {table scan_out_port} {
+        variable block
+        set joins {}
+        set rows [read_table $table]
+        foreach inst [$block getInsts] {
+            foreach row $rows {
+                set pin [$inst findITerm "$scan_out_port\[[dict get $row chain]\]"]
+                if {$pin eq "NULL"} break
+                set clock_pin [$inst findITerm [dict get $row clock]]
+                if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+                    error "scan stitch: [$inst getName] has no clock [dict get $row clock]"
+                }
+                set port [port_behind [$pin getNet]]
+                if {$port eq "NULL" || ![regexp "^$scan_out_port\\\[(\\d+)\\\]\$" [$port getName] -> index]} {
+                    error "scan stitch: [$inst getName] [[$pin getMTerm] getName] reaches no scan output port"
+                }
+                lappend joins [dict create index $index inst $inst pin $pin port $port \
+                    clock [clock_root [$clock_pin getNet]] block_chain [dict get $row chain] \
+                    block_length [dict get $row length]]
+            }
+        }
+        if {![llength $joins]} {
+            error "scan stitch: no instance has the chains of $table"
+        }
+        return $joins
+    }
+
+    # Share a clock's flops between the block chains on it and its own chains
+    # Every chain gets the same length where it can. Each block takes the flops
+    # nearest its scan output pins, and its chains split them from south to
+    # north in the order of their pins.
+    proc share_flops {flops joins own} {
+        set total [llength $flops]
+        foreach join $joins {
+            incr total [dict get $join block_length]
+        }
+        set target [expr {int(ceil(double($total) / ($own + [llength $joins])))}]
+        set wanted {}
+        set anchors {}
+        foreach join $joins {
+            set need [expr {max(0, $target - [dict get $join block_length])}]
+            dict set wanted [dict get $join index] $need
+            set inst [dict get $join inst]
+            lassign [centre [dict get $join pin]] x y
+            dict lappend anchors $inst [list $x $y $need]
+        }
+        set needed [tcl::mathop::+ 0 {*}[dict values $wanted]]
+        if {$needed > [llength $flops] - $own} {
+            error "scan stitch: the block chains want $needed of [llength $flops] flops"
+        }
+        puts "scan stitch: [llength $flops] flops and [llength $joins] block chains on [expr {$own + [llength $joins]}] chains, $target a chain"
+
+        # Take the nearest flops for each block, closest pairs first
+        set pairs {}
+        set room {}
+        dict for {inst points} $anchors {
+            set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+            dict set room $inst [tcl::mathop::+ {*}[lmap point $points { lindex $point 2 }]]
+            foreach flop $flops {
+                lassign [centre $flop] fx fy
+                lappend pairs [list [expr {abs($fx - $x) + abs($fy - $y)}] $flop $inst]
+            }
+        }
+        set taken {}
+        set members {}
+        foreach pair [lsort -integer -index 0 $pairs] {
+            lassign $pair - flop inst
+            if {[dict exists $taken $flop] || [dict get $room $inst] == 0} continue
+            dict set taken $flop 1
+            dict incr room $inst -1
+            dict lappend members $inst $flop
+        }
+
+        # Split each block's flops between its chains by height
+        set shares {}
+        foreach inst [dict keys $anchors] {
+            set chains [lsort -integer -index 1 [lmap join $joins {
+                expr {[dict get $join inst] eq $inst ? [list $join [lindex [centre [dict get $join pin]] 1]] : [continue]}
+            }]]
+            set mine [expr {[dict exists $members $inst] ? [dict get $members $inst] : {}}]
+            set mine [lmap entry [lsort -integer -index 1 [lmap flop $mine { list $flop [lindex [centre $flop] 1] }]] { lindex $entry 0 }]
+            set start 0
+            foreach entry $chains {
+                set join [lindex $entry 0]
+                set need [dict get $wanted [dict get $join index]]
+                dict set shares [dict get $join index] [lrange $mine $start [expr {$start + $need - 1}]]
+                incr start $need
+            }
+        }
+        set rest [lmap flop $flops { expr {[dict exists $taken $flop] ? [continue] : $flop} }]
+        list $shares $rest
+    }
+
+    # Write the chain table of the level
+    proc write_table {path rows} {
+        set stream [open $path w]
+        puts $stream "chain,clock,block,block_chain,block_length,own_length,length,first,last"
+        foreach row [lsort -integer -index 0 $rows] {
+            puts $stream [join $row ,]
+        }
+        close $stream
+        puts "scan stitch: chain table in $path"
+    }
+
     proc stitch_all {} {
         variable block
         variable buffer_master
         variable enable_fanout
         variable core
+        variable falling
 
         # Settings
         # SCAN_CHAINS lists clock:count pairs, numbered on from SCAN_FIRST_CHAIN
@@ -294,6 +515,14 @@ namespace eval ::scan_stitch {
             puts "scan stitch: [llength $flops] flops on clock '$root'"
         }
 
+        # Find the chains of the hardened blocks
+        set joins {}
+        set block_table [setting SCAN_BLOCK_TABLE ""]
+        if {$block_table ne ""} {
+            set joins [block_joins $block_table $scan_out_port]
+        }
+        set table {}
+
         # Stitch each clock's chains
         set chain $first_chain
         foreach entry $scan_chains {
@@ -304,6 +533,40 @@ namespace eval ::scan_stitch {
             set flops [lsort -integer -index 1 [lmap inst [dict get $groups $clock] { list $inst [lindex [centre $inst] 1] }]]
             set flops [lmap entry $flops { lindex $entry 0 }]
             dict unset groups $clock
+
+            # Lengthen the block chains on this clock with flops near their pins
+            set clock_joins [lmap join $joins { expr {[dict get $join clock] eq $clock ? $join : [continue]} }]
+            if {[llength $clock_joins]} {
+                lassign [share_flops $flops $clock_joins $count] shares flops
+                foreach join $clock_joins {
+                    set index [dict get $join index]
+                    set members [dict get $shares $index]
+                    set pin [dict get $join pin]
+                    set inst [dict get $join inst]
+                    set scan_out [dict get $join port]
+                    set row [list $index $clock [$inst getName] [dict get $join block_chain] [dict get $join block_length] [llength $members]]
+                    if {![llength $members]} {
+                        lappend table [concat $row [list [dict get $join block_length] {} {}]]
+                        continue
+                    }
+
+                    # Free the port from the block's pin, keeping the pin's net
+                    set pin_net [$pin getNet]
+                    if {$pin_net eq [$scan_out getNet]} {
+                        $pin disconnect
+                        set pin_net [odb::dbNet_create $block "[$inst getName]_scan_out_[dict get $join block_chain]"]
+                        $pin connect $pin_net
+                    }
+
+                    # Run the chain on from the pin through the nearest flops
+                    set order [chain_order $index $members {*}[centre $pin]]
+                    set last_net [connect_chain $pin_net $order]
+                    drive_scan_output $index $scan_out $last_net $pin_net
+                    set length [expr {[dict get $join block_length] + [llength $order]}]
+                    lappend table [concat $row [list $length [[lindex $order 0] getName] [[lindex $order end] getName]]]
+                    puts "scan stitch: chain $index has [dict get $join block_length] flops in [$inst getName] and [llength $order] of its own, ends on [[lindex $order end] getName]"
+                }
+            }
 
             # Pair south-to-north slices with ports in the same order
             set ports {}
@@ -321,65 +584,22 @@ namespace eval ::scan_stitch {
                 lassign [lindex $ports $slice] index - scan_in scan_out
                 set members [lrange $flops [expr {int(round($slice * $size))}] [expr {int(round(($slice + 1) * $size)) - 1}]]
 
-                # Order rising-edge flops first, by location from the scan input
-                lassign [centre $scan_in] start_x start_y
-                set rising [lmap inst $members { expr {[dict exists $falling $inst] ? [continue] : $inst} }]
-                set fallers [lmap inst $members { expr {[dict exists $falling $inst] ? $inst : [continue]} }]
-                set order {}
-                if {[llength $rising]} {
-                    lappend order {*}[snake $rising $start_x $start_y]
-                }
-                if {[llength $fallers]} {
-                    lappend order {*}[snake $fallers $start_x $start_y]
-                }
+                # Order the flops by location from the scan input
+                set order [chain_order $index $members {*}[centre $scan_in]]
 
-                # Move the last flop that is no synchronizer stage to the end
-                # A flop with a reset is taken where there is one, so that the
-                # scan output is known once the reset has acted.
-                set last -1
-                foreach wanted {reset any} {
-                    for {set candidate [expr {[llength $order] - 1}]} {$candidate >= 0} {incr candidate -1} {
-                        set inst [lindex $order $candidate]
-                        if {[feeds_one_flop $inst]} continue
-                        if {$wanted eq "reset" && ![has_reset $inst]} continue
-                        set last $candidate
-                        break
-                    }
-                    if {$last >= 0} break
-                }
-                if {$last < 0} {
-                    error "scan stitch: chain $index has only flops that feed one flop"
-                }
-                set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
-
-                # Connect scan data through the chain
-                set previous [past_port_buffer [$scan_in getNet]]
-                foreach inst $order {
-                    [$inst findITerm SCD] connect $previous
-                    set q [$inst findITerm Q]
-                    if {[$q getNet] eq "NULL"} {
-                        $q connect [odb::dbNet_create $block "[$inst getName]_scan_q"]
-                    }
-                    set previous [$q getNet]
-                }
-
-                # Drive the scan output from the last flop through a buffer
-                set out_net [$scan_out getNet]
-                foreach iterm [$out_net getITerms] {
-                    if {[$iterm isOutputSignal]} {
-                        set old [$iterm getInst]
-                        $iterm disconnect
-                        remove_dead $old
-                    }
-                }
-                set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
-                [$buffer findITerm A] connect $previous
-                [$buffer findITerm X] connect $out_net
-                place_at $buffer {*}[centre $scan_out]
+                # Connect scan data through the chain, and drive the scan output
+                set last_net [connect_chain [past_port_buffer [$scan_in getNet]] $order]
+                drive_scan_output $index $scan_out $last_net
+                lappend table [list $index $clock {} {} 0 [llength $order] [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]]
                 puts "scan stitch: chain $index has [llength $order] flops, ends on [[lindex $order end] getName]"
             }
             incr chain $count
         }
+        set unused [lmap join $joins { expr {[lsearch -exact [lmap row $table { lindex $row 0 }] [dict get $join index]] < 0 ? [dict get $join index] : [continue]} }]
+        if {[llength $unused]} {
+            error "scan stitch: block chains [join $unused {, }] are on no clock of SCAN_CHAINS"
+        }
+        write_table [setting SCAN_TABLE $::env(RESULTS_DIR)/3_scan_chains.csv] $table
         if {[dict size $groups]} {
             error "scan stitch: no chain for clocks [join [dict keys $groups] {, }]"
         }

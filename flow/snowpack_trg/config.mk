@@ -88,9 +88,13 @@ export MIN_CLK_ROUTING_LAYER = met3
 
 # Scan
 # Chains 0 to 7 pass through the partitions in the RTL, so the top's own
-# registers start at chain 8.
+# registers start at chain 8. Each partition chain runs on through the top's
+# clk_sample registers nearest the partition's scan pins, so that all ten
+# clk_sample chains are about as long; the partition's table gives the
+# lengths inside it.
 export SCAN_CHAINS = clk_sample:2 clk_reg:1
 export SCAN_FIRST_CHAIN = 8
+export SCAN_BLOCK_TABLE = $(or $(BUILD),$(PROJECT_ROOT)/build)/trg_channel/final/trg_channel_scan_chains.csv
 export SCAN_ENABLE = scan_en
 export SCAN_BUFFER = sky130_fd_sc_hd__buf_4
 
