@@ -8,11 +8,15 @@ levels="trg_channel snowpack_trg"
 channel_netlist=build/trg_channel/final/trg_channel.v
 top_netlist=build/snowpack_trg/final/snowpack_trg.v
 [ -f "$top_netlist" ] || top_netlist=build/snowpack_trg/results/sky130hd/snowpack_trg/base/6_final.v
+channel_table=build/trg_channel/final/trg_channel_scan_chains.csv
+top_table=build/snowpack_trg/final/snowpack_trg_scan_chains.csv
 while [ $# -gt 0 ]; do
     case "$1" in
         --level) levels=$2; shift 2 ;;
         --channel-netlist) channel_netlist=$2; shift 2 ;;
         --top-netlist) top_netlist=$2; shift 2 ;;
+        --channel-table) channel_table=$2; shift 2 ;;
+        --top-table) top_table=$2; shift 2 ;;
         --out) out=$2; shift 2 ;;
         *) echo "scan_shift: unknown option $1" >&2; exit 2 ;;
     esac
@@ -35,11 +39,46 @@ count_registers() {
     grep -cE '^\s*sky130_fd_sc_hd__s?e?df[a-z0-9]*_[0-9]+\s' "$1"
 }
 
+# Write the chain and length columns of a chain table
+table_lengths() {
+    local header="chain,clock,block,block_chain,block_length,own_length,length,first,last"
+    [ -s "$1" ] || { echo "no chain table $1"; return 1; }
+    [ "$(head -n 1 "$1" | tr -d '\r ')" = "$header" ] || { echo "$1 does not start with $header"; return 1; }
+    awk -F, 'NR > 1 && NF { if ($1 !~ /^[0-9]+$/ || $7 !~ /^[0-9]+$/) { bad = 1 } print $1, $7 }
+             END { exit bad }' "$1" | sort -n -k 1,1 > "$2" ||
+        { echo "$1 has a chain or length that is not a number"; return 1; }
+    [ -s "$2" ] || { echo "$1 has no rows"; return 1; }
+}
+
+# Give the shift depth for a table: its longest chain with a margin of at
+# least 64 cycles, on a multiple of 64
+table_depth() {
+    awk 'BEGIN { longest = 0 } $2 > longest { longest = $2 } END { print int((longest + 64 + 63) / 64) * 64, longest }'
+}
+
+# Compare the lengths that the shift measured with the table's
+compare_lengths() {
+    local level=$1
+    local table=$2
+    local measured chain length
+    mapfile -t measured < "$out/$level/lengths"
+    [ "${#measured[@]}" -eq "$(wc -l < "$table")" ] ||
+        fail "$level: the shift measured ${#measured[@]} chains, the table has $(wc -l < "$table")"
+    while read -r chain length; do
+        if [ "${measured[$chain]:-}" != "$length" ]; then
+            fail "$level: chain $chain shifts ${measured[$chain]:-no} registers, the table gives $length"
+        else
+            echo "scan_shift: $level: chain $chain length $length as in the table"
+        fi
+    done < "$table"
+}
+
 # Build and run one level's testbench
 run_level() {
     local level=$1
     local bench=$2
-    shift 2
+    local depth=$3
+    shift 3
     local dir=$out/$level
     rm -rf "$dir"
     mkdir -p "$dir"
@@ -56,13 +95,13 @@ run_level() {
         "$cells/sky130_fd_sc_hd.v" > "$dir/cells.v"
     grep -q 'assign #1 Q = buf_Q;' "$dir/cells.v" || { fail "$level: register outputs not found in the cell models"; return 1; }
 
-    echo "scan_shift: $level: compiling $*"
+    echo "scan_shift: $level: compiling $* with a shift depth of $depth"
     local start=$SECONDS
     timeout "$compile_limit" verilator --binary --timing -j "$jobs" --build-jobs "$jobs" \
         --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style \
         --output-split 20000 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
         -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps \
-        --top-module "$bench" --Mdir "$dir/obj" -o sim \
+        --top-module "$bench" -GDEPTH="$depth" --Mdir "$dir/obj" -o sim \
         "$cells/primitives.v" "$dir/cells.v" "$dir/sram.v" \
         "$@" tests/scan/scan_driver.sv "tests/scan/$bench.sv" > "$dir/compile.log" 2>&1
     local code=$?
@@ -78,7 +117,7 @@ run_level() {
     timeout "$run_limit" "$dir/obj/sim" +verilator+rand+reset+2 +verilator+seed+7 > "$dir/run.log" 2>&1
     code=$?
     grep '^SCAN' "$dir/run.log" | sed "s/^/scan_shift: $level: /"
-    echo "scan_shift: $level: run exit $code in $((SECONDS - start)) s"
+    echo "scan_shift: $level: run exit $code in $((SECONDS - start)) s, $((3 * (2 * depth + 64))) shift cycles in 3 passes"
     if [ $code -ne 0 ] || ! grep -q '^SCAN PASS' "$dir/run.log"; then
         tail -n 5 "$dir/run.log"
         fail "$level: shift failed (exit $code, 124 is the time limit)"
@@ -87,34 +126,53 @@ run_level() {
     grep '^SCAN chain' "$dir/run.log" | awk '{print $5}' > "$dir/lengths"
 }
 
+# Trace the chains in the netlists and compare them with the tables
+trace_levels=()
+for level in $levels; do
+    trace_levels+=(--level "$level")
+done
+echo "scan_shift: tracing the chains of $levels"
+python3 tests/scan_trace.py "${trace_levels[@]}" --channel-netlist "$channel_netlist" --top-netlist "$top_netlist" \
+    --channel-table "$channel_table" --top-table "$top_table" > "$out/trace.log" 2>&1
+code=$?
+sed 's/^scan_trace: /scan_shift: trace: /' "$out/trace.log"
+[ $code -eq 0 ] || fail "the chain trace does not match the tables (exit $code)"
+
 # Check the partition
 if [[ " $levels " == *" trg_channel "* ]]; then
-    if run_level trg_channel channel_scan_tb "$channel_netlist"; then
-        registers=$(count_registers "$channel_netlist")
-        total=$(awk '{sum += $1} END {print sum + 0}' "$out/trg_channel/lengths")
-        echo "scan_shift: trg_channel: $total registers on chains, $registers in the netlist"
-        [ "$total" -eq "$registers" ] || fail "trg_channel: chains hold $total of $registers registers"
+    table=$out/trg_channel_table_lengths
+    if message=$(table_lengths "$channel_table" "$table"); then
+        read -r depth longest < <(table_depth < "$table")
+        echo "scan_shift: trg_channel: longest chain $longest in the table, shift depth $depth, $((2 * depth + 64)) cycles a pass"
+        if run_level trg_channel channel_scan_tb "$depth" "$channel_netlist"; then
+            compare_lengths trg_channel "$table"
+            registers=$(count_registers "$channel_netlist")
+            total=$(awk '{sum += $1} END {print sum + 0}' "$out/trg_channel/lengths")
+            echo "scan_shift: trg_channel: $total registers on chains, $registers in the netlist"
+            [ "$total" -eq "$registers" ] || fail "trg_channel: chains hold $total of $registers registers"
+        fi
+    else
+        fail "trg_channel: $message"
     fi
 fi
 
 # Check the top with the partition netlist in its four places
 if [[ " $levels " == *" snowpack_trg "* ]]; then
-    if run_level snowpack_trg top_scan_tb "$top_netlist" "$channel_netlist"; then
-        mapfile -t top < "$out/snowpack_trg/lengths"
-        own=$(count_registers "$top_netlist")
-        total=$((top[8] + top[9] + top[10]))
-        echo "scan_shift: snowpack_trg: $total top registers on chains 8 to 10, $own in the netlist"
-        [ "$total" -eq "$own" ] || fail "snowpack_trg: chains 8 to 10 hold $total of $own registers"
-        if [ -s "$out/trg_channel/lengths" ]; then
-            mapfile -t part < "$out/trg_channel/lengths"
-            for chain in 0 1 2 3 4 5 6 7; do
-                expected=${part[$((chain % 2))]}
-                [ "${top[$chain]}" -eq "$expected" ] ||
-                    fail "snowpack_trg: chain $chain is ${top[$chain]} long, partition chain $((chain % 2)) is $expected"
-            done
-        else
-            fail "snowpack_trg: no partition lengths to compare chains 0 to 7 with"
+    table=$out/snowpack_trg_table_lengths
+    if message=$(table_lengths "$top_table" "$table"); then
+        read -r depth longest < <(table_depth < "$table")
+        echo "scan_shift: snowpack_trg: longest chain $longest in the table, shift depth $depth, $((2 * depth + 64)) cycles a pass"
+        if run_level snowpack_trg top_scan_tb "$depth" "$top_netlist" "$channel_netlist"; then
+            compare_lengths snowpack_trg "$table"
+            own=$(count_registers "$top_netlist")
+            part=$(count_registers "$channel_netlist")
+            total=$(awk '{sum += $1} END {print sum + 0}' "$out/snowpack_trg/lengths")
+            echo "scan_shift: snowpack_trg: $total registers on chains, $own in the top and $part in each of 4 partitions"
+            [ "$total" -eq $((own + 4 * part)) ] ||
+                fail "snowpack_trg: chains hold $total of $((own + 4 * part)) registers"
         fi
+    else
+        fail "snowpack_trg: $message"
     fi
 fi
 

@@ -103,3 +103,26 @@ CELL_CLASSES_OPTIONS ?=
 .PHONY: cell-classes
 cell-classes:
 	POWER_SESSION="$(pnr_session)" tests/cell_classes.sh --build $(BUILD) $(CELL_CLASSES_OPTIONS)
+
+# Routed length of the scan chains in the final layouts
+# Both levels are measured unless LEVEL is given on the command line. A hop
+# whose net also feeds logic counts its pin-to-pin Manhattan distance instead
+# of its wire, and the links to the partitions' pins are listed apart.
+SCAN_WIRES_DIR ?= $(BUILD)/scan_wires
+SCAN_WIRES_LEVELS ?= $(if $(filter command line,$(origin LEVEL)),$(LEVEL),$(LEVELS))
+
+.PHONY: scan-wires
+scan-wires:
+	@test -x "$(PNR_EXE)" || { echo "scan-wires: FAIL, no place-and-route tool"; exit 1; }
+	@mkdir -p $(SCAN_WIRES_DIR)
+	@failed=""; \
+	for level in $(SCAN_WIRES_LEVELS); do \
+	  log=$(SCAN_WIRES_DIR)/$$level.log; \
+	  echo "scan-wires: $$level, log $$log"; \
+	  SCAN_WIRES_DB=$(BUILD)/$$level/results/$(PLATFORM)/$$level/base/6_final.odb \
+	    $(pnr_session) $(CURDIR)/flow/check/scan_wires.tcl > $$log 2>&1; status=$$?; \
+	  grep -E '^scan_wires: (chain [0-9]+|total|longest|FAIL)' $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^scan_wires: PASS' $$log; then failed="$$failed $$level"; fi; \
+	done; \
+	test -z "$$failed" || { echo "scan-wires: FAIL in$$failed"; exit 1; }; \
+	echo "scan-wires: PASS, every chain traced"

@@ -2,6 +2,7 @@
 """Floorplan and scan check of a placed level."""
 
 import argparse
+import csv
 import os
 import re
 import subprocess
@@ -17,6 +18,8 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 # were 25.5% full and global routing overflowed, with 420 um 21.9%. The dies
 # keep the requirements' 2:1 and about 1.3:1, and the bank gap the
 # specification's 100 um.
+# A chain through a partition may run on through the top's clk_sample flops to
+# its port. The partition's share of each chain comes from its chain table.
 TARGETS = {
     "trg_channel": {
         "aspect": (1.95, 2.05),
@@ -42,6 +45,8 @@ TARGETS = {
         "lane_order": None,
         "scan_chains": {8: "clk_sample", 9: "clk_sample", 10: "clk_reg"},
         "pass_through": {2 * c + k: (f"u_channel{c}", k) for c in range(4) for k in range(2)},
+        "pass_through_clock": "clk_sample",
+        "max_chain_length": ("clk_sample", 1400),
         "max_supply_layer": "met5",
         "partitions": r"u_channel([0-3])",
         "partition_orient": "N",
@@ -343,7 +348,7 @@ def check_layers(design, config, targets, macros, report):
 
 
 # Trace each scan chain from its input port to its output port
-def check_scan(design, masters, targets, report):
+def check_scan(design, masters, targets, block_lengths, report):
     comps = design["components"]
     pin_net, loads, driver = {}, defaultdict(list), {}
     for net, terms in design["nets"].items():
@@ -398,25 +403,22 @@ def check_scan(design, masters, targets, report):
             net = pin_net[(inst, inputs[0])]
         return None
 
-    flops = [name for name in comps if is_flop(name)]
-    plain = [name for name in flops if "SCD" not in masters.get(master(name), {}).get("pins", {})]
-    report.expect(not plain, f"{len(flops)} registers all scan flops ({len(plain)} plain: {plain[:3]})")
-    on_chain = defaultdict(int)
-    for chain, clock in sorted(targets["scan_chains"].items()):
-        net = pin_net.get(("PIN", f"scan_in[{chain}]"))
-        order, ended = [], False
+    # Follow SCD successors from a net to the port that ends the chain
+    def follow(net, port):
+        order = []
         while net is not None and len(order) <= len(flops):
             found = reach(net)
             scd = [load for load in found if load[1] == "SCD"]
-            if len(scd) == 1:
+            ports = [load for load in found if load[0] == "PIN" and load[1].startswith("scan_out[")]
+            if len(scd) == 1 and not ports:
                 order.append(scd[0][0])
                 net = pin_net.get((scd[0][0], "Q"))
                 continue
-            ended = len(scd) == 0 and ("PIN", f"scan_out[{chain}]") in found
-            break
-        report.expect(ended and order, f"chain {chain} runs from scan_in[{chain}] to scan_out[{chain}] through {len(order)} flops")
-        if not order:
-            continue
+            return order, not scd and ports == [("PIN", port)]
+        return order, False
+
+    # Check the clock and the last register of a chain's own part
+    def check_own(chain, clock, order):
         for inst in order:
             on_chain[inst] += 1
         roots = {clock_root(pin_net.get((inst, "CLK"))) for inst in order}
@@ -425,12 +427,61 @@ def check_scan(design, masters, targets, report):
         functional = [load for load in reach(pin_net.get((last, "Q"), "")) if load[1] != "SCD" and load[0] != "PIN"]
         first_stage = "first_stage" in last or (len(functional) == 1 and functional[0][1] == "D" and is_flop(functional[0][0]))
         report.expect(not first_stage, f"chain {chain} ends on {last.replace(chr(92), '')}, no synchronizer's first stage")
+
+    flops = [name for name in comps if is_flop(name)]
+    plain = [name for name in flops if "SCD" not in masters.get(master(name), {}).get("pins", {})]
+    report.expect(not plain, f"{len(flops)} registers all scan flops ({len(plain)} plain: {plain[:3]})")
+    on_chain = defaultdict(int)
+    lengths = {}
+    for chain, clock in sorted(targets["scan_chains"].items()):
+        order, ended = follow(pin_net.get(("PIN", f"scan_in[{chain}]")), f"scan_out[{chain}]")
+        report.expect(ended and order, f"chain {chain} runs from scan_in[{chain}] to scan_out[{chain}] through {len(order)} flops")
+        if order:
+            check_own(chain, clock, order)
+        lengths[chain] = (clock, 0, len(order))
+
+    # Chains through a partition may go on through the top's own flops
     for chain, (inst, bit) in sorted(targets["pass_through"].items()):
+        clock = targets["pass_through_clock"]
         into = (inst, f"scan_in[{bit}]") in reach(pin_net.get(("PIN", f"scan_in[{chain}]"), ""))
-        out = ("PIN", f"scan_out[{chain}]") in reach(pin_net.get((inst, f"scan_out[{bit}]"), ""))
-        report.expect(into and out, f"chain {chain} passes through {inst} chain {bit}")
+        order, ended = follow(pin_net.get((inst, f"scan_out[{bit}]")), f"scan_out[{chain}]")
+        report.expect(into and ended, f"chain {chain} passes through {inst} chain {bit}, then {len(order)} flops to scan_out[{chain}]")
+        if order:
+            check_own(chain, clock, order)
+        block = None if isinstance(block_lengths, str) else block_lengths.get(bit)
+        lengths[chain] = (clock, block, len(order))
     missing = [name for name in flops if on_chain[name] != 1]
     report.expect(not missing, f"every register on exactly one chain ({len(missing)} not: {[m.replace(chr(92), '') for m in missing[:3]]})")
+
+    # Chain lengths, with the partition's share from its chain table
+    if "max_chain_length" in targets:
+        clock, limit = targets["max_chain_length"]
+        if isinstance(block_lengths, str):
+            report.fault(f"chains through a partition can't be held to {limit}: {block_lengths}")
+        for chain, (chain_clock, block, own) in sorted(lengths.items()):
+            if chain_clock != clock or block is None and isinstance(block_lengths, str):
+                continue
+            if block is None:
+                report.fault(f"chain {chain} length unknown, the partition's table has no chain {targets['pass_through'][chain][1]}")
+                continue
+            report.expect(block + own <= limit, f"chain {chain} holds {block + own} registers "
+                          f"({block} in the partition, {own} own), at most {limit} on {clock}")
+
+
+# Read the partition's chain lengths from its chain table, or say why not
+def read_block_table(path):
+    if not path:
+        return "no SCAN_BLOCK_TABLE setting"
+    path = os.path.join(ROOT, path)
+    if not os.path.isfile(path):
+        return f"no partition chain table {path}"
+    with open(path, newline="") as handle:
+        rows = list(csv.DictReader(handle))
+    try:
+        lengths = {int(row["chain"]): int(row["length"]) for row in rows}
+    except (KeyError, TypeError, ValueError):
+        return f"the chains and lengths of {path} can't be read"
+    return lengths or f"{path} has no rows"
 
 
 # Put a known fault into the design, which the checks must catch
@@ -442,6 +493,13 @@ def plant_fault(design, fault):
                 pin["at"] = (die[2], pin["at"][1])
                 print(f"check: fault planted, {name} moved to the east edge")
                 return
+    if fault == "scan_break":
+        for net, terms in sorted(design["nets"].items()):
+            for term in terms:
+                if term[1] == "SCD":
+                    terms.remove(term)
+                    print(f"check: fault planted, {term[0].replace(chr(92), '')} SCD taken off {net}")
+                    return
     sys.exit(f"check: FAIL, no place for the fault {fault}")
 
 
@@ -450,13 +508,13 @@ def main():
     parser.add_argument("level", choices=sorted(TARGETS))
     parser.add_argument("def_file", help="placed or routed DEF of the level")
     parser.add_argument("--config", help="the level's config.mk (default flow/LEVEL/config.mk)")
-    parser.add_argument("--fault", choices=["pin_edge"], help="plant a fault, and pass only if it is caught")
+    parser.add_argument("--fault", choices=["pin_edge", "scan_break"], help="plant a fault, and pass only if it is caught")
     args = parser.parse_args()
 
     config_path = os.path.abspath(args.config or os.path.join(ROOT, "flow", args.level, "config.mk"))
     read(config_path)
     names = ["SC_LEF", "ADDITIONAL_LEFS", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "MIN_CLK_ROUTING_LAYER",
-             "MACRO_PLACE_HALO", "SCAN_CHAINS", "SCAN_FIRST_CHAIN"]
+             "MACRO_PLACE_HALO", "SCAN_CHAINS", "SCAN_FIRST_CHAIN", "SCAN_BLOCK_TABLE"]
     config = settings(config_path, names)
     targets = dict(TARGETS[args.level])
 
@@ -486,7 +544,8 @@ def main():
     partitions = check_macros(design, masters, targets, macros, report) if "partitions" in targets else {}
     check_pins(design, masters, targets, partitions, macros, config.get("MAX_ROUTING_LAYER", "met4"), report)
     check_layers(design, config, targets, macros, report)
-    check_scan(design, masters, targets, report)
+    block_lengths = read_block_table(config.get("SCAN_BLOCK_TABLE")) if targets["pass_through"] else {}
+    check_scan(design, masters, targets, block_lengths, report)
 
     # Report
     if args.fault:

@@ -2,7 +2,9 @@
 
 `timescale 1ns / 1ps
 
-module channel_scan_tb;
+module channel_scan_tb #(
+    parameter DEPTH = 2048
+);
 
     wire       clock;
     wire       reset_n;
@@ -13,7 +15,7 @@ module channel_scan_tb;
 
     scan_driver #(
         .CHAINS (2),
-        .DEPTH  (2048)
+        .DEPTH  (DEPTH)
     ) u_driver (
         .clock     (clock),
         .reset_n   (reset_n),

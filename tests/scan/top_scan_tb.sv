@@ -2,7 +2,9 @@
 
 `timescale 1ns / 1ps
 
-module top_scan_tb;
+module top_scan_tb #(
+    parameter DEPTH = 8192
+);
 
     wire        clock;
     wire        reset_n;
@@ -13,7 +15,7 @@ module top_scan_tb;
 
     scan_driver #(
         .CHAINS (11),
-        .DEPTH  (8192)
+        .DEPTH  (DEPTH)
     ) u_driver (
         .clock     (clock),
         .reset_n   (reset_n),
