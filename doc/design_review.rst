@@ -253,3 +253,18 @@ Second review
        (specification, *Clock trees*).
      - The sign-off command's clock check of the top (run record
        ``release_1_2``)
+   * - S11
+     - Continuing each partition chain at the top puts a top register behind
+       the partition's ``scan_out`` pin, where release 1.2 had the port with
+       0 ns of minimum delay and about 1 mm of wire. The join crosses the
+       partition's internal tree and the top's, and the scan output's hold
+       margin at ff fell from 0.262 ns to 0.155 ns in the trial.
+     - low
+     - The segments follow the partition's output registers, whose data
+       leaves after the top registers beside the pin take the clock, and the
+       flow's hold repair, which times the scan paths, covers the two joins
+       under its margin with one buffer each. No lockup latch is needed
+       (specification, *Scan*).
+     - Flat timing of every join in ``shift`` at ss and ff, the boundary
+       report, and the scan shift check (run records
+       ``snowpack_trg_11_scan_balance`` and ``release_1_3``)

@@ -535,8 +535,12 @@ Scan
 
 Every register is scanned, in chains of one clock each. The partition has two
 chains (``scan_in[1:0]``, ``scan_out[1:0]``). The top has eleven: chains 0 to
-7 are partition ``c`` chain ``k`` as top chain ``2c + k``, chains 8 and 9 are
-the top's ``clk_sample`` registers and chain 10 its ``clk_reg`` registers. No
+7 are partition ``c`` chain ``k`` as top chain ``2c + k``, each continued at
+the top through the top's ``clk_sample`` registers nearest the partition's
+scan pins. Chains 8 and 9 hold the rest of the top's ``clk_sample``
+registers, and chain 10 its ``clk_reg`` registers. The ten ``clk_sample``
+chains are balanced to within a few registers, and none may hold more than
+1,400. No
 chain ends on a synchronizer's first stage, and every chain ends on a
 register with a reset, so every ``scan_out`` bit is known once the reset has
 acted, with ``scan_en`` low. Clock gates are

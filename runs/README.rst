@@ -356,3 +356,13 @@ level, and is committed with the record of that run.
      - 0
      - 84,939; 333,845
      - ``make signoff`` from a clean checkout of a4a9337: SIGNOFF PASS at both levels, every own check passes, ``--release`` passes; top cell area -16%, top workload power -7.8% (21.74 mW); record-word hold margin 0.111 ns; idle ratio 11.84%
+   * - ``snowpack_trg_11_scan_balance.rst``
+     - snowpack_trg
+     - GDS (trials)
+     - +0.515
+     - 0
+     - +0.121
+     - 9
+     - 0
+     - 328,425 (by class)
+     - ten ``clk_sample`` chains of 1,371 to 1,375 registers (longest 2,969 before); every scan join and boundary positive; deeper mouth blockages overflowed more
