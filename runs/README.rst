@@ -366,3 +366,13 @@ level, and is committed with the record of that run.
      - 0
      - 328,425 (by class)
      - ten ``clk_sample`` chains of 1,371 to 1,375 registers (longest 2,969 before); every scan join and boundary positive; deeper mouth blockages overflowed more
+   * - ``release_1_3.rst``
+     - both
+     - Sign-off and release
+     - +0.687; +0.515; +0.514 (flat)
+     - 0
+     - +0.094; +0.121; +0.121 (flat)
+     - 0; 9
+     - 0
+     - 84,939; 329,960
+     - ``make signoff`` from a clean checkout of d75bdc3: SIGNOFF PASS at both levels, every own check passes, ``--release`` passes; longest ``clk_sample`` chain 1,375 (2,969); top cell area -1.2%, workload power -0.4%; idle ratio 11.67%

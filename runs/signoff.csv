@@ -3,19 +3,19 @@ snowpack_trg,bench_idle_end_ns,72773.1
 snowpack_trg,bench_idle_start_ns,37506.3
 snowpack_trg,bench_read_latency_clocks,5
 snowpack_trg,bench_record_msps,640
-snowpack_trg,cell_area_um2,333845
+snowpack_trg,cell_area_um2,329960
 snowpack_trg,core_area_um2,5.19592e+06
 snowpack_trg,die_area_um2,5.29564e+06
 snowpack_trg,excepted_endpoints,3714
 snowpack_trg,exceptions,16
-snowpack_trg,hold_slack_ns,0.136448
+snowpack_trg,hold_slack_ns,0.120925
 snowpack_trg,max_delays_ns,57.5
 snowpack_trg,period_ns,12.5
-snowpack_trg,power_mw,132.466
-snowpack_trg,setup_slack_ns,0.53738
+snowpack_trg,power_mw,132.412
+snowpack_trg,setup_slack_ns,0.514781
 snowpack_trg,synth_cells,19098
 snowpack_trg,timed_endpoints,32365
-snowpack_trg,wire_length_um,2.51573e+06
+snowpack_trg,wire_length_um,2.50185e+06
 trg_channel,bench_idle_end_ns,72773.1
 trg_channel,bench_idle_start_ns,37506.3
 trg_channel,bench_read_latency_clocks,5

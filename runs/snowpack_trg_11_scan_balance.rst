@@ -182,7 +182,7 @@ hop here), and the links to the partitions' pins.
 The south-edge ports still reach the partitions' east-edge scan inputs over
 0.7 to 1.9 mm each. In place of the links back to the ports, the segments'
 last registers now reach the ports, over up to 2.0 mm (chain 7). The scan
-input with the least setup margin is ``u_channel3/scan_in[0]``, 10.979 ns
+input with the least setup margin is ``u_channel3/scan_in[0]``, 12.998 ns
 outside against the 14.0 ns budget in ``shift`` at ss (margin +1.002 ns,
 +0.821 ns in release 1.2), so these routes cost no timing that matters. The
 chains' wire is 1.6% shorter in all.
@@ -199,7 +199,7 @@ report (``flat_timing: boundary`` lines):
 
    func  ss  scan input worst outside delay 4.998 ns, budget 10.000 ns, margin 5.002 ns, at u_channel3/scan_in[0]
    func  ff  scan output earliest outside delay 0.155 ns, hold budget 0.000 ns, margin 0.155 ns, at u_channel3/scan_out[0]
-   shift ss  scan input worst outside delay 10.979 ns, budget 14.000 ns, margin 3.021 ns, at u_channel3/scan_in[0]
+   shift ss  scan input worst outside delay 12.998 ns, budget 14.000 ns, margin 1.002 ns, at u_channel3/scan_in[0]
    shift ss  scan output worst outside delay 0.736 ns, budget 14.000 ns, margin 13.264 ns, at u_channel1/scan_out[0]
    shift ff  scan input earliest outside delay 0.195 ns, hold budget 0.000 ns, margin 0.195 ns, at u_channel0/scan_in[1]
    shift ff  scan output earliest outside delay 0.155 ns, hold budget 0.000 ns, margin 0.155 ns, at u_channel3/scan_out[0]

@@ -11,29 +11,30 @@ into eight 512x32 SRAM banks, the read port and the register file.
 
 ![Routed top level](runs/snowpack_trg_routed.png)
 
-This is release 1.2, commit `a4a9337`. One `make signoff` from a clean
+This is release 1.3, commit `d75bdc3`. One `make signoff` from a clean
 checkout of that commit, with the locked limits beside it, rebuilt both
 levels to GDS, ended with SIGNOFF PASS at both levels, and passed every
-project check on the same layouts: scan shift, four-state simulation, flat
-timing across both levels, the slew at the SRAM pins, idle ratio, the top's
-cell class report, read latency, sample-to-bank latency and the floorplan
-checks. `signoff run --release` then passed at both levels (run record
-`release_1_2`). The design is signed off against its targets, and every
-partition interface keeps a positive margin against its budget. One item
-stays open in `signoff/pending`, and it is not judged by a check: global
-routing of the top ends with six tracks of overflow, which detailed routing
-clears. The top's mutant check passes only when one proof finishes within
-its time limit, which a slower machine can miss (below). The figures below
-come from the release run.
+project check on the same layouts: scan shift with its chain trace, the scan
+wire report, four-state simulation, flat timing across both levels, the slew
+at the SRAM pins, idle ratio, the top's cell class report, read latency,
+sample-to-bank latency and the floorplan checks. `signoff run --release`
+then passed at both levels (run record `release_1_3`). The design is signed
+off against its targets, and every partition interface keeps a positive
+margin against its budget. One item stays open in `signoff/pending`, and it
+is not judged by a check: global routing of the top ends with nine tracks of
+overflow, three more than in release 1.2, which detailed routing clears. The
+top's mutant check passes only when one proof finishes within its time
+limit, which a slower machine can miss (below). The figures below come from
+the release run.
 
-Release 1.2 recovers area and power at the top, with the RTL, the bench and
-the partition of release 1.1. The top's slew limit is 1.0 ns instead of
-0.5 ns, with every SRAM input held to 0.5 ns at the pin, the crossbar's
-capture registers take the clock ahead of the partitions instead of padding
-the record words for hold, and the clock tree is balanced. The top's cell
-area fell by 16% (397,883 to 333,845 um2) and its standard-cell power on the
-workload by 8% (23.57 to 21.74 mW at tt), class by class in run record
-`release_1_2`.
+Release 1.3 balances the scan chains, with the RTL, the bench and the
+partition of release 1.2. Each partition chain runs on at the top through
+about 400 of the top's `clk_sample` registers beside the partition's scan
+pins, on the same eleven ports, so the longest `clk_sample` chain holds 1,375
+registers instead of 2,969 and a pattern loads in 68.75 us instead of
+148.45 us at 20 MHz (run record `snowpack_trg_11_scan_balance`). The top's
+cell area fell by 1.2% (333,845 to 329,960 um2) and its standard-cell power on
+the workload by 0.4% (21.74 to 21.65 mW at tt).
 
 The integration notes for the chip are in `doc/integration.rst`. The tool
 layer, with its versions and which tool runs each step, is in `tools/`.
@@ -50,42 +51,48 @@ the review of release 1.0 found that nothing in the chip reads them.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Sample clock, setup at ss with 5% OCV and 0.4 ns uncertainty | 12.5 ns | partition +0.687 ns; top +0.537 ns; flat +0.537 ns | `release_1_2` |
-| Register clock, setup at ss with 0.6 ns uncertainty | 20 ns | its own worst path: top +2.990 ns; flat +2.99 ns | `release_1_2` |
-| Scan shift, setup at ss | 50 ns | partition +14.15 ns; top +9.085 ns; flat +9.085 ns | `release_1_2` |
-| Hold with 50 ps uncertainty, ss and ff | >= 0 | partition +0.094 ns at ff; top +0.136 ns at ff; flat +0.119 ns | `release_1_2` |
-| Port budgets (samples 5.0, trigger 6.25, read 5.6, registers 9.0 ns) | as stated | met in both modes at ss and ff | `release_1_2` |
-| Partition port budgets | the specification's | every interface within its budget; samples 5.588 ns against 6.0 ns, and at ff 0.065 ns against the hold budget of -0.3 ns; record word at ff 0.111 ns past its hold budget | `release_1_2` |
-| Skew at port registers | 0.3 ns partition, 0.5 and 0.6 ns top | partition 0.050 ns; top 0.318 ns (`clk_sample`), 0.015 ns (`clk_reg`) | `release_1_2` |
-| Top outline | about 1.3:1, at most 5.3 mm2 | 2619.32 x 2021.76 um, 1.30:1 (5.296 mm2) | `release_1_2` |
-| Channels between partitions | <= 40 um | 38.08 um (partitions at y 369.92, 699.04, 1,028.16 and 1,357.28 um, 291.04 um tall) | `release_1_2` |
-| Partition outline | 2:1 at 52%, 166,000 to 170,000 um2 | 582.08 x 291.04 um (169,409 um2), 53.5% utilized | `release_1_2` |
-| Layers | partition met1-met4; top met1-met4, met5 grid | as stated | `release_1_2` |
-| Static IR drop | 1% partition, 2% top | partition 0.0056%, top 0.033%, both fed at their top straps (estimate) | `release_1_2` |
-| Read latency, any bank | <= 6 clocks | 5 clocks on the final netlists | `release_1_2` |
-| Recorded rate, four channels | >= 640 MS/s | 640 MS/s (bench) | `release_1_2` |
-| Sample-to-bank latency | equal for every bank | 9 clocks for every bank, map and decimation, on the RTL and the final netlists | `release_1_2` |
-| Idle power | <= 15% of full load | 11.84% (8.38 of 70.76 mW of standard-cell power, tt) | `release_1_2` |
-| Record FIFO depth | 8 to 24 | 24 | `release_1_2` (chosen in `size_01`) |
-| Cells | about 76,000 placed | 57,295 placed (7,095 a partition, 28,915 top); synthesized 5,692 and 19,098, under the ceilings of 32,000 and 24,000 | `release_1_2` |
+| Sample clock, setup at ss with 5% OCV and 0.4 ns uncertainty | 12.5 ns | partition +0.687 ns; top +0.515 ns; flat +0.514 ns | `release_1_3` |
+| Register clock, setup at ss with 0.6 ns uncertainty | 20 ns | its own worst path: top +3.321 ns; flat +3.318 ns | `release_1_3` |
+| Scan shift, setup at ss | 50 ns | partition +14.15 ns; top +9.054 ns; flat +9.054 ns | `release_1_3` |
+| Longest `clk_sample` scan chain | at most 1,400 registers | 1,375 (ten chains of 1,371 to 1,375); 68.75 us a pattern at 20 MHz | `release_1_3` |
+| Hold with 50 ps uncertainty, ss and ff | >= 0 | partition +0.094 ns at ff; top +0.121 ns at ff; flat +0.121 ns | `release_1_3` |
+| Port budgets (samples 5.0, trigger 6.25, read 5.6, registers 9.0 ns) | as stated | met in both modes at ss and ff | `release_1_3` |
+| Partition port budgets | the specification's | every interface within its budget in both modes; samples 5.527 ns against 6.0 ns, and at ff 0.057 ns against the hold budget of -0.3 ns; least hold margin at ff 0.148 ns (event mask), scan output 0.155 ns | `release_1_3` |
+| Skew at port registers | 0.3 ns partition, 0.5 and 0.6 ns top | partition 0.050 ns; top 0.226 ns (`clk_sample`), 0.053 ns (`clk_reg`) | `release_1_3` |
+| Top outline | about 1.3:1, at most 5.3 mm2 | 2619.32 x 2021.76 um, 1.30:1 (5.296 mm2) | `release_1_3` |
+| Channels between partitions | <= 40 um | 38.08 um (partitions at y 369.92, 699.04, 1,028.16 and 1,357.28 um, 291.04 um tall) | `release_1_3` |
+| Partition outline | 2:1 at 52%, 166,000 to 170,000 um2 | 582.08 x 291.04 um (169,409 um2), 53.5% utilized | `release_1_3` |
+| Layers | partition met1-met4; top met1-met4, met5 grid | as stated | `release_1_3` |
+| Static IR drop | 1% partition, 2% top | partition 0.0056%, top 0.033%, both fed at their top straps (estimate) | `release_1_3` |
+| Read latency, any bank | <= 6 clocks | 5 clocks on the final netlists | `release_1_3` |
+| Recorded rate, four channels | >= 640 MS/s | 640 MS/s (bench) | `release_1_3` |
+| Sample-to-bank latency | equal for every bank | 9 clocks for every bank, map and decimation, on the RTL and the final netlists | `release_1_3` |
+| Idle power | <= 15% of full load | 11.67% (8.26 of 70.75 mW of standard-cell power, tt) | `release_1_3` |
+| Record FIFO depth | 8 to 24 | 24 | `release_1_3` (chosen in `size_01`) |
+| Cells | about 76,000 placed | 56,552 placed (7,095 a partition, 28,172 top); synthesized 5,692 and 19,098, under the ceilings of 32,000 and 24,000 | `release_1_3` |
 
 Figures on SRAM paths rest on the SRAM's typical-only timing view, derated by
 10%, and are estimates. The idle ratio leaves out glitch power. The top holds
 every net to a transition of 1.0 ns and every SRAM input to 0.5 ns at ss;
-the slowest SRAM input measured 0.365 ns (`make sram-pin-slew`).
+the slowest SRAM input measured 0.387 ns (`make sram-pin-slew`).
 
 ## What is open
 
 The one open row of `signoff/pending`:
 
-- Global routing of the top ends with six tracks of overflow on six gcell
-  edges: five in the read channel between bank rows 1 and 2, just past the
-  120 um blockage at its west mouth, where the far banks' write registers
-  gather at the 1.0 ns slew limit, and one where that channel meets the
-  west bank column, as in release 1.1 (one track). Every edge has free
-  tracks under the router's reserve, and detailed routing is clean at both
-  levels; the partition's global route ends with none (run records
-  `snowpack_trg_09_slew_limit` and `release_1_2`).
+- Global routing of the top ends with nine tracks of overflow on eight
+  gcell edges: seven in the read channel between bank rows 1 and 2, just
+  past the 120 um blockage at its west mouth, where the far banks' write
+  registers gather at the 1.0 ns slew limit, and one where that channel
+  meets the west bank column. Release 1.2 had six at the same places, and
+  this release aimed at no more. The balanced chains changed only the cells
+  that the steps after global placement place and size, and left the scan
+  wire in the channel as it was; deeper mouth blockages gave 11 and 20
+  tracks, and a half-density band beyond the blockage stopped detailed
+  placement. Every edge has free tracks under the router's reserve, and
+  detailed routing is clean at both levels. The partition's global route
+  ends with none (run records `snowpack_trg_11_scan_balance` and
+  `release_1_3`).
 
 Also note the following:
 
@@ -101,13 +108,15 @@ Also note the following:
 - Every partition input carries two diodes at its pin, which its abstract
   declares, and the top puts no diode of its own on a net to a partition
   pin (run records `snowpack_trg_08_partition_pins` and `release_1_1`).
-- Of the top's recovery, these are short of what was aimed at (run record
-  `release_1_2`): the buffers from slew repair fell by 47%, not half, with
-  the SRAM write data, the sample ports and the scan enable tree keeping
-  theirs for the reasons given there; 196 hold cells remain at the
-  crossbar's capture registers (636 before), which the port skew limit
-  leaves to padding; and the clock tree, with
-  half its cells, takes the same workload power and 0.38 mW more in idle.
+- Of release 1.2's recovery of the top, the buffers from slew repair fell
+  by 47%, not half, with the SRAM write data, the sample ports and the scan
+  enable tree keeping theirs for the reasons given in run record
+  `release_1_2`.
+- With the balanced chains the `clk_sample` clock tree came out with 1,082
+  cells instead of 833 for the same sinks and skew bound, 0.13 mW more on
+  the workload and 0.12 mW less in idle (run record `release_1_3`).
+- The chains are shifted end to end, but no test patterns were generated
+  and no fault coverage was measured.
 
 ## Layout of the repository
 
@@ -161,7 +170,8 @@ To rebuild every level and sign it off:
 This takes the partition to GDS and writes its abstract views (one session a
 corner), then does the same for the top. It then runs the sign-off command
 whole on the partition and then on the top (`-j 8`, one run at a time), the
-scan shift and four-state simulations, the floorplan check of both levels,
+scan shift simulation with its chain trace, the scan wire report, the
+four-state simulation, the floorplan check of both levels,
 the flat timing check, the slew check of the SRAM pins, the idle power ratio,
 the top's cell class report, and the read latency and sample-to-bank latency
 checks. Every step runs even when an earlier one fails. Each step's log goes to
@@ -169,8 +179,8 @@ checks. Every step runs even when an earlier one fails. Each step's log goes to
 failed and exits non-zero if any failed. A sign-off run counts as passed only
 on `SIGNOFF PASS`, so `SIGNOFF OPEN` counts as failed. The sign-off
 configurations read `build/`, so the sign-off runs refuse any other `BUILD`.
-A whole run took 62 minutes from a clean checkout (run record
-`release_1_2`) and is not part of CI.
+A whole run took 53 minutes from a clean checkout (run record
+`release_1_3`) and is not part of CI.
 
 To collect the hand-off views after a sign-off:
 
@@ -189,6 +199,7 @@ with their sizes:
 | Constraints | `LEVEL_func.sdc`, `LEVEL_shift.sdc` | each mode's constraints read on the final layout and written out whole |
 | Port budgets | `LEVEL_budgets.txt` | generated by `flow/common/port_budgets.py` from the two SDC files |
 | Pin order | `LEVEL_pins.txt` | generated by `flow/common/pin_order.py` from the final DEF |
+| Scan chains | `LEVEL_scan_chains.csv` | written by the scan stitch: each chain's partition chain, own registers, length, first and last register |
 | Lane order | `snowpack_trg_lanes.txt` | the check that each partition's sample pins face the top's `smpN` pins in lane order |
 | Measured figures | `snowpack_trg_idle_ratio.log`, `_idle_power.log`, `_workload_power.log`, `_read_latency.log`, `_workload.log`, `_sample_to_bank.log` | the sign-off run's checks of the final netlists |
 
