@@ -31,8 +31,10 @@ Commands
    signoff run signoff/snowpack_trg.toml --release -j 8 --out build/release_snowpack_trg
    make picture LEVEL=snowpack_trg
 
-``make signoff`` took 53 minutes (62 in release 1.2), with the scan shift
-step at 552 s instead of 1,363 s.
+The runs used the machine's shell environment, not an empty one as in
+release 1.2; the landing checks ran with an empty ``HOME`` on a clean clone
+of the record's commit. ``make signoff`` took 53 minutes (62 in release
+1.2), with the scan shift step at 552 s instead of 1,363 s.
 
 Steps of ``make signoff``
 -------------------------

@@ -176,7 +176,8 @@ foreach net [$block getNets] {
 }
 
 # Trace the scan chains from each scan input, through buffers, to its output
-# Each step gives the next flop's scan data pin, or else the output ports reached.
+# Each step gives the next flop's scan data pin, a hardened block's scan
+# input, or else the output ports reached.
 proc scan_next {net} {
     set seen {}
     set ports {}
@@ -196,8 +197,12 @@ proc scan_next {net} {
             if {[[$iterm getMTerm] getName] eq "SCD"} {
                 return [list flop $inst]
             }
+            if {[regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit] &&
+                [$inst findITerm "scan_out\[$bit\]"] ne "NULL"} {
+                return [list block $inst $bit]
+            }
             set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
-            if {$cell ne "" && [get_property $cell is_buffer]} {
+            if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend nets [$output getNet]
@@ -213,23 +218,39 @@ if {[info exists ::env(SCAN_CHAINS)]} {
     set scan_out [expr {[info exists ::env(SCAN_OUT)] ? $::env(SCAN_OUT) : "scan_out"}]
     set chained {}
     set index [expr {[info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0}]
+    # Chains below the first of SCAN_CHAINS pass through hardened blocks
+    set indices {}
+    for {set chain 0} {$chain < $index} {incr chain} {
+        lappend indices $chain
+    }
     foreach entry $::env(SCAN_CHAINS) {
         for {set count [lindex [split $entry :] 1]} {$count > 0} {incr count -1} {
-            set length 0
-            set hop [scan_next [[$block findBTerm "$scan_in\[$index\]"] getNet]]
-            while {[lindex $hop 0] eq "flop" && ![dict exists $chained [lindex $hop 1]]} {
-                set flop [lindex $hop 1]
-                dict set chained $flop $index
-                incr length
-                set hop [scan_next [[$flop findITerm Q] getNet]]
+            lappend indices [llength $indices]
+        }
+    }
+    foreach index $indices {
+        set length 0
+        set through ""
+        set hop [scan_next [[$block findBTerm "$scan_in\[$index\]"] getNet]]
+        while {[lindex $hop 0] in {flop block}} {
+            if {[lindex $hop 0] eq "block"} {
+                lassign $hop - inst bit
+                if {$through ne ""} break
+                set through "[$inst getName] chain $bit, "
+                set hop [scan_next [[$inst findITerm "$scan_out\[$bit\]"] getNet]]
+                continue
             }
-            if {[lindex $hop 0] ne "ports" || "$scan_out\[$index\]" ni [lindex $hop 1]} {
-                puts "checks: FAULT scan chain $index breaks after $length flops"
-                incr faults
-            } else {
-                puts "checks: scan chain $index has $length flops"
-            }
-            incr index
+            set flop [lindex $hop 1]
+            if {[dict exists $chained $flop]} break
+            dict set chained $flop $index
+            incr length
+            set hop [scan_next [[$flop findITerm Q] getNet]]
+        }
+        if {[lindex $hop 0] ne "ports" || "$scan_out\[$index\]" ni [lindex $hop 1]} {
+            puts "checks: FAULT scan chain $index breaks after ${through}$length flops"
+            incr faults
+        } else {
+            puts "checks: scan chain $index has ${through}$length flops"
         }
     }
     set loose 0
