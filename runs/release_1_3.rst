@@ -409,3 +409,9 @@ Not met and not run
   in ``signoff/pending``. Detailed routing is clean.
 * No scan test patterns were generated and no fault coverage was measured.
   The chains were shifted, not used to test faults.
+* The landing checks failed on the release commit itself: the check of the
+  top's placed layout traced only chains 8 to 10 and counted the 3,196
+  registers that now follow the partitions' chains as on no chain. Commit
+  ``76c9c1e`` makes that trace follow a chain through a partition and on
+  through the top's registers. It changes no layout and no step of ``make
+  signoff``, so this record's figures stand for it too.

@@ -11,7 +11,9 @@ into eight 512x32 SRAM banks, the read port and the register file.
 
 ![Routed top level](runs/snowpack_trg_routed.png)
 
-This is release 1.3, commit `d75bdc3`. One `make signoff` from a clean
+This is release 1.3, commit `d75bdc3`, with the landing check of the placed
+top corrected in commit `76c9c1e` (run record `release_1_3`). One `make
+signoff` from a clean
 checkout of that commit, with the locked limits beside it, rebuilt both
 levels to GDS, ended with SIGNOFF PASS at both levels, and passed every
 project check on the same layouts: scan shift with its chain trace, the scan
@@ -149,7 +151,7 @@ top's placement, and the early constraint check of both levels. The
 function checks of each level and the flows run side by side, with the
 thread counts pinned (eight for the top's sign-off checks, five for the
 partition's, four for the flows) so that a run repeats. On a clean
-checkout with an empty `HOME` it took 543 s on commit `d154071`, and the
+checkout with an empty `HOME` it took 579 s on commit `76c9c1e`, and the
 commits after it change only documents (earlier figures in run record
 `ci_01_landing_time`).
 
