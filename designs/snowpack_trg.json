@@ -18,6 +18,7 @@
     "rtl/channel/reset_retime.v",
     "rtl/channel/sample_delay.v",
     "rtl/channel/trg_channel.v",
+    "rtl/top/metal_revision.v",
     "rtl/top/read_port.v",
     "rtl/top/record_entry.v",
     "rtl/top/record_fifo.v",

@@ -35,6 +35,7 @@
   "bench": {
     "top": "snowpack_trg_tb",
     "files": [
+      "rtl/top/metal_revision.v",
       "rtl/top/read_port.v",
       "rtl/top/record_entry.v",
       "rtl/top/record_fifo.v",

@@ -70,6 +70,7 @@ module register_file (
     wire         settings_clock;
     wire         record_load;
     wire         record_clock;
+    wire [3:0]   metal_revision_value;
 
     integer channel;
 
@@ -235,13 +236,18 @@ module register_file (
         end
     end
 
+    // Metal revision cells
+    metal_revision u_metal_revision (
+        .revision (metal_revision_value)
+    );
+
     // Read data
     assign status_value = {25'd0, ack_sync, ~sample_alive_sync, record_valid, error, refused, armed_sync, arm_requested};
 
     always @(*) begin
         read_value = 32'd0;
         case (reg_addr)
-            ADDRESS_ID: read_value = IDENTITY;
+            ADDRESS_ID: read_value = {IDENTITY[31:4], metal_revision_value};
             ADDRESS_STATUS: read_value = status_value;
             ADDRESS_TRIGGER: read_value = {24'd0, trigger_setting[6:3], 1'b0, trigger_setting[2:0]};
             ADDRESS_B_PARAM: read_value = {16'd0, b_param_setting};
