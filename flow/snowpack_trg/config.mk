@@ -60,7 +60,7 @@ export SYNTH_LIB = $(SLOW_LIB_FILES)
 # Synthesis
 export SYNTH_DONT_USE = sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* \
                         sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
-export SYNTH_KEEP_CELLS = sky130_fd_sc_hd__sdlclkp*
+export SYNTH_KEEP_CELLS = sky130_fd_sc_hd__sdlclkp* sky130_fd_sc_hd__conb_1
 
 # Floorplan
 # The die is sized from the bank array and the partition stack. Its height is
@@ -105,6 +105,16 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_COMMON)/tie_padding.tcl
 export TIE_PADDING_CELLS = sky130_fd_sc_hd__conb_1
+
+# Spare cells
+# As in the partition, with the specification's 200 um. No spare stands in
+# the channels between partitions, nor in the read channel's west stretch,
+# where global routing overflows (SPARE_KEEPOUT, x1 y1 x2 y2 in um).
+export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/spare_cells.tcl
+export SPARE_RADIUS = 160
+export SPARE_SHARE = 1.5
+export SPARE_CHANNEL_MASTERS = trg_channel
+export SPARE_KEEPOUT = 1040 966.8 1320 1053.96
 
 # Clock tree
 # Port budgets follow the tree, so the constraints are read again once it is

@@ -153,5 +153,21 @@ foreach inst $planned {
     $inst setPlacementStatus FIRM
 }
 
+# Keep the metal revision cells
+# Tie fanout repair, which follows this script, would replace each by new tie
+# cells of other names. A metal-only change of the revision needs each bit's
+# own cell, under its own name.
+set revision_cells 0
+foreach inst [$block getInsts] {
+    if {[string match *u_metal_revision.bits*.u_tie [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr revision_cells
+    }
+}
+if {$revision_cells != 4} {
+    error "floorplan: found $revision_cells metal revision cells, expected 4"
+}
+puts "floorplan: kept $revision_cells metal revision cells"
+
 # Place the pins against the placed partitions
 source [file join [file dirname [info script]] pins.tcl]

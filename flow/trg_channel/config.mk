@@ -64,6 +64,15 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_COMMON)/tie_padding.tcl
 export TIE_PADDING_CELLS = sky130_fd_sc_hd__conb_1
 
+# Spare cells
+# Clusters of spare gates and a spare scan flop are made after detailed
+# placement, with every logic cell within SPARE_RADIUS um of one, legalized
+# and fixed there. The radius and share leave room below the specification's 100 um
+# and 1%, since later steps add cells.
+export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/spare_cells.tcl
+export SPARE_RADIUS = 80
+export SPARE_SHARE = 1.5
+
 # Clock tree
 # Port budgets follow the tree, so the constraints are read again once it is
 # built, and timing is repaired there.

@@ -1,0 +1,334 @@
+# Spare cells
+
+# Settings
+# SPARE_RADIUS is the planning radius, below the spread target, because the
+# cells that later steps add and legalization both move the measure.
+set spare_radius $::env(SPARE_RADIUS)
+set spare_share $::env(SPARE_SHARE)
+set spare_keepouts [expr {[info exists ::env(SPARE_KEEPOUT)] ? $::env(SPARE_KEEPOUT) : {}}]
+set spare_channel_masters [expr {[info exists ::env(SPARE_CHANNEL_MASTERS)] ? $::env(SPARE_CHANNEL_MASTERS) : {}}]
+set spare_margin 10.0
+set library sky130_fd_sc_hd__
+set cluster_kinds {
+    tie conb_1
+    inv inv_2
+    buf buf_8
+    nand2_0 nand2_2
+    nand2_1 nand2_2
+    nor2_0 nor2_2
+    nor2_1 nor2_2
+    a21oi a21oi_2
+    o21ai o21ai_2
+    mux2 mux2_2
+    flop sdfrtp_1
+}
+set extra_kinds {nand2 nand2_2 nor2 nor2_2 inv inv_2 a21oi a21oi_2 o21ai o21ai_2}
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        error "spares: the block already holds [$inst getName]"
+    }
+}
+
+# Collect the level's own logic cells
+set cell_x {}
+set cell_y {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    lappend cell_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    lappend cell_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+set cell_count [llength $cell_x]
+if {$cell_count == 0} {
+    error "spares: no placed logic cells"
+}
+puts [format "spares: %d logic cells, planning radius %.1f um" $cell_count $spare_radius]
+
+# Collect the areas where no spare may stand
+# These are blockages, macros with their halo, the configured keep-outs, and
+# the channels between macros of the named masters.
+set forbidden {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend forbidden [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / $dbu}}]
+}
+set channel_macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set box [$inst getBBox]
+    lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / $dbu}}] x1 y1 x2 y2
+    lappend forbidden [list [expr {$x1 - $spare_margin}] [expr {$y1 - $spare_margin}] \
+        [expr {$x2 + $spare_margin}] [expr {$y2 + $spare_margin}]]
+    if {[$master getName] in $spare_channel_masters} {
+        lappend channel_macros [list $x1 $y1 $x2 $y2]
+    }
+}
+foreach first $channel_macros {
+    foreach second $channel_macros {
+        lassign $first ax1 ay1 ax2 ay2
+        lassign $second bx1 by1 bx2 by2
+        if {$by1 < $ay2 || $bx2 <= $ax1 || $bx1 >= $ax2} continue
+        lappend forbidden [list [expr {max($ax1, $bx1)}] $ay2 [expr {min($ax2, $bx2)}] $by1]
+    }
+}
+foreach {x1 y1 x2 y2} $spare_keepouts {
+    lappend forbidden [list [expr {$x1 - $spare_margin}] [expr {$y1 - $spare_margin}] \
+        [expr {$x2 + $spare_margin}] [expr {$y2 + $spare_margin}]]
+}
+puts "spares: [llength $forbidden] areas barred to spares"
+
+proc spare_allowed {x y forbidden} {
+    foreach box $forbidden {
+        lassign $box x1 y1 x2 y2
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Choose cluster centres by greedy cover
+# Each round takes the logic cell farthest from every centre chosen so far and
+# puts a centre at the mean of the uncovered cells within the radius of it.
+set distance [lrepeat $cell_count 1e12]
+set core [$block getCoreArea]
+lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {$value / $dbu}}] \
+    core_x1 core_y1 core_x2 core_y2
+set origin_x $core_x1
+set origin_y $core_y1
+set far 0
+set best 1e12
+for {set index 0} {$index < $cell_count} {incr index} {
+    set value [expr {hypot([lindex $cell_x $index] - $origin_x, [lindex $cell_y $index] - $origin_y)}]
+    if {$value < $best} {
+        set best $value
+        set far $index
+    }
+}
+set centres {}
+set uncoverable 0
+while 1 {
+    set fx [lindex $cell_x $far]
+    set fy [lindex $cell_y $far]
+
+    # Take the allowed point near the far cell that reaches most uncovered cells
+    set nearby {}
+    for {set index 0} {$index < $cell_count} {incr index} {
+        if {[lindex $distance $index] <= $spare_radius} continue
+        set x [lindex $cell_x $index]
+        set y [lindex $cell_y $index]
+        if {abs($x - $fx) <= 2 * $spare_radius && abs($y - $fy) <= 2 * $spare_radius} {
+            lappend nearby $x $y
+        }
+    }
+    set cx $fx
+    set cy $fy
+    set best_count -1
+    foreach share {0.0 0.3 0.6 0.85} {
+        for {set turn 0} {$turn < 16} {incr turn} {
+            set angle [expr {$turn * 3.14159265 / 8}]
+            set x [expr {$fx + $share * $spare_radius * cos($angle)}]
+            set y [expr {$fy + $share * $spare_radius * sin($angle)}]
+            if {$x < $core_x1 || $x > $core_x2 || $y < $core_y1 || $y > $core_y2} continue
+            if {![spare_allowed $x $y $forbidden]} continue
+            set count 0
+            foreach {nx ny} $nearby {
+                if {hypot($nx - $x, $ny - $y) <= $spare_radius} {
+                    incr count
+                }
+            }
+            if {$count > $best_count} {
+                set best_count $count
+                set cx $x
+                set cy $y
+            }
+            if {$share == 0.0} break
+        }
+    }
+
+    # Fall back to the nearest allowed point
+    # The search runs outward from the mean, then from the far cell itself.
+    if {![spare_allowed $cx $cy $forbidden]} {
+        set found 0
+        foreach {sx sy} [list $cx $cy $fx $fy] {
+            for {set step 5.0} {$step <= $spare_radius && !$found} {set step [expr {$step + 5.0}]} {
+                for {set turn 0} {$turn < 32} {incr turn} {
+                    set angle [expr {$turn * 3.14159265 / 16}]
+                    set x [expr {$sx + $step * cos($angle)}]
+                    set y [expr {$sy + $step * sin($angle)}]
+                    if {$x < $core_x1 || $x > $core_x2 || $y < $core_y1 || $y > $core_y2} continue
+                    if {[spare_allowed $x $y $forbidden] && hypot($x - $fx, $y - $fy) <= $spare_radius} {
+                        set cx $x
+                        set cy $y
+                        set found 1
+                        break
+                    }
+                }
+            }
+            if {$found} break
+        }
+    }
+    lappend centres [list $cx $cy]
+
+    # Update the distances and find the next farthest cell
+    if {hypot($cx - $fx, $cy - $fy) > $spare_radius} {
+        puts [format "spares: warning, no allowed centre within the radius of %.1f %.1f" $fx $fy]
+        lset distance $far -1.0
+        incr uncoverable
+    }
+    set far -1
+    set worst -1.0
+    for {set index 0} {$index < $cell_count} {incr index} {
+        set value [lindex $distance $index]
+        if {$value < 0} continue
+        set value [expr {min($value, hypot([lindex $cell_x $index] - $cx, [lindex $cell_y $index] - $cy))}]
+        lset distance $index $value
+        if {$value > $worst} {
+            set worst $value
+            set far $index
+        }
+    }
+    if {$worst <= $spare_radius} break
+}
+puts [format "spares: %d clusters, farthest logic cell %.1f um from one, %d cells out of reach" \
+    [llength $centres] $worst $uncoverable]
+
+# Drop centres that no cell needs
+# Greedy cover places more centres than it needs in long, narrow channels. A
+# centre goes, latest first, when every cell in its reach has another.
+set reach [lrepeat $cell_count 0]
+set members [lrepeat [llength $centres] {}]
+for {set index 0} {$index < $cell_count} {incr index} {
+    set x [lindex $cell_x $index]
+    set y [lindex $cell_y $index]
+    set centre 0
+    foreach point $centres {
+        lassign $point px py
+        if {hypot($x - $px, $y - $py) <= $spare_radius} {
+            lset reach $index [expr {[lindex $reach $index] + 1}]
+            lset members $centre [concat [lindex $members $centre] $index]
+        }
+        incr centre
+    }
+}
+set kept {}
+for {set centre [expr {[llength $centres] - 1}]} {$centre >= 0} {incr centre -1} {
+    set needed 0
+    foreach index [lindex $members $centre] {
+        if {[lindex $reach $index] <= 1} {
+            set needed 1
+            break
+        }
+    }
+    if {$needed} {
+        set kept [linsert $kept 0 [lindex $centres $centre]]
+    } else {
+        foreach index [lindex $members $centre] {
+            lset reach $index [expr {[lindex $reach $index] - 1}]
+        }
+    }
+}
+puts "spares: [llength $kept] of [llength $centres] clusters needed"
+set centres $kept
+
+# Size the clusters
+# The share counts the logic cells of this step, and later steps add more.
+set cluster_cells [expr {[llength $cluster_kinds] / 2}]
+set wanted [expr {int(ceil($cell_count * $spare_share / 100.0))}]
+set extra [expr {max(0, int(ceil(double($wanted) / [llength $centres])) - $cluster_cells)}]
+puts "spares: $cluster_cells cells a cluster and $extra more, for at least $wanted in all"
+
+# Create, tie and place each cluster
+# Cells are laid out in two rows about the centre, and detailed placement
+# legalizes them below. Every input goes to the cluster's tie-low net, and every
+# output stays open. All but the flop are kept from repair; a flop that is
+# kept stops the clock tree builder, and nothing repairs a flop whose clock is
+# tied.
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / $dbu}]
+set made 0
+set cluster 0
+foreach centre $centres {
+    lassign $centre cx cy
+    set prefix [format "spare_c%02d" $cluster]
+    puts [format "spares: cluster %s at %.1f %.1f" $prefix $cx $cy]
+    set kinds $cluster_kinds
+    for {set index 0} {$index < $extra} {incr index} {
+        set pair [expr {$index % ([llength $extra_kinds] / 2)}]
+        lappend kinds "[lindex $extra_kinds [expr {2 * $pair}]]_[expr {$index / ([llength $extra_kinds] / 2) + 2}]" \
+            [lindex $extra_kinds [expr {2 * $pair + 1}]]
+    }
+    set net [odb::dbNet_create $block ${prefix}_low]
+    $net setSigType SIGNAL
+
+    set width 0.0
+    set members {}
+    foreach {kind cell} $kinds {
+        set master [$db findMaster $library$cell]
+        if {$master eq "NULL"} {
+            error "spares: no master $library$cell"
+        }
+        set inst [odb::dbInst_create $block $master ${prefix}_$kind]
+        lappend members $inst
+        set width [expr {$width + [$master getWidth] / $dbu}]
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ne "SIGNAL"} continue
+            set iterm [$inst findITerm [$mterm getName]]
+            if {$kind eq "tie"} {
+                if {[$mterm getName] eq "LO"} {
+                    $iterm connect $net
+                }
+            } elseif {[$mterm getIoType] eq "INPUT"} {
+                $iterm connect $net
+            }
+        }
+    }
+
+    $net setDoNotTouch 1
+
+    set row_width [expr {$width / 2.0 + 4.0}]
+    set x [expr {$cx - $row_width / 2.0}]
+    set y [expr {$cy - $row_height}]
+    foreach inst $members {
+        set cell_width [expr {[[$inst getMaster] getWidth] / $dbu}]
+        if {$x + $cell_width > $cx + $row_width / 2.0} {
+            set x [expr {$cx - $row_width / 2.0}]
+            set y [expr {$y + $row_height}]
+        }
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $inst setPlacementStatus PLACED
+        if {![string match *_flop [$inst getName]]} {
+            $inst setDoNotTouch 1
+        }
+        set x [expr {$x + $cell_width + 0.46}]
+        incr made
+    }
+    incr cluster
+}
+global_connect
+puts "spares: made $made cells in $cluster clusters"
+
+# Legalize the spares and fix them in place
+# Later legalization then places other cells around them. The table records
+# each spare's master and place as made.
+detailed_placement
+check_placement -verbose
+set table [open $::env(RESULTS_DIR)/3_spares.csv w]
+puts $table "cluster,name,master,x_um,y_um,orient"
+set count 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^spare_(c[0-9]+)_} $name -> cluster]} continue
+    $inst setPlacementStatus FIRM
+    lassign [$inst getLocation] x y
+    puts $table [format "%s,%s,%s,%.3f,%.3f,%s" $cluster $name [[$inst getMaster] getName] \
+        [expr {$x / $dbu}] [expr {$y / $dbu}] [$inst getOrient]]
+    incr count
+}
+close $table
+puts "spares: fixed and recorded $count spare cells in 3_spares.csv"
