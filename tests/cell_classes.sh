@@ -93,7 +93,7 @@ for run in workload idle; do
         timeout "$session_limit_s" $session flow/check/cell_classes.tcl > "$log" 2>&1
     code=$?
     echo "cell_classes: $run: session exit $code in $((SECONDS - session_start)) s, log $log"
-    grep -E "^cell_classes: $run: (activity|[0-9]+ instances|standard cells|FAIL)" "$log"
+    grep -E "^cell_classes: $run: (activity|[0-9]+ instances|[0-9]+ spare cells|standard cells|FAIL)" "$log"
     [ $code -ne 124 ] || fail "$run: the session ran over $session_limit_s s"
     grep -q "^cell_classes: $run: done" "$log" && [ $code -eq 0 ] || fail "$run: the session did not finish (exit $code), see $log"
     for part in $parts; do

@@ -35,8 +35,9 @@ fail() {
 }
 
 # Count the registers of one netlist
+# Spare flops are on no chain until an ECO uses one, so they are left out.
 count_registers() {
-    grep -cE '^\s*sky130_fd_sc_hd__s?e?df[a-z0-9]*_[0-9]+\s' "$1"
+    grep -E '^\s*sky130_fd_sc_hd__s?e?df[a-z0-9]*_[0-9]+\s' "$1" | grep -cvE '^\s*\S+\s+\\?spare_c[0-9]+_'
 }
 
 # Write the chain and length columns of a chain table

@@ -17,6 +17,8 @@ REGISTER = re.compile(r"^sky130_fd_sc_hd__(s|e|se)?df\w*_\d+$")
 PASSIVE = re.compile(r"^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|inv|clkinv|clkinvlp|dlygate\w*|dlymetal\w*|dlyb\w*|clkdlybuf\w*)_\d+$")
 CLOCK_GATE = re.compile(r"^sky130_fd_sc_hd__(s?dlclkp|dlclkp)\w*_\d+$")
 CELL_OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "COUT", "SUM", "HI", "LO"}
+SPARE = re.compile(r"^spare_c\d+_")
+SPARE_REASON = "spare, on no chain until an ECO uses it"
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|[^\s\w]")
 
@@ -204,6 +206,7 @@ class Level:
                     else:
                         self.loads[net].append((name, pin_bit))
         self.registers = sorted(name for name, cell in self.cells.items() if REGISTER.match(cell))
+        self.spares = [name for name in self.registers if SPARE.match(plain(name))]
         self.partitions = sorted(name for name, cell in self.cells.items() if cell == PARTITION and cell != module["name"])
         self.register_set = set(self.registers)
         self.partition_set = set(self.partitions)
@@ -367,9 +370,12 @@ def trace_level(name, modules, partition_chains, partition_registers, faults):
             "blocks": len(blocks),
             "clocks": clocks,
         }
-    every = [plain(register) for register in level.registers]
+    spares = set(level.spares)
+    every = {"registers": [plain(register) for register in level.registers if register not in spares],
+             "spares": [plain(register) for register in level.spares]}
     for inst in level.partitions:
-        every.extend(f"{plain(inst)}/{register}" for register in partition_registers)
+        for part in ("registers", "spares"):
+            every[part].extend(f"{plain(inst)}/{register}" for register in partition_registers[part])
     return level, chains, every
 
 
@@ -437,12 +443,22 @@ def compare(name, chains, table, every, faults):
             if measured[field] != want:
                 faults.append(f"{name}: chain {chain} {field} is {measured[field]!r}, table gives {want!r}")
     count = Counter(register for found in chains.values() if found for register in found["registers"])
-    off = [register for register in every if count[register] != 1]
-    known = set(every)
-    stray = [register for register in count if register not in known]
-    print(f"scan_trace: {name}: {sum(count.values())} registers on {len(chains)} chains, {len(every)} in the design", flush=True)
+    off = [register for register in every["registers"] if count[register] != 1]
+    known = set(every["registers"])
+    spares = set(every["spares"])
+    chained_spares = [register for register in count if register in spares]
+    stray = [register for register in count if register not in known and register not in spares]
+    print(f"scan_trace: {name}: {sum(count.values())} registers on {len(chains)} chains, {len(every['registers'])} in the design "
+          f"besides {len(spares)} spare flops", flush=True)
+
+    # List the spare flops, which the chains leave out
+    for register in every["spares"]:
+        if register not in count:
+            print(f"scan_trace: {name}: {register}: {SPARE_REASON}", flush=True)
     if off:
         faults.append(f"{name}: {len(off)} registers not on exactly one chain {off[:3]}")
+    if chained_spares:
+        faults.append(f"{name}: {len(chained_spares)} spare flops on a chain {chained_spares[:3]}")
     if stray:
         faults.append(f"{name}: {len(stray)} chain registers that are not in the design {stray[:3]}")
 

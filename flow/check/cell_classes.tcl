@@ -137,6 +137,7 @@ puts "cell_classes: $run: synthesized netlist has $synthesized_count instances"
 
 # Sort each instance by its master and its origin
 # Names are compared without escapes, which the database keeps and Verilog drops.
+# Spare cells go by their name alone, whatever their master.
 set synthesized_kept 0
 foreach inst $insts {
     set id [$inst getId]
@@ -147,7 +148,9 @@ foreach inst $insts {
     set master_of($id) $kind
     set kept [info exists synthesized($name)]
     incr synthesized_kept $kept
-    if {$kind in {partition sram macro diode tie fill tap}} {
+    if {[regexp {^spare_c[0-9]+_} $name]} {
+        set base($id) spare
+    } elseif {$kind in {partition sram macro diode tie fill tap}} {
         set base($id) $kind
     } elseif {$kept} {
         set base($id) [expr {$kind in {gate flop} ? $kind : "logic"}]
@@ -671,6 +674,7 @@ foreach id [array names base] {
             set key [list repair {*}[repair_class $root $loads]]
             set basis($id) "root $root loads [lrange [lsort -stride 2 -index 1 -integer -decreasing $loads] 0 5]"
         }
+        spare { set key [list spare "spare cells (spare_*)" "name spare_cNN_*"] }
         diode { set key [list physical "antenna diodes (diode_*)" "master diode_*"] }
         tie { set key [list physical "tie cells (conb_1)" "master conb_*"] }
         fill { set key [list physical "fill and decap (fill*, decap*)" "master fill_*, decap_*"] }
@@ -683,6 +687,8 @@ foreach id [array names base] {
     set class_of($id) $key
 }
 puts "cell_classes: $run: classified in [expr {[clock milliseconds] - $rules_start}] ms"
+set spare_count [llength [lsearch -all -exact [lmap id [array names base] {set base($id)}] spare]]
+puts "cell_classes: $run: $spare_count spare cells (spare_cNN_*) in a class of their own"
 if {[info exists hold_renamed]} {
     puts "cell_classes: $run: $hold_renamed delay cells under a repair name count as hold cells"
 }
@@ -732,7 +738,7 @@ foreach id [array names class_of] {
 }
 
 # Write the class table
-set group_order {macro synthesized "layout logic" repair hold "clock tree" physical unclassified}
+set group_order {macro synthesized "layout logic" repair hold "clock tree" spare physical unclassified}
 set rows {}
 foreach key [array names class_count] {
     lappend rows [list [lsearch $group_order [lindex $key 0]] [lindex $key 2] [lindex $key 1] $key]

@@ -126,3 +126,48 @@ scan-wires:
 	done; \
 	test -z "$$failed" || { echo "scan-wires: FAIL in$$failed"; exit 1; }; \
 	echo "scan-wires: PASS, every chain traced"
+
+# Spare cells of both levels' final layouts, and the check's own faults
+# The top keeps its spares out of SPARE_KEEPOUT (x1 y1 x2 y2 in um), the read
+# channel's west stretch, where global routing overflows. Each fault is
+# planted in the partition's layout and must fail a check that the layout as
+# read passes. Such a run exits 1, while exit 2 means the check could not run.
+SPARE_CHECK_DIR ?= $(BUILD)/spare_check
+SPARE_CHECK_SHARE ?= 1.0
+SPARE_CHECK_RADIUS_trg_channel ?= 100
+SPARE_CHECK_RADIUS_snowpack_trg ?= 200
+SPARE_KEEPOUT ?= 1040 966.8 1320 1053.96
+SPARE_FAULTS ?= remove_cluster resize
+spare_inputs = $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1)_spares.csv --radius $(SPARE_CHECK_RADIUS_$(1)) --share $(SPARE_CHECK_SHARE)
+
+.PHONY: spare-check
+spare-check:
+	@mkdir -p $(SPARE_CHECK_DIR)
+	@failed=""; \
+	for level in trg_channel snowpack_trg; do \
+	  log=$(SPARE_CHECK_DIR)/$$level.log; \
+	  echo "spare-check: $$level, log $$log"; \
+	  if [ $$level = snowpack_trg ]; then \
+	    python3 flow/check/spare_check.py snowpack_trg $(call spare_inputs,snowpack_trg) \
+	      --keepout $(SPARE_KEEPOUT) --lef $(BUILD)/trg_channel/abstract/trg_channel.lef > $$log 2>&1; \
+	  else \
+	    python3 flow/check/spare_check.py trg_channel $(call spare_inputs,trg_channel) > $$log 2>&1; \
+	  fi; \
+	  status=$$?; \
+	  grep -E '^spare_check: (PASS|FAIL|[a-z_]+: (PASS|FAIL)|[a-z_]+: [0-9]+ logic cells)' $$log; \
+	  [ $$status -eq 0 ] || failed="$$failed $$level"; \
+	done; \
+	for fault in $(SPARE_FAULTS); do \
+	  log=$(SPARE_CHECK_DIR)/trg_channel_$$fault.log; \
+	  echo "spare-check: trg_channel with the fault $$fault, log $$log"; \
+	  python3 flow/check/spare_check.py trg_channel $(call spare_inputs,trg_channel) --fault $$fault > $$log 2>&1; \
+	  status=$$?; \
+	  grep -E '^spare_check: (fault planted|FAIL|[a-z_]+: (PASS|FAIL))' $$log; \
+	  if [ $$status -eq 1 ] && grep -q '^spare_check: fault planted' $$log; then \
+	    echo "spare-check: the fault $$fault was caught"; \
+	  else \
+	    echo "spare-check: FAIL, the fault $$fault was not caught (exit $$status)"; failed="$$failed $$fault"; \
+	  fi; \
+	done; \
+	test -z "$$failed" || { echo "spare-check: FAIL in$$failed"; exit 1; }; \
+	echo "spare-check: PASS at both levels, and every planted fault caught"

@@ -59,6 +59,8 @@ TARGETS = {
     },
 }
 LAYERS = ["li1", "met1", "met2", "met3", "met4", "met5"]
+SPARE = re.compile(r"^spare_c\d+_")
+SPARE_REASON = "spare, on no chain until an ECO uses it"
 TAP_ROW = 14.0
 
 
@@ -450,7 +452,14 @@ def check_scan(design, masters, targets, block_lengths, report):
             check_own(chain, clock, order)
         block = None if isinstance(block_lengths, str) else block_lengths.get(bit)
         lengths[chain] = (clock, block, len(order))
-    missing = [name for name in flops if on_chain[name] != 1]
+    # Leave the spare flops out, which no chain may hold
+    spares = [name for name in flops if SPARE.match(name.replace(chr(92), ""))]
+    for name in spares:
+        if not on_chain[name]:
+            print(f"check: exempt {name}: {SPARE_REASON}", flush=True)
+    chained = [name for name in spares if on_chain[name]]
+    report.expect(not chained, f"{len(spares)} spare flops on no chain ({len(chained)} on one: {chained[:3]})")
+    missing = [name for name in flops if on_chain[name] != 1 and name not in spares]
     report.expect(not missing, f"every register on exactly one chain ({len(missing)} not: {[m.replace(chr(92), '') for m in missing[:3]]})")
 
     # Chain lengths, with the partition's share from its chain table
@@ -496,7 +505,7 @@ def plant_fault(design, fault):
     if fault == "scan_break":
         for net, terms in sorted(design["nets"].items()):
             for term in terms:
-                if term[1] == "SCD":
+                if term[1] == "SCD" and not SPARE.match(term[0].replace(chr(92), "")):
                     terms.remove(term)
                     print(f"check: fault planted, {term[0].replace(chr(92), '')} SCD taken off {net}")
                     return

@@ -75,21 +75,30 @@ estimate_parasitics -placement
 # list of inputs without a delay. A pin that such a port alone drives, such
 # as a partition's reset input behind the test-mode bypass, has no arrival and
 # shows as an unconstrained endpoint: it is taken off that list only where a
-# set_max_delay names it as its end. Every other line of the report is a
-# fault.
+# set_max_delay names it as its end. The pins of spare cells (spare_cNN_*)
+# are taken off every list, since a spare is tied off and unused until an ECO
+# uses it. Every other line of the report is a fault.
+set spare_pattern {^spare_c[0-9]+_[^/]*/}
+set spare_reason "spare, tied off and unused until an ECO uses it"
 with_output_to_variable setup_report { check_setup -verbose }
 set kept {}
 set exempt {}
 set bounded_ends {}
+set spare_pins {}
 set header ""
 set items {}
+set spared 0
 foreach line [concat [split $setup_report "\n"] [list "end"]] {
     if {[regexp {^\S} $line]} {
-        if {$header ne "" && ([llength $items] || !([string match "*missing set_input_delay*" $header] || [string match "*unconstrained endpoint*" $header]))} {
+        if {$header ne "" && ([llength $items] || !($spared || [string match "*missing set_input_delay*" $header] || [string match "*unconstrained endpoint*" $header]))} {
             lappend kept $header {*}$items
         }
         set header $line
         set items {}
+        set spared 0
+    } elseif {[regexp $spare_pattern [string trim $line]]} {
+        lappend spare_pins [string trim $line]
+        incr spared
     } elseif {[string match "*missing set_input_delay*" $header] && [string trim $line] in $::bounded_ports} {
         lappend exempt [string trim $line]
     } elseif {[string match "*unconstrained endpoint*" $header] && [string trim $line] in $::bounded_pins} {
@@ -104,6 +113,9 @@ if {[llength $exempt]} {
 }
 if {[llength $bounded_ends]} {
     puts "checks: [llength $bounded_ends] endpoints without arrival, bounded by set_max_delay: [join $bounded_ends {, }]"
+}
+if {[llength $spare_pins]} {
+    puts "checks: [llength $spare_pins] spare cell pins left out of the setup check ($spare_reason): [join $spare_pins {, }]"
 }
 if {[string trim $setup_report] ne ""} {
     puts $setup_report
@@ -253,11 +265,25 @@ if {[info exists ::env(SCAN_CHAINS)]} {
             puts "checks: scan chain $index has ${through}$length flops"
         }
     }
+
+    # Count the scan flops off every chain, spares apart
     set loose 0
+    set spare_flops {}
     foreach inst [$block getInsts] {
-        if {[$inst findITerm SCD] ne "NULL" && ![dict exists $chained $inst]} {
+        if {[$inst findITerm SCD] eq "NULL"} continue
+        if {[regexp $spare_pattern "[$inst getName]/"]} {
+            if {[dict exists $chained $inst]} {
+                puts "checks: FAULT spare flop [$inst getName] is on scan chain [dict get $chained $inst]"
+                incr faults
+            } else {
+                lappend spare_flops [$inst getName]
+            }
+        } elseif {![dict exists $chained $inst]} {
             incr loose
         }
+    }
+    if {[llength $spare_flops]} {
+        puts "checks: [llength $spare_flops] spare flops on no chain (spare, on no chain until an ECO uses it): [join $spare_flops {, }]"
     }
     if {$loose} {
         puts "checks: FAULT $loose scan flops are on no chain"
