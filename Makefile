@@ -30,7 +30,8 @@ help:
 	@echo "Levels: $(LEVELS)"
 	@echo "Steps:  $(STEPS)"
 	@echo "Run a step as 'make STEP-LEVEL' (make place-trg_channel), or 'make STEP LEVEL=...'."
-	@echo "Also:   make signoff, make handoff, make ci-flow, make test"
+	@echo "Also:   make signoff, make handoff, make ci-flow, make test, make spare-check"
+	@echo "ECOs:   make eco-rtl, eco-synth and eco LEVEL=... ECO=NAME (eco/README.rst)"
 
 # Run a step of a named level
 define level_step
@@ -333,7 +334,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS := $(BUILD)/signoff_steps
 SIGNOFF_STEPS ?= final-trg_channel+abstract-trg_channel final-snowpack_trg+abstract-snowpack_trg \
   signoff-run-trg_channel signoff-run-snowpack_trg scan-shift scan-wires four-state \
-  floorplan-check-trg_channel floorplan-check-snowpack_trg flat-timing sram-pin-slew idle-ratio \
+  floorplan-check-trg_channel floorplan-check-snowpack_trg spare-check flat-timing sram-pin-slew idle-ratio \
   cell-classes read-latency sample-to-bank
 
 .PHONY: signoff
@@ -385,6 +386,7 @@ HANDOFF_COPIES = $(FINAL_DIR)/$(DESIGN_NAME).gds=$(DESIGN_NAME).gds \
   $(foreach corner,slow typical fast,$(LEVEL_BUILD)/abstract/$(DESIGN_NAME)_$(corner).lib=$(DESIGN_NAME)_$(corner).lib) \
   $(FINAL_DIR)/$(DESIGN_NAME).v=$(DESIGN_NAME).v \
   $(FINAL_DIR)/$(DESIGN_NAME)_scan_chains.csv=$(DESIGN_NAME)_scan_chains.csv \
+  $(FINAL_DIR)/$(DESIGN_NAME)_spares.csv=$(DESIGN_NAME)_spares.csv \
   $(foreach pair,$(SPEF_CORNERS),$(SIGNOFF_DIR)/$(LEVEL)/parasitics/$(lastword $(subst :, ,$(pair))).spef=$(DESIGN_NAME)_$(firstword $(subst :, ,$(pair))).spef)
 
 # Reports of the sign-off run's idle ratio and read latency checks, which
@@ -462,3 +464,6 @@ level-handoff:
 	done; \
 	stat -c '%12s  %n' $(HANDOFF_DIR)/* 2>/dev/null | sed 's|^|handoff: |'; \
 	[ $$missing -eq 0 ] || { echo "handoff: $(LEVEL) is incomplete"; exit 1; }
+
+# Metal-only ECOs on the routed levels
+include flow/eco.mk

@@ -43,15 +43,33 @@ foreach inst [$block getInsts] {
     lappend cell_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     lappend cell_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
-set cell_count [llength $cell_x]
-if {$cell_count == 0} {
+set logic_count [llength $cell_x]
+if {$logic_count == 0} {
     error "spares: no placed logic cells"
 }
-puts [format "spares: %d logic cells, planning radius %.1f um" $cell_count $spare_radius]
+
+# Add the pins as places to cover
+# The port buffers, diodes and repair buffers that later steps put beside
+# the pins need a cluster too.
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        lappend cell_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        lappend cell_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+}
+set cell_count [llength $cell_x]
+puts [format "spares: %d logic cells and %d pins to cover, planning radius %.1f um" \
+    $logic_count [expr {$cell_count - $logic_count}] $spare_radius]
 
 # Collect the areas where no spare may stand
 # These are blockages, macros with their halo, the configured keep-outs, and
-# the channels between macros of the named masters.
+# the channels between macros of the named masters. A channel's area runs on
+# to the core's west edge and is widened by a cluster's size, so that no
+# cluster beside it spills into it when legalized.
+set core [$block getCoreArea]
+lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {$value / $dbu}}] \
+    core_x1 core_y1 core_x2 core_y2
 set forbidden {}
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
@@ -74,7 +92,8 @@ foreach first $channel_macros {
         lassign $first ax1 ay1 ax2 ay2
         lassign $second bx1 by1 bx2 by2
         if {$by1 < $ay2 || $bx2 <= $ax1 || $bx1 >= $ax2} continue
-        lappend forbidden [list [expr {max($ax1, $bx1)}] $ay2 [expr {min($ax2, $bx2)}] $by1]
+        lappend forbidden [list $core_x1 [expr {$ay2 - 2 * $spare_margin}] \
+            [expr {min($ax2, $bx2) + 2 * $spare_margin}] [expr {$by1 + 2 * $spare_margin}]]
     }
 }
 foreach {x1 y1 x2 y2} $spare_keepouts {
@@ -93,13 +112,40 @@ proc spare_allowed {x y forbidden} {
     return 1
 }
 
+# Add the free rows as places to cover
+# Repair and antenna steps later put buffers where no cell stands yet, so
+# every allowed point of the rows on a 40 um grid is covered as well.
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / $dbu}]
+set segments [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set line [expr {int(floor(([$box yMin] / $dbu - $core_y1) / $row_height + 0.5))}]
+    dict lappend segments $line [list [expr {[$box xMin] / $dbu}] [expr {[$box xMax] / $dbu}]]
+}
+set grid_points 0
+for {set y [expr {$core_y1 + 20.0}]} {$y < $core_y2} {set y [expr {$y + 40.0}]} {
+    set line [expr {int(floor(($y - $core_y1) / $row_height))}]
+    if {![dict exists $segments $line]} continue
+    for {set x [expr {$core_x1 + 20.0}]} {$x < $core_x2} {set x [expr {$x + 40.0}]} {
+        foreach segment [dict get $segments $line] {
+            lassign $segment x1 x2
+            if {$x >= $x1 && $x <= $x2 && [spare_allowed $x $y $forbidden]} {
+                lappend cell_x $x
+                lappend cell_y $y
+                incr grid_points
+                break
+            }
+        }
+    }
+}
+set cell_count [llength $cell_x]
+puts "spares: $grid_points free row points to cover"
+
 # Choose cluster centres by greedy cover
-# Each round takes the logic cell farthest from every centre chosen so far and
-# puts a centre at the mean of the uncovered cells within the radius of it.
+# Each round takes the cell or pin farthest from every centre chosen so far,
+# and puts a centre within the radius of it where it reaches the most places
+# that have none yet.
 set distance [lrepeat $cell_count 1e12]
-set core [$block getCoreArea]
-lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {$value / $dbu}}] \
-    core_x1 core_y1 core_x2 core_y2
 set origin_x $core_x1
 set origin_y $core_y1
 set far 0
@@ -174,13 +220,20 @@ while 1 {
             if {$found} break
         }
     }
-    lappend centres [list $cx $cy]
 
-    # Update the distances and find the next farthest cell
-    if {hypot($cx - $fx, $cy - $fy) > $spare_radius} {
+    # Skip a cell that no allowed centre reaches
+    if {![spare_allowed $cx $cy $forbidden] || hypot($cx - $fx, $cy - $fy) > $spare_radius} {
         puts [format "spares: warning, no allowed centre within the radius of %.1f %.1f" $fx $fy]
         lset distance $far -1.0
         incr uncoverable
+    } else {
+        lappend centres [list $cx $cy]
+    }
+
+    # Update the distances and find the next farthest cell
+    if {![llength $centres]} {
+        set cx 1e9
+        set cy 1e9
     }
     set far -1
     set worst -1.0
@@ -250,7 +303,6 @@ puts "spares: $cluster_cells cells a cluster and $extra more, for at least $want
 # output stays open. All but the flop are kept from repair; a flop that is
 # kept stops the clock tree builder, and nothing repairs a flop whose clock is
 # tied.
-set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / $dbu}]
 set made 0
 set cluster 0
 foreach centre $centres {
@@ -277,7 +329,7 @@ foreach centre $centres {
         lappend members $inst
         set width [expr {$width + [$master getWidth] / $dbu}]
         foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] ne "SIGNAL"} continue
+            if {[$mterm getSigType] in {POWER GROUND}} continue
             set iterm [$inst findITerm [$mterm getName]]
             if {$kind eq "tie"} {
                 if {[$mterm getName] eq "LO"} {
@@ -291,13 +343,25 @@ foreach centre $centres {
 
     $net setDoNotTouch 1
 
-    set row_width [expr {$width / 2.0 + 4.0}]
-    set x [expr {$cx - $row_width / 2.0}]
+    # Fit the rows to the free row segment at the centre
+    set left [expr {$cx - $width / 4.0 - 2.0}]
+    set right [expr {$cx + $width / 4.0 + 2.0}]
+    set line [expr {int(floor(($cy - $core_y1) / $row_height))}]
+    if {[dict exists $segments $line]} {
+        foreach segment [dict get $segments $line] {
+            lassign $segment x1 x2
+            if {$cx >= $x1 && $cx <= $x2} {
+                set left [expr {max($left, $x1)}]
+                set right [expr {min($right, $x2)}]
+            }
+        }
+    }
+    set x $left
     set y [expr {$cy - $row_height}]
     foreach inst $members {
         set cell_width [expr {[[$inst getMaster] getWidth] / $dbu}]
-        if {$x + $cell_width > $cx + $row_width / 2.0} {
-            set x [expr {$cx - $row_width / 2.0}]
+        if {$x > $left && $x + $cell_width > $right} {
+            set x $left
             set y [expr {$y + $row_height}]
         }
         $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
