@@ -1,0 +1,149 @@
+ECOs
+====
+
+An ECO changes a routed level in metal alone. The frozen level keeps its RTL
+and scripts, so ``make`` still rebuilds its database, and the ECO runs as a
+script on that database. Each ECO has a folder here, named after it, which
+holds:
+
+* ``changes``, the change list that the layout session applies.
+* ``rtl.patch``, where the ECO changes function. It is a unified diff against
+  ``rtl/``, ``tb/`` and ``designs/`` (for ``patch -p1``), and is applied to a
+  copy of those folders, never to the repository.
+
+Each ECO also has a sign-off configuration of its own,
+``signoff/LEVEL_ECO.toml``.
+
+Change list
+-----------
+
+A change list is read line by line. A ``#`` starts a comment, and every line
+that is not empty must be one of the changes below, or the session stops
+before it reads the layout. Names are written as in the netlist (a bus bit as
+``bits[0]``). A name that matches nothing stops the session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Change
+   * - ``level NAME``
+     - Stops the session unless the layout is of level ``NAME``.
+   * - ``revision BIT VALUE``
+     - Sets bit ``BIT`` (0 to 3) of the metal revision field to ``VALUE`` by
+       moving the bit's net to the HI (1) or LO (0) output of its own tie
+       cell, ``u_register_file.u_metal_revision.bits[BIT].u_tie``.
+   * - ``tie CELL VALUE``
+     - Moves the net on the tie cell ``CELL`` to its HI (1) or LO (0) output.
+   * - ``net NAME``
+     - Creates a net.
+   * - ``connect CELL PIN NET``
+     - Connects a pin that is free, such as a spare cell's output.
+   * - ``disconnect CELL PIN``
+     - Takes a pin off its net, such as a spare cell's input off
+       ``spare_cNN_low``.
+   * - ``reroute NET``
+     - Removes the wires of a signal net, which is then routed again along
+       its global route.
+
+A ``revision`` or ``tie`` line stops the session when the cell already gives
+the value asked for, and the net that leaves the asked output, if any, takes
+the other one. Changes are applied in the order written, so a pin is
+disconnected before it is connected elsewhere. Spare cells stand in clusters
+(``spare_cNN_KIND``), placed and fixed, with every input on the cluster's
+``spare_cNN_low``. Their places are in ``LEVEL_spares.csv`` beside the final
+layout.
+
+Running an ECO
+--------------
+
+Build the frozen level to its final stage first. Then run, for example:
+
+.. code-block:: sh
+
+   make eco-synth LEVEL=snowpack_trg ECO=revision_2
+   make eco LEVEL=snowpack_trg ECO=revision_2
+   signoff run signoff/snowpack_trg_revision_2.toml
+
+``make eco-rtl`` copies ``rtl/``, ``tb/`` and ``designs/`` to
+``build/eco_src/ECO/``, applies the patch (it fails if any hunk does not
+apply) and points the copied design descriptions at the copied files.
+``make eco-synth`` makes the copy in the same way and synthesizes the level
+from it. Its netlist is the reference for equivalence.
+
+``make eco`` reads the level's ``6_final.odb`` and ``6_final.sdc``, applies
+the change list, removes the wires of every net whose pins changed, routes
+those nets again (incremental global route, then detailed route on the
+level's routing layers) and connects the supplies. No cell is placed, moved
+or removed. The session prints each changed net with its length, the worst
+setup and hold slack at both corners before and after, and its run time. It
+stops on a routing violation, an unrouted net, an antenna violation or a
+changed net left with no driver or several, and then keeps the database as
+``6_1_fill-failed.odb``. The result is written as ``6_1_fill.odb`` of a flow
+variant named after the ECO, and the stock flow's final report and GDS merge
+run on that variant, as the final stage does for the frozen level. The base
+results are never written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Place
+   * - Final database, DEF and merged GDS of the variant
+     - ``build/LEVEL/results/sky130hd/LEVEL/ECO/6_final.*``
+   * - Session log
+     - ``build/LEVEL/eco/ECO/eco.log``
+   * - DEF, GDS with drawn pins, netlist, scan chains and spares
+     - ``build/LEVEL/eco/ECO/LEVEL.*``
+   * - LEF and Liberty at three corners
+     - ``build/LEVEL/eco/ECO/abstract/``
+   * - Netlist of the patched RTL
+     - ``build/LEVEL/eco/ECO/synth/LEVEL.v``
+   * - Routing and antenna reports of the session
+     - ``build/LEVEL/reports/sky130hd/LEVEL/ECO/6_0_eco_*``
+
+On release 1.3's top, two tie nets moved to their other pins took 5 s in the
+layout session and 48 s for the whole target, and the router rewired only
+those two nets. Fifty signal nets ripped up and routed again took 8 s and
+52 s, and the router also rewired 104 of their neighbours.
+
+Sign-off configuration
+----------------------
+
+An ECO's configuration includes the same locked limits file as its level and
+repeats the level's modes, macros, ports and crossings. Its ``files`` name the
+ECO's layout and the netlist of ``make eco-synth``, and ``design`` names the
+design description in ``build/eco_src/ECO/designs/``, so that the bench and
+the equivalence checks read the patched sources. Its ``[frozen]`` table
+compares the layout with the frozen level's final DEF (the sign-off tools
+can't read the layout tool's database). It keeps the cells and fill in their
+places, the pins, their order, the outline, the ports and the clock tree, and
+met5 and via4, which carry only the power grid. The contacts from li1 to met1
+can't be kept, because a moved pin needs a new one.
+
+Revision 2
+----------
+
+``revision_2`` changes the metal revision field from 1 to 2, so the ID
+register reads 0x54524732. The patch sets ``REVISION`` to 4'd2 in
+``metal_revision.v`` and ``ID_VALUE`` in the bench's copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Revision 1
+     - Revision 2
+     - Change
+   * - 0
+     - 1 (HI)
+     - 0 (LO)
+     - HI to LO
+   * - 1
+     - 0 (LO)
+     - 1 (HI)
+     - LO to HI
+   * - 2, 3
+     - 0 (LO)
+     - 0 (LO)
+     - none

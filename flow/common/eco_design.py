@@ -1,0 +1,40 @@
+# Design descriptions of an ECO's source copy
+
+import json
+import os
+import sys
+
+copy, root = (os.path.abspath(path) for path in sys.argv[1:3])
+prefix = os.path.relpath(copy, root)
+copied = {"rtl", "tb", "designs"}
+
+
+# Point a path of the copied folders into the copy
+def moved(path):
+    if path.split("/")[0] in copied:
+        return os.path.join(prefix, path)
+    return path
+
+
+folder = os.path.join(copy, "designs")
+names = sorted(name for name in os.listdir(folder) if name.endswith(".json"))
+if not names:
+    sys.exit(f"eco_design: no design description in {folder}")
+
+for name in names:
+    path = os.path.join(folder, name)
+    with open(path) as source:
+        design = json.load(source)
+    count = 0
+    for part in (design, design.get("bench") or {}):
+        for key in ("files", "inc"):
+            paths = part.get(key) or []
+            part[key] = [moved(entry) for entry in paths]
+            count += sum(entry != moved(entry) for entry in paths)
+    for entry in design["files"] + design["bench"]["files"]:
+        if not os.path.isfile(os.path.join(root, entry)):
+            sys.exit(f"eco_design: {name} names {entry}, which does not exist")
+    with open(path, "w") as target:
+        json.dump(design, target, indent=2)
+        target.write("\n")
+    print(f"eco_design: {name}, {count} paths moved under {prefix}")
