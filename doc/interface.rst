@@ -176,6 +176,11 @@ request in the cycle after the acknowledge, so a transfer takes two cycles. No
 request is taken while ``rst_reg_n`` is low or during the eight cycles of the
 resume period. Unmapped addresses read 0 and ignore writes.
 
+``METAL_REVISION`` counts metal-only changes to the base layers. Each of its
+four bits comes from a tie cell of its own beside the read mux, and a metal
+ECO sets a bit by moving its net from the cell's high output to its low
+output, or back (see the integration notes, section ECOs). The base reads 1.
+
 .. list-table::
    :header-rows: 1
 
@@ -186,7 +191,8 @@ resume period. Unmapped addresses read 0 and ignore writes.
    * - 0x00
      - ``ID``
      - read
-     - 0x54524731
+     - bits 31:4 0x5452473, bits 3:0 ``METAL_REVISION`` (1 in this base), so
+       0x54524731
    * - 0x01
      - ``CONTROL``
      - write

@@ -637,6 +637,82 @@ routing cell, and the drop stays far below the 2% share at this pitch, so
 the straps are no denser than that. The static IR limit of 3% is shared as
 1% inside the partition and 2% at the top, with 6 mW for each bank.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells in their base layers, so that a logic fix
+found after the base masks are made costs only metal masks. The spares
+stand in clusters, and every cluster holds the same eleven cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a cluster
+     - Use in an ECO
+   * - ``sky130_fd_sc_hd__conb_1``
+     - 1
+     - Ties every input of the cluster low. Its high output is free for a
+       fix that needs a constant.
+   * - ``sky130_fd_sc_hd__inv_2``
+     - 1
+     - Inverts a signal or an enable.
+   * - ``sky130_fd_sc_hd__buf_8``
+     - 1
+     - Drives a long or heavily loaded net, or mends a slew that a fix breaks.
+   * - ``sky130_fd_sc_hd__nand2_2``
+     - 2
+     - The usual gate of a small logic fix. Two, because a fix that gates a
+       condition often needs a pair.
+   * - ``sky130_fd_sc_hd__nor2_2``
+     - 2
+     - As the NAND, for the other polarity.
+   * - ``sky130_fd_sc_hd__a21oi_2``
+     - 1
+     - Adds a term to an AND-OR condition, such as an enable or a clear, in
+       one stage.
+   * - ``sky130_fd_sc_hd__o21ai_2``
+     - 1
+     - Adds a term to an OR-AND condition.
+   * - ``sky130_fd_sc_hd__mux2_2``
+     - 1
+     - Selects between an old and a new value, or builds the load path of a
+       new register.
+   * - ``sky130_fd_sc_hd__sdfrtp_1``
+     - 1
+     - A register with an asynchronous reset and a scan input, the kind that
+       the scan swap puts in, so that new state resets with its domain and
+       can join a chain.
+
+A script places the clusters after detailed placement. It covers the
+level's logic cells, its pins and every free point of its rows on a 40 um
+grid, since repair and antenna steps later put buffers beside pins and
+where no cell stood at placement. Each round takes the place farthest from
+every cluster so far, and puts a cluster within the planning radius of it
+where the cluster reaches the most places that have none yet. The planning
+radius is 80 um in the partition and 160 um at the top, below the targets
+of 100 and 200 um, because the clock tree, the hold buffers and
+legalization come later. No cluster stands in a placement blockage, within
+10 um of a macro, in the read channel's west stretch (x 1,040 to 1,320 um,
+y 966.8 to 1,053.96 um), where global routing overflows, or in a channel
+between partitions. A channel's barred area runs on to the core's west edge
+and 20 um beyond each side, so that a cluster in the west strip is not
+legalized into it.
+
+The spread sets the count. The partition holds 18 clusters (198 cells,
+1,937 um2) and the top 81 clusters (891 cells, 8,716 um2), which is about
+2.3% of each level's cell area and 2.8% to 2.9% of its placed cells, well
+above the 1% that is
+wanted. Every input of a spare, the flop's clock and reset included, is on
+its cluster's tie-low net, and every output is open. A spare flop is
+therefore on no clock tree and no scan chain. The spares are fixed once
+legalized, so later legalization places other cells around them, and repair
+may not touch any spare but the flops. A flop whose clock is tied has no
+timing path that repair could act on, and a flop kept from repair stops the
+clock tree builder. The table of spares (``LEVEL_spares.csv``) records each
+one's master and place, and the spare check compares the final layout
+with it.
+
 Clock trees
 -----------
 
