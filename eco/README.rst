@@ -147,3 +147,11 @@ register reads 0x54524732. The patch sets ``REVISION`` to 4'd2 in
      - 0 (LO)
      - 0 (LO)
      - none
+
+Reroute of 50 nets
+------------------
+
+``reroute_50`` removes and routes again the wires of 50 nets of the register
+file (``u_register_file.levels_setting[0]`` to ``[49]``) with no change of
+function. It measures how long the stage takes to route a change of about
+that size, and has no sign-off configuration of its own.
