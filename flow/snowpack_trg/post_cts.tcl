@@ -39,13 +39,19 @@ set block [ord::get_db_block]
 set hold_goal [expr {$::env(HOLD_SLACK_MARGIN) + $::env(CAPTURE_HOLD_GUARD)}]
 
 # Find the mean clock arrival of the registers at the slow corner
+# Spare flops have their clock tied, so they have no arrival and are left
+# out; with them in, the mean was minus infinity and no capture gate move
+# was held back.
 set arrivals {}
 foreach inst [$block getInsts] {
     if {![regexp {__s?df} [[$inst getMaster] getName]] || [$inst findITerm CLK] eq "NULL"} continue
     set arrival [latest [$inst getName]/CLK]
-    if {$arrival ne ""} {
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
         lappend arrivals $arrival
     }
+}
+if {![llength $arrivals]} {
+    error "post_cts: no register has a clock arrival"
 }
 set mean_late [mean $arrivals]
 set earliest_allowed [expr {$mean_late - $::env(CAPTURE_EARLY_LIMIT)}]
