@@ -56,7 +56,7 @@ CONFIG_SETTINGS = $(shell sed -n 's/^export  *\([A-Za-z0-9_]*\).*/\1/p' $(LEVEL_
 SETTING_STAGES := SCAN_ENABLE:floorplan SCAN_PREFIX:floorplan LEVEL_SDC:floorplan \
   MIN_CLK_ROUTING_LAYER:floorplan SCAN_CHAINS:place SCAN_FIRST_CHAIN:place SCAN_IN:place \
   SCAN_OUT:place SCAN_BUFFER:place SCAN_BLOCK_TABLE:place SCAN_TABLE:place SCAN_ENABLE_FANOUT:place TIE_PADDING_CELLS:place \
-  SPARE_RADIUS:place SPARE_SHARE:place SPARE_CHANNEL_MASTERS:place SPARE_KEEPOUT:place \
+  SPARE_SCRIPT:grt SPARE_RADIUS:grt SPARE_SHARE:grt SPARE_CHANNEL_MASTERS:grt SPARE_KEEPOUT:grt \
   ANTENNA_RATIO_MARGIN:grt USE_FILL:final SDC_MODES:none EQUIVALENCE_CLOCKS:none \
   EQUIVALENCE_CONSTANTS:none ROUTED_REPAIR_TCL:route CLOCK_SLEW_SHARE:route SIGNAL_SLEW_SHARE:route INPUT_DIODES:grt CAPTURE_HOLD_GUARD:cts CAPTURE_EARLY_LIMIT:cts CTS_SKEW_LIMIT:cts MOUTH_DEPTH:floorplan
 
@@ -186,7 +186,7 @@ $(STAMP_DIR)/final.hash: $(STAMP_DIR)/route.hash $$(call stage_due,final)
 	NETLIST_DB=$(LEVEL_RESULTS)/6_final.odb NETLIST_FILE=$(FINAL_DIR)/$(DESIGN_NAME).v \
 	  $(pnr_session) $(FLOW_COMMON)/netlist.tcl
 	cp $(LEVEL_RESULTS)/3_scan_chains.csv $(FINAL_DIR)/$(DESIGN_NAME)_scan_chains.csv
-	cp $(LEVEL_RESULTS)/3_spares.csv $(FINAL_DIR)/$(DESIGN_NAME)_spares.csv
+	cp $(LEVEL_RESULTS)/5_1_spares.csv $(FINAL_DIR)/$(DESIGN_NAME)_spares.csv
 	$(call stage_finish,final)
 
 .PHONY: synth floorplan place cts grt route final

@@ -50,7 +50,7 @@ $(ECO_LAYOUT): $(ECO_CHANGES) $(wildcard $(LEVEL_RESULTS)/6_final.odb $(LEVEL_RE
 	NETLIST_DB=$(ECO_RESULTS)/6_final.odb NETLIST_FILE=$(ECO_DIR)/$(DESIGN_NAME).v \
 	  $(pnr_session) $(FLOW_COMMON)/netlist.tcl
 	cp $(LEVEL_RESULTS)/3_scan_chains.csv $(ECO_DIR)/$(DESIGN_NAME)_scan_chains.csv
-	$(if $(wildcard $(LEVEL_RESULTS)/3_spares.csv),cp $(LEVEL_RESULTS)/3_spares.csv $(ECO_DIR)/$(DESIGN_NAME)_spares.csv)
+	$(if $(wildcard $(LEVEL_RESULTS)/5_1_spares.csv),cp $(LEVEL_RESULTS)/5_1_spares.csv $(ECO_DIR)/$(DESIGN_NAME)_spares.csv)
 	$(PYTHON) $(FLOW_COMMON)/gds_pins.py $(ECO_RESULTS)/6_final.gds $@
 
 # Abstract views of the ECO, one session a corner

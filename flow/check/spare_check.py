@@ -401,13 +401,21 @@ def check_level(args, layout, table, masters, checks):
                   f"{len(misnamed)} spare_* instances out of the naming rule {misnamed[:3]}")
     checks.expect("masters", not wrong_master, "every spare's master fits its kind",
                   f"{len(wrong_master)} spares of the wrong master: {'; '.join(wrong_master[:3])}")
+    # A cluster in rows too narrow for the flop may go without it
     incomplete = []
+    flopless = []
     for cluster, names in sorted(clusters.items()):
         have = {name[len(f'spare_c{cluster:02d}_'):] for name in names}
         missing = [kind for kind in CLUSTER_KINDS if kind not in have]
-        if missing:
+        if missing == ["flop"]:
+            flopless.append(f"c{cluster:02d}")
+        elif missing:
             incomplete.append(f"c{cluster:02d} lacks {missing}")
-    checks.expect("clusters", not incomplete, f"{len(clusters)} clusters, each with {', '.join(CLUSTER_KINDS)}",
+    if flopless:
+        say(f"{level}: {len(flopless)} clusters without a flop: {', '.join(flopless)}")
+    checks.expect("clusters", not incomplete,
+                  f"{len(clusters)} clusters, each with {', '.join(CLUSTER_KINDS[:-1])}, "
+                  f"{len(clusters) - len(flopless)} with a flop",
                   f"{len(incomplete)} clusters incomplete: {'; '.join(incomplete[:3])}")
 
     # Check the layout against the table

@@ -63,8 +63,8 @@ puts [format "spares: %d logic cells and %d pins to cover, planning radius %.1f 
     $logic_count [expr {$cell_count - $logic_count}] $spare_radius]
 
 # Collect the areas where no spare may stand
-# These are blockages, macros with their halo, the configured keep-outs, and
-# the channels between macros of the named masters. A channel's area runs on
+# These are blockages, macros with their halo, the configured keep-outs, the
+# outside of the core, and the channels between macros of the named masters. A channel's area runs on
 # to the core's west edge and is widened by a cluster's size, so that no
 # cluster beside it spills into it when legalized.
 set core [$block getCoreArea]
@@ -88,13 +88,23 @@ foreach inst [$block getInsts] {
     }
 }
 foreach first $channel_macros {
+    lassign $first ax1 ay1 ax2 ay2
+    set above {}
     foreach second $channel_macros {
-        lassign $first ax1 ay1 ax2 ay2
         lassign $second bx1 by1 bx2 by2
         if {$by1 < $ay2 || $bx2 <= $ax1 || $bx1 >= $ax2} continue
-        lappend forbidden [list $core_x1 [expr {$ay2 - 2 * $spare_margin}] \
-            [expr {min($ax2, $bx2) + 2 * $spare_margin}] [expr {$by1 + 2 * $spare_margin}]]
+        if {$above eq "" || $by1 < [lindex $above 1]} {
+            set above $second
+        }
     }
+    if {$above eq ""} continue
+    lassign $above bx1 by1 bx2 by2
+    lappend forbidden [list $core_x1 [expr {$ay2 - 2 * $spare_margin}] \
+        [expr {min($ax2, $bx2) + 2 * $spare_margin}] [expr {$by1 + 2 * $spare_margin}]]
+}
+foreach box [list [list -1e6 -1e6 $core_x1 1e6] [list $core_x2 -1e6 1e6 1e6] \
+        [list -1e6 -1e6 1e6 $core_y1] [list -1e6 $core_y2 1e6 1e6]] {
+    lappend forbidden $box
 }
 foreach {x1 y1 x2 y2} $spare_keepouts {
     lappend forbidden [list [expr {$x1 - $spare_margin}] [expr {$y1 - $spare_margin}] \
@@ -297,12 +307,107 @@ set wanted [expr {int(ceil($cell_count * $spare_share / 100.0))}]
 set extra [expr {max(0, int(ceil(double($wanted) / [llength $centres])) - $cluster_cells)}]
 puts "spares: $cluster_cells cells a cluster and $extra more, for at least $wanted in all"
 
+# Map the free sites of every row
+# Spares go into gaps between the placed cells, with a free site on each
+# side, so that no placed cell moves and the level's own placement stays as
+# it was.
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [expr {[$site getWidth] / $dbu}]
+set rows_at [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set line [expr {int(floor(([$box yMin] / $dbu - $core_y1) / $row_height + 0.5))}]
+    dict lappend rows_at $line [list [expr {[$box xMin] / $dbu}] [expr {[$box xMax] / $dbu}] [$row getOrient]]
+}
+set taken [dict create]
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set first [expr {int(floor(([$box yMin] / $dbu - $core_y1) / $row_height + 0.5))}]
+    set last [expr {int(floor(([$box yMax] / $dbu - $core_y1) / $row_height + 0.5)) - 1}]
+    for {set line $first} {$line <= $last} {incr line} {
+        dict lappend taken $line [list [expr {[$box xMin] / $dbu}] [expr {[$box xMax] / $dbu}]]
+    }
+}
+
+proc overlaps_any {x1 y1 x2 y2 boxes} {
+    foreach box $boxes {
+        lassign $box bx1 by1 bx2 by2
+        if {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Find the free place nearest a point for a cell of a width
+# Rows are searched outward from the point, up to 20 rows and the reach
+# each way; the place keeps one free site to each side of its neighbours.
+# A cell that finds no place within 60 um tries again within 150 um. In the
+# narrow rows of the west strip the flop may find none, and that cluster
+# goes without it.
+proc find_gap {cx cy width reach} {
+    upvar rows_at rows_at taken taken forbidden forbidden
+    upvar core_y1 core_y1 row_height row_height site_width site_width
+    set centre_line [expr {int(floor(($cy - $core_y1) / $row_height))}]
+    set best {}
+    set best_cost 1e12
+    for {set step 0} {$step <= 40} {incr step} {
+        set line [expr {$centre_line + ($step % 2 ? ($step + 1) / 2 : -$step / 2)}]
+        set dy [expr {abs($line - $centre_line) * $row_height}]
+        if {$dy >= $best_cost || ![dict exists $rows_at $line]} continue
+        set y [expr {$core_y1 + $line * $row_height}]
+        set used [expr {[dict exists $taken $line] ? [dict get $taken $line] : {}}]
+        foreach segment [dict get $rows_at $line] {
+            lassign $segment row_x1 row_x2 orient
+            set low_end [expr {max($row_x1, $cx - $reach - $width)}]
+            set high_end [expr {min($row_x2, $cx + $reach + $width)}]
+            if {$high_end - $low_end < $width} continue
+
+            # Collect the cells in reach, with the window's inner edges as cells
+            set near {}
+            foreach interval $used {
+                lassign $interval used_x1 used_x2
+                if {$used_x2 > $low_end - $site_width && $used_x1 < $high_end + $site_width} {
+                    lappend near $interval
+                }
+            }
+            if {$low_end > $row_x1} {
+                lappend near [list $low_end $low_end]
+            }
+            lappend near [list $high_end $high_end]
+            set near [lsort -real -index 0 $near]
+
+            # Walk the gaps between them
+            set free_x1 $row_x1
+            set padded 0
+            foreach interval $near {
+                lassign $interval used_x1 used_x2
+                set low [expr {$free_x1 + ($padded ? $site_width : 0.0)}]
+                set high [expr {$used_x1 - ($used_x1 < $row_x2 ? $site_width : 0.0) - $width}]
+                if {$high >= $low} {
+                    set x [expr {min(max($cx - $width / 2.0, $low), $high)}]
+                    set x [expr {$row_x1 + ceil(($x - $row_x1) / $site_width - 1e-6) * $site_width}]
+                    set cost [expr {abs($x + $width / 2.0 - $cx) + $dy}]
+                    if {$x <= $high + 1e-6 && abs($x + $width / 2.0 - $cx) <= $reach && $cost < $best_cost \
+                            && ![overlaps_any $x $y [expr {$x + $width}] [expr {$y + $row_height}] $forbidden]} {
+                        set best_cost $cost
+                        set best [list $line $x $y $orient]
+                    }
+                }
+                if {$used_x2 > $free_x1} {
+                    set free_x1 $used_x2
+                    set padded 1
+                }
+            }
+        }
+    }
+    return $best
+}
+
 # Create, tie and place each cluster
-# Cells are laid out in two rows about the centre, and detailed placement
-# legalizes them below. Every input goes to the cluster's tie-low net, and every
-# output stays open. All but the flop are kept from repair; a flop that is
-# kept stops the clock tree builder, and nothing repairs a flop whose clock is
-# tied.
+# Every input goes to the cluster's tie-low net, every output stays open, and
+# every spare is kept from repair.
 set made 0
 set cluster 0
 foreach centre $centres {
@@ -318,16 +423,29 @@ foreach centre $centres {
     set net [odb::dbNet_create $block ${prefix}_low]
     $net setSigType SIGNAL
 
-    set width 0.0
-    set members {}
     foreach {kind cell} $kinds {
         set master [$db findMaster $library$cell]
         if {$master eq "NULL"} {
             error "spares: no master $library$cell"
         }
+        set width [expr {[$master getWidth] / $dbu}]
+        set place [find_gap $cx $cy $width 60.0]
+        if {![llength $place]} {
+            set place [find_gap $cx $cy $width 150.0]
+        }
+        if {![llength $place] && $kind eq "flop"} {
+            puts [format "spares: no free place for %s_flop near %.1f %.1f, so the cluster goes without" $prefix $cx $cy]
+            continue
+        }
+        if {![llength $place]} {
+            error [format "spares: no free place for %s_%s near %.1f %.1f" $prefix $kind $cx $cy]
+        }
+        lassign $place line x y orient
         set inst [odb::dbInst_create $block $master ${prefix}_$kind]
-        lappend members $inst
-        set width [expr {$width + [$master getWidth] / $dbu}]
+        $inst setOrient $orient
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $inst setPlacementStatus FIRM
+        dict lappend taken $line [list $x [expr {$x + $width}]]
         foreach mterm [$master getMTerms] {
             if {[$mterm getSigType] in {POWER GROUND}} continue
             set iterm [$inst findITerm [$mterm getName]]
@@ -339,60 +457,29 @@ foreach centre $centres {
                 $iterm connect $net
             }
         }
-    }
-
-    $net setDoNotTouch 1
-
-    # Fit the rows to the free row segment at the centre
-    set left [expr {$cx - $width / 4.0 - 2.0}]
-    set right [expr {$cx + $width / 4.0 + 2.0}]
-    set line [expr {int(floor(($cy - $core_y1) / $row_height))}]
-    if {[dict exists $segments $line]} {
-        foreach segment [dict get $segments $line] {
-            lassign $segment x1 x2
-            if {$cx >= $x1 && $cx <= $x2} {
-                set left [expr {max($left, $x1)}]
-                set right [expr {min($right, $x2)}]
-            }
-        }
-    }
-    set x $left
-    set y [expr {$cy - $row_height}]
-    foreach inst $members {
-        set cell_width [expr {[[$inst getMaster] getWidth] / $dbu}]
-        if {$x > $left && $x + $cell_width > $right} {
-            set x $left
-            set y [expr {$y + $row_height}]
-        }
-        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-        $inst setPlacementStatus PLACED
-        if {![string match *_flop [$inst getName]]} {
-            $inst setDoNotTouch 1
-        }
-        set x [expr {$x + $cell_width + 0.46}]
+        $inst setDoNotTouch 1
         incr made
     }
+    $net setDoNotTouch 1
     incr cluster
 }
 global_connect
 puts "spares: made $made cells in $cluster clusters"
 
-# Legalize the spares and fix them in place
-# Later legalization then places other cells around them. The table records
-# each spare's master and place as made.
-detailed_placement
+# Check the placement and record the spares
+# Fixed spares stay where they are made, and the legalization of repair
+# places other cells around them. The table records each spare's master and place.
 check_placement -verbose
-set table [open $::env(RESULTS_DIR)/3_spares.csv w]
+set table [open $::env(RESULTS_DIR)/5_1_spares.csv w]
 puts $table "cluster,name,master,x_um,y_um,orient"
 set count 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![regexp {^spare_(c[0-9]+)_} $name -> cluster]} continue
-    $inst setPlacementStatus FIRM
     lassign [$inst getLocation] x y
     puts $table [format "%s,%s,%s,%.3f,%.3f,%s" $cluster $name [[$inst getMaster] getName] \
         [expr {$x / $dbu}] [expr {$y / $dbu}] [$inst getOrient]]
     incr count
 }
 close $table
-puts "spares: fixed and recorded $count spare cells in 3_spares.csv"
+puts "spares: fixed and recorded $count spare cells in 5_1_spares.csv"

@@ -106,16 +106,6 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_COMMON)/tie_padding.tcl
 export TIE_PADDING_CELLS = sky130_fd_sc_hd__conb_1
 
-# Spare cells
-# As in the partition, with the specification's 200 um. No spare stands in
-# the channels between partitions, nor in the read channel's west stretch,
-# where global routing overflows (SPARE_KEEPOUT, x1 y1 x2 y2 in um).
-export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/spare_cells.tcl
-export SPARE_RADIUS = 160
-export SPARE_SHARE = 1.5
-export SPARE_CHANNEL_MASTERS = trg_channel
-export SPARE_KEEPOUT = 1040 966.8 1320 1053.96
-
 # Clock tree
 # Port budgets follow the tree, so the constraints are read again once it is
 # built, and timing is repaired there. Unbounded, the tree builder spent skew
@@ -136,6 +126,16 @@ export HOLD_SLACK_MARGIN = 0.15
 # chains, and sign-off holds registers on port paths within 0.5 ns of it.
 export CAPTURE_HOLD_GUARD = 0.25
 export CAPTURE_EARLY_LIMIT = 0.35
+
+# Spare cells
+# As in the partition, with the specification's 200 um. No spare stands in
+# the channels between partitions, nor in the read channel's west stretch,
+# where global routing overflows (SPARE_KEEPOUT, x1 y1 x2 y2 in um).
+export SPARE_SCRIPT = $(FLOW_COMMON)/spare_cells.tcl
+export SPARE_RADIUS = 160
+export SPARE_SHARE = 1.5
+export SPARE_CHANNEL_MASTERS = trg_channel
+export SPARE_KEEPOUT = 1040 966.8 1320 1053.96
 
 # Global route
 # The hook lowers the routing reserve on met2 to met4 and buffers bare

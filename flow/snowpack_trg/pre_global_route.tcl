@@ -10,6 +10,9 @@ source $::env(FLOW_COMMON)/tie_padding.tcl
 set_global_routing_layer_adjustment met1 0.2
 set_global_routing_layer_adjustment met2-met4 0.1
 
+# Make the spare cells
+source $::env(SPARE_SCRIPT)
+
 # Buffer the inputs that repair left bare
 # Timing repair may take a port's buffer out, and every switching input must
 # meet logic through a buffer or an inverter.

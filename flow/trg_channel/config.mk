@@ -64,15 +64,6 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_COMMON)/tie_padding.tcl
 export TIE_PADDING_CELLS = sky130_fd_sc_hd__conb_1
 
-# Spare cells
-# Clusters of spare gates and a spare scan flop are made after detailed
-# placement, with every logic cell within SPARE_RADIUS um of one, legalized
-# and fixed there. The radius and share leave room below the specification's 100 um
-# and 1%, since later steps add cells.
-export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/spare_cells.tcl
-export SPARE_RADIUS = 80
-export SPARE_SHARE = 1.5
-
 # Clock tree
 # Port budgets follow the tree, so the constraints are read again once it is
 # built, and timing is repaired there.
@@ -80,6 +71,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_COMMON)/tie_padding.tcl
 export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
+
+# Spare cells
+# Clusters of spare gates and a spare scan flop are made in the free sites
+# left after the clock tree and its repair, at the start of global routing
+# (SPARE_SCRIPT, sourced by the global route hook), with every logic cell
+# within SPARE_RADIUS um of one. Made earlier, they moved the clock tree and
+# with it the partition's boundary timing. The radius and share leave room
+# below the specification's 100 um and 1%, since later steps add cells.
+export SPARE_SCRIPT = $(FLOW_COMMON)/spare_cells.tcl
+export SPARE_RADIUS = 80
+export SPARE_SHARE = 1.5
 
 # Global route
 # The first hook puts two diodes at every input pin. The second repairs antennas

@@ -56,3 +56,6 @@ puts "pre_global_route: $diodes input diodes placed at the pins"
 # Legalize them beside the pins
 detailed_placement
 check_placement -verbose
+
+# Make the spare cells
+source $::env(SPARE_SCRIPT)
