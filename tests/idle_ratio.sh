@@ -148,27 +148,30 @@ read_report() {
         $1 == "power:" && $3 == "nets" { nets = $4 }
         $1 == "power:" && $3 == "banks" { bank_count = $4 }
         /^Found [0-9]+ unannotated drivers/ { unannotated_drivers = $2 }
+        $1 == "power:" && $3 == "unannotated" && $6 == "loads" { loaded_drivers = $7 + 0; loadless_drivers = $10 + 0 }
         /^Found [0-9]+ partially unannotated drivers/ { partial_drivers = $2 }
         $1 == "saif" && NF == 2 { saif = $2 }
         $1 == "unannotated" && NF == 2 { unannotated = $2 }
         END {
             if (sequential == "" || combinational == "" || clock == "" || macro == "" || pad == "" || total == "" ||
-                nets == "" || bank_count == "" || unannotated_drivers == "" || partial_drivers == "" || saif == "" || unannotated == "")
+                nets == "" || bank_count == "" || unannotated_drivers == "" || partial_drivers == "" || saif == "" || unannotated == "" ||
+                loaded_drivers == "" || loadless_drivers == "")
                 exit 1
             print sequential, combinational, clock, macro, pad, total, banks + 0, bank_rows + 0, bank_count, nets,
-                unannotated_drivers, partial_drivers, saif, unannotated
+                unannotated_drivers, partial_drivers, saif, unannotated, loaded_drivers, loadless_drivers
         }' "$out/$1.power.log"
 }
 for run in idle workload; do
     figures=$(read_report "$run") || fail "$run: a group, annotation or bank line is missing from $out/$run.power.log"
-    read -r sequential combinational clock macro pad total banks bank_rows bank_count nets unannotated_drivers partial_drivers saif unannotated <<< "$figures"
+    read -r sequential combinational clock macro pad total banks bank_rows bank_count nets unannotated_drivers partial_drivers saif unannotated loaded_drivers loadless_drivers <<< "$figures"
     [ "$bank_count" -eq 8 ] && [ "$bank_rows" -eq 8 ] || fail "$run: $bank_rows bank rows of $bank_count banks, expected 8"
 
     # Check both annotations against their floors
     saif_pct=$(awk -v a="$saif" -v u="$unannotated" 'BEGIN {x = 0; if (a + u > 0) x = 100 * a / (a + u); printf "%.2f", x}')
-    parasitic_pct=$(awk -v n="$nets" -v d="$unannotated_drivers" -v p="$partial_drivers" 'BEGIN {x = 0; if (n > 0) x = 100 * (n - d - p) / n; printf "%.2f", x}')
+    # A driver without a load has no wire to annotate, so only the others count.
+    parasitic_pct=$(awk -v n="$nets" -v d="$loaded_drivers" -v p="$partial_drivers" 'BEGIN {x = 0; if (n > 0) x = 100 * (n - d - p) / n; printf "%.2f", x}')
     echo "idle_ratio: $run: activity on $saif of $((saif + unannotated)) pins ($saif_pct%, floor $saif_floor_pct%)"
-    echo "idle_ratio: $run: parasitics on $parasitic_pct% of $nets nets ($unannotated_drivers drivers without, $partial_drivers in part; floor $parasitic_floor_pct%)"
+    echo "idle_ratio: $run: parasitics on $parasitic_pct% of $nets nets ($loaded_drivers drivers of loads without, $partial_drivers in part, $loadless_drivers drivers of no load; floor $parasitic_floor_pct%)"
     awk -v x="$saif_pct" -v floor="$saif_floor_pct" 'BEGIN {exit !(x >= floor)}' ||
         fail "$run: the activity annotates $saif_pct% of pins, under the floor of $saif_floor_pct%"
     awk -v x="$parasitic_pct" -v floor="$parasitic_floor_pct" 'BEGIN {exit !(x >= floor)}' ||

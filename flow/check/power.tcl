@@ -34,6 +34,29 @@ foreach partition $partitions {
 puts "power: $run: nets [llength [get_nets -hierarchical *]]"
 report_parasitic_annotation
 
+# Count the drivers without parasitics that drive a load
+# An output that drives nothing, such as a spare cell's or an unused SRAM
+# read port's, has no wire and so no parasitics.
+with_output_to_variable unannotated_report { report_parasitic_annotation -report_unannotated }
+set loaded 0
+set loadless 0
+foreach line [split $unannotated_report "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        puts "power: $run: FAIL unannotated driver $name is not a pin"
+        exit 1
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        incr loaded
+    } else {
+        incr loadless
+    }
+}
+puts "power: $run: unannotated drivers with loads $loaded, without loads $loadless"
+
 # Annotate the run's activity
 read_saif -scope $::env(POWER_SAIF_SCOPE) $::env(POWER_SAIF)
 report_activity_annotation
