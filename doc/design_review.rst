@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work against the requirements, with
 concrete cases worked through it. A second set of cases was taken from later
 readings of the plan, S6 to S8 from the layouts of release 1.0, and S9 and
-S10 from the changes of release 1.2. Each
+S10 from the changes of release 1.2, S11 from release 1.3, and S12 to S17
+from the spare cells and metal revision field of release 1.4. Each
 finding below is fixed in the specification, and each names the bench run,
 script or flow run that covers it. Bench runs are named by their ``+test=``
 argument.
@@ -268,3 +269,64 @@ Second review
      - Flat timing of every join in ``shift`` at ss and ff, the boundary
        report, and the scan shift check (run records
        ``snowpack_trg_11_scan_balance`` and ``release_1_3``)
+   * - S12
+     - The metal revision bits are tie cells, and the layout's tie fanout
+       repair at the floorplan replaces every tie cell by new ones named
+       after their loads. In the first top trial all four revision cells
+       were gone by the floorplan's end, so a metal ECO could not find the
+       bit's own cell.
+     - high
+     - The top's floorplan script keeps the four cells from repair, found by
+       name, and stops unless it finds exactly four (specification,
+       *Spare cells*; integration notes, *Metal revision*).
+     - The revision ECO trial, which finds each cell by name and moves its
+       net (run record ``snowpack_trg_12_spares_eco``)
+   * - S13
+     - A spare flop's clock pin is a clock pin in the kit's LEF, not a signal
+       pin, and was left open when only signal pins were tied. An open clock
+       pin floats in silicon and leaves the flop's state and leakage
+       undefined.
+     - medium
+     - Every pin but the supplies is tied to the cluster's tie-low net.
+     - ``make spare-check``, which fails on an open spare input
+   * - S14
+     - The clusters cover the cells that stand at placement, but repair,
+       antenna and clock tree steps add cells later, some where none stood:
+       a repair buffer in the east strip ended 214 um from a cluster against
+       the 200 um target.
+     - medium
+     - The cover takes in the level's pins and every allowed point of its
+       rows on a 40 um grid, with a planning radius 40 um (top) and 20 um
+       (partition) under the target.
+     - ``make spare-check`` on the final layouts
+   * - S15
+     - A cluster beside a channel between partitions, in the 15 um west
+       strip, was legalized partly into the channel, whose tracks carry the
+       partitions' wiring.
+     - low
+     - A channel's barred area runs on to the core's west edge and 20 um
+       beyond each side of the channel.
+     - ``make spare-check``, which fails on a spare in a channel
+   * - S16
+     - Spares legalized with the other cells before the clock tree change
+       where the tree builder and repair put their cells. In the partition
+       610 cells moved and 334 were resized at the clock tree step, its
+       record words left up to 0.34 ns earlier at ss, and the top padded
+       them with 279 hold chains at its capture registers.
+     - medium
+     - The spares are made after the clock tree and its repair, in the
+       gaps between placed cells, so no placed cell moves (specification,
+       *Spare cells*).
+     - The partition's cell classes and views against release 1.3's, and
+       flat timing of the boundary (run records
+       ``snowpack_trg_12_spares_eco`` and ``release_1_4``)
+   * - S17
+     - The top's clock tree hook holds each capture gate move within
+       ``CAPTURE_EARLY_LIMIT`` of the mean register clock arrival. A spare
+       flop's tied clock has no arrival, the mean became minus infinity,
+       and the gates moved 0.39 to 0.41 ns early.
+     - medium
+     - Registers without a clock arrival are left out of the mean, and the
+       hook stops if none has one.
+     - The hook's report of the mean in the clock tree log, and the hold
+       cell count of the release run

@@ -684,34 +684,38 @@ stand in clusters, and every cluster holds the same eleven cells.
        the scan swap puts in, so that new state resets with its domain and
        can join a chain.
 
-A script places the clusters after detailed placement. It covers the
-level's logic cells, its pins and every free point of its rows on a 40 um
-grid, since repair and antenna steps later put buffers beside pins and
-where no cell stood at placement. Each round takes the place farthest from
-every cluster so far, and puts a cluster within the planning radius of it
-where the cluster reaches the most places that have none yet. The planning
-radius is 80 um in the partition and 160 um at the top, below the targets
-of 100 and 200 um, because the clock tree, the hold buffers and
-legalization come later. No cluster stands in a placement blockage, within
-10 um of a macro, in the read channel's west stretch (x 1,040 to 1,320 um,
-y 966.8 to 1,053.96 um), where global routing overflows, or in a channel
-between partitions. A channel's barred area runs on to the core's west edge
-and 20 um beyond each side, so that a cluster in the west strip is not
-legalized into it.
+A script makes the spares at the start of global routing, after the clock
+tree and its repair, and puts each one into a gap between the placed cells
+with a free site to each side, so that no placed cell moves. Made earlier,
+the spares changed the clock tree and with it the partition's boundary
+timing. The script covers the level's logic cells, its pins and every free
+point of its rows on a 40 um grid, since repair and antenna steps later put
+buffers beside pins and where no cell stood. Each round takes the place
+farthest from every cluster so far, and puts a cluster within the planning
+radius of it where the cluster reaches the most places that have none yet.
+The planning radius is 80 um in the partition and 160 um at the top, below
+the targets of 100 and 200 um, because routing repair adds cells later. No
+cluster stands in a placement blockage, within 10 um of a macro, in the
+read channel's west stretch (x 1,040 to 1,320 um, y 966.8 to 1,053.96 um),
+where global routing overflows, or in a channel between partitions. A
+channel's barred area runs on to the core's west edge and 20 um beyond each
+side, so that no cluster in the west strip spills into it.
 
 The spread sets the count. The partition holds 18 clusters (198 cells,
-1,937 um2) and the top 81 clusters (891 cells, 8,716 um2), which is about
-2.3% of each level's cell area and 2.8% to 2.9% of its placed cells, well
-above the 1% that is
-wanted. Every input of a spare, the flop's clock and reset included, is on
-its cluster's tie-low net, and every output is open. A spare flop is
-therefore on no clock tree and no scan chain. The spares are fixed once
-legalized, so later legalization places other cells around them, and repair
-may not touch any spare but the flops. A flop whose clock is tied has no
-timing path that repair could act on, and a flop kept from repair stops the
-clock tree builder. The table of spares (``LEVEL_spares.csv``) records each
-one's master and place, and the spare check compares the final layout
-with it.
+1,937 um2) and the top 77 clusters (842 cells, 8,129 um2), 2.8% of each
+level's placed cells, well above the 1% that is wanted. Five top clusters in
+the west strip, whose rows are 14.78 um wide and hold the sample ports'
+buffers and taps, find no gap for the flop within 150 um and go without it.
+Every input of a spare, the flop's clock and reset included, is on its
+cluster's tie-low net, and every output is open, so a spare flop is on no
+clock tree and no scan chain. The spares are fixed and kept from repair, so
+the legalization of later repair places other cells around them. The table
+of spares (``LEVEL_spares.csv``) records each one's master and place, and
+the spare check compares the final layout with it.
+
+By the sign-off command's measure, the partition is 54.6% utilized with its
+spares and 53.4% without them (53.5% in release 1.3), in the same outline
+(run record ``release_1_4``).
 
 Clock trees
 -----------

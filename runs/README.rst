@@ -376,3 +376,23 @@ level, and is committed with the record of that run.
      - 0
      - 84,939; 329,960
      - ``make signoff`` from a clean checkout of d75bdc3: SIGNOFF PASS at both levels, every own check passes, ``--release`` passes; longest ``clk_sample`` chain 1,375 (2,969); top cell area -1.2%, workload power -0.4%; idle ratio 11.67%
+   * - ``snowpack_trg_12_spares_eco.rst``
+     - both
+     - GDS (trials), ECO sign-off
+     - +0.680; +1.590
+     - 0
+     - +0.098; +0.098
+     - 0; 11
+     - 0
+     - 86,847; 343,904
+     - spares at both levels (198; 842), made after the clock tree in the gaps between placed cells; revision field of four tie cells; ECO stage trial: frozen passes with 0 cells added, removed, resized or moved and 2 nets rerouted; top area without spares 337,594
+   * - ``release_1_4.rst``
+     - both
+     - Sign-off and release
+     - +0.680; +1.590; +0.691 (flat)
+     - 0
+     - +0.098; +0.098; +0.098 (flat)
+     - 0; 11
+     - 0
+     - 86,847; 343,904
+     - ``make signoff`` from a clean checkout of 137cf52: SIGNOFF PASS at both levels, every own check passes, ``--release`` passes; spares 198 a partition and 842 at the top; ``ID`` 0x54524731; idle ratio 11.90%; top area beyond spares and overflow above 1.3's, both listed in ``signoff/pending``

@@ -3,33 +3,33 @@ snowpack_trg,bench_idle_end_ns,72773.1
 snowpack_trg,bench_idle_start_ns,37506.3
 snowpack_trg,bench_read_latency_clocks,5
 snowpack_trg,bench_record_msps,640
-snowpack_trg,cell_area_um2,329960
+snowpack_trg,cell_area_um2,343904
 snowpack_trg,core_area_um2,5.19592e+06
 snowpack_trg,die_area_um2,5.29564e+06
 snowpack_trg,excepted_endpoints,3714
 snowpack_trg,exceptions,16
-snowpack_trg,hold_slack_ns,0.120925
+snowpack_trg,hold_slack_ns,0.097992
 snowpack_trg,max_delays_ns,57.5
 snowpack_trg,period_ns,12.5
-snowpack_trg,power_mw,132.412
-snowpack_trg,setup_slack_ns,0.514781
-snowpack_trg,synth_cells,19098
+snowpack_trg,power_mw,132.195
+snowpack_trg,setup_slack_ns,1.58971
+snowpack_trg,synth_cells,19054
 snowpack_trg,timed_endpoints,32365
-snowpack_trg,wire_length_um,2.50185e+06
+snowpack_trg,wire_length_um,2.56308e+06
 trg_channel,bench_idle_end_ns,72773.1
 trg_channel,bench_idle_start_ns,37506.3
 trg_channel,bench_read_latency_clocks,5
 trg_channel,bench_record_msps,640
-trg_channel,cell_area_um2,84939
+trg_channel,cell_area_um2,86847
 trg_channel,core_area_um2,163957
 trg_channel,die_area_um2,169409
 trg_channel,excepted_endpoints,624
 trg_channel,exceptions,6
-trg_channel,hold_slack_ns,0.093792
+trg_channel,hold_slack_ns,0.097615
 trg_channel,max_delays_ns,25
 trg_channel,period_ns,12.5
-trg_channel,power_mw,11.2769
-trg_channel,setup_slack_ns,0.687028
+trg_channel,power_mw,11.2785
+trg_channel,setup_slack_ns,0.680201
 trg_channel,synth_cells,5692
 trg_channel,timed_endpoints,8742
-trg_channel,wire_length_um,282178
+trg_channel,wire_length_um,283491

@@ -11,32 +11,30 @@ into eight 512x32 SRAM banks, the read port and the register file.
 
 ![Routed top level](runs/snowpack_trg_routed.png)
 
-This is release 1.3, commit `d75bdc3`, with the landing check of the placed
-top corrected in commit `76c9c1e` (run record `release_1_3`). One `make
-signoff` from a clean
-checkout of that commit, with the locked limits beside it, rebuilt both
-levels to GDS, ended with SIGNOFF PASS at both levels, and passed every
-project check on the same layouts: scan shift with its chain trace, the scan
-wire report, four-state simulation, flat timing across both levels, the slew
-at the SRAM pins, idle ratio, the top's cell class report, read latency,
-sample-to-bank latency and the floorplan checks. `signoff run --release`
-then passed at both levels (run record `release_1_3`). The design is signed
-off against its targets, and every partition interface keeps a positive
-margin against its budget. One item stays open in `signoff/pending`, and it
-is not judged by a check: global routing of the top ends with nine tracks of
-overflow, three more than in release 1.2, which detailed routing clears. The
-top's mutant check passes only when one proof finishes within its time
-limit, which a slower machine can miss (below). The figures below come from
-the release run.
+This is release 1.4, commit `137cf52` (run record `release_1_4`). One
+`make signoff` from a clean checkout of that commit, with the locked limits
+beside it, rebuilt both levels to GDS, ended with SIGNOFF PASS at both
+levels, and passed every project check on the same layouts: scan shift with
+its chain trace, the scan wire report, four-state simulation, the floorplan
+checks, the spare check, flat timing across both levels, the slew at the
+SRAM pins, idle ratio, the top's cell class report, read latency and
+sample-to-bank latency. `make handoff` and `signoff run --release` at both
+levels then passed. The design is signed off against its targets, and every
+partition interface keeps a positive margin against its budget. Three
+figures that this release aimed at are missed and listed below: the top's
+global route overflow, its cell area beyond the spares' own, and its
+standard-cell power, which fell by slightly more than the 1% band. The
+figures below come from the release run.
 
-Release 1.3 balances the scan chains, with the RTL, the bench and the
-partition of release 1.2. Each partition chain runs on at the top through
-about 400 of the top's `clk_sample` registers beside the partition's scan
-pins, on the same eleven ports, so the longest `clk_sample` chain holds 1,375
-registers instead of 2,969 and a pattern loads in 68.75 us instead of
-148.45 us at 20 MHz (run record `snowpack_trg_11_scan_balance`). The top's
-cell area fell by 1.2% (333,845 to 329,960 um2) and its standard-cell power on
-the workload by 0.4% (21.74 to 21.65 mW at tt).
+Release 1.4 makes the base ready for metal-only ECOs. Both levels carry
+spare cells (18 clusters of eleven cells in the partition, 77 at the top),
+made at the start of global routing in the gaps between placed cells and
+kept through every later step. Bits 3:0 of `ID` are a metal revision field
+of four tie cells, 1 in this base, so `ID` still reads 0x54524731. `make
+eco` applies a change list to a routed level as a flow variant of its own,
+with its own sign-off configuration; the trial that sets the revision to 2
+is in run record `release_1_4` (trials in `snowpack_trg_12_spares_eco`),
+and the integration notes' section ECOs says how to run one.
 
 The integration notes for the chip are in `doc/integration.rst`. The tool
 layer, with its versions and which tool runs each step, is in `tools/`.
@@ -45,59 +43,70 @@ layer, with its versions and which tool runs each step, is in `tools/`.
 
 The RTL is frozen at commit `5e2616c`. From there on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit
-message. One such change has been made since: the partition's unused
+message. Two such changes have been made since: the partition's unused
 `rec_wide` output and its register were removed in commit `7d232b9`, after
-the review of release 1.0 found that nothing in the chip reads them.
+the review of release 1.0 found that nothing in the chip reads them, and
+`ID`'s low four bits became the metal revision field in commit `3d7743c`,
+since a revision change would otherwise have needed base layers.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Sample clock, setup at ss with 5% OCV and 0.4 ns uncertainty | 12.5 ns | partition +0.687 ns; top +0.515 ns; flat +0.514 ns | `release_1_3` |
-| Register clock, setup at ss with 0.6 ns uncertainty | 20 ns | its own worst path: top +3.321 ns; flat +3.318 ns | `release_1_3` |
-| Scan shift, setup at ss | 50 ns | partition +14.15 ns; top +9.054 ns; flat +9.054 ns | `release_1_3` |
-| Longest `clk_sample` scan chain | at most 1,400 registers | 1,375 (ten chains of 1,371 to 1,375); 68.75 us a pattern at 20 MHz | `release_1_3` |
-| Hold with 50 ps uncertainty, ss and ff | >= 0 | partition +0.094 ns at ff; top +0.121 ns at ff; flat +0.121 ns | `release_1_3` |
-| Port budgets (samples 5.0, trigger 6.25, read 5.6, registers 9.0 ns) | as stated | met in both modes at ss and ff | `release_1_3` |
-| Partition port budgets | the specification's | every interface within its budget in both modes; samples 5.527 ns against 6.0 ns, and at ff 0.057 ns against the hold budget of -0.3 ns; least hold margin at ff 0.148 ns (event mask), scan output 0.155 ns | `release_1_3` |
-| Skew at port registers | 0.3 ns partition, 0.5 and 0.6 ns top | partition 0.050 ns; top 0.226 ns (`clk_sample`), 0.053 ns (`clk_reg`) | `release_1_3` |
-| Top outline | about 1.3:1, at most 5.3 mm2 | 2619.32 x 2021.76 um, 1.30:1 (5.296 mm2) | `release_1_3` |
-| Channels between partitions | <= 40 um | 38.08 um (partitions at y 369.92, 699.04, 1,028.16 and 1,357.28 um, 291.04 um tall) | `release_1_3` |
-| Partition outline | 2:1 at 52%, 166,000 to 170,000 um2 | 582.08 x 291.04 um (169,409 um2), 53.5% utilized | `release_1_3` |
-| Layers | partition met1-met4; top met1-met4, met5 grid | as stated | `release_1_3` |
-| Static IR drop | 1% partition, 2% top | partition 0.0056%, top 0.033%, both fed at their top straps (estimate) | `release_1_3` |
-| Read latency, any bank | <= 6 clocks | 5 clocks on the final netlists | `release_1_3` |
-| Recorded rate, four channels | >= 640 MS/s | 640 MS/s (bench) | `release_1_3` |
-| Sample-to-bank latency | equal for every bank | 9 clocks for every bank, map and decimation, on the RTL and the final netlists | `release_1_3` |
-| Idle power | <= 15% of full load | 11.67% (8.26 of 70.75 mW of standard-cell power, tt) | `release_1_3` |
-| Record FIFO depth | 8 to 24 | 24 | `release_1_3` (chosen in `size_01`) |
-| Cells | about 76,000 placed | 56,552 placed (7,095 a partition, 28,172 top); synthesized 5,692 and 19,098, under the ceilings of 32,000 and 24,000 | `release_1_3` |
+| Sample clock, setup at ss with 5% OCV and 0.4 ns uncertainty | 12.5 ns | partition +0.680 ns; top +1.590 ns; flat +0.691 ns | `release_1_4` |
+| Register clock, setup at ss with 0.6 ns uncertainty | 20 ns | its own worst path: top +3.364 ns | `release_1_4` |
+| Scan shift, setup at ss | 50 ns | partition +14.10 ns; top +9.013 ns; flat +9.013 ns | `release_1_4` |
+| Longest `clk_sample` scan chain | at most 1,400 registers | 1,375 (ten chains of 1,371 to 1,375); 68.75 us a pattern at 20 MHz | `release_1_4` |
+| Hold with 50 ps uncertainty, ss and ff | >= 0 | partition +0.098 ns at ff; top +0.098 ns at ff; flat +0.098 ns | `release_1_4` |
+| Port budgets (samples 5.0, trigger 6.25, read 5.6, registers 9.0 ns) | as stated | met in both modes at ss and ff | `release_1_4` |
+| Partition port budgets | the specification's | every interface within its budget in both modes; samples 5.558 ns against 6.0 ns; least hold margin at ff 0.056 ns (scan output), then 0.126 ns (event mask) | `release_1_4` |
+| Skew at port registers | 0.3 ns partition, 0.5 and 0.6 ns top | partition 0.056 ns; top 0.286 ns (`clk_sample`), 0.012 ns (`clk_reg`) | `release_1_4` |
+| Top outline | about 1.3:1, at most 5.3 mm2 | 2619.32 x 2021.76 um, 1.30:1 (5.296 mm2) | `release_1_4` |
+| Channels between partitions | <= 40 um | 38.08 um (partitions at y 369.92, 699.04, 1,028.16 and 1,357.28 um, 291.04 um tall) | `release_1_4` |
+| Partition outline | 2:1 at 52%, 166,000 to 170,000 um2 | 582.08 x 291.04 um (169,409 um2), 54.6% utilized, 53.4% without spares | `release_1_4` |
+| Layers | partition met1-met4; top met1-met4, met5 grid | as stated | `release_1_4` |
+| Static IR drop | 1% partition, 2% top | partition 0.0056%, top 0.033%, both fed at their top straps (estimate) | `release_1_4` |
+| Read latency, any bank | <= 6 clocks | 5 clocks on the final netlists | `release_1_4` |
+| Recorded rate, four channels | >= 640 MS/s | 640 MS/s (bench) | `release_1_4` |
+| Sample-to-bank latency | equal for every bank | 9 clocks for every bank, map and decimation, on the RTL and the final netlists | `release_1_4` |
+| Idle power | <= 15% of full load | 11.90% (8.40 of 70.59 mW of standard-cell power, tt) | `release_1_4` |
+| Spare cells | at least 1% of each level's placed cells; a cluster within 100 um (partition) and 200 um (top) of every logic cell | partition 198 (2.9%), farthest logic cell 80.1 um; top 842 (2.8%), 161.4 um | `release_1_4` |
+| `ID` with the metal revision | reads 0x54524731 | 0x54524731 (bench on the RTL and both netlists) | `release_1_4` |
+| Record FIFO depth | 8 to 24 | 24 | `release_1_4` (chosen in `size_01`) |
+| Cells | about 76,000 placed | 59,631 placed (7,292 a partition, 30,463 top, spares included); synthesized 5,692 and 19,054, under the ceilings of 32,000 and 24,000 | `release_1_4` |
 
 Figures on SRAM paths rest on the SRAM's typical-only timing view, derated by
 10%, and are estimates. The idle ratio leaves out glitch power. The top holds
 every net to a transition of 1.0 ns and every SRAM input to 0.5 ns at ss;
-the slowest SRAM input measured 0.387 ns (`make sram-pin-slew`).
+the slowest SRAM input measured 0.372 ns (`make sram-pin-slew`).
 
 ## What is open
 
-The one open row of `signoff/pending`:
+Two rows of `signoff/pending`, neither judged by a check:
 
-- Global routing of the top ends with nine tracks of overflow on eight
-  gcell edges: seven in the read channel between bank rows 1 and 2, just
-  past the 120 um blockage at its west mouth, where the far banks' write
-  registers gather at the 1.0 ns slew limit, and one where that channel
-  meets the west bank column. Release 1.2 had six at the same places, and
-  this release aimed at no more. The balanced chains changed only the cells
-  that the steps after global placement place and size, and left the scan
-  wire in the channel as it was; deeper mouth blockages gave 11 and 20
-  tracks, and a half-density band beyond the blockage stopped detailed
-  placement. Every edge has free tracks under the router's reserve, and
-  detailed routing is clean at both levels. The partition's global route
-  ends with none (run records `snowpack_trg_11_scan_balance` and
-  `release_1_3`).
+- Global routing of the top ends with 11 tracks of overflow, against nine
+  in release 1.3 and the aim of no more, around the read channel's west
+  mouth and the spine beside it. After the repairs of the global route
+  stage it has 10 (12 in release 1.3). The same RTL and flow without the spare
+  step gave 13, and no spare stands in the read channel's west stretch, so
+  the rise follows from the new layout of the top, whose synthesis changed
+  with the revision field (run record `snowpack_trg_12_spares_eco`).
+  Detailed routing is clean at both levels, and the partition's global
+  route ends with none.
+- The top's cell area grew from 329,960 to 343,904 um2, of which the spares
+  are 8,129 um2. The same RTL and flow without the spare step gave 337,594
+  um2, so the spares add no more than their own area, but the top as a
+  whole grew by 5,815 um2 beyond them, most of it hold cells on the record
+  FIFO's scan hops (1,371 hold cells on scan paths against 629) in the new
+  clock tree. The partition grew by its spares alone (86,847 against 84,939
+  um2, 1,937 um2 of spares).
 
 Also note the following:
 
+- The top's standard-cell power on the workload fell from 21.65 to 21.42 mW
+  (-1.1%), just outside the 1% band that was asked; the spares draw none
+  that the report shows at four decimals, and the idle ratio rose from
+  11.67% to 11.90%.
 - The top's mutant check depends on the machine. Its draw reaches the bar
   of 26 of 30 only when the proof of mutant 15, which no legal input can
   show, finishes within the sign-off command's CPU time limit of 26 s. Here
@@ -114,9 +123,9 @@ Also note the following:
   by 47%, not half, with the SRAM write data, the sample ports and the scan
   enable tree keeping theirs for the reasons given in run record
   `release_1_2`.
-- With the balanced chains the `clk_sample` clock tree came out with 1,082
-  cells instead of 833 for the same sinks and skew bound, 0.13 mW more on
-  the workload and 0.12 mW less in idle (run record `release_1_3`).
+- No ECO has used a spare cell yet; the revision trial moves tie outputs
+  only. A partition ECO does not reach the top, which reads the base
+  partition's views.
 - The chains are shifted end to end, but no test patterns were generated
   and no fault coverage was measured.
 
@@ -173,7 +182,7 @@ This takes the partition to GDS and writes its abstract views (one session a
 corner), then does the same for the top. It then runs the sign-off command
 whole on the partition and then on the top (`-j 8`, one run at a time), the
 scan shift simulation with its chain trace, the scan wire report, the
-four-state simulation, the floorplan check of both levels,
+four-state simulation, the floorplan check of both levels, the spare check,
 the flat timing check, the slew check of the SRAM pins, the idle power ratio,
 the top's cell class report, and the read latency and sample-to-bank latency
 checks. Every step runs even when an earlier one fails. Each step's log goes to
@@ -181,8 +190,8 @@ checks. Every step runs even when an earlier one fails. Each step's log goes to
 failed and exits non-zero if any failed. A sign-off run counts as passed only
 on `SIGNOFF PASS`, so `SIGNOFF OPEN` counts as failed. The sign-off
 configurations read `build/`, so the sign-off runs refuse any other `BUILD`.
-A whole run took 53 minutes from a clean checkout (run record
-`release_1_3`) and is not part of CI.
+A whole run took 50 minutes from a clean checkout (run record
+`release_1_4`) and is not part of CI.
 
 To collect the hand-off views after a sign-off:
 
@@ -198,6 +207,7 @@ with their sizes:
 | Timing models | `LEVEL_slow.lib`, `LEVEL_typical.lib`, `LEVEL_fast.lib` | `build/LEVEL/abstract` |
 | Netlist | `LEVEL.v` | `build/LEVEL/final`, without taps, fill and decap |
 | Parasitics | `LEVEL_slow.spef`, `LEVEL_typical.spef`, `LEVEL_fast.spef` | the sign-off run's `build/signoff/LEVEL/parasitics` (`ss_100C_1v60`, `tt_025C_1v80`, `ff_n40C_1v95`) |
+| Spare cells | `LEVEL_spares.csv` | `build/LEVEL/final`, each spare's cluster, master, place and orientation |
 | Constraints | `LEVEL_func.sdc`, `LEVEL_shift.sdc` | each mode's constraints read on the final layout and written out whole |
 | Port budgets | `LEVEL_budgets.txt` | generated by `flow/common/port_budgets.py` from the two SDC files |
 | Pin order | `LEVEL_pins.txt` | generated by `flow/common/pin_order.py` from the final DEF |
@@ -226,6 +236,8 @@ Other targets:
 | `make flat-timing` | Flat timing of both levels with extracted parasitics, with the delay outside each partition interface |
 | `make sram-pin-slew` | Slew at every SRAM input at ss against the SRAM view's own limit, with the sign-off parasitics |
 | `make idle-ratio`, `make read-latency` | Idle power ratio and read latency of the final netlists |
-| `make cell-classes` | The top's cells by class (synthesized, repair by net class, hold by end, clock tree, physical), with area and tt power of the workload and idle runs, the clock tree by branch and the clock gates' enables in idle |
+| `make cell-classes` | The top's cells by class (synthesized, repair by net class, hold by end, clock tree, spares, physical), with area and tt power of the workload and idle runs, the clock tree by branch and the clock gates' enables in idle |
 | `make sample-to-bank` | Sample-to-bank latency of every bank, map and decimation, on the RTL and the final netlists |
+| `make spare-check` | Each level's spares against the 1% and spread targets, their ties, open outputs, masters and places, and two planted faults |
+| `make eco-rtl`, `make eco-synth`, `make eco LEVEL=... ECO=NAME` | An ECO of `eco/NAME`: its patched source copy, that copy's synthesis, and the routed change as a flow variant (`eco/README.rst`) |
 | `tests/run_bench.sh` | Every bench run in Verilator |
