@@ -84,7 +84,17 @@ Release bars
 
 .. code-block:: text
 
-RELEASE_BARS
+   SIGNOFF PASS trg_channel: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS snowpack_trg: 31 passed; not applicable: frozen, rebuilt, faults
+
+The release runs judged the same layouts again, with the lock, the goals
+and the record check against ``runs/signoff.csv`` included. At the top,
+both the ``make signoff`` run and the release run left mutants 18, 20, 27
+and 32 over all modules, as in release 1.3, and 91, 103 and 107 in control
+logic, where release 1.3 left 102 in place of 103; mutant 15 was killed.
+Survivor 103 (``u_channel0.u_state.distance is never reset``) is new to the
+top's draw and was not analyzed in this release. The bench is locked, so no
+test was added for it.
 
 Spare cells
 -----------
@@ -418,4 +428,5 @@ Not met and not run
 * The top's standard-cell power on the workload fell by 1.1%, just outside
   the 1% band that was asked.
 * No ECO used a spare cell, and a partition ECO does not reach the top.
+* Mutant survivor 103 at the top was not analyzed.
 * No scan test patterns were generated and no fault coverage was measured.

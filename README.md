@@ -116,6 +116,10 @@ Also note the following:
   15 and no other change means that the proof did not finish. No survivor
   of either draw can be reached by a legal input (run records
   `bench_03_control_survivors` and `bench_05_top_mutant_verdict`).
+- The top's control-logic draw now leaves mutant 103 (the partition's
+  carried distance register, never reset) where release 1.3 left 102; it
+  still passes at 17 of 20, but 103 was not analyzed for a legal input
+  that shows it, and the bench is locked (run record `release_1_4`).
 - Every partition input carries two diodes at its pin, which its abstract
   declares, and the top puts no diode of its own on a net to a partition
   pin (run records `snowpack_trg_08_partition_pins` and `release_1_1`).
