@@ -369,7 +369,64 @@ mask's from 0.148 to 0.126 ns, while the scan input's setup margin in
 ECO trial
 ---------
 
-ECO_TRIAL
+``eco/revision_2`` sets the metal revision to 2 on a copy of this release's
+top, with the RTL's revision and the bench's expected ``ID`` patched in a
+copy of the sources alone. The release itself keeps revision 1.
+
+.. code-block:: text
+
+   eco: line 3: _08731_ moved to u_register_file.u_metal_revision.bits\[0\].u_tie/LO
+   eco: line 4: _08761_ moved to u_register_file.u_metal_revision.bits\[1\].u_tie/HI
+   eco: 4 nets with changed pins, 0 to reroute, 2 wires removed (3.0 s)
+   eco: detailed route done with 0 violations (4.3 s)
+   eco: net _08731_, 2.5 um, pins _21322_/B2 u_register_file.u_metal_revision.bits\[0\].u_tie/LO
+   eco: net _08761_, 3.2 um, pins _21348_/A2 u_register_file.u_metal_revision.bits\[1\].u_tie/HI
+   eco: change at slow, setup +0.000 ns, hold +0.000 ns
+   eco: change at fast, setup +0.000 ns, hold +0.000 ns
+   eco: done in 4.6 s
+
+The layout session took 4.6 s, and ``make eco-synth`` with ``make eco`` (the
+patched copy's synthesis, the report, GDS merge, netlist and views) 38 s.
+``eco/reroute_50`` removed and routed again the wires of 50 register file
+nets in 4.1 s (3.9 s to the end of detailed routing, no violations, slack
+unchanged), 33 s for ``make eco``.
+
+The sign-off run of ``signoff/snowpack_trg_revision_2.toml`` took 17.6
+minutes:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  levels       1 of 1 items passed
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for snowpack_trg_revision_2: run once with --record, and commit it
+   SIGNOFF FAIL snowpack_trg_revision_2 (not signed off): 31 passed; failed: record; not applicable: rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``frozen`` figure
+     - Value
+   * - Cells added, removed, resized, moved
+     - 0, 0, 0, 0
+   * - Nets rerouted
+     - 2
+   * - Base layers, pins, pin order, outline, ports, clock tree, met5, via4
+     - 0 changes each
+
+Equivalence proved the ECO'd netlist equal to the patched RTL's synthesis,
+the bench passed with ``ID`` at 0x54524732, and timing (setup +1.590 ns at
+ss, hold +0.098 ns at ff), routing, antennas, DRC and LVS passed as on the
+base. Every check of the level passed; the run failed only its record
+check, because ``runs/signoff.csv`` had no row for the ECO's configuration.
+RECORD_RERUN
 
 Hand-off
 --------

@@ -164,9 +164,9 @@ top's placement, and the early constraint check of both levels. The
 function checks of each level and the flows run side by side, with the
 thread counts pinned (eight for the top's sign-off checks, five for the
 partition's, four for the flows) so that a run repeats. On a clean
-checkout with an empty `HOME` it took 579 s on commit `76c9c1e`, and the
-commits after it change only documents (earlier figures in run record
-`ci_01_landing_time`).
+checkout with an empty `HOME` it took 457 s on commit `816e752`, and the
+commits after it change only documents and records (earlier figures in run
+record `ci_01_landing_time`).
 
 A flow stage reruns when the content of its inputs changes: the settings in
 the level's `config.mk` and the files they name, the hooks and the scripts
