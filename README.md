@@ -33,7 +33,9 @@ kept through every later step. Bits 3:0 of `ID` are a metal revision field
 of four tie cells, 1 in this base, so `ID` still reads 0x54524731. `make
 eco` applies a change list to a routed level as a flow variant of its own,
 with its own sign-off configuration; the trial that sets the revision to 2
-is in run record `release_1_4` (trials in `snowpack_trg_12_spares_eco`),
+signed off (SIGNOFF PASS, with the `frozen` check passing: no cell added,
+removed, resized or moved, two nets rerouted) and is in run record
+`release_1_4` (trials in `snowpack_trg_12_spares_eco`),
 and the integration notes' section ECOs says how to run one.
 
 The integration notes for the chip are in `doc/integration.rst`. The tool
