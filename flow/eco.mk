@@ -35,7 +35,7 @@ eco: $(ECO_LAYOUT) $(ECO_ABSTRACT)
 # routed result as 6_1_fill.odb of a flow variant named after the ECO. The
 # stock flow's final report and GDS merge then run on that variant, as the
 # final stage does on the frozen level, and the base results stay untouched.
-$(ECO_LAYOUT): $(ECO_CHANGES) $(wildcard $(LEVEL_RESULTS)/6_final.odb $(LEVEL_RESULTS)/6_final.sdc) \
+$(ECO_LAYOUT): $(ECO_CHANGES) $(wildcard $(LEVEL_RESULTS)/6_final.odb $(LEVEL_RESULTS)/6_final.sdc $(LEVEL_RESULTS)/3_scan_chains.csv) \
   $(FLOW_COMMON)/eco.tcl $(FLOW_COMMON)/gds_pins.py $(FLOW_COMMON)/netlist.tcl
 	@test -n "$(ECO)" -a "$(ECO)" != base || { echo "eco: no ECO named, or the name base"; exit 1; }
 	@test -f $(LEVEL_RESULTS)/6_final.odb || { echo "eco: no final layout of $(LEVEL); run make final LEVEL=$(LEVEL)"; exit 1; }
@@ -43,13 +43,15 @@ $(ECO_LAYOUT): $(ECO_CHANGES) $(wildcard $(LEVEL_RESULTS)/6_final.odb $(LEVEL_RE
 	rm -rf $(ECO_VARIANT_DIRS) $(ECO_DIR)/$(DESIGN_NAME).* $(ECO_DIR)/$(DESIGN_NAME)_* $(ECO_DIR)/abstract
 	mkdir -p $(ECO_DIR) $(ECO_RESULTS) $(ECO_REPORTS)
 	ECO_BASE_DB=$(LEVEL_RESULTS)/6_final.odb ECO_BASE_SDC=$(LEVEL_RESULTS)/6_final.sdc ECO_CHANGES=$(ECO_CHANGES) \
+	  ECO_BASE_TABLE=$(LEVEL_RESULTS)/3_scan_chains.csv \
 	  ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
 	  $(pnr_session) $(FLOW_COMMON)/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log
 	$(layout) FLOW_VARIANT=$(ECO) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_final.def $(ECO_DIR)/$(DESIGN_NAME).def
 	NETLIST_DB=$(ECO_RESULTS)/6_final.odb NETLIST_FILE=$(ECO_DIR)/$(DESIGN_NAME).v \
 	  $(pnr_session) $(FLOW_COMMON)/netlist.tcl
-	cp $(LEVEL_RESULTS)/3_scan_chains.csv $(ECO_DIR)/$(DESIGN_NAME)_scan_chains.csv
+	cp $(ECO_RESULTS)/6_1_scan_chains.csv $(ECO_DIR)/$(DESIGN_NAME)_scan_chains.csv
+	cp $(ECO_RESULTS)/6_1_spares_used.csv $(ECO_DIR)/$(DESIGN_NAME)_spares_used.csv
 	$(if $(wildcard $(LEVEL_RESULTS)/5_1_spares.csv),cp $(LEVEL_RESULTS)/5_1_spares.csv $(ECO_DIR)/$(DESIGN_NAME)_spares.csv)
 	$(PYTHON) $(FLOW_COMMON)/gds_pins.py $(ECO_RESULTS)/6_final.gds $@
 

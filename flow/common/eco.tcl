@@ -19,6 +19,7 @@ set base_sdc $::env(ECO_BASE_SDC)
 set results $::env(ECO_RESULTS)
 set reports $::env(ECO_REPORTS)
 set change_file $::env(ECO_CHANGES)
+set base_table $::env(ECO_BASE_TABLE)
 if {[file normalize $results] eq [file normalize [file dirname $base_db]]} {
     error "eco: the results folder $results holds the base database"
 }
@@ -27,7 +28,7 @@ file mkdir $results $reports
 # Read the change list
 # Every line is checked before the layout is read, so that a bad list
 # fails at once and changes nothing.
-set arity {level 1 revision 2 tie 2 net 1 connect 3 disconnect 2 reroute 1}
+set arity {level 1 revision 2 tie 2 net 1 connect 3 disconnect 2 reroute 1 chain 2}
 set changes {}
 set line_number 0
 set channel [open $change_file]
@@ -36,6 +37,15 @@ while {[gets $channel line] >= 0} {
     set words [regexp -all -inline {\S+} [lindex [split $line #] 0]]
     if {[llength $words] == 0} continue
     set command [lindex $words 0]
+
+    # A spare line ends with free text, the spare's function in the change
+    if {$command eq "spare"} {
+        if {![regexp {^\s*spare\s+(\S+)\s+(\S.*?)\s*$} [lindex [split $line #] 0] -> name function]} {
+            error "eco: $change_file:$line_number: a spare line names the cell and its function"
+        }
+        lappend changes [list $line_number spare $name $function]
+        continue
+    }
     if {![dict exists $arity $command] || [llength $words] - 1 != [dict get $arity $command]} {
         error "eco: $change_file:$line_number: can't read '[string trim $line]'"
     }
@@ -134,6 +144,14 @@ proc pin_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# Note each cell whose pins change
+set touched_cells {}
+proc note_cell {inst} {
+    if {[lsearch -exact $::touched_cells [$inst getName]] < 0} {
+        lappend ::touched_cells [$inst getName]
+    }
+}
+
 # Lift dont_touch for an edit
 # Spares and the revision cells are kept from repair by dont_touch, which
 # also refuses a change of their pins. The flags are set again once the
@@ -208,8 +226,133 @@ proc move_tie {inst_name value} {
 # The router follows every pin change from here on.
 global_route -start_incremental
 
+# Scan chains of the level
+# The table names each chain's first and last register and its lengths.
+# A chain's number is the index of its scan output port.
+set table_channel [open $base_table]
+set table_header [gets $table_channel]
+set table_rows {}
+while {[gets $table_channel row] >= 0} {
+    if {[string trim $row] ne ""} {
+        lappend table_rows [split $row ,]
+    }
+}
+close $table_channel
+if {$table_header ne "chain,clock,block,block_chain,block_length,own_length,length,first,last"} {
+    error "eco: $base_table has the header '$table_header'"
+}
+
+# Find the scan output port that a register's chain reaches
+# The walk follows scan inputs of registers and buffers in between, and
+# stops at a port; a chain through a partition is not followed.
+proc chain_port {inst} {
+    set seen 0
+    while {$seen < 100000} {
+        incr seen
+        set net [[$inst findITerm Q] getNet]
+        if {$net eq "NULL"} {
+            error "eco: line $::line_number: [$inst getName] drives no net"
+        }
+        set next [scan_next $net]
+        if {[lindex $next 0] eq "port"} {
+            return [lindex $next 1]
+        }
+        set inst [lindex $next 1]
+    }
+    error "eco: line $::line_number: the chain after [$inst getName] does not end"
+}
+proc scan_next {net {depth 0}} {
+    foreach bterm [$net getBTerms] {
+        if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} {
+            return [list port $index]
+        }
+    }
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            return [list register $inst]
+        }
+        if {[[$inst getMaster] getName] eq "trg_channel" && [string match scan_in* [[$iterm getMTerm] getName]]} {
+            error "eco: line $::line_number: the chain enters [$inst getName], which is not followed"
+        }
+        if {[$iterm isInputSignal] && [regexp {__(buf|dlygate|dlymetal|clkbuf|clkdlybuf)\w*_\d+$} [[$inst getMaster] getName]]} {
+            lappend buffers $inst
+        }
+    }
+    if {$depth < 8} {
+        foreach buffer $buffers {
+            set out [[$buffer findITerm X] getNet]
+            if {$out ne "NULL" && ![catch {scan_next $out [expr {$depth + 1}]} next]} {
+                return $next
+            }
+        }
+    }
+    error "eco: line $::line_number: no scan input or port after [$net getName]"
+}
+
+# Join a register to the chain right after another one
+# The register takes the scan input of the one that followed, which takes
+# the new register's output, and the new register's scan enable joins the
+# follower's.
+proc join_chain {inst after} {
+    set after_net [[$after findITerm Q] getNet]
+    set follower [scan_next $after_net]
+    if {[lindex $follower 0] ne "register" || [[lindex $follower 1] findITerm SCD] eq "NULL"} {
+        error "eco: line $::line_number: [$after getName] feeds no register's scan input directly"
+    }
+    set follower [lindex $follower 1]
+    set scan_in [$follower findITerm SCD]
+    if {[$scan_in getNet] ne $after_net} {
+        error "eco: line $::line_number: buffers stand between [$after getName] and [$follower getName]"
+    }
+    set new_out [[$inst findITerm Q] getNet]
+    if {$new_out eq "NULL"} {
+        error "eco: line $::line_number: connect [$inst getName]/Q before joining it to a chain"
+    }
+    set enable_net [[$follower findITerm SCE] getNet]
+    foreach pin {SCD SCE} {
+        set iterm [$inst findITerm $pin]
+        if {[$iterm getNet] ne "NULL"} {
+            release $inst [$iterm getNet]
+            note_net [$iterm getNet]
+            $iterm disconnect
+        }
+    }
+    release $inst $follower $after_net $new_out $enable_net
+    $scan_in disconnect
+    $scan_in connect $new_out
+    [$inst findITerm SCD] connect $after_net
+    [$inst findITerm SCE] connect $enable_net
+    foreach net [list $after_net $new_out $enable_net] {
+        note_net $net
+    }
+    note_cell $inst
+    note_cell $follower
+    set index [chain_port $inst]
+    set found 0
+    set rows {}
+    foreach row $::table_rows {
+        if {[lindex $row 0] == $index} {
+            set found 1
+            lset row 5 [expr {[lindex $row 5] + 1}]
+            lset row 6 [expr {[lindex $row 6] + 1}]
+            if {[string map {\\ {}} [lindex $row 8]] eq [string map {\\ {}} [$after getName]]} {
+                lset row 8 [$inst getName]
+            }
+        }
+        lappend rows $row
+    }
+    if {!$found} {
+        error "eco: line $::line_number: the table has no chain $index"
+    }
+    set ::table_rows $rows
+    puts "eco: line $::line_number: [$inst getName] joins chain $index between [$after getName] and [$follower getName]"
+}
+
 # Apply the changes in order
 set rerouted {}
+set spares_used [dict create]
 set revision_cell {u_register_file.u_metal_revision.bits[BIT].u_tie}
 foreach change $changes {
     set args [lassign $change line_number command]
@@ -240,6 +383,7 @@ foreach change $changes {
             release [$iterm getInst] $net
             $iterm connect $net
             note_net $net
+            note_cell [$iterm getInst]
             puts "eco: line $line_number: [pin_name $iterm] to [$net getName]"
         }
         disconnect {
@@ -250,8 +394,24 @@ foreach change $changes {
             }
             release [$iterm getInst] $net
             note_net $net
+            note_cell [$iterm getInst]
             $iterm disconnect
             puts "eco: line $line_number: [pin_name $iterm] off [$net getName]"
+        }
+        spare {
+            lassign $args name function
+            set inst [find_inst $name]
+            if {![regexp {^spare_(c\d+)_} [$inst getName] -> cluster]} {
+                error "eco: line $line_number: $name is not a spare cell"
+            }
+            if {[dict exists $spares_used [$inst getName]]} {
+                error "eco: line $line_number: $name is listed twice"
+            }
+            dict set spares_used [$inst getName] [list $cluster [[$inst getMaster] getName] $function]
+        }
+        chain {
+            lassign $args inst_name after_name
+            join_chain [find_inst $inst_name] [find_inst $after_name]
         }
         reroute {
             set net [find_net [lindex $args 0]]
@@ -261,6 +421,21 @@ foreach change $changes {
             lappend rerouted $net
         }
     }
+}
+
+# Check that the spares listed are the spares changed
+foreach name $touched_cells {
+    if {[regexp {^spare_c\d+_} $name] && ![dict exists $spares_used $name]} {
+        error "eco: the pins of $name change, and no spare line lists it"
+    }
+}
+foreach name [dict keys $spares_used] {
+    if {[lsearch -exact $touched_cells $name] < 0} {
+        error "eco: $name is listed as used, and none of its pins change"
+    }
+}
+if {[dict size $spares_used] > 0} {
+    puts "eco: [dict size $spares_used] spare cells used"
 }
 
 # Remove the nets left without pins
@@ -368,6 +543,24 @@ if {[llength $failures] > 0} {
     error "eco: [join $failures {, }]; wrote 6_1_fill-failed.odb ([elapsed])"
 }
 write_db $results/6_1_fill.odb
+
+# Write the chain table and the spares used
+set channel [open $results/6_1_scan_chains.csv w]
+puts $channel $table_header
+foreach row $table_rows {
+    puts $channel [join $row ,]
+}
+close $channel
+set channel [open $results/6_1_spares_used.csv w]
+puts $channel "cluster,name,master,function"
+dict for {name entry} $spares_used {
+    lassign $entry cluster master function
+    if {[string first , $function] >= 0 || [string first \" $function] >= 0} {
+        set function "\"[string map {\" \"\"} $function]\""
+    }
+    puts $channel "$cluster,$name,$master,$function"
+}
+close $channel
 file copy -force $base_sdc $results/6_1_fill.sdc
 file copy -force $base_sdc $results/6_final.sdc
 puts "eco: wrote 6_1_fill.odb in $results"
