@@ -195,13 +195,15 @@ synth floorplan place cts grt route final: $(STAMP_DIR)/$$@.hash
 
 # Picture of the final layout
 # The full-colour image is reduced to 32 colours, which keeps it under 300 kB.
+# Set PICTURE_LAYOUT to draw another DEF of the level, such as an ECO's.
 PICTURE ?= $(FINAL_DIR)/$(DESIGN_NAME).png
 PICTURE_WIDTH ?= 1000
+PICTURE_LAYOUT ?= $(FINAL_DIR)/$(DESIGN_NAME).def
 
 .PHONY: picture
 picture:
-	@test -f $(FINAL_DIR)/$(DESIGN_NAME).def || { echo "picture: no final layout of $(LEVEL)"; exit 1; }
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def PICTURE_FILE=$(FINAL_DIR)/picture_full.png \
+	@test -f $(PICTURE_LAYOUT) || { echo "picture: no layout $(PICTURE_LAYOUT)"; exit 1; }
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_LAYOUT) PICTURE_FILE=$(FINAL_DIR)/picture_full.png \
 	  PICTURE_WIDTH=$(PICTURE_WIDTH) openroad -exit -no_init -no_splash $(FLOW_COMMON)/picture.tcl
 	magick $(FINAL_DIR)/picture_full.png -colors 32 PNG8:$(PICTURE)
 	@echo "picture: $(PICTURE), $$(stat -c %s $(PICTURE)) bytes"
@@ -326,6 +328,32 @@ four-state:
 	tools/four_state.sh
 	tools/four_state.sh --netlist --out $(BUILD)/four_state_netlist
 
+# Released top: the frozen top with its metal revision
+# The frozen sources rebuild the base layout, and the ECO makes the released
+# top from it. The project's own checks then judge the released top.
+RELEASE_ECO ?= revision_2
+RELEASE_ECO_DIR = $(BUILD)/$(HANDOFF_TOP)/eco/$(RELEASE_ECO)
+RELEASE_ECO_DB = $(BUILD)/$(HANDOFF_TOP)/results/$(PLATFORM)/$(HANDOFF_TOP)/$(RELEASE_ECO)/6_final.odb
+RELEASE_SETTINGS = RELEASE_TOP_DIR=$(RELEASE_ECO_DIR) RELEASE_TOP_DB=$(RELEASE_ECO_DB) \
+  RELEASE_TOP_SIGNOFF=$(CURDIR)/build/signoff/$(HANDOFF_TOP)_$(RELEASE_ECO) RELEASE_SOURCES=$(BUILD)/eco_src/$(RELEASE_ECO)
+
+.PHONY: release-eco base-digest
+release-eco:
+	$(MAKE) --no-print-directory LEVEL=$(HANDOFF_TOP) ECO=$(RELEASE_ECO) eco-synth eco
+
+# Digest of the base top's final DEF against the one its ECO was written on,
+# and the check's own fault
+BASE_DIGEST_DIR ?= $(BUILD)/base_digest
+base-digest:
+	@mkdir -p $(BASE_DIGEST_DIR)
+	python3 flow/check/def_digest.py $(BUILD)/$(HANDOFF_TOP)/final/$(HANDOFF_TOP).def \
+	  --expect eco/$(RELEASE_ECO)/base_digest.txt | tee $(BASE_DIGEST_DIR)/$(HANDOFF_TOP).log
+	@python3 flow/check/def_digest.py $(BUILD)/$(HANDOFF_TOP)/final/$(HANDOFF_TOP).def \
+	  --expect eco/$(RELEASE_ECO)/base_digest.txt --fault move_cell > $(BASE_DIGEST_DIR)/$(HANDOFF_TOP)_move_cell.log; \
+	  status=$$?; tail -n 1 $(BASE_DIGEST_DIR)/$(HANDOFF_TOP)_move_cell.log; \
+	  [ $$status -eq 1 ] || { echo "base-digest: FAIL, a moved cell was not caught (exit $$status)"; exit 1; }; \
+	  echo "base-digest: PASS, and a moved cell was caught"
+
 # Whole sign-off of every level, then the project's own checks of the layouts
 # Every step runs even when one before it fails, so that one run shows all
 # that is open. Steps run one at a time, as a whole sign-off run takes most of
@@ -333,7 +361,8 @@ four-state:
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS := $(BUILD)/signoff_steps
 SIGNOFF_STEPS ?= final-trg_channel+abstract-trg_channel final-snowpack_trg+abstract-snowpack_trg \
-  signoff-run-trg_channel signoff-run-snowpack_trg scan-shift scan-wires four-state \
+  signoff-run-trg_channel signoff-run-snowpack_trg base-digest release-eco signoff-run-snowpack_trg_$(RELEASE_ECO) \
+  scan-shift scan-wires four-state \
   floorplan-check-trg_channel floorplan-check-snowpack_trg spare-check flat-timing sram-pin-slew idle-ratio \
   cell-classes read-latency sample-to-bank
 
@@ -345,7 +374,7 @@ signoff:
 	for step in $(SIGNOFF_STEPS); do \
 	  mkdir -p $(SIGNOFF_LOGS); log=$(SIGNOFF_LOGS)/$$step.log; \
 	  echo "signoff: $$step, log $$log"; start=$$SECONDS; \
-	  if $(MAKE) --no-print-directory -j1 $${step//+/ } 2>&1 | tee $$log; then \
+	  if $(MAKE) --no-print-directory -j1 $${step//+/ } $(RELEASE_SETTINGS) 2>&1 | tee $$log; then \
 	    passed+=("$$step"); echo "signoff: $$step passed in $$((SECONDS - start)) s"; \
 	  else \
 	    verdict=$$(grep -o '^SIGNOFF [A-Z]*' $$log | tail -n 1); \
@@ -381,17 +410,25 @@ HANDOFF_DIR = $(BUILD)/handoff/$(LEVEL)
 HANDOFF_MODES ?= $(filter-out flow,$(SDC_MODES))
 SIGNOFF_DIR ?= $(CURDIR)/build/signoff
 SPEF_CORNERS := slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95
-HANDOFF_COPIES = $(FINAL_DIR)/$(DESIGN_NAME).gds=$(DESIGN_NAME).gds \
-  $(LEVEL_BUILD)/abstract/$(DESIGN_NAME).lef=$(DESIGN_NAME).lef \
-  $(foreach corner,slow typical fast,$(LEVEL_BUILD)/abstract/$(DESIGN_NAME)_$(corner).lib=$(DESIGN_NAME)_$(corner).lib) \
-  $(FINAL_DIR)/$(DESIGN_NAME).v=$(DESIGN_NAME).v \
-  $(FINAL_DIR)/$(DESIGN_NAME)_scan_chains.csv=$(DESIGN_NAME)_scan_chains.csv \
-  $(FINAL_DIR)/$(DESIGN_NAME)_spares.csv=$(DESIGN_NAME)_spares.csv \
-  $(foreach pair,$(SPEF_CORNERS),$(SIGNOFF_DIR)/$(LEVEL)/parasitics/$(lastword $(subst :, ,$(pair))).spef=$(DESIGN_NAME)_$(firstword $(subst :, ,$(pair))).spef)
+
+# The top's views are its metal revision's, and the partition's its own
+HANDOFF_RELEASED = $(filter $(HANDOFF_TOP),$(LEVEL))
+HANDOFF_VIEWS = $(if $(HANDOFF_RELEASED),$(RELEASE_ECO_DIR),$(FINAL_DIR))
+HANDOFF_ABSTRACT = $(if $(HANDOFF_RELEASED),$(RELEASE_ECO_DIR)/abstract,$(LEVEL_BUILD)/abstract)
+HANDOFF_SIGNOFF_NAME = $(LEVEL)$(if $(HANDOFF_RELEASED),_$(RELEASE_ECO))
+HANDOFF_DB = $(if $(HANDOFF_RELEASED),$(RELEASE_ECO_DB),$(LEVEL_RESULTS)/6_final.odb)
+HANDOFF_COPIES = $(HANDOFF_VIEWS)/$(DESIGN_NAME).gds=$(DESIGN_NAME).gds \
+  $(HANDOFF_ABSTRACT)/$(DESIGN_NAME).lef=$(DESIGN_NAME).lef \
+  $(foreach corner,slow typical fast,$(HANDOFF_ABSTRACT)/$(DESIGN_NAME)_$(corner).lib=$(DESIGN_NAME)_$(corner).lib) \
+  $(HANDOFF_VIEWS)/$(DESIGN_NAME).v=$(DESIGN_NAME).v \
+  $(HANDOFF_VIEWS)/$(DESIGN_NAME)_scan_chains.csv=$(DESIGN_NAME)_scan_chains.csv \
+  $(HANDOFF_VIEWS)/$(DESIGN_NAME)_spares.csv=$(DESIGN_NAME)_spares.csv \
+  $(if $(HANDOFF_RELEASED),$(HANDOFF_VIEWS)/$(DESIGN_NAME)_spares_used.csv=$(DESIGN_NAME)_spares_used.csv) \
+  $(foreach pair,$(SPEF_CORNERS),$(SIGNOFF_DIR)/$(HANDOFF_SIGNOFF_NAME)/parasitics/$(lastword $(subst :, ,$(pair))).spef=$(DESIGN_NAME)_$(firstword $(subst :, ,$(pair))).spef)
 
 # Reports of the sign-off run's idle ratio and read latency checks, which
 # simulate the top with its partitions, so they go with the top
-HANDOFF_NETLISTS = $(BUILD)/$(HANDOFF_TOP)/final/$(HANDOFF_TOP).v $(BUILD)/$(HANDOFF_PARTITION)/final/$(HANDOFF_PARTITION).v
+HANDOFF_NETLISTS = $(RELEASE_ECO_DIR)/$(HANDOFF_TOP).v $(BUILD)/$(HANDOFF_PARTITION)/final/$(HANDOFF_PARTITION).v
 HANDOFF_REPORTS = $(if $(filter $(HANDOFF_TOP),$(LEVEL)),$(SIGNOFF_LOGS)/idle-ratio.log=$(DESIGN_NAME)_idle_ratio.log \
   $(SIGNOFF_LOGS)/read-latency.log=$(DESIGN_NAME)_read_latency.log \
   $(SIGNOFF_LOGS)/sample-to-bank.log=$(DESIGN_NAME)_sample_to_bank.log \
@@ -401,7 +438,7 @@ HANDOFF_REPORTS = $(if $(filter $(HANDOFF_TOP),$(LEVEL)),$(SIGNOFF_LOGS)/idle-ra
 HANDOFF_PASSES = $(if $(filter $(HANDOFF_TOP),$(LEVEL)),$(SIGNOFF_LOGS)/idle-ratio.log=idle_ratio $(SIGNOFF_LOGS)/read-latency.log=read_latency \
   $(SIGNOFF_LOGS)/sample-to-bank.log=sample_to_bank)
 HANDOFF_RUNS = $(if $(filter $(HANDOFF_TOP),$(LEVEL)),$(BUILD)/idle_ratio/idle.f $(BUILD)/idle_ratio/workload.f)
-HANDOFF_RUN_NETLISTS = /$(HANDOFF_TOP)/final/$(HANDOFF_TOP).v /$(HANDOFF_PARTITION)/final/$(HANDOFF_PARTITION).v
+HANDOFF_RUN_NETLISTS = /$(HANDOFF_TOP)/eco/$(RELEASE_ECO)/$(HANDOFF_TOP).v /$(HANDOFF_PARTITION)/final/$(HANDOFF_PARTITION).v
 
 .PHONY: handoff handoff-% level-handoff
 handoff:
@@ -424,7 +461,7 @@ level-handoff:
 	  if [ -s $$source ]; then cp $$source $(HANDOFF_DIR)/$${pair#*=}; \
 	  else echo "handoff: $(LEVEL): missing $$source"; missing=1; fi; \
 	done; \
-	report=$(SIGNOFF_DIR)/$(LEVEL)/report.json; \
+	report=$(SIGNOFF_DIR)/$(HANDOFF_SIGNOFF_NAME)/report.json; \
 	if [ ! -s $$report ]; then echo "handoff: $(LEVEL): missing $$report"; missing=1; \
 	elif [ -s $(HANDOFF_DIR)/$(DESIGN_NAME).gds ]; then \
 	  gds=$$(sha256sum < $(HANDOFF_DIR)/$(DESIGN_NAME).gds | cut -d' ' -f1); \
@@ -433,16 +470,16 @@ level-handoff:
 	for mode in $(HANDOFF_MODES); do \
 	  sdc=$(dir $(LEVEL_CONFIG))$$mode.sdc; test -f $$sdc || sdc=$(LEVEL_SDC); \
 	  out=$(HANDOFF_DIR)/$(DESIGN_NAME)_$$mode.sdc; \
-	  SDC_MODE=$$mode SDC_SOURCE=$$sdc SDC_DB=$(LEVEL_RESULTS)/6_final.odb SDC_OUT=$$out \
+	  SDC_MODE=$$mode SDC_SOURCE=$$sdc SDC_DB=$(HANDOFF_DB) SDC_OUT=$$out \
 	    $(pnr_session) $(FLOW_COMMON)/write_sdc.tcl > $(LEVEL_BUILD)/handoff_$$mode.log 2>&1; \
 	  [ -s $$out ] || { echo "handoff: $(LEVEL): no SDC in mode $$mode, see $(LEVEL_BUILD)/handoff_$$mode.log"; missing=1; }; \
 	done; \
 	$(PYTHON3) $(FLOW_COMMON)/port_budgets.py --level $(DESIGN_NAME) \
 	  $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(mode).sdc) \
 	  --out $(HANDOFF_DIR)/$(DESIGN_NAME)_budgets.txt || missing=1; \
-	$(PYTHON3) $(FLOW_COMMON)/pin_order.py table $(FINAL_DIR)/$(DESIGN_NAME).def \
+	$(PYTHON3) $(FLOW_COMMON)/pin_order.py table $(HANDOFF_VIEWS)/$(DESIGN_NAME).def \
 	  --out $(HANDOFF_DIR)/$(DESIGN_NAME)_pins.txt || missing=1; \
-	$(if $(filter $(HANDOFF_TOP),$(LEVEL)),$(PYTHON3) $(FLOW_COMMON)/pin_order.py lanes --top $(FINAL_DIR)/$(DESIGN_NAME).def \
+	$(if $(filter $(HANDOFF_TOP),$(LEVEL)),$(PYTHON3) $(FLOW_COMMON)/pin_order.py lanes --top $(HANDOFF_VIEWS)/$(DESIGN_NAME).def \
 	  --partition $(BUILD)/$(HANDOFF_PARTITION)/final/$(HANDOFF_PARTITION).def \
 	  --out $(HANDOFF_DIR)/$(DESIGN_NAME)_lanes.txt || missing=1;) \
 	for pair in $(HANDOFF_REPORTS); do \

@@ -8,8 +8,12 @@ holds:
 
 * ``changes``, the change list that the layout session applies.
 * ``rtl.patch``, where the ECO changes function. It is a unified diff against
-  ``rtl/``, ``tb/`` and ``designs/`` (for ``patch -p1``), and is applied to a
-  copy of those folders, never to the repository.
+  ``rtl/``, ``tb/``, ``designs/``, ``tests/cases/`` and ``model/`` (for
+  ``patch -p1``), and is applied to a copy of those folders, never to the
+  repository.
+* ``base_digest.txt``, where the change list names the base's own nets. It
+  holds the digest of the base layout's final DEF that the list was written
+  against (``flow/check/def_digest.py``).
 
 Each ECO also has a sign-off configuration of its own,
 ``signoff/LEVEL_ECO.toml``.
@@ -45,6 +49,16 @@ before it reads the layout. Names are written as in the netlist (a bus bit as
    * - ``reroute NET``
      - Removes the wires of a signal net, which is then routed again along
        its global route.
+   * - ``spare CELL FUNCTION``
+     - Declares a spare cell that the ECO uses, with its function in the
+       change as free text. The session stops if the pins of a spare change
+       that no ``spare`` line lists, or if a listed spare keeps all its pins.
+   * - ``chain CELL AFTER``
+     - Joins the flop ``CELL`` to the scan chain right after the register
+       ``AFTER``. ``CELL`` takes the scan input of the register that followed
+       ``AFTER``, that register's scan input takes ``CELL``'s output, and
+       ``CELL``'s scan enable joins that register's. ``CELL``'s output must be
+       connected first. The chain table gets one more register on that chain.
 
 A ``revision`` or ``tie`` line stops the session when the cell already gives
 the value asked for, and the net that leaves the asked output, if any, takes
@@ -52,7 +66,11 @@ the other one. Changes are applied in the order written, so a pin is
 disconnected before it is connected elsewhere. Spare cells stand in clusters
 (``spare_cNN_KIND``), placed and fixed, with every input on the cluster's
 ``spare_cNN_low``. Their places are in ``LEVEL_spares.csv`` beside the final
-layout.
+layout. A spare's input is disconnected from ``spare_cNN_low`` before it is
+connected elsewhere, and the inputs that an ECO leaves alone stay tied low. A
+``chain`` line follows the chain from the new flop to its scan output port
+and stops at a partition's scan input, so a chain that passes through a
+partition can't take a flop after that point.
 
 Running an ECO
 --------------
@@ -93,7 +111,7 @@ results are never written.
      - ``build/LEVEL/results/sky130hd/LEVEL/ECO/6_final.*``
    * - Session log
      - ``build/LEVEL/eco/ECO/eco.log``
-   * - DEF, GDS with drawn pins, netlist, scan chains and spares
+   * - DEF, GDS with drawn pins, netlist, scan chains, spares and spares used
      - ``build/LEVEL/eco/ECO/LEVEL.*``
    * - LEF and Liberty at three corners
      - ``build/LEVEL/eco/ECO/abstract/``
@@ -124,9 +142,86 @@ can't be kept, because a moved pin needs a new one.
 Revision 2
 ----------
 
-``revision_2`` changes the metal revision field from 1 to 2, so the ID
-register reads 0x54524732. The patch sets ``REVISION`` to 4'd2 in
-``metal_revision.v`` and ``ID_VALUE`` in the bench's copy.
+``revision_2`` is metal revision 2 of the top, the first change of function
+in metal alone. A ``POP`` that finds no record sets ``POP_EMPTY`` (``STATUS``
+bit 7) and ``ERROR``, and ``ID`` reads 0x54524732. The specification's
+register file section gives the behaviour. The patch adds the ``pop_empty``
+register to ``rtl/top/register_file.v``, sets ``REVISION`` to 2 in
+``metal_revision.v``, and brings the bench, the model and the cases of
+revision 2.
+
+The change list maps the new logic onto ten spare cells of two clusters,
+nearest the logic that each part joins. Nets named ``_NNNNN_`` and ``netNNNN``
+are the base layout's own, and the comments in the list say what each one
+carries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Function
+     - Inputs
+     - Output
+   * - ``spare_c46_nand2_0``
+     - inverted ``POP`` bit
+     - ``reg_wdata[3]`` (``net11295``), ``CONTROL`` write (``net4946``)
+     - ``u_register_file.pop_request_n``
+   * - ``spare_c46_nor2_0``
+     - ``POP`` that finds no record
+     - ``pop_request_n``, ``u_register_file.record_valid``
+     - ``u_register_file.empty_pop``
+   * - ``spare_c46_a21oi``
+     - inverted next state of ``POP_EMPTY``
+     - ``pop_empty``, inverted ``CLEAR_ERROR`` (``_02501_``), ``empty_pop``
+     - ``u_register_file.pop_empty_next_n``
+   * - ``spare_c46_inv``
+     - next state of ``POP_EMPTY``
+     - ``pop_empty_next_n``
+     - ``u_register_file.pop_empty_next``
+   * - ``spare_c46_flop``
+     - ``POP_EMPTY`` register, on ``clknet_leaf_6_clk_reg`` with ``ERROR``'s
+       reset (``net6905``), scan chain 10 after ``ERROR``
+     - ``pop_empty_next``, scan input ``u_register_file.error``, scan enable
+       ``net10376``
+     - ``u_register_file.pop_empty``
+   * - ``spare_c46_buf``
+     - ``POP_EMPTY`` towards the read data, about 300 um away
+     - ``pop_empty``
+     - ``u_register_file.pop_empty_buffered``
+   * - ``spare_c46_tie``
+     - high level for the ``ERROR`` multiplexer
+     - none
+     - ``spare_c46_high``
+   * - ``spare_c46_mux2``
+     - next state of ``ERROR``
+     - old next state (``_13853_``), ``spare_c46_high``, select ``empty_pop``
+     - ``u_register_file.error_next``
+   * - ``spare_c46_nand2_1``
+     - inverted ``STATUS`` read
+     - read with data (``net5184``), ``STATUS`` address (``_08733_``)
+     - ``u_register_file.status_read_n``
+   * - ``spare_c03_mux2``
+     - ``STATUS`` bit 7 into the read data
+     - ``pop_empty_buffered``, old next state of ``reg_rdata[7]`` (``antnet14690``),
+       select ``status_read_n``
+     - ``u_register_file.read_data_next_7``
+
+The two revision bits move as in the revision trial below. The flop's clock
+pin joins the ungated ``clk_reg`` leaf that clocks ``ERROR``, because the
+register file's gated clocks pulse only on a settings write or a record
+load. It is the only new sink of the clock tree, and the sign-off
+configuration's ``[frozen]`` table lists it under ``except``. The chain table
+gives chain 10 524 registers in place of 523.
+
+``make signoff`` checks the base first. ``make base-digest`` compares the
+digest of the base top's final DEF with ``base_digest.txt``, taken from a
+build of release 1.4, and plants a moved cell to see the comparison fail.
+
+Revision trial
+--------------
+
+An earlier trial of ``revision_2`` changed only the metal revision field,
+from 1 to 2, by moving the bits' nets between the outputs of their tie cells:
 
 .. list-table::
    :header-rows: 1

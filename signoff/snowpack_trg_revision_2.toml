@@ -12,13 +12,31 @@ gds = "build/snowpack_trg/eco/revision_2/snowpack_trg.gds"
 # The start is the frozen level's final DEF, since the sign-off tools can't
 # read the layout tool's database. Cells, fill, pins, outline, ports and the
 # clock tree stay as built, and so do met5 and via4, which carry only the
-# grid. Signal wires and vias from the li1 contacts up to met4 may change,
-# where the router joins the revision nets to their new tie pins.
+# grid. Signal wires and vias from the li1 contacts up to met4 change where
+# the router joins the spare cells and the revision bits to their new nets.
 [frozen]
 start = "build/snowpack_trg/final/snowpack_trg.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = ["met5", "via4"]
-reason = "revision 2 moves two bits of the metal revision field between the high and low outputs of their own tie cells, in metal alone"
+except = ["spare_c46_flop"]
+reason = "revision 2 makes POP_EMPTY from spare cells in metal alone; the spare flop spare_c46_flop is the one new sink of the clock tree, as its CLK pin joins the ungated clk_reg net clknet_leaf_6_clk_reg that clocks ERROR"
+
+# The ECO's own targets: metal alone
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 [[mode]]
 name = "func"
