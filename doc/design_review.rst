@@ -5,8 +5,8 @@ The plan was reviewed before any design work against the requirements, with
 concrete cases worked through it. A second set of cases was taken from later
 readings of the plan, S6 to S8 from the layouts of release 1.0, and S9 and
 S10 from the changes of release 1.2, S11 from release 1.3, and S12 to S17
-from the spare cells and metal revision field of release 1.4. Each
-finding below is fixed in the specification, and each names the bench run,
+from the spare cells and metal revision field of release 1.4. The plan of
+metal revision 2 had a review of its own, E1 to E5. Each finding below is fixed in the specification, and each names the bench run,
 script or flow run that covers it. Bench runs are named by their ``+test=``
 argument.
 
@@ -330,3 +330,72 @@ Second review
        hook stops if none has one.
      - The hook's report of the mean in the clock tree log, and the hold
        cell count of the release run
+
+Metal revision 2 review
+-----------------------
+
+Revision 2's testbench is the patched copy that ``make eco-rtl`` makes, and
+its run ``+test=pop_empty`` holds the cases of ``POP_EMPTY``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The spare flop could be clocked from a gated clock. Most registers
+       round the register file sit behind the settings or record clock
+       gates, which pulse only on a settings write or a record load, so a
+       ``POP`` or ``CLEAR_ERROR`` would never clock ``POP_EMPTY``.
+     - high
+     - The flop's clock pin joins the ungated ``clk_reg`` leaf that clocks
+       ``ERROR``, and its reset pin joins the reset of ``ERROR``. The
+       sign-off configuration's comparison with the frozen layout lets that
+       clock net change by name (specification, *Metal revision 2*).
+     - Revision 2's testbench on the ECO's netlist (the sign-off's gate-level
+       simulation of the revision 2 configuration), and equivalence with the
+       synthesis of revision 2
+   * - E2
+     - With revision 2 written into the frozen sources, the ECO's patch would
+       no longer apply, the stage hashes would rebuild a new top instead of a
+       metal-only change, and the base's sign-off would judge the layout of
+       release 1.4 against the RTL of revision 2.
+     - high
+     - The frozen RTL, testbench and scripts stay as they are, and the bench
+       stays locked. Revision 2 is a patch in ``eco/revision_2`` that is
+       applied to a copy (specification, *Metal revision 2*).
+     - The base DEF digest, equal to that of a build of release 1.4, and
+       SIGNOFF PASS of both the base top and the revision 2 top in one
+       ``make signoff``
+   * - E3
+     - A used spare flop left off the chains passed unseen, since the scan
+       trace left every spare out of the registers that must be on a chain
+       and failed a spare found on one.
+     - medium
+     - The flop joins the ``clk_reg`` chain in metal, and the trace counts
+       each spare that an ECO uses as a functional register on exactly one
+       chain (specification, *Scan*).
+     - ``make scan-shift`` on the revision 2 layout, with the new register in
+       the chain table
+   * - E4
+     - A ``POP`` in the cycles before the register side sees a sample reset
+       still finds ``RECORD_VALID`` at 1 and pops the record, so the rule
+       that a ``POP`` during a sample reset sets both bits was not true.
+     - medium
+     - The rule reads on ``SAMPLE_RESET``. A ``POP`` once it reads 1 sets
+       both bits, and one in the cycles before pops as before (interface,
+       *Both resets*).
+     - ``+test=pop_empty``, which reads ``SAMPLE_RESET`` at 1 and then
+       writes ``POP``
+   * - E5
+     - A second ``POP`` within the eight-cycle window had no fixed outcome,
+       since a later one can find the next record and pop it.
+     - low
+     - The case is a second ``POP`` in the register transfer right after the
+       first one's, before the next record can have been copied (interface,
+       *Records*).
+     - ``+test=pop_empty``, with that second ``POP``

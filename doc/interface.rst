@@ -179,7 +179,8 @@ resume period. Unmapped addresses read 0 and ignore writes.
 ``METAL_REVISION`` counts metal-only changes to the base layers. Each of its
 four bits comes from a tie cell of its own beside the read mux, and a metal
 ECO sets a bit by moving its net from the cell's high output to its low
-output, or back (see the integration notes, section ECOs). The base reads 1.
+output, or back (see the integration notes, section ECOs). Release 1.5 is
+metal revision 2 and reads 2. The base layers of release 1.4 read 1.
 
 .. list-table::
    :header-rows: 1
@@ -191,8 +192,7 @@ output, or back (see the integration notes, section ECOs). The base reads 1.
    * - 0x00
      - ``ID``
      - read
-     - bits 31:4 0x5452473, bits 3:0 ``METAL_REVISION`` (1 in this base), so
-       0x54524731
+     - bits 31:4 0x5452473, bits 3:0 ``METAL_REVISION`` (2), so 0x54524732
    * - 0x01
      - ``CONTROL``
      - write
@@ -203,7 +203,7 @@ output, or back (see the integration notes, section ECOs). The base reads 1.
      - read
      - bit 0 ``ARM_REQUESTED``, bit 1 ``ARMED``, bit 2 ``REFUSED``, bit 3
        ``ERROR``, bit 4 ``RECORD_VALID``, bit 5 ``SAMPLE_RESET``, bit 6
-       ``ACKNOWLEDGED``
+       ``ACKNOWLEDGED``, bit 7 ``POP_EMPTY``
    * - 0x03
      - ``TRIGGER``
      - read, write
@@ -305,18 +305,62 @@ Writes to ``TRIGGER`` through ``WIDTHS`` are refused from ``ARM`` until
 ``ACKNOWLEDGED`` has fallen after ``DISARM``, or until a refused arm has
 cleared ``ARM_REQUESTED``. The channel fields of ``BANK_MAP`` for groups that
 the group size leaves unused are ignored. A refused write changes nothing
-and sets ``ERROR``, which stays until ``CLEAR_ERROR``. When one ``CONTROL``
-write sets both ``ARM`` and ``DISARM``, ``DISARM`` wins.
+and sets ``ERROR``. When one ``CONTROL`` write sets both ``ARM`` and
+``DISARM``, ``DISARM`` wins.
 
 Records
 ~~~~~~~
 
 ``RECORD_VALID`` rises when a record has been copied from the sample side.
 Writing ``POP`` clears it, and the next record is copied once the pop has
-reached the sample side, which takes at most eight ``clk_reg`` cycles. ``POP``
-while ``RECORD_VALID`` is 0 does nothing. A read of a record word in the same
-cycle as its copy changes is not possible, since the copy changes only while
-``RECORD_VALID`` is 0. A full FIFO drops new triggers and counts them.
+reached the sample side, which takes at most eight ``clk_reg`` cycles. A read
+of a record word in the same cycle as its copy changes is not possible, since
+the copy changes only while ``RECORD_VALID`` is 0. A full FIFO drops new
+triggers and counts them.
+
+A ``POP`` acts on ``RECORD_VALID`` as the register holds it in the cycle of
+the write. At 1 it pops the record and sets neither ``POP_EMPTY`` nor
+``ERROR``. At 0 it pops nothing, sends no pop to the sample side, and sets
+both bits. A record that is copied in the cycle of such a ``POP`` therefore
+stays valid. A second ``POP`` in the transfer right after one that popped a
+record always finds ``RECORD_VALID`` at 0, since the next record cannot have
+been copied yet, so it sets both bits. A later ``POP`` may find the next
+record and pop it, depending on the FIFO and the two clocks.
+
+Errors
+~~~~~~
+
+``ERROR`` has three causes, and ``REFUSED`` and ``POP_EMPTY`` tell them
+apart. ``CLEAR_ERROR`` clears ``ERROR`` and ``POP_EMPTY``, and ``rst_reg_n``
+clears all three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``ERROR``
+     - ``REFUSED``
+     - ``POP_EMPTY``
+   * - Arm refused by the sample side
+     - 1
+     - 1
+     - kept
+   * - Write to ``TRIGGER`` through ``WIDTHS`` refused
+     - 1
+     - kept
+     - kept
+   * - ``POP`` while ``RECORD_VALID`` is 0
+     - 1
+     - kept
+     - 1
+   * - ``CLEAR_ERROR``
+     - 0
+     - kept
+     - 0
+
+A cause in the same cycle as ``CLEAR_ERROR`` wins. When one write holds
+``CLEAR_ERROR`` and a ``POP`` that finds no record, ``ERROR`` and
+``POP_EMPTY`` both end at 1.
 
 Both resets
 ~~~~~~~~~~~
@@ -327,12 +371,28 @@ side holds them, and ``RECORD_VALID`` rises again for the same oldest record,
 since no pop reached the sample side. During a sample reset, the register side
 shows ``SAMPLE_RESET`` and clears ``ARM_REQUESTED``, ``ARMED``,
 ``ACKNOWLEDGED`` and ``RECORD_VALID``. A record being read at that moment is
-lost. The register port keeps answering during a sample reset, since it never
-waits for the sample domain, and ``ARM`` is ignored while ``SAMPLE_RESET`` is
-1. A register request that meets a ``clk_reg`` reset is answered after the
-resume period.
+lost. A ``POP`` while ``SAMPLE_RESET`` reads 1 therefore sets ``POP_EMPTY``
+and ``ERROR``. The register side sees a sample reset only once its
+synchronizer has passed it on, a few ``clk_reg`` cycles after the reset
+starts, and in those cycles a ``POP`` still finds a valid record and pops it. The register port keeps answering during a sample reset,
+since it never waits for the sample domain, and ``ARM`` is ignored while
+``SAMPLE_RESET`` is 1. A register request that meets a ``clk_reg`` reset is
+answered after the resume period.
 
 A new ``ARM`` after a disarm or a refusal sets ``ARM_REQUESTED`` at once, and
 the request crosses once the old acknowledge has fallen. After a re-arm, a
 record copy left from the previous acquisition stays readable, and its
 ``POP`` removes nothing from the new FIFO.
+
+Metal revision 1
+----------------
+
+Release 1.4 is metal revision 1, and it differs from revision 2 in three
+points. ``STATUS`` bit 7 reads 0, a ``POP`` while ``RECORD_VALID`` is 0 does
+nothing and sets no ``ERROR``, and ``ID`` reads 0x54524731.
+
+The frozen ``rtl/`` and ``tb/`` describe revision 1, so ``make`` rebuilds
+release 1.4. Revision 2's RTL, testbench, model and cases are a patch in
+``eco/revision_2``, and ``make eco-rtl LEVEL=snowpack_trg ECO=revision_2``
+applies it to a copy in ``build/eco_src/revision_2/``. The integration notes,
+section ECOs, give the whole procedure.

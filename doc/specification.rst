@@ -41,6 +41,8 @@ Levels, clocks and modes
        the first synthesis (run record ``size_01_record_depth``)
    * - Selection delay
      - ``SELECT_DELAY`` = 4 clocks
+   * - Metal revision
+     - 2 in release 1.5, on the base layers of release 1.4
 
 Setup uncertainty is 0.4 ns on ``clk_sample`` and 0.6 ns on ``clk_reg`` in
 both modes, and hold uncertainty is 0.05 ns. The timing corners are ss at
@@ -429,7 +431,9 @@ The oldest complete record is offered to ``clk_reg`` by a toggle, and copied
 into ``clk_reg`` registers when the synchronized toggle changes. The copy is
 read through ``RECORD0`` to ``RECORD3``. A pop clears the copy's valid and
 sends a pop toggle, and the sample side offers the next record only after the
-pop's toggle arrives. A reading can therefore never mix two records.
+pop's toggle arrives. A reading can therefore never mix two records. A pop
+that finds the copy's valid at 0 sends no toggle and sets ``POP_EMPTY`` and
+``ERROR`` (interface, *Records*).
 
 Read port and banks
 ~~~~~~~~~~~~~~~~~~~
@@ -540,7 +544,8 @@ the top through the top's ``clk_sample`` registers nearest the partition's
 scan pins. Chains 8 and 9 hold the rest of the top's ``clk_sample``
 registers, and chain 10 its ``clk_reg`` registers. The ten ``clk_sample``
 chains are balanced to within a few registers, and none may hold more than
-1,400. No
+1,400. A spare flop that an ECO uses is a functional register and must be on
+exactly one chain, and an unused spare flop must be on none. No
 chain ends on a synchronizer's first stage, and every chain ends on a
 register with a reset, so every ``scan_out`` bit is known once the reset has
 acted, with ``scan_en`` low. Clock gates are
@@ -706,16 +711,81 @@ The spread sets the count. The partition holds 18 clusters (198 cells,
 level's placed cells, well above the 1% that is wanted. Five top clusters in
 the west strip, whose rows are 14.78 um wide and hold the sample ports'
 buffers and taps, find no gap for the flop within 150 um and go without it.
-Every input of a spare, the flop's clock and reset included, is on its
-cluster's tie-low net, and every output is open, so a spare flop is on no
-clock tree and no scan chain. The spares are fixed and kept from repair, so
-the legalization of later repair places other cells around them. The table
+In the base layers every input of a spare, the flop's clock and reset
+included, is on its cluster's tie-low net, and every output is open, so a
+spare flop is on no clock tree and no scan chain until an ECO uses it. The
+spares are fixed and kept from repair, so the legalization of later repair
+places other cells around them. The table
 of spares (``LEVEL_spares.csv``) records each one's master and place, and
 the spare check compares the final layout with it.
 
 By the sign-off command's measure, the partition is 54.6% utilized with its
 spares and 53.4% without them (53.5% in release 1.3), in the same outline
 (run record ``release_1_4``).
+
+Metal revision 2
+~~~~~~~~~~~~~~~~
+
+Release 1.5 is metal revision 2 of release 1.4's top, made from the top's
+spare cells on the same base layers. The partition is unchanged. Revision 2
+adds the ``POP_EMPTY`` register (``STATUS`` bit 7) to the register file. A
+``POP`` that finds ``RECORD_VALID`` at 0 sets it and ``ERROR``, and
+``CLEAR_ERROR`` and ``rst_reg_n`` clear it. ``ID`` reads 0x54524732. In
+revision 1, bit 7 reads 0, such a ``POP`` does nothing and ``ID`` reads
+0x54524731. The interface document gives the behaviour in its sections
+*Records* and *Errors*.
+
+The frozen RTL, testbench and scripts are those of revision 1, so ``make``
+still rebuilds release 1.4's database. Revision 2's RTL, testbench, model
+and cases are one patch in ``eco/revision_2``. ``make eco-rtl
+LEVEL=snowpack_trg ECO=revision_2`` applies it to a copy in
+``build/eco_src/revision_2/``, ``make eco-synth`` synthesizes that copy as
+the reference for equivalence, and ``make eco`` applies the change list to
+the routed top (integration notes, section *ECOs*).
+
+The change uses ten spares of two clusters and moves two revision bits. No
+cell is added, removed, resized or moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Cells
+     - Function
+   * - c46, beside the register file's control flops
+     - ``nand2_2``
+     - Inverted ``POP`` bit of a ``CONTROL`` write
+   * - 
+     - ``nor2_2``
+     - A ``POP`` that finds no record
+   * - 
+     - ``a21oi_2`` and ``inv_2``
+     - Next state of ``POP_EMPTY``
+   * - 
+     - ``sdfrtp_1``
+     - ``POP_EMPTY``
+   * - 
+     - ``mux2_2`` and the tie cell's ``HI`` output
+     - Next state of ``ERROR``
+   * - 
+     - ``buf_8``
+     - ``POP_EMPTY`` towards the read data
+   * - 
+     - ``nand2_2``
+     - Inverted ``STATUS`` read
+   * - c03, beside the read data register of bit 7
+     - ``mux2_2``
+     - ``STATUS`` bit 7 into the read data
+   * - Revision tie cells
+     - bits 0 and 1
+     - ``METAL_REVISION`` from 1 to 2
+
+The ``POP_EMPTY`` flop takes its clock from ``clknet_leaf_6_clk_reg``, the
+ungated ``clk_reg`` leaf that clocks ``ERROR``, and shares the reset net of
+``ERROR``. It must not take a gated clock, because the settings and record
+gates round the register file open only for a settings write or a record
+load, never for a ``POP`` or ``CLEAR_ERROR``. The flop joins chain 10 right
+after ``ERROR``, so that chain holds 524 registers (523 in revision 1).
 
 Clock trees
 -----------
