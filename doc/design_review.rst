@@ -6,8 +6,9 @@ concrete cases worked through it. A second set of cases was taken from later
 readings of the plan, S6 to S8 from the layouts of release 1.0, and S9 and
 S10 from the changes of release 1.2, S11 from release 1.3, and S12 to S17
 from the spare cells and metal revision field of release 1.4. The plan of
-metal revision 2 had a review of its own, E1 to E5. Each finding below is fixed in the specification, and each names the bench run,
-script or flow run that covers it. Bench runs are named by their ``+test=``
+metal revision 2 had a review of its own, E1 to E5. Each finding below is
+fixed in the specification, and each names the bench run, script or flow
+run that covers it. Bench runs are named by their ``+test=``
 argument.
 
 First review
@@ -334,8 +335,10 @@ Second review
 Metal revision 2 review
 -----------------------
 
-Revision 2's testbench is the patched copy that ``make eco-rtl`` makes, and
-its run ``+test=pop_empty`` holds the cases of ``POP_EMPTY``.
+Revision 2's testbench is the patched copy that ``make eco-rtl`` makes. Its
+cases of ``POP_EMPTY`` run inside the existing runs ``control``,
+``qualifiers`` and ``resets``, since the bench already has the twelve runs
+that the sign-off command allows.
 
 .. list-table::
    :header-rows: 1
@@ -389,8 +392,9 @@ its run ``+test=pop_empty`` holds the cases of ``POP_EMPTY``.
      - The rule reads on ``SAMPLE_RESET``. A ``POP`` once it reads 1 sets
        both bits, and one in the cycles before pops as before (interface,
        *Both resets*).
-     - ``+test=pop_empty``, which reads ``SAMPLE_RESET`` at 1 and then
-       writes ``POP``
+     - Revision 2's ``resets`` run, which reads ``SAMPLE_RESET`` at 1 and
+       then writes ``POP``, and also pops at the first ``clk_reg`` edge of a
+       sample reset
    * - E5
      - A second ``POP`` within the eight-cycle window had no fixed outcome,
        since a later one can find the next record and pop it.
@@ -398,4 +402,4 @@ its run ``+test=pop_empty`` holds the cases of ``POP_EMPTY``.
      - The case is a second ``POP`` in the register transfer right after the
        first one's, before the next record can have been copied (interface,
        *Records*).
-     - ``+test=pop_empty``, with that second ``POP``
+     - Revision 2's ``qualifiers`` run, with that second ``POP``

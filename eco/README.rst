@@ -150,6 +150,44 @@ register to ``rtl/top/register_file.v``, sets ``REVISION`` to 2 in
 ``metal_revision.v``, and brings the bench, the model and the cases of
 revision 2.
 
+The bench of revision 2 is the base bench with checks added for the change.
+It keeps its twelve runs, the most that the sign-off command allows, and
+the new checks run inside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run
+   * - An empty ``POP`` while idle, then ``CLEAR_ERROR``
+     - ``control``
+   * - An empty ``POP`` right after arm with the FIFO empty, ``CLEAR_ERROR``
+       alone, and ``CLEAR_ERROR`` with an empty ``POP`` in one write
+     - ``control``
+   * - A second ``POP`` in the register transfer right after one that
+       popped a record, before the next record can have been copied
+     - ``qualifiers``
+   * - A ``POP`` that finds a record sets neither bit
+     - every run that pops
+   * - A refused write sets ``ERROR`` and not ``POP_EMPTY``
+     - ``control``, ``resets``
+   * - A ``POP`` at the first ``clk_reg`` edge of a sample reset still pops
+       the record and sets neither bit
+     - ``resets``
+   * - A ``POP`` once ``SAMPLE_RESET`` reads 1 sets both, and both stay
+       through the sample reset until ``CLEAR_ERROR``
+     - ``resets``
+   * - ``rst_reg_n`` clears both
+     - ``resets``
+
+Two existing checks change, because revision 2 reaches them. ``ID_VALUE``
+is 0x54524732 in place of 0x54524731. In ``check_registers`` the ``POP``
+while idle now must give ``STATUS[7:0]`` 0x88 (``POP_EMPTY`` and ``ERROR``),
+and a ``CLEAR_ERROR`` then must give 0, before ``DISARM`` and ``ARM`` with
+``DISARM`` are checked as before, over bits 7:0 in place of 6:0. No check
+is removed or weakened. The patch changes no case file, and the model gains
+the constants of revision 2.
+
 The change list maps the new logic onto ten spare cells of two clusters,
 nearest the logic that each part joins. Nets named ``_NNNNN_`` and ``netNNNN``
 are the base layout's own, and the comments in the list say what each one

@@ -63,12 +63,14 @@ $(ECO_ABSTRACT): $(ECO_LAYOUT) $(FLOW_COMMON)/abstract.tcl
 	$(write_abstract)
 
 # Source copy of the ECO
-# rtl/, tb/ and designs/ are copied whole and the ECO's patch is applied to
-# the copy, whose design descriptions then name the copied files.
+# rtl/, tb/, designs/, model/ and tests/cases/ are copied whole and the ECO's
+# patch is applied to the copy, whose design descriptions then name the
+# copied files.
 eco-rtl:
 	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb designs $(ECO_SOURCE)/
+	mkdir -p $(ECO_SOURCE)/tests
+	cp -r rtl tb designs model $(ECO_SOURCE)/
+	cp -r tests/cases $(ECO_SOURCE)/tests/
 	@if [ -f $(ECO_PATCH) ]; then \
 	  echo "eco-rtl: applying eco/$(ECO)/rtl.patch"; \
 	  patch -p1 --batch --forward --dry-run -d $(ECO_SOURCE) < $(ECO_PATCH) > /dev/null \
