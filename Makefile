@@ -337,7 +337,7 @@ RELEASE_ECO_DB = $(BUILD)/$(HANDOFF_TOP)/results/$(PLATFORM)/$(HANDOFF_TOP)/$(RE
 RELEASE_SETTINGS = RELEASE_TOP_DIR=$(RELEASE_ECO_DIR) RELEASE_TOP_DB=$(RELEASE_ECO_DB) \
   RELEASE_TOP_SIGNOFF=$(CURDIR)/build/signoff/$(HANDOFF_TOP)_$(RELEASE_ECO) RELEASE_SOURCES=$(BUILD)/eco_src/$(RELEASE_ECO)
 
-.PHONY: release-eco base-digest
+.PHONY: release-eco base-digest state-proof
 release-eco:
 	$(MAKE) --no-print-directory LEVEL=$(HANDOFF_TOP) ECO=$(RELEASE_ECO) eco-synth eco
 
@@ -354,6 +354,16 @@ base-digest:
 	  [ $$status -eq 1 ] || { echo "base-digest: FAIL, a moved cell was not caught (exit $$status)"; exit 1; }; \
 	  echo "base-digest: PASS, and a moved cell was caught"
 
+# Proof that the sample control never reaches state code 7, which stands in
+# for the mutant check's proof of mutant 15 on the released top's RTL, and
+# the proof's own fault
+state-proof:
+	tests/state_proof.sh --rtl $(BUILD)/eco_src/$(RELEASE_ECO)/rtl --out $(BUILD)/state_proof
+	@tests/state_proof.sh --rtl $(BUILD)/eco_src/$(RELEASE_ECO)/rtl --out $(BUILD)/state_proof_fault --fault \
+	  > $(BUILD)/state_proof_fault.log; status=$$?; tail -n 1 $(BUILD)/state_proof_fault.log; \
+	  [ $$status -eq 1 ] || { echo "state-proof: FAIL, a mutant that state 2 reaches was not caught (exit $$status)"; exit 1; }; \
+	  echo "state-proof: PASS, and the mutant that state 2 reaches was caught"
+
 # Whole sign-off of every level, then the project's own checks of the layouts
 # Every step runs even when one before it fails, so that one run shows all
 # that is open. Steps run one at a time, as a whole sign-off run takes most of
@@ -361,7 +371,7 @@ base-digest:
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS := $(BUILD)/signoff_steps
 SIGNOFF_STEPS ?= final-trg_channel+abstract-trg_channel final-snowpack_trg+abstract-snowpack_trg \
-  signoff-run-trg_channel signoff-run-snowpack_trg base-digest release-eco signoff-run-snowpack_trg_$(RELEASE_ECO) \
+  signoff-run-trg_channel signoff-run-snowpack_trg base-digest release-eco signoff-run-snowpack_trg_$(RELEASE_ECO) state-proof \
   scan-shift scan-wires four-state \
   floorplan-check-trg_channel floorplan-check-snowpack_trg spare-check flat-timing sram-pin-slew idle-ratio \
   cell-classes read-latency sample-to-bank
