@@ -6,16 +6,22 @@ cd "$(dirname "$0")/.."
 out=$PWD/build/four_state
 replace=()
 netlist=0
+source_root=$PWD
+top_netlist=build/snowpack_trg/final/snowpack_trg.v
+partition_netlist=build/trg_channel/final/trg_channel.v
 while [ $# -gt 0 ]; do
     case "$1" in
         --netlist) netlist=1; shift ;;
+        --sources) source_root=$2; shift 2 ;;
+        --top-netlist) top_netlist=$2; shift 2 ;;
+        --partition-netlist) partition_netlist=$2; shift 2 ;;
         --replace) replace+=("$2"); shift 2 ;;
         --out) out=$2; shift 2 ;;
         *) echo "four_state: unknown option $1" >&2; exit 2 ;;
     esac
 done
 limit=${FOUR_STATE_LIMIT:-900}
-design=designs/snowpack_trg.json
+design=$source_root/designs/snowpack_trg.json
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 mkdir -p "$out"
@@ -26,14 +32,16 @@ faults=0
 sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' "$sram" > "$out/sram.v"
 # Take the final netlists of both levels with --netlist, else the RTL
 if [ $netlist -eq 1 ]; then
-    sources=(build/snowpack_trg/final/snowpack_trg.v build/trg_channel/final/trg_channel.v)
+    sources=("$top_netlist" "$partition_netlist")
     echo "four_state: the final netlists ${sources[*]}"
 else
+    [ -s "$design" ] || { echo "four_state: FAIL: missing $design"; exit 1; }
     mapfile -t sources < <(python3 -c "import json; print('\n'.join(json.load(open('$design'))['files']))")
     if [ ${#sources[@]} -eq 0 ]; then
         echo "four_state: FAIL: no RTL listed in $design"
         exit 1
     fi
+    echo "four_state: ${#sources[@]} RTL files from $design"
 fi
 for pair in "${replace[@]}"; do
     original=${pair%%=*}

@@ -3,8 +3,10 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+root=$PWD
 test_name=""
 from_ns=""
+sources=$root
 top_netlist=build/snowpack_trg/final/snowpack_trg.v
 partition_netlist=build/trg_channel/final/trg_channel.v
 out=$PWD/build/gate_activity
@@ -17,11 +19,11 @@ while [ $# -gt 0 ]; do
         --partition-netlist) partition_netlist=$2; shift 2 ;;
         --out) out=$2; shift 2 ;;
         --threads) threads=$2; shift 2 ;;
+        --sources) sources=$2; shift 2 ;;
         *) echo "gate_activity: unknown option $1" >&2; exit 2 ;;
     esac
 done
 limit=${GATE_ACTIVITY_LIMIT:-1800}
-design=designs/snowpack_trg.json
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 
@@ -32,15 +34,29 @@ fail() {
 
 [ -n "$test_name" ] || { echo "gate_activity: FAIL: no --test given"; exit 1; }
 command -v poppy > /dev/null || fail "poppy is not on PATH"
+[ -d "$sources/tests/cases" ] || fail "no folder $sources/tests/cases"
+sources=$(cd "$sources" && pwd)
+design=$sources/designs/snowpack_trg.json
 for file in "$top_netlist" "$partition_netlist" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$sram" "$design"; do
     [ -s "$file" ] || fail "missing $file"
 done
+mkdir -p "$out"
+out=$(cd "$out" && pwd)
 
-# Find the run and the clock period in the design description
+# Name every file by its full path, since the run starts in the sources
+top_netlist=$(realpath "$top_netlist")
+partition_netlist=$(realpath "$partition_netlist")
+
+# Find the run, the clock period and the bench in the design description
+# The description names its files from the project's root.
 entry=$(python3 -c "import json, sys; print(next((e for e in json.load(open('$design'))['bench']['plusargs'] if e.split()[0] == '+test=$test_name'), ''))")
 [ -n "$entry" ] || fail "no run +test=$test_name in $design"
 period=$(python3 -c "import json; print(json.load(open('$design'))['clocks'][0]['period_ns'])")
-mapfile -t bench < <(python3 -c "import json; print('\n'.join(json.load(open('$design'))['bench']['files']))")
+mapfile -t bench < <(python3 -c "import json, os; print('\n'.join(os.path.realpath(os.path.join('$root', f)) for f in json.load(open('$design'))['bench']['files']))")
+mapfile -t includes < <(python3 -c "import json, os; print('\n'.join(os.path.realpath(os.path.join('$root', f)) for f in json.load(open('$design'))['bench'].get('inc') or []))")
+for file in "${bench[@]}"; do
+    [ -s "$file" ] || fail "missing $file, named in $design"
+done
 
 # Copy the kit's models for the netlists
 # Every register output changes 1 ns after its edge, as in the scan shift
@@ -62,7 +78,7 @@ files=$out/$test_name.f
     echo "-DFUNCTIONAL"
     echo "-DUNIT_DELAY="
     echo "--timescale 1ns/1ps"
-    echo "+incdir+tb"
+    printf '+incdir+%s\n' "${includes[@]}"
     echo "$cells/primitives.v"
     echo "$models/cells.v"
     echo "$models/sram.v"
@@ -72,6 +88,7 @@ files=$out/$test_name.f
 } > "$files"
 
 # Run from random register contents, with activity of the design from --from-ns if given
+# The run starts in the sources, where the bench finds its cases (tests/cases).
 log=$out/$test_name.log
 saif=$out/$test_name.saif
 rm -f "$log" "$saif"
@@ -82,10 +99,11 @@ if [ -n "$from_ns" ]; then
 else
     echo "gate_activity: $test_name: running $entry on $(basename "$top_netlist") and $(basename "$partition_netlist"), no activity"
 fi
+echo "gate_activity: $test_name: bench ${bench[*]} in $sources"
 start=$SECONDS
 # shellcheck disable=SC2086
-timeout "$limit" poppy sim -f "$files" --top snowpack_trg_tb --seed 1 -initreg random:1 --threads "$threads" \
-    "${activity[@]}" $entry +period_ns="$period" > "$log" 2>&1
+(cd "$sources" && timeout "$limit" poppy sim -f "$files" --top snowpack_trg_tb --seed 1 -initreg random:1 --threads "$threads" \
+    "${activity[@]}" $entry +period_ns="$period") > "$log" 2>&1
 code=$?
 grep '^FIGURE' "$log" | sed "s/^/gate_activity: $test_name: /"
 echo "gate_activity: $test_name: exit $code in $((SECONDS - start)) s"
