@@ -299,11 +299,17 @@ def:
 	DEF_DB=$(LEVEL_RESULTS)/$(DEF_STAGE).odb DEF_FILE=$(STAGE_DEF) $(pnr_session) $(FLOW_COMMON)/write_def.tcl
 
 # Floorplan and scan targets of a placed level, and the check's own fault
+# A released top other than the frozen base is checked in its final DEF,
+# with the spares that it uses. Its cells stand where the base placed them.
+FLOORPLAN_RELEASE = $(and $(filter snowpack_trg,$(LEVEL)),$(RELEASE_TOP_CHANGED))
+FLOORPLAN_DEF = $(if $(FLOORPLAN_RELEASE),$(release_top_dir)/$(DESIGN_NAME).def,$(STAGE_DEF))
+floorplan_inputs = $(LEVEL) $(FLOORPLAN_DEF) $(if $(and $(FLOORPLAN_RELEASE),$(RELEASE_TOP_SPARES_USED)),--spares-used $(RELEASE_TOP_SPARES_USED))
+
 .PHONY: floorplan-check
-floorplan-check: def
-	python3 flow/check/floorplan_check.py $(LEVEL) $(STAGE_DEF)
-	python3 flow/check/floorplan_check.py $(LEVEL) $(STAGE_DEF) --fault pin_edge
-	python3 flow/check/floorplan_check.py $(LEVEL) $(STAGE_DEF) --fault scan_break
+floorplan-check: $(if $(FLOORPLAN_RELEASE),,def)
+	python3 flow/check/floorplan_check.py $(floorplan_inputs)
+	python3 flow/check/floorplan_check.py $(floorplan_inputs) --fault pin_edge
+	python3 flow/check/floorplan_check.py $(floorplan_inputs) --fault scan_break
 
 # Continuous integration of the flow
 .PHONY: ci-flow test
@@ -319,14 +325,16 @@ clean-%:
 	rm -rf $(BUILD)/$*
 
 # Scan shift of the routed netlists, and the four-state reset check of the
-# RTL and of the final netlists
+# RTL and of the final netlists, all of the released top
 .PHONY: scan-shift four-state
 scan-shift:
-	tests/scan_shift.sh
+	tests/scan_shift.sh --top-netlist $(RELEASE_TOP_NETLIST) --top-table $(release_top_dir)/snowpack_trg_scan_chains.csv \
+	  $(if $(RELEASE_TOP_SPARES_USED),--top-spares-used $(RELEASE_TOP_SPARES_USED))
 
 four-state:
-	tools/four_state.sh
-	tools/four_state.sh --netlist --out $(BUILD)/four_state_netlist
+	tools/four_state.sh --sources $(release_sources)
+	tools/four_state.sh --netlist --top-netlist $(RELEASE_TOP_NETLIST) --partition-netlist $(BUILD)/trg_channel/final/trg_channel.v \
+	  --out $(BUILD)/four_state_netlist
 
 # Released top: the frozen top with its metal revision
 # The frozen sources rebuild the base layout, and the ECO makes the released

@@ -11,6 +11,7 @@ spef=""
 partition_lib=""
 workload_saif=""
 idle_saif=""
+spares_used=""
 kit=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref
 kit_lib=$kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 sram_lib=$kit/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
@@ -32,6 +33,7 @@ while [ $# -gt 0 ]; do
         --sdc) sdc=$2; shift 2 ;;
         --workload-saif) workload_saif=$2; shift 2 ;;
         --idle-saif) idle_saif=$2; shift 2 ;;
+        --spares-used) spares_used=$2; shift 2 ;;
         --saif-scope) scope=$2; shift 2 ;;
         --saif-floor-pct) saif_floor_pct=$2; shift 2 ;;
         --session-limit-s) session_limit_s=$2; shift 2 ;;
@@ -69,6 +71,29 @@ design=$(sed -n '1,20s/^\*DESIGN *"\(.*\)"/\1/p' "$spef")
 awk -v floor="$saif_floor_pct" 'BEGIN {exit !(floor ~ /^[0-9.]+$/ && floor <= 100)}' || fail "--saif-floor-pct $saif_floor_pct is not a share"
 mkdir -p "$out" || fail "can't make $out"
 out=$(cd "$out" && pwd)
+
+# Read the names of the spares in use, which form a class of their own
+used_names=""
+if [ -n "$spares_used" ]; then
+    [ -s "$spares_used" ] || fail "missing $spares_used"
+    used_names=$(python3 - "$spares_used" <<'PYTHON'
+import csv
+import re
+import sys
+
+with open(sys.argv[1], newline="") as file:
+    rows = list(csv.reader(file))
+if not rows or [field.strip() for field in rows[0]] != ["cluster", "name", "master", "function"]:
+    sys.exit(f"{sys.argv[1]} does not start with cluster,name,master,function")
+names = [row[1].strip() for row in rows[1:] if "".join(row).strip()]
+wrong = [name for name in names if not re.match(r"^spare_c\d+_\w+$", name)]
+if wrong or not names:
+    sys.exit(f"{sys.argv[1]} names no spares, or names {wrong[:3]}, which are not spares")
+print(" ".join(names))
+PYTHON
+) || fail "can't read the spares in use from $spares_used"
+    echo "cell_classes: $(wc -w <<< "$used_names") spares in use from $spares_used"
+fi
 echo "cell_classes: database $db"
 echo "cell_classes: activity $workload_saif and $idle_saif, scope $scope"
 echo "cell_classes: output in $out"
@@ -81,6 +106,7 @@ export CELL_CLASSES_SDC=$sdc
 export CELL_CLASSES_SPEF=$spef
 export CELL_CLASSES_SAIF_SCOPE=$scope
 export CELL_CLASSES_OUT=$out
+export CELL_CLASSES_SPARES_USED=$used_names
 for run in workload idle; do
     saif_var=${run}_saif
     parts="classes.tsv clock.tsv clock_kinds.tsv gates.tsv prefixes.tsv summary.tsv instances.tsv nets.txt power.rpt"

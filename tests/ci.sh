@@ -46,14 +46,26 @@ top_threads=8
 partition_threads=5
 
 # Names of every check, in the order of the summary
-names=(function_snowpack_trg function_trg_channel flow_trg_channel equivalence_trg_channel
+names=(function_snowpack_trg function_revision_2 function_trg_channel flow_trg_channel equivalence_trg_channel
     floorplan_trg_channel early_trg_channel views_trg_channel flow_snowpack_trg
     floorplan_snowpack_trg early_snowpack_trg)
 
-# Lane 1: function checks of the top
-check function_snowpack_trg signoff_partial "$out/function_snowpack_trg" \
-    signoff/snowpack_trg.toml --only lock,design,bench,coverage,mutants -j "$top_threads" \
-    --out "$out/signoff_snowpack_trg" &
+# Design and bench checks of the top's metal revision, on its patched copy
+revision_function() {
+    make --no-print-directory eco-rtl LEVEL=snowpack_trg ECO=revision_2 || return 1
+    make --no-print-directory state-proof || return 1
+    signoff_partial "$out/function_revision_2" signoff/snowpack_trg_revision_2.toml \
+        --only lock,design,bench -j "$top_threads" --out "$out/signoff_revision_2"
+}
+
+# Lane 1: function checks of the top, then of its metal revision
+top_lane() {
+    check function_snowpack_trg signoff_partial "$out/function_snowpack_trg" \
+        signoff/snowpack_trg.toml --only lock,design,bench,coverage,mutants -j "$top_threads" \
+        --out "$out/signoff_snowpack_trg"
+    check function_revision_2 revision_function
+}
+top_lane &
 
 # Lane 2: function checks of the partition
 check function_trg_channel signoff_partial "$out/function_trg_channel" \

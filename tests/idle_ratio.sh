@@ -8,6 +8,7 @@ top_netlist=build/snowpack_trg/final/snowpack_trg.v
 partition_netlist=build/trg_channel/final/trg_channel.v
 top_parasitics=build/signoff/snowpack_trg/parasitics
 partition_parasitics=build/signoff/trg_channel/parasitics
+sources=$PWD
 limit_pct=15
 saif_floor_pct=95
 parasitic_floor_pct=98
@@ -26,6 +27,7 @@ while [ $# -gt 0 ]; do
         --idle-from-ns) idle_from_ns=$2; shift 2 ;;
         --workload-from-ns) workload_from_ns=$2; shift 2 ;;
         --out) out=$2; shift 2 ;;
+        --sources) sources=$2; shift 2 ;;
         --reuse-activity) reuse=1; shift ;;
         *) echo "idle_ratio: unknown option $1" >&2; exit 2 ;;
     esac
@@ -72,12 +74,19 @@ done
 echo "idle_ratio: netlists $top_netlist ($(date -r "$top_netlist" '+%F %T')) and $partition_netlist ($(date -r "$partition_netlist" '+%F %T'))"
 echo "idle_ratio: parasitics $top_spef and $partition_spef"
 
-# Reuse a run only when it passed, is newer than both netlists, names them and has the same window
+# Take the bench from the sources' design description
+bench=$(python3 -c "import json, os, sys; print(os.path.join(sys.argv[1], json.load(open(sys.argv[2]))['bench']['files'][0]))" \
+    "$PWD" "$sources/designs/snowpack_trg.json") || fail "no bench in $sources/designs/snowpack_trg.json"
+echo "idle_ratio: bench $bench"
+
+# Reuse a run only when it passed, is newer than both netlists, names them and the bench, and has the same window
+# The simulation names every file by its full path.
 current() {
     local run=$1
     local from_var=${run}_from_ns
     [ -s "$out/$run.saif" ] && [ "$out/$run.log" -nt "$top_netlist" ] && [ "$out/$run.log" -nt "$partition_netlist" ] &&
-        grep -qxF "$top_netlist" "$out/$run.f" && grep -qxF "$partition_netlist" "$out/$run.f" &&
+        grep -qxF "$(realpath "$top_netlist")" "$out/$run.f" && grep -qxF "$(realpath "$partition_netlist")" "$out/$run.f" &&
+        grep -qxF "$(realpath "$bench")" "$out/$run.f" &&
         grep -qF "activity from ${!from_var} ns" "$out/$run.sim.log" &&
         grep -q '^BENCH PASS' "$out/$run.log" && ! grep -q 'BENCH FAIL' "$out/$run.log"
 }
@@ -96,7 +105,7 @@ sim_start=$SECONDS
 for run in $runs; do
     from_var=${run}_from_ns
     "$simulate" --test "$run" --from-ns "${!from_var}" --top-netlist "$top_netlist" \
-        --partition-netlist "$partition_netlist" --out "$out" > "$out/$run.sim.log" 2>&1 &
+        --partition-netlist "$partition_netlist" --sources "$sources" --out "$out" > "$out/$run.sim.log" 2>&1 &
     eval "${run}_pid=$!"
 done
 faults=0

@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 out=$PWD/build/read_latency
 top_netlist=build/snowpack_trg/final/snowpack_trg.v
 partition_netlist=build/trg_channel/final/trg_channel.v
+sources=$PWD
 log=""
 limit=6
 while [ $# -gt 0 ]; do
@@ -15,6 +16,7 @@ while [ $# -gt 0 ]; do
         --log) log=$2; shift 2 ;;
         --limit) limit=$2; shift 2 ;;
         --out) out=$2; shift 2 ;;
+        --sources) sources=$2; shift 2 ;;
         *) echo "read_latency: unknown option $1" >&2; exit 2 ;;
     esac
 done
@@ -28,23 +30,28 @@ fail() {
 for file in "$top_netlist" "$partition_netlist"; do
     [ -s "$file" ] || fail "missing $file"
 done
+bench=$(python3 -c "import json, os, sys; print(os.path.join(sys.argv[1], json.load(open(sys.argv[2]))['bench']['files'][0]))" \
+    "$PWD" "$sources/designs/snowpack_trg.json") || fail "no bench in $sources/designs/snowpack_trg.json"
 
-# Take a workload run that is newer than both netlists and names them
+# Take a workload run that is newer than both netlists and names them and the bench
 # A log given by --log must be such a run. Otherwise the idle ratio's run is
-# taken where it is current, and a run of its own made where it is not.
+# taken where it is current, and a run of its own made where it is not. The
+# simulation names every file by its full path.
 current() {
     [ -s "$1" ] && [ "$1" -nt "$top_netlist" ] && [ "$1" -nt "$partition_netlist" ] &&
-        grep -qxF "$top_netlist" "${1%.log}.f" 2> /dev/null && grep -qxF "$partition_netlist" "${1%.log}.f"
+        grep -qxF "$(realpath "$top_netlist")" "${1%.log}.f" 2> /dev/null &&
+        grep -qxF "$(realpath "$partition_netlist")" "${1%.log}.f" && grep -qxF "$(realpath "$bench")" "${1%.log}.f"
 }
 if [ -n "$log" ]; then
-    current "$log" || fail "$log is not a workload run of $top_netlist and $partition_netlist newer than both"
+    current "$log" || fail "$log is not a workload run of $top_netlist and $partition_netlist with $bench, newer than both netlists"
     echo "read_latency: taking the gate-level workload run in $log"
 elif current build/idle_ratio/workload.log; then
     log=build/idle_ratio/workload.log
     echo "read_latency: taking the gate-level workload run in $log"
 else
     echo "read_latency: no current gate-level workload run in build/idle_ratio, simulating one"
-    tools/gate_activity.sh --test workload --top-netlist "$top_netlist" --partition-netlist "$partition_netlist" --out "$out" ||
+    tools/gate_activity.sh --test workload --top-netlist "$top_netlist" --partition-netlist "$partition_netlist" \
+        --sources "$sources" --out "$out" ||
         fail "the workload simulation failed"
     log=$out/workload.log
 fi

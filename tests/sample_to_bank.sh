@@ -7,6 +7,7 @@ out=$PWD/build/sample_to_bank
 levels=""
 top_netlist=build/snowpack_trg/final/snowpack_trg.v
 partition_netlist=build/trg_channel/final/trg_channel.v
+sources=$PWD
 fault_bank=""
 while [ $# -gt 0 ]; do
     case "$1" in
@@ -15,6 +16,7 @@ while [ $# -gt 0 ]; do
         --top-netlist) top_netlist=$2; shift 2 ;;
         --partition-netlist) partition_netlist=$2; shift 2 ;;
         --out) out=$2; shift 2 ;;
+        --sources) sources=$2; shift 2 ;;
         # take bank 5's writes a clock late, to see the check fail
         --fault) fault_bank=5; shift ;;
         *) echo "sample_to_bank: unknown option $1" >&2; exit 2 ;;
@@ -26,7 +28,7 @@ command -v verilator > /dev/null || { echo "sample_to_bank: FAIL: the simulator 
 compile_limit=${SAMPLE_TO_BANK_COMPILE_LIMIT:-1800}
 run_limit=${SAMPLE_TO_BANK_RUN_LIMIT:-600}
 jobs=4
-design=designs/snowpack_trg.json
+design=$sources/designs/snowpack_trg.json
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 bench=(tests/sample_to_bank/bank_probe.sv tests/sample_to_bank/sample_to_bank_tb.sv)
@@ -34,6 +36,15 @@ mkdir -p "$out"
 problems=()
 figures=()
 start_all=$SECONDS
+
+# Take the ID that the sources' own bench expects, so that a metal revision
+# is checked against its own value
+mapfile -t ids < <(sed -nE "s/^\s*localparam logic \[31:0\] ID_VALUE = 32'h([0-9A-Fa-f_]+);.*/\1/p" "$sources"/tb/*.sv* 2> /dev/null | tr -d _ | sort -u)
+if [ ${#ids[@]} -ne 1 ]; then
+    echo "sample_to_bank: FAIL: $sources/tb gives ${#ids[@]} values of ID_VALUE (${ids[*]}), expected one"
+    exit 1
+fi
+echo "sample_to_bank: ID 0x${ids[0]} from the bench in $sources/tb"
 
 problem() {
     echo "sample_to_bank: $1: FAIL: $2"
@@ -68,7 +79,7 @@ run_level() {
         --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style
         --output-split 20000 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0"
         -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps
-        --top-module sample_to_bank_tb --Mdir "$dir/obj" -o sim
+        --top-module sample_to_bank_tb -GID_VALUE=$((16#${ids[0]})) --Mdir "$dir/obj" -o sim
         "$cells/primitives.v" "$models" "$dir/sram.v" "$@" "${bench[@]}")
 
     # Reuse a build whose command and input contents are unchanged
@@ -134,11 +145,12 @@ run_level() {
 for level in $levels; do
     case "$level" in
         rtl)
-            mapfile -t sources < <(python3 -c "import json; print('\n'.join(json.load(open('$design'))['files']))")
-            if [ ${#sources[@]} -eq 0 ]; then
+            mapfile -t rtl < <(python3 -c "import json; print('\n'.join(json.load(open('$design'))['files']))")
+            if [ ${#rtl[@]} -eq 0 ]; then
                 problem rtl "no RTL listed in $design"
             else
-                run_level rtl "${sources[@]}"
+                echo "sample_to_bank: rtl: ${#rtl[@]} files from $design"
+                run_level rtl "${rtl[@]}"
             fi
             ;;
         netlist)

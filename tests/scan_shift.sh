@@ -10,6 +10,7 @@ top_netlist=build/snowpack_trg/final/snowpack_trg.v
 [ -f "$top_netlist" ] || top_netlist=build/snowpack_trg/results/sky130hd/snowpack_trg/base/6_final.v
 channel_table=build/trg_channel/final/trg_channel_scan_chains.csv
 top_table=build/snowpack_trg/final/snowpack_trg_scan_chains.csv
+top_used=""
 while [ $# -gt 0 ]; do
     case "$1" in
         --level) levels=$2; shift 2 ;;
@@ -17,6 +18,7 @@ while [ $# -gt 0 ]; do
         --top-netlist) top_netlist=$2; shift 2 ;;
         --channel-table) channel_table=$2; shift 2 ;;
         --top-table) top_table=$2; shift 2 ;;
+        --top-spares-used) top_used=$2; shift 2 ;;
         --out) out=$2; shift 2 ;;
         *) echo "scan_shift: unknown option $1" >&2; exit 2 ;;
     esac
@@ -35,9 +37,18 @@ fail() {
 }
 
 # Count the registers of one netlist
-# Spare flops are on no chain until an ECO uses one, so they are left out.
+# Spare flops are on no chain until an ECO uses one, so only those named in
+# the list of used spares ($2, if given) count.
 count_registers() {
-    grep -E '^\s*sky130_fd_sc_hd__s?e?df[a-z0-9]*_[0-9]+\s' "$1" | grep -cvE '^\s*\S+\s+\\?spare_c[0-9]+_'
+    local used=""
+    if [ -n "${2:-}" ]; then
+        used=$(awk -F, 'NR > 1 {print $2}' "$2" | tr -d ' \r' | tr '\n' ' ')
+    fi
+    grep -E '^\s*sky130_fd_sc_hd__s?e?df[a-z0-9]*_[0-9]+\s' "$1" |
+        awk -v used="$used" 'BEGIN { split(used, names, " "); for (i in names) listed[names[i]] = 1 }
+            { name = $2; sub(/^\\/, "", name) }
+            name !~ /^spare_c[0-9]+_/ || name in listed { count++ }
+            END { print count + 0 }'
 }
 
 # Write the chain and length columns of a chain table
@@ -128,10 +139,20 @@ run_level() {
 }
 
 # Trace the chains in the netlists and compare them with the tables
+# The top's trace also plants faults in its list of used spares: an unused
+# spare flop listed, and where a spare flop is in use, that flop unlisted.
 trace_levels=()
 for level in $levels; do
     trace_levels+=(--level "$level")
 done
+if [[ " $levels " == *" snowpack_trg "* ]]; then
+    trace_levels+=(--fault spare_listed)
+    if [ -n "$top_used" ]; then
+        [ -s "$top_used" ] || fail "missing $top_used"
+        trace_levels+=(--top-spares-used "$top_used")
+        grep -qE ',sky130_fd_sc_hd__s?e?df[a-z0-9]*_[0-9]+,' "$top_used" && trace_levels+=(--fault spare_unlisted)
+    fi
+fi
 echo "scan_shift: tracing the chains of $levels"
 python3 tests/scan_trace.py "${trace_levels[@]}" --channel-netlist "$channel_netlist" --top-netlist "$top_netlist" \
     --channel-table "$channel_table" --top-table "$top_table" > "$out/trace.log" 2>&1
@@ -165,10 +186,14 @@ if [[ " $levels " == *" snowpack_trg "* ]]; then
         echo "scan_shift: snowpack_trg: longest chain $longest in the table, shift depth $depth, $((2 * depth + 64)) cycles a pass"
         if run_level snowpack_trg top_scan_tb "$depth" "$top_netlist" "$channel_netlist"; then
             compare_lengths snowpack_trg "$table"
-            own=$(count_registers "$top_netlist")
+            own=$(count_registers "$top_netlist" "$top_used")
             part=$(count_registers "$channel_netlist")
             total=$(awk '{sum += $1} END {print sum + 0}' "$out/snowpack_trg/lengths")
-            echo "scan_shift: snowpack_trg: $total registers on chains, $own in the top and $part in each of 4 partitions"
+            in_use=""
+            if [ -n "$top_used" ]; then
+                in_use=" ($(($(count_registers "$top_netlist" "$top_used") - $(count_registers "$top_netlist"))) of them spare flops in use)"
+            fi
+            echo "scan_shift: snowpack_trg: $total registers on chains, $own in the top$in_use and $part in each of 4 partitions"
             [ "$total" -eq $((own + 4 * part)) ] ||
                 fail "snowpack_trg: chains hold $total of $((own + 4 * part)) registers"
         fi

@@ -18,7 +18,10 @@ PASSIVE = re.compile(r"^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|inv|clkinv|clkinvlp|
 CLOCK_GATE = re.compile(r"^sky130_fd_sc_hd__(s?dlclkp|dlclkp)\w*_\d+$")
 CELL_OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "COUT", "SUM", "HI", "LO"}
 SPARE = re.compile(r"^spare_c\d+_")
+SPARE_NAME = re.compile(r"^spare_c(\d+)_\w+$")
 SPARE_REASON = "spare, on no chain until an ECO uses it"
+USED_HEADER = ["cluster", "name", "master", "function"]
+FAULTS = ("spare_listed", "spare_unlisted")
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|[^\s\w]")
 
@@ -412,7 +415,7 @@ def read_table(path, chains):
 
 
 # Compare a level's chains with its table
-def compare(name, chains, table, every, faults):
+def compare(name, chains, table, every, used, faults):
     print(f"scan_trace: {name}: chain  clock       block        length  block   own  first .. last", flush=True)
     for chain, found in sorted(chains.items()):
         if found is None:
@@ -442,25 +445,104 @@ def compare(name, chains, table, every, faults):
             want = plain(row[field]) if isinstance(row[field], str) else row[field]
             if measured[field] != want:
                 faults.append(f"{name}: chain {chain} {field} is {measured[field]!r}, table gives {want!r}")
-    count = Counter(register for found in chains.values() if found for register in found["registers"])
-    off = [register for register in every["registers"] if count[register] != 1]
-    known = set(every["registers"])
-    spares = set(every["spares"])
-    chained_spares = [register for register in count if register in spares]
-    stray = [register for register in count if register not in known and register not in spares]
-    print(f"scan_trace: {name}: {sum(count.values())} registers on {len(chains)} chains, {len(every['registers'])} in the design "
-          f"besides {len(spares)} spare flops", flush=True)
+    membership(name, chains, every, used, faults)
 
-    # List the spare flops, which the chains leave out
-    for register in every["spares"]:
-        if register not in count:
-            print(f"scan_trace: {name}: {register}: {SPARE_REASON}", flush=True)
+
+# Hold every register to exactly one chain, and every unused spare flop to none
+# A spare flop that an ECO uses counts as a register of the design.
+def membership(name, chains, every, used, faults, quiet=False):
+    place = {}
+    count = Counter()
+    for chain, found in chains.items():
+        for register in (found or {}).get("registers", []):
+            count[register] += 1
+            place[register] = chain
+    spares = [register for register in every["spares"] if register not in used]
+    registers = every["registers"] + [register for register in every["spares"] if register in used]
+    off = [register for register in registers if count[register] != 1]
+    known = set(registers)
+    spare_set = set(spares)
+    chained_spares = [register for register in count if register in spare_set]
+    stray = [register for register in count if register not in known and register not in spare_set]
+    if not quiet:
+        in_use = len(registers) - len(every["registers"])
+        print(f"scan_trace: {name}: {sum(count.values())} registers on {len(chains)} chains, {len(registers)} in the design "
+              + (f"({in_use} of them spare flops in use) " if in_use else "")
+              + f"besides {len(spares)} spare flops", flush=True)
+
+        # List the spare flops in use, and those that the chains leave out
+        for register in sorted(known - set(every["registers"])):
+            where = f"on chain {place[register]}" if register in place else "on no chain"
+            print(f"scan_trace: {name}: {register}: spare in use ({used[register]}), {where}", flush=True)
+        for register in spares:
+            if register not in count:
+                print(f"scan_trace: {name}: {register}: {SPARE_REASON}", flush=True)
     if off:
         faults.append(f"{name}: {len(off)} registers not on exactly one chain {off[:3]}")
     if chained_spares:
         faults.append(f"{name}: {len(chained_spares)} spare flops on a chain {chained_spares[:3]}")
     if stray:
         faults.append(f"{name}: {len(stray)} chain registers that are not in the design {stray[:3]}")
+
+
+# Read the spare cells that an ECO uses
+def read_used(path):
+    if not os.path.isfile(path):
+        raise TraceError(f"no list of used spares {path}")
+    with open(path, newline="") as handle:
+        rows = list(csv.reader(handle))
+    if not rows or [field.strip() for field in rows[0]] != USED_HEADER:
+        raise TraceError(f"{path}: header is not {','.join(USED_HEADER)}")
+    used = {}
+    for number, row in enumerate(rows[1:], start=2):
+        if not row or not "".join(row).strip():
+            continue
+        if len(row) != len(USED_HEADER):
+            raise TraceError(f"{path} line {number}: {len(row)} fields, {len(USED_HEADER)} expected")
+        entry = dict(zip(USED_HEADER, (field.strip() for field in row)))
+        match = SPARE_NAME.match(entry["name"])
+        cluster = re.fullmatch(r"c?(\d+)", entry["cluster"])
+        if not match or not cluster or int(match.group(1)) != int(cluster.group(1)):
+            raise TraceError(f"{path} line {number}: {entry['name']} is not a spare of cluster {entry['cluster']}")
+        if entry["name"] in used:
+            raise TraceError(f"{path} line {number}: {entry['name']} given twice")
+        used[entry["name"]] = entry
+    return used
+
+
+# Check the used spares against the netlist, and keep the flops among them
+def used_flops(name, level, used, faults):
+    flops = {}
+    for spare, entry in sorted(used.items()):
+        cell = next((level.cells[inst] for inst in (spare, "\\" + spare) if inst in level.cells), None)
+        if cell is None:
+            faults.append(f"{name}: the used spare {spare} is not in the netlist")
+        elif cell != entry["master"]:
+            faults.append(f"{name}: the used spare {spare} is a {cell}, the list gives {entry['master']}")
+        elif REGISTER.match(cell):
+            flops[spare] = entry["function"] or "no function given"
+    print(f"scan_trace: {name}: {len(used)} spare cells in use, {len(flops)} of them flops", flush=True)
+    return flops
+
+
+# Plant a fault in the list of used spares
+def plant_fault(fault, every, used, chains):
+    on_chain = {register for found in chains.values() if found for register in found["registers"]}
+    changed = dict(used)
+    if fault == "spare_listed":
+        spare = next((register for register in every["spares"] if register not in used and "/" not in register
+                      and register not in on_chain), None)
+        if spare is None:
+            raise TraceError("no unused spare flop for the fault spare_listed")
+        changed[spare] = "listed by the fault"
+        return changed, f"{spare} listed as in use while it stays on no chain"
+    if fault == "spare_unlisted":
+        spare = next((register for register in sorted(used) if register in on_chain), None)
+        if spare is None:
+            raise TraceError("no used spare flop on a chain for the fault spare_unlisted")
+        del changed[spare]
+        return changed, f"{spare} left off the list while it is on a chain"
+    raise TraceError(f"unknown fault {fault}")
 
 
 def main():
@@ -470,6 +552,9 @@ def main():
     parser.add_argument("--top-netlist", default="build/snowpack_trg/final/snowpack_trg.v")
     parser.add_argument("--channel-table", default="build/trg_channel/final/trg_channel_scan_chains.csv")
     parser.add_argument("--top-table", default="build/snowpack_trg/final/snowpack_trg_scan_chains.csv")
+    parser.add_argument("--top-spares-used", help="spare cells that an ECO of the top uses (cluster,name,master,function)")
+    parser.add_argument("--fault", action="append", choices=FAULTS, default=[],
+                        help="plant a fault in the top's used spares; the trace fails unless each is caught")
     args = parser.parse_args()
     levels = args.level or [PARTITION, TOP]
     faults = []
@@ -482,16 +567,40 @@ def main():
         _, partition_chains, partition_every = trace_level(PARTITION, partition_modules, None, None, faults)
         if PARTITION in levels:
             table = read_table(args.channel_table, partition_chains)
-            compare(PARTITION, partition_chains, table, partition_every, faults)
+            compare(PARTITION, partition_chains, table, partition_every, {}, faults)
 
         # Trace the top with the partition in each of its places
         if TOP in levels:
             print(f"scan_trace: reading {args.top_netlist}", flush=True)
             top_modules = read_netlist(args.top_netlist)
             top_modules[PARTITION] = partition_modules[PARTITION]
-            _, top_chains, top_every = trace_level(TOP, top_modules, partition_chains, partition_every, faults)
+            top_level, top_chains, top_every = trace_level(TOP, top_modules, partition_chains, partition_every, faults)
+            used = {}
+            if args.top_spares_used:
+                print(f"scan_trace: reading {args.top_spares_used}", flush=True)
+                used = used_flops(TOP, top_level, read_used(args.top_spares_used), faults)
+            else:
+                print(f"scan_trace: {TOP}: no list of used spares, so every spare flop counts as unused", flush=True)
             table = read_table(args.top_table, top_chains)
-            compare(TOP, top_chains, table, top_every, faults)
+            compare(TOP, top_chains, table, top_every, used, faults)
+
+            # Plant each fault in the used spares, and check that it fails
+            # A fault counts as caught only where the input as read passes.
+            clean = []
+            membership(TOP, top_chains, top_every, used, clean, quiet=True)
+            for fault in args.fault:
+                changed, text = plant_fault(fault, top_every, used, top_chains)
+                print(f"scan_trace: fault planted: {fault}: {text}", flush=True)
+                found = []
+                membership(TOP, top_chains, top_every, changed, found, quiet=True)
+                if clean:
+                    faults.append(f"the fault {fault} can't be judged, since the input as read fails")
+                elif found:
+                    print(f"scan_trace: the fault {fault} was caught: {found[0]}", flush=True)
+                else:
+                    faults.append(f"the fault {fault} was not caught")
+        elif args.fault:
+            raise TraceError(f"the faults {args.fault} need the level {TOP}")
     except TraceError as error:
         faults.append(str(error))
     except (OSError, ValueError, IndexError, KeyError) as error:

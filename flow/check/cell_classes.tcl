@@ -137,8 +137,14 @@ puts "cell_classes: $run: synthesized netlist has $synthesized_count instances"
 
 # Sort each instance by its master and its origin
 # Names are compared without escapes, which the database keeps and Verilog drops.
-# Spare cells go by their name alone, whatever their master.
+# Spare cells go by their name alone, whatever their master, and those that
+# an ECO uses are kept apart from the unused ones.
 set synthesized_kept 0
+if {[info exists ::env(CELL_CLASSES_SPARES_USED)]} {
+    foreach name $::env(CELL_CLASSES_SPARES_USED) {
+        set spare_used($name) 0
+    }
+}
 foreach inst $insts {
     set id [$inst getId]
     set object($id) $inst
@@ -148,7 +154,10 @@ foreach inst $insts {
     set master_of($id) $kind
     set kept [info exists synthesized($name)]
     incr synthesized_kept $kept
-    if {[regexp {^spare_c[0-9]+_} $name]} {
+    if {[info exists spare_used($name)]} {
+        set base($id) spare_used
+        set spare_used($name) 1
+    } elseif {[regexp {^spare_c[0-9]+_} $name]} {
         set base($id) spare
     } elseif {$kind in {partition sram macro diode tie fill tap}} {
         set base($id) $kind
@@ -675,6 +684,7 @@ foreach id [array names base] {
             set basis($id) "root $root loads [lrange [lsort -stride 2 -index 1 -integer -decreasing $loads] 0 5]"
         }
         spare { set key [list spare "spare cells (spare_*)" "name spare_cNN_*"] }
+        spare_used { set key [list spare "spare cells in use (spare_*)" "listed as used by an ECO"] }
         diode { set key [list physical "antenna diodes (diode_*)" "master diode_*"] }
         tie { set key [list physical "tie cells (conb_1)" "master conb_*"] }
         fill { set key [list physical "fill and decap (fill*, decap*)" "master fill_*, decap_*"] }
@@ -689,6 +699,18 @@ foreach id [array names base] {
 puts "cell_classes: $run: classified in [expr {[clock milliseconds] - $rules_start}] ms"
 set spare_count [llength [lsearch -all -exact [lmap id [array names base] {set base($id)}] spare]]
 puts "cell_classes: $run: $spare_count spare cells (spare_cNN_*) in a class of their own"
+set missing_spares {}
+foreach name [lsort [array names spare_used]] {
+    if {!$spare_used($name)} {
+        lappend missing_spares $name
+    }
+}
+if {[llength $missing_spares]} {
+    fail "the spares in use [lrange $missing_spares 0 4] are not in the database"
+}
+if {[array size spare_used]} {
+    puts "cell_classes: $run: [array size spare_used] spare cells in use in a class of their own"
+}
 if {[info exists hold_renamed]} {
     puts "cell_classes: $run: $hold_renamed delay cells under a repair name count as hold cells"
 }

@@ -350,7 +350,7 @@ def check_layers(design, config, targets, macros, report):
 
 
 # Trace each scan chain from its input port to its output port
-def check_scan(design, masters, targets, block_lengths, report):
+def check_scan(design, masters, targets, block_lengths, used, report):
     comps = design["components"]
     pin_net, loads, driver = {}, defaultdict(list), {}
     for net, terms in design["nets"].items():
@@ -372,7 +372,7 @@ def check_scan(design, masters, targets, block_lengths, report):
         return re.search(r"__(s|e|se)?df\w*_\d+$", master(inst)) is not None
 
     def is_buffer(inst):
-        return re.search(r"__(buf|bufbuf|clkbuf|inv|clkinv|dlygate\w*|dlymetal\w*)_\d+$", master(inst)) is not None
+        return re.search(r"__(buf|bufbuf|clkbuf|inv|clkinv|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$", master(inst)) is not None
 
     # Loads that a net reaches through buffers and inverters
     def reach(net, depth=16):
@@ -452,11 +452,14 @@ def check_scan(design, masters, targets, block_lengths, report):
             check_own(chain, clock, order)
         block = None if isinstance(block_lengths, str) else block_lengths.get(bit)
         lengths[chain] = (clock, block, len(order))
-    # Leave the spare flops out, which no chain may hold
-    spares = [name for name in flops if SPARE.match(name.replace(chr(92), ""))]
+    # Leave the unused spare flops out, which no chain may hold
+    # A spare flop that an ECO uses is a register like any other.
+    spares = [name for name in flops if SPARE.match(name.replace(chr(92), "")) and name.replace(chr(92), "") not in used]
     for name in spares:
         if not on_chain[name]:
             print(f"check: exempt {name}: {SPARE_REASON}", flush=True)
+    for name in sorted(name for name in flops if name.replace(chr(92), "") in used):
+        print(f"check: spare in use {name} ({used[name.replace(chr(92), '')]}), on {on_chain[name]} of the chains", flush=True)
     chained = [name for name in spares if on_chain[name]]
     report.expect(not chained, f"{len(spares)} spare flops on no chain ({len(chained)} on one: {chained[:3]})")
     missing = [name for name in flops if on_chain[name] != 1 and name not in spares]
@@ -493,6 +496,22 @@ def read_block_table(path):
     return lengths or f"{path} has no rows"
 
 
+# Read the spare cells that an ECO uses, by name with their function
+def read_used(path):
+    with open(path, newline="") as handle:
+        rows = list(csv.reader(handle))
+    header = ["cluster", "name", "master", "function"]
+    if not rows or [field.strip() for field in rows[0]] != header:
+        sys.exit(f"check: FAIL, {path} does not start with {','.join(header)}")
+    used = {}
+    for row in rows[1:]:
+        if "".join(row).strip():
+            if len(row) != len(header) or not SPARE.match(row[1].strip()):
+                sys.exit(f"check: FAIL, {path} has a row that is not a spare: {row}")
+            used[row[1].strip()] = row[3].strip() or "no function given"
+    return used
+
+
 # Put a known fault into the design, which the checks must catch
 def plant_fault(design, fault):
     die = design["die"]
@@ -518,6 +537,7 @@ def main():
     parser.add_argument("def_file", help="placed or routed DEF of the level")
     parser.add_argument("--config", help="the level's config.mk (default flow/LEVEL/config.mk)")
     parser.add_argument("--fault", choices=["pin_edge", "scan_break"], help="plant a fault, and pass only if it is caught")
+    parser.add_argument("--spares-used", help="spare cells that an ECO uses (cluster,name,master,function)")
     args = parser.parse_args()
 
     config_path = os.path.abspath(args.config or os.path.join(ROOT, "flow", args.level, "config.mk"))
@@ -554,7 +574,14 @@ def main():
     check_pins(design, masters, targets, partitions, macros, config.get("MAX_ROUTING_LAYER", "met4"), report)
     check_layers(design, config, targets, macros, report)
     block_lengths = read_block_table(config.get("SCAN_BLOCK_TABLE")) if targets["pass_through"] else {}
-    check_scan(design, masters, targets, block_lengths, report)
+    used = {}
+    if args.spares_used:
+        if not os.path.isfile(args.spares_used):
+            sys.exit(f"check: FAIL, no file {args.spares_used}")
+        used = read_used(args.spares_used)
+        missing = sorted(name for name in used if name not in design["components"])
+        report.expect(not missing, f"{len(used)} spares in use, all in the layout ({missing[:3]} missing)")
+    check_scan(design, masters, targets, block_lengths, used, report)
 
     # Report
     if args.fault:

@@ -36,6 +36,7 @@ KIND_MASTERS = {
 }
 CLUSTER_KINDS = ["tie", "inv", "buf", "nand2_0", "nand2_1", "nor2_0", "nor2_1", "a21oi", "o21ai", "mux2", "flop"]
 TABLE_HEADER = ["cluster", "name", "master", "x_um", "y_um", "orient"]
+USED_HEADER = ["cluster", "name", "master", "function"]
 PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP", "CORE ANTENNACELL", "ENDCAP")
 PHYSICAL_NAME = re.compile(r"__(fill|decap|tap|lpflow_decapkapwr)\w*_\d+$")
 ORIENTS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MYR90": "FW", "MX": "FS", "MXR90": "FE"}
@@ -212,6 +213,31 @@ def read_table(path):
     return table
 
 
+# Read the list of spares that an ECO uses
+def read_used(path):
+    if not os.path.isfile(path):
+        raise CheckError(f"no list of used spares {path}")
+    with open(path, newline="") as handle:
+        rows = list(csv.reader(handle))
+    if not rows or [field.strip() for field in rows[0]] != USED_HEADER:
+        raise CheckError(f"{path}: header is not {','.join(USED_HEADER)}")
+    used = {}
+    for number, row in enumerate(rows[1:], start=2):
+        if not "".join(row).strip():
+            continue
+        if len(row) != len(USED_HEADER):
+            raise CheckError(f"{path} line {number}: {len(row)} fields, {len(USED_HEADER)} expected")
+        entry = dict(zip(USED_HEADER, (field.strip() for field in row)))
+        cluster = re.fullmatch(r"c?(\d+)", entry["cluster"])
+        if not cluster:
+            raise CheckError(f"{path} line {number}: cluster {entry['cluster']!r} is not a cluster number")
+        if entry["name"] in used:
+            raise CheckError(f"{path} line {number}: {entry['name']} given twice")
+        used[entry["name"]] = {"cluster": int(cluster.group(1)), "master": entry["master"],
+                               "function": entry["function"] or "no function given", "line": number}
+    return used
+
+
 def box_of(component, masters):
     master, _, x, y, orient = component
     width, height = masters[master]["size"]
@@ -281,11 +307,26 @@ def spare_clusters(components):
 
 
 # Plant a fault in what was read
-def plant_fault(fault, layout, table, masters, logic_cells):
+def plant_fault(fault, layout, table, masters, logic_cells, used):
     components = layout["components"]
     clusters = spare_clusters(components)
     if not clusters:
         raise CheckError(f"no spare cluster to plant the fault {fault} in")
+    if fault == "spare_listed":
+        name = next((name for name in sorted(components) if SPARE_NAME.match(name) and name not in used), None)
+        if name is None:
+            raise CheckError("no unused spare for the fault spare_listed")
+        match = SPARE_NAME.match(name)
+        used[name] = {"cluster": int(match.group(1)), "master": components[name][0], "function": "listed by the fault", "line": 0}
+        say(f"fault planted: {name} listed as in use while it stays tied off")
+        return
+    if fault == "spare_unlisted":
+        if not used:
+            raise CheckError("no spare in use for the fault spare_unlisted")
+        name = sorted(used)[0]
+        del used[name]
+        say(f"fault planted: {name} left off the list of used spares")
+        return
     if fault == "remove_cluster":
         # Drop the cluster whose loss leaves a logic cell farthest from a spare
         centres = {}
@@ -364,7 +405,7 @@ def sort_components(components, masters):
     return spares, logic, physical, macros, unplaced
 
 
-def check_level(args, layout, table, masters, checks):
+def check_level(args, layout, table, masters, checks, used):
     components = layout["components"]
     die = layout["die"]
     level = args.level
@@ -440,7 +481,23 @@ def check_level(args, layout, table, masters, checks):
     statuses = Counter(comp[1] for comp in spares.values())
     say(f"{level}: spare placement status " + ", ".join(f"{status} {count}" for status, count in sorted(statuses.items())))
 
-    # Check the ties and open outputs
+    # Check the list of spares in use against the layout
+    listed = []
+    for name, entry in sorted(used.items()):
+        match = SPARE_NAME.match(name)
+        if name not in spares:
+            listed.append(f"{name} (list line {entry['line']}) is not a spare in the layout")
+        elif spares[name][0] != entry["master"]:
+            listed.append(f"{name} is a {spares[name][0]}, the list gives {entry['master']}")
+        elif match and int(match.group(1)) != entry["cluster"]:
+            listed.append(f"{name} is in cluster {int(match.group(1))}, the list gives {entry['cluster']}")
+    if used or args.spares_used:
+        say(f"{level}: {len(used)} spares in use, by name, master, function and connections")
+
+    # Check the ties and open outputs of the unused spares
+    # A spare in use must leave the spare wiring somewhere: an output that
+    # drives a net, or an input off the low net. The tie's LO stays the low
+    # net's driver while its cluster has unused cells.
     pin_net = {}
     for net, terms in layout["nets"].items():
         for inst, pin in terms:
@@ -450,61 +507,96 @@ def check_level(args, layout, table, masters, checks):
     for cluster, names in sorted(clusters.items()):
         low = f"spare_c{cluster:02d}_low"
         tie = f"spare_c{cluster:02d}_tie"
+        free = [name for name in names if name not in used]
         terms = layout["nets"].get(low)
         if terms is None:
-            wiring.append(f"no net {low}")
-            continue
+            if any(name != tie for name in free):
+                wiring.append(f"no net {low}")
+            terms = []
         drivers = [(inst, pin) for inst, pin in terms if inst != "PIN" and inst in components
                    and masters[components[inst][0]]["pins"].get(pin, ("INPUT",))[0] == "OUTPUT"]
-        if drivers != [(tie, "LO")]:
+        if terms and drivers != [(tie, "LO")]:
             wiring.append(f"{low} is driven by {[f'{plain(i)}/{p}' for i, p in drivers]}, not {tie}/LO")
         strangers = [f"{plain(inst)}/{pin}" for inst, pin in terms if inst not in names and
                      not (inst in components and masters[components[inst][0]]["class"] == "CORE ANTENNACELL")]
         if strangers:
             wiring.append(f"{low} also reaches {strangers[:3]}")
         for name in names:
-            for pin, (direction, use) in masters[spares[name][0]]["pins"].items():
-                if use in ("POWER", "GROUND") or (name == tie and pin == "LO"):
-                    continue
+            pins = [(pin, direction) for pin, (direction, use) in masters[spares[name][0]]["pins"].items()
+                    if use not in ("POWER", "GROUND") and not (name == tie and pin == "LO")]
+            if name in used:
+                away = [pin for pin, direction in pins if (pin_net.get((name, pin)) not in (low, None) if direction == "INPUT"
+                                                           else pin_net.get((name, pin)) is not None)]
+                connections = ", ".join(f"{pin} {plain(pin_net.get((name, pin)) or 'open')}" for pin, _ in sorted(pins))
+                say(f"  in use {name:<20} {spares[name][0].replace(LIBRARY, ''):<10} {used[name]['function']}: {connections}")
+                if not away:
+                    listed.append(f"{name} is listed as in use, but its inputs are on {low} and its outputs open")
+                continue
+            for pin, direction in pins:
                 net = pin_net.get((name, pin))
                 if direction == "INPUT" and net != low:
                     wiring.append(f"{name}/{pin} is on {net or 'no net'}, not {low}")
                 elif direction != "INPUT" and net is not None:
                     wiring.append(f"{name}/{pin} drives {net}")
-    checks.expect("wiring", not wiring, "every spare input on its cluster's low net from the tie's LO, every output open",
+    if used or args.spares_used:
+        checks.expect("used", not listed, f"{len(used)} spares in use, each as listed and wired off the spare wiring",
+                      f"{len(listed)} faults of the spares in use: {'; '.join(listed[:4])}")
+    checks.expect("wiring", not wiring, "every unused spare input on its cluster's low net from the tie's LO, every output open"
+                  if used else "every spare input on its cluster's low net from the tie's LO, every output open",
                   f"{len(wiring)} wiring faults: {'; '.join(wiring[:4])}")
 
-    # Find each cluster's centre
-    centres = {}
+    # Find each cluster's centre from its unused cells
+    # Spares in use count as logic that a later ECO may need to reach.
+    centres, whole = {}, {}
     for cluster, names in sorted(clusters.items()):
-        points = [centre_of(box_of(spares[name], masters)) for name in names]
-        centres[cluster] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-    nearest = nearest_clusters(logic, centres)
+        for target, members in ((whole, names), (centres, [name for name in names if name not in used])):
+            points = [centre_of(box_of(spares[name], masters)) for name in members]
+            if points:
+                target[cluster] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    reached = dict(logic)
+    reached.update((name, centre_of(box_of(spares[name], masters))) for name in used if name in spares)
+    nearest = nearest_clusters(reached, centres)
     served = Counter(best[1] for best, _ in nearest.values())
-    for cluster, (x, y) in sorted(centres.items()):
+    for cluster, (x, y) in sorted(whole.items()):
         span = [box_of(spares[name], masters) for name in clusters[cluster]]
-        say(f"{level}: cluster c{cluster:02d}: {len(clusters[cluster]):3d} cells, centre ({x:8.2f}, {y:8.2f}) um, "
+        in_use = sum(1 for name in clusters[cluster] if name in used)
+        say(f"{level}: cluster c{cluster:02d}: {len(clusters[cluster]):3d} cells"
+            + (f" ({in_use} in use)" if in_use else "")
+            + f", centre ({x:8.2f}, {y:8.2f}) um, "
             f"spread {max(b[2] for b in span) - min(b[0] for b in span):.1f} x {max(b[3] for b in span) - min(b[1] for b in span):.1f} um, "
             f"nearest to {served[cluster]} logic cells")
 
-    # Check the share
+    # Check the share of the unused spares
     total = len(logic) + len(spares)
-    share = 100.0 * len(spares) / total if total else 0.0
-    checks.expect("share", share >= args.share,
-                  f"{len(spares)} spares of {total} placed cells ({len(logic)} logic), {share:.2f}%, at least {args.share:g}%",
-                  f"{len(spares)} spares of {total} placed cells ({len(logic)} logic), {share:.2f}%, under {args.share:g}%")
+    free = sum(1 for name in spares if name not in used)
+    share = 100.0 * free / total if total else 0.0
+    in_use = len(spares) - free
+    counted = (f"{free} unused spares of {total} placed cells ({len(logic)} logic, {in_use} spares in use)" if in_use else
+               f"{len(spares)} spares of {total} placed cells ({len(logic)} logic)")
+    checks.expect("share", share >= args.share, f"{counted}, {share:.2f}%, at least {args.share:g}%",
+                  f"{counted}, {share:.2f}%, under {args.share:g}%")
 
     # Check the distance from every logic cell to its nearest cluster
-    if not logic or not centres:
+    # Where spares are in use, each cell that the used cells leave beyond the
+    # radius is named, with the cluster that reached it before.
+    if not reached or not centres:
         raise CheckError("no logic cell or no cluster to measure")
     far = max(nearest, key=lambda name: nearest[name][0][0])
     (distance, cluster), _ = nearest[far]
-    beyond = sum(1 for best, _ in nearest.values() if best[0] > args.radius)
-    say(f"{level}: distance is from a logic cell's centre to the nearest cluster's centre (the mean of its cells' centres)")
+    beyond = sorted(name for name, (best, _) in nearest.items() if best[0] > args.radius)
+    say(f"{level}: distance is from a logic cell's centre to the nearest cluster's centre (the mean of its "
+        + ("unused " if used else "") + "cells' centres)")
+    if used and beyond:
+        before = nearest_clusters({name: reached[name] for name in beyond}, whole)
+        for name in beyond:
+            (now, now_cluster), _ = nearest[name]
+            (then, then_cluster), _ = before[name]
+            say(f"{level}: {plain(name)} is {now:.1f} um from cluster c{now_cluster:02d}, beyond {args.radius:g} um, "
+                f"and was {then:.1f} um from c{then_cluster:02d} before its spares were used")
     checks.expect("radius", distance <= args.radius,
                   f"farthest logic cell {plain(far)} is {distance:.1f} um from cluster c{cluster:02d}, within {args.radius:g} um",
                   f"farthest logic cell {plain(far)} is {distance:.1f} um from cluster c{cluster:02d}, beyond {args.radius:g} um "
-                  f"({beyond} cells beyond)")
+                  f"({len(beyond)} cells beyond)")
 
     # Check where the spares stand
     barred = [(f"{kind} placement blockage", box) for kind, box in layout["blockages"]]
@@ -552,7 +644,8 @@ def main():
                         help="rectangle in um where no spare may stand (repeatable)")
     parser.add_argument("--lef", action="append", default=[],
                         help="LEF of a block besides the kit's (default at the top: the partition's abstract beside the DEF's build)")
-    parser.add_argument("--fault", choices=["remove_cluster", "resize"],
+    parser.add_argument("--spares-used", help="spares that an ECO uses (cluster,name,master,function)")
+    parser.add_argument("--fault", choices=["remove_cluster", "resize", "spare_listed", "spare_unlisted"],
                         help="plant a fault in what is read; the check fails if the fault fails a check that the input passes")
     args = parser.parse_args()
     start = time.time()
@@ -585,6 +678,10 @@ def main():
         say(f"{args.level}: reading {args.table}")
         table = read_table(args.table)
         say(f"{args.level}: {len(table)} spares in the table")
+        used = {}
+        if args.spares_used:
+            say(f"{args.level}: reading {args.spares_used}")
+            used = read_used(args.spares_used)
 
         # Check the input as read, then plant the fault
         # A fault counts as caught only where it fails a check that the input
@@ -592,11 +689,11 @@ def main():
         if args.fault:
             say(f"{args.level}: checking the input as read, before the fault")
             clean = Checks(quiet=True)
-            check_level(args, layout, table, masters, clean)
+            check_level(args, layout, table, masters, clean, used)
             say(f"{args.level}: the input as read fails {sorted(clean.failed) or 'no check'}")
             logic = sort_components(layout["components"], masters)[1]
-            plant_fault(args.fault, layout, table, masters, logic)
-        check_level(args, layout, table, masters, checks)
+            plant_fault(args.fault, layout, table, masters, logic, used)
+        check_level(args, layout, table, masters, checks, used)
     except CheckError as error:
         checks.fail("run", str(error))
     except (OSError, ValueError, KeyError, IndexError, ZeroDivisionError) as error:

@@ -2,7 +2,9 @@
 
 `timescale 1ns / 1ps
 
-module sample_to_bank_tb;
+module sample_to_bank_tb #(
+    parameter logic [31:0] ID_VALUE = 32'h54524731
+);
 
     localparam real SAMPLE_PERIOD = 12.5;
     localparam real REGISTER_PERIOD = 20.0;
@@ -23,7 +25,6 @@ module sample_to_bank_tb;
     localparam logic [7:0] POST = 8'h08;
     localparam logic [7:0] LEVELS = 8'h10;
     localparam logic [7:0] QUALIFIER = 8'h11;
-    localparam logic [31:0] ID_VALUE = 32'h54524731;
     localparam logic [31:0] ARM = 32'd1;
     localparam logic [31:0] DISARM = 32'd2;
     localparam logic [31:0] CLEAR_ERROR = 32'd4;
