@@ -396,3 +396,23 @@ level, and is committed with the record of that run.
      - 0
      - 86,847; 343,904
      - ``make signoff`` from a clean checkout of 137cf52: SIGNOFF PASS at both levels, every own check passes, ``--release`` passes; spares 198 a partition and 842 at the top; ``ID`` 0x54524731; idle ratio 11.90%; top area beyond spares and overflow above 1.3's, both listed in ``signoff/pending``
+   * - ``snowpack_trg_13_revision_2.rst``
+     - snowpack_trg
+     - ECO of metal revision 2 on release 1.4's top, sign-off
+     - +1.590
+     - 0
+     - +0.098
+     - 11 (base)
+     - 0
+     - 343,904
+     - ten spares of clusters c46 and c03 make ``POP_EMPTY``; the first layout failed the slew limit (1.197 ns on the flop's 533 um net), the spare buffer fixed it; frozen 0 cells added, removed, resized or moved, 30 nets rerouted; ``clk_reg`` own worst +2.938; mutant check open (proof of mutant 15 past the CPU limit, equivalent in 610 s unlimited)
+   * - ``release_1_5.rst``
+     - both
+     - Sign-off and release
+     - +0.680; +1.590; +0.691 (flat)
+     - 0
+     - +0.098; +0.098; +0.098 (flat)
+     - 0; 11
+     - 0
+     - 86,847; 343,904
+     - ``make signoff`` from a clean checkout of 5b64217: SIGNOFF PASS for the partition and the base top, SIGNOFF OPEN for the released top (mutants, a ``tool:`` row), every own check passes on the released top; base DEF digest equal to release 1.4's; ``ID`` 0x54524732; idle ratio 11.91%

@@ -23,16 +23,16 @@ snowpack_trg_revision_2,bench_record_msps,640
 snowpack_trg_revision_2,cell_area_um2,343904
 snowpack_trg_revision_2,core_area_um2,5.19592e+06
 snowpack_trg_revision_2,die_area_um2,5.29564e+06
-snowpack_trg_revision_2,excepted_endpoints,3714
+snowpack_trg_revision_2,excepted_endpoints,3716
 snowpack_trg_revision_2,exceptions,16
 snowpack_trg_revision_2,hold_slack_ns,0.097992
 snowpack_trg_revision_2,max_delays_ns,57.5
 snowpack_trg_revision_2,period_ns,12.5
-snowpack_trg_revision_2,power_mw,132.195
+snowpack_trg_revision_2,power_mw,132.21
 snowpack_trg_revision_2,setup_slack_ns,1.58971
-snowpack_trg_revision_2,synth_cells,19156
-snowpack_trg_revision_2,timed_endpoints,32365
-snowpack_trg_revision_2,wire_length_um,2.56308e+06
+snowpack_trg_revision_2,synth_cells,19221
+snowpack_trg_revision_2,timed_endpoints,32371
+snowpack_trg_revision_2,wire_length_um,2.56553e+06
 trg_channel,bench_idle_end_ns,72773.1
 trg_channel,bench_idle_start_ns,37506.3
 trg_channel,bench_read_latency_clocks,5

@@ -165,6 +165,58 @@ New paths are those ending at ``POP_EMPTY``, ``ERROR``'s and
 ``POP_EMPTY``. In ``shift`` the new hop from ``ERROR`` has 1.312 ns of hold
 at ss and the flop's reset recovery 22.6 ns.
 
+Base digest
+-----------
+
+``eco/revision_2/base_digest.txt`` holds the digest of release 1.4's base
+top, taken by ``flow/check/def_digest.py`` from the final DEF of a clean
+build of ``137cf52``: the die area, rows, cells with their places (fill
+cells among them), pins, blockages, the grid's special wires and the signal
+wires, section by section. The build that the ECO ran on gave the same
+digest in every section (layout ``fd54abe1e7c0...``). ``make base-digest``
+compares them in ``make signoff``, and a cell moved by one site fails it.
+
+Bench of revision 2
+-------------------
+
+The bench keeps its twelve runs, the most that the sign-off command allows,
+and the cases of the change run inside them: an empty ``POP`` after arm with
+the FIFO empty, ``CLEAR_ERROR`` alone, and ``CLEAR_ERROR`` with an empty
+``POP`` in ``control``; a second ``POP`` two cycles after one that popped a
+record, with the next record complete but not yet copied, in
+``qualifiers``; a ``POP`` that finds a record in every run that pops; a
+refused write in ``control`` and ``resets``; ``rst_reg_n``, a ``POP`` once
+``SAMPLE_RESET`` reads 1, and a ``POP`` at the first ``clk_reg`` edge of a
+sample reset in ``resets``. Two existing checks change, where the change
+reaches them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Revision 1
+     - Revision 2
+     - Reason
+   * - ``ID_VALUE`` in ``snowpack_trg_tb_ports.svh``
+     - 0x54524731
+     - 0x54524732
+     - ``METAL_REVISION`` reads 2
+   * - ``check_registers``, after ``POP``, ``DISARM`` and ``ARM`` with
+       ``DISARM`` while idle
+     - ``STATUS[6:0]`` is 0
+     - after the ``POP``, ``STATUS[7:0]`` is 0x88 (``POP_EMPTY`` and
+       ``ERROR``); after ``CLEAR_ERROR`` it is 0; after the other two writes
+       ``STATUS[7:0]`` is 0
+     - the empty ``POP`` now sets ``ERROR``, which the check read; clearing
+       it first keeps the other two writes checked, now over eight bits
+
+No check was removed or weakened. On revision 1's RTL the revision 2 bench
+fails every run at the ``ID`` check, and its new checks fail in
+``control``, ``qualifiers`` and ``resets``. The checks that revision 1
+cannot trip were each seen to fail on a fault planted in a scratch copy of
+the RTL, such as ``CLEAR_ERROR`` left off ``pop_empty`` or ``pop_empty``
+without its reset.
+
 Mutants of revision 2
 ---------------------
 

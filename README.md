@@ -11,32 +11,32 @@ into eight 512x32 SRAM banks, the read port and the register file.
 
 ![Routed top level](runs/snowpack_trg_routed.png)
 
-This is release 1.4, commit `137cf52` (run record `release_1_4`). One
-`make signoff` from a clean checkout of that commit, with the locked limits
-beside it, rebuilt both levels to GDS, ended with SIGNOFF PASS at both
-levels, and passed every project check on the same layouts: scan shift with
-its chain trace, the scan wire report, four-state simulation, the floorplan
-checks, the spare check, flat timing across both levels, the slew at the
-SRAM pins, idle ratio, the top's cell class report, read latency and
-sample-to-bank latency. `make handoff` and `signoff run --release` at both
-levels then passed. The design is signed off against its targets, and every
-partition interface keeps a positive margin against its budget. Three
-figures that this release aimed at are missed and listed below: the top's
-global route overflow, its cell area beyond the spares' own, and its
-standard-cell power, which fell by slightly more than the 1% band. The
-figures below come from the release run.
+This is release 1.5, commit `5b64217` (run record `release_1_5`), whose top
+is metal revision 2 of release 1.4's top. Its base layers are release 1.4's
+(commit `137cf52`) cell for cell: the frozen sources rebuild that top, whose
+final DEF has the same digest as a build of `137cf52`, and the ECO stage
+changes only wires and vias on it. In revision 2 a `POP` that finds no record
+sets `POP_EMPTY` (`STATUS` bit 7) and `ERROR`, and `ID` reads 0x54524732.
+Ten spare cells of two clusters carry the new logic, and the spare flop joins
+the ungated `clk_reg` leaf of `ERROR` and scan chain 10. The partition is
+unchanged. The specification's section on metal revision 2 describes the
+change, `eco/README.rst` maps it onto the spares, and run record
+`snowpack_trg_13_revision_2` has the trials.
 
-Release 1.4 makes the base ready for metal-only ECOs. Both levels carry
-spare cells (18 clusters of eleven cells in the partition, 77 at the top),
-made at the start of global routing in the gaps between placed cells and
-kept through every later step. Bits 3:0 of `ID` are a metal revision field
-of four tie cells, 1 in this base, so `ID` still reads 0x54524731. `make
-eco` applies a change list to a routed level as a flow variant of its own,
-with its own sign-off configuration; the trial that sets the revision to 2
-signed off (SIGNOFF PASS, with the `frozen` check passing: no cell added,
-removed, resized or moved, two nets rerouted) and is in run record
-`release_1_4` (trials in `snowpack_trg_12_spares_eco`),
-and the integration notes' section ECOs says how to run one.
+One `make signoff` from a clean checkout of that commit, with the locked
+limits beside it, rebuilt both levels to GDS, made the ECO and ran every
+project check on the released top: scan shift with its chain trace (the new
+flop on its chain), the scan wire report, four-state simulation, the
+floorplan checks, the spare check, flat timing across both levels, the slew
+at the SRAM pins, idle ratio, the cell class report, read latency and
+sample-to-bank latency. The partition and the base top end with SIGNOFF
+PASS, and so do their `signoff run --release` runs. The released top passes
+every check of its own sign-off run but the mutant check, which stays open in
+`signoff/pending` as a fault of the command: on revision 2's RTL the
+command's proof of mutant 15 does not finish within its CPU limit, though the
+mutant changes no output (see below). The released top is therefore not
+signed off, and its release run fails on that open item. The figures below
+come from the release run.
 
 The integration notes for the chip are in `doc/integration.rst`. The tool
 layer, with its versions and which tool runs each step, is in `tools/`.
@@ -49,33 +49,36 @@ message. Two such changes have been made since: the partition's unused
 `rec_wide` output and its register were removed in commit `7d232b9`, after
 the review of release 1.0 found that nothing in the chip reads them, and
 `ID`'s low four bits became the metal revision field in commit `3d7743c`,
-since a revision change would otherwise have needed base layers.
+since a revision change would otherwise have needed base layers. Metal
+revision 2 changes no frozen source: its RTL, bench, model and cases are a
+patch in `eco/revision_2/` that `make eco-rtl` applies to a copy.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Sample clock, setup at ss with 5% OCV and 0.4 ns uncertainty | 12.5 ns | partition +0.680 ns; top +1.590 ns; flat +0.691 ns | `release_1_4` |
-| Register clock, setup at ss with 0.6 ns uncertainty | 20 ns | its own worst path: top +3.364 ns | `release_1_4` |
-| Scan shift, setup at ss | 50 ns | partition +14.10 ns; top +9.013 ns; flat +9.013 ns | `release_1_4` |
-| Longest `clk_sample` scan chain | at most 1,400 registers | 1,375 (ten chains of 1,371 to 1,375); 68.75 us a pattern at 20 MHz | `release_1_4` |
-| Hold with 50 ps uncertainty, ss and ff | >= 0 | partition +0.098 ns at ff; top +0.098 ns at ff; flat +0.098 ns | `release_1_4` |
-| Port budgets (samples 5.0, trigger 6.25, read 5.6, registers 9.0 ns) | as stated | met in both modes at ss and ff | `release_1_4` |
-| Partition port budgets | the specification's | every interface within its budget in both modes; samples 5.558 ns against 6.0 ns; least hold margin at ff 0.056 ns (scan output), then 0.126 ns (event mask) | `release_1_4` |
-| Skew at port registers | 0.3 ns partition, 0.5 and 0.6 ns top | partition 0.056 ns; top 0.286 ns (`clk_sample`), 0.012 ns (`clk_reg`) | `release_1_4` |
-| Top outline | about 1.3:1, at most 5.3 mm2 | 2619.32 x 2021.76 um, 1.30:1 (5.296 mm2) | `release_1_4` |
-| Channels between partitions | <= 40 um | 38.08 um (partitions at y 369.92, 699.04, 1,028.16 and 1,357.28 um, 291.04 um tall) | `release_1_4` |
-| Partition outline | 2:1 at 52%, 166,000 to 170,000 um2 | 582.08 x 291.04 um (169,409 um2), 54.6% utilized, 53.4% without spares | `release_1_4` |
-| Layers | partition met1-met4; top met1-met4, met5 grid | as stated | `release_1_4` |
-| Static IR drop | 1% partition, 2% top | partition 0.0056%, top 0.033%, both fed at their top straps (estimate) | `release_1_4` |
-| Read latency, any bank | <= 6 clocks | 5 clocks on the final netlists | `release_1_4` |
-| Recorded rate, four channels | >= 640 MS/s | 640 MS/s (bench) | `release_1_4` |
-| Sample-to-bank latency | equal for every bank | 9 clocks for every bank, map and decimation, on the RTL and the final netlists | `release_1_4` |
-| Idle power | <= 15% of full load | 11.90% (8.40 of 70.59 mW of standard-cell power, tt) | `release_1_4` |
-| Spare cells | at least 1% of each level's placed cells; a cluster within 100 um (partition) and 200 um (top) of every logic cell | partition 198 (2.9%), farthest logic cell 80.1 um; top 842 (2.8%), 161.4 um | `release_1_4` |
-| `ID` with the metal revision | reads 0x54524731 | 0x54524731 (bench on the RTL and both netlists) | `release_1_4` |
-| Record FIFO depth | 8 to 24 | 24 | `release_1_4` (chosen in `size_01`) |
-| Cells | about 76,000 placed | 59,631 placed (7,292 a partition, 30,463 top, spares included); synthesized 5,692 and 19,054, under the ceilings of 32,000 and 24,000 | `release_1_4` |
+| Sample clock, setup at ss with 5% OCV and 0.4 ns uncertainty | 12.5 ns | partition +0.680 ns; top +1.590 ns; flat +0.691 ns | `release_1_5` |
+| Register clock, setup at ss with 0.6 ns uncertainty | 20 ns | its own worst path: top +2.938 ns, from `reg_addr[3]` to `reg_rdata[7]` through revision 2's mux (+3.364 ns in release 1.4) | `release_1_5` |
+| Scan shift, setup at ss | 50 ns | partition +14.10 ns; top +9.013 ns; flat +9.013 ns | `release_1_5` |
+| Longest `clk_sample` scan chain | at most 1,400 registers | 1,375 (ten chains of 1,371 to 1,375; the `clk_reg` chain 524 with `POP_EMPTY`); 68.75 us a pattern at 20 MHz | `release_1_5` |
+| Hold with 50 ps uncertainty, ss and ff | >= 0 | partition +0.098 ns at ff; top +0.098 ns at ff; flat +0.098 ns | `release_1_5` |
+| Port budgets (samples 5.0, trigger 6.25, read 5.6, registers 9.0 ns) | as stated | met in both modes at ss and ff | `release_1_5` |
+| Partition port budgets | the specification's | every interface within its budget in both modes; samples 5.558 ns against 6.0 ns; least hold margin at ff 0.056 ns (scan output), then 0.126 ns (event mask) | `release_1_5` |
+| Skew at port registers | 0.3 ns partition, 0.5 and 0.6 ns top | partition 0.056 ns; top 0.286 ns (`clk_sample`), 0.030 ns (`clk_reg`) | `release_1_5` |
+| Top outline | about 1.3:1, at most 5.3 mm2 | 2619.32 x 2021.76 um, 1.30:1 (5.296 mm2) | `release_1_5` |
+| Channels between partitions | <= 40 um | 38.08 um (partitions at y 369.92, 699.04, 1,028.16 and 1,357.28 um, 291.04 um tall) | `release_1_5` |
+| Partition outline | 2:1 at 52%, 166,000 to 170,000 um2 | 582.08 x 291.04 um (169,409 um2), 54.6% utilized, 53.4% without spares | `release_1_5` |
+| Layers | partition met1-met4; top met1-met4, met5 grid | as stated | `release_1_5` |
+| Static IR drop | 1% partition, 2% top | partition 0.0056%, top 0.033%, both fed at their top straps (estimate) | `release_1_5` |
+| Read latency, any bank | <= 6 clocks | 5 clocks on the final netlists | `release_1_5` |
+| Recorded rate, four channels | >= 640 MS/s | 640 MS/s (bench) | `release_1_5` |
+| Sample-to-bank latency | equal for every bank | 9 clocks for every bank, map and decimation, on the RTL and the final netlists | `release_1_5` |
+| Idle power | <= 15% of full load | 11.91% (8.41 of 70.60 mW of standard-cell power, tt) | `release_1_5` |
+| Spare cells | at least 1% of each level's placed cells; a cluster within 100 um (partition) and 200 um (top) of every logic cell | partition 198 (2.9%), farthest logic cell 80.1 um; top 832 unused (2.8%) and 10 in use, 161.4 um | `release_1_5` |
+| `ID` with the metal revision | reads 0x54524732 in revision 2 | 0x54524732 (revision 2's bench on its RTL, its synthesis and the released netlist) | `release_1_5` |
+| Revision 2 in metal alone | no cell added, removed, resized or moved; release 1.4's base layers | 0, 0, 0 and 0 (`frozen`), 30 nets rerouted; base DEF digest equal to release 1.4's | `release_1_5` |
+| Record FIFO depth | 8 to 24 | 24 | `release_1_5` (chosen in `size_01`) |
+| Cells | about 76,000 placed | 59,631 placed (7,292 a partition, 30,463 top, spares included); synthesized 5,692 and 19,054, under the ceilings of 32,000 and 24,000 | `release_1_5` |
 
 Figures on SRAM paths rest on the SRAM's typical-only timing view, derated by
 10%, and are estimates. The idle ratio leaves out glitch power. The top holds
@@ -84,7 +87,22 @@ the slowest SRAM input measured 0.372 ns (`make sram-pin-slew`).
 
 ## What is open
 
-Two rows of `signoff/pending`, neither judged by a check:
+The released top is not signed off. Its sign-off run passes every check but
+the mutant check, which stands open as a `tool:` row of
+`signoff/pending`: the full draw catches 25 of 30 against 26, because the
+command's proof of mutant 15 (bit 2 of the arm sequence's state stuck at 0
+in the compare of `STATE_RUN`) does not finish within its CPU limit of 20 s
+on revision 2's RTL. Release 1.4's run proved the same mutant in 8.3 s, and
+the same proof without the limit finds it equivalent after 610 s. `make
+state-proof` stands in: it proves over every input and state that the arm
+sequence never reaches state code 7, which the mutant changes, and it fails
+on the mutant of bit 0. The draw and every catch of the base bench are
+unchanged, and the control draw passes (run record
+`snowpack_trg_13_revision_2`). `signoff run --release` of the released top
+fails on that open item.
+
+Two rows of `signoff/pending` from release 1.4 stay open, neither judged by
+a check:
 
 - Global routing of the top ends with 11 tracks of overflow, against nine
   in release 1.3 and the aim of no more, around the read channel's west
@@ -94,7 +112,7 @@ Two rows of `signoff/pending`, neither judged by a check:
   the rise follows from the new layout of the top, whose synthesis changed
   with the revision field (run record `snowpack_trg_12_spares_eco`).
   Detailed routing is clean at both levels, and the partition's global
-  route ends with none.
+  route ends with none. Revision 2 keeps this base.
 - The top's cell area grew from 329,960 to 343,904 um2, of which the spares
   are 8,129 um2. The same RTL and flow without the spare step gave 337,594
   um2, so the spares add no more than their own area, but the top as a
@@ -105,23 +123,21 @@ Two rows of `signoff/pending`, neither judged by a check:
 
 Also note the following:
 
-- The top's standard-cell power on the workload fell from 21.65 to 21.42 mW
-  (-1.1%), just outside the 1% band that was asked; the spares draw none
-  that the report shows at four decimals, and the idle ratio rose from
-  11.67% to 11.90%.
-- The top's mutant check depends on the machine. Its draw reaches the bar
-  of 26 of 30 only when the proof of mutant 15, which no legal input can
-  show, finishes within the sign-off command's CPU time limit of 26 s. Here
-  it takes 7 to 19 s at every thread count tried, and it passed in every
-  run; on a machine of the same kind that ran about twice as slow it did
-  not finish, and the check failed with 25 of 30. A failure with survivor
-  15 and no other change means that the proof did not finish. No survivor
-  of either draw can be reached by a legal input (run records
-  `bench_03_control_survivors` and `bench_05_top_mutant_verdict`).
-- The top's control-logic draw now leaves mutant 103 (the partition's
-  carried distance register, never reset) where release 1.3 left 102; it
-  still passes at 17 of 20, but 103 was not analyzed for a legal input
-  that shows it, and the bench is locked (run record `release_1_4`).
+- The top's standard-cell power on the workload is 21.43 mW, against 21.65
+  mW in release 1.3 (-1.0%, and -1.1% in release 1.4), at the edge of the 1%
+  band that release 1.4 asked for.
+- The top's mutant check of the base depends on the machine. Its draw
+  reaches the bar of 26 of 30 only when the proof of mutant 15 finishes
+  within the command's CPU limit; here it takes 7 to 19 s, and it passed in
+  every run of the base (run records `bench_03_control_survivors` and
+  `bench_05_top_mutant_verdict`). On revision 2's RTL it does not finish, as
+  above.
+- Survivor 103 (channel 0's carried distance register, never reset) can't
+  be shown by a legal input: its reset value never meets a crossing, since
+  the first valid word after reset or arm overwrites it on the edge where
+  crossings start to count (run record `snowpack_trg_13_revision_2`). In
+  this release's base run its proof finished and the control draw left
+  only 91 and 107.
 - Every partition input carries two diodes at its pin, which its abstract
   declares, and the top puts no diode of its own on a net to a partition
   pin (run records `snowpack_trg_08_partition_pins` and `release_1_1`).
@@ -129,9 +145,8 @@ Also note the following:
   by 47%, not half, with the SRAM write data, the sample ports and the scan
   enable tree keeping theirs for the reasons given in run record
   `release_1_2`.
-- No ECO has used a spare cell yet; the revision trial moves tie outputs
-  only. A partition ECO does not reach the top, which reads the base
-  partition's views.
+- A partition ECO does not reach the top, which reads the base partition's
+  views.
 - The chains are shifted end to end, but no test patterns were generated
   and no fault coverage was measured.
 
@@ -160,13 +175,15 @@ The test command, which CI runs:
     make test
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks at both
-levels, the partition's flow through global placement with its checks,
+levels, then the lock, design and bench checks of metal revision 2 on its
+patched copy with the state proof of its arm sequence, the partition's flow
+through global placement with its checks,
 equivalence of that netlist to the RTL, the floorplan and scan check, the
 top's placement, and the early constraint check of both levels. The
 function checks of each level and the flows run side by side, with the
 thread counts pinned (eight for the top's sign-off checks, five for the
 partition's, four for the flows) so that a run repeats. On a clean
-checkout with an empty `HOME` it took 457 s on commit `816e752`, and the
+checkout with an empty `HOME` it took 543 s on commit `5b64217`, and the
 commits after it change only documents and records (earlier figures in run
 record `ci_01_landing_time`).
 
@@ -186,25 +203,33 @@ To rebuild every level and sign it off:
 
 This takes the partition to GDS and writes its abstract views (one session a
 corner), then does the same for the top. It then runs the sign-off command
-whole on the partition and then on the top (`-j 8`, one run at a time), the
-scan shift simulation with its chain trace, the scan wire report, the
+whole on the partition and then on the base top (`-j 8`, one run at a time),
+compares the digest of the base top's final DEF with release 1.4's
+(`make base-digest`), makes metal revision 2 (`make release-eco`: the patched
+copy, its synthesis and the ECO on the routed top), runs the sign-off command
+whole on it, and proves that the arm sequence never reaches state code 7
+(`make state-proof`). The project's own checks then judge the released top:
+the scan shift simulation with its chain trace, the scan wire report, the
 four-state simulation, the floorplan check of both levels, the spare check,
 the flat timing check, the slew check of the SRAM pins, the idle power ratio,
 the top's cell class report, and the read latency and sample-to-bank latency
-checks. Every step runs even when an earlier one fails. Each step's log goes to
+checks. `RELEASE_ECO` names the metal revision (`revision_2`). Every step runs even when an earlier one fails. Each step's log goes to
 `build/signoff_steps/`, and the run ends with the steps that passed and
 failed and exits non-zero if any failed. A sign-off run counts as passed only
 on `SIGNOFF PASS`, so `SIGNOFF OPEN` counts as failed. The sign-off
 configurations read `build/`, so the sign-off runs refuse any other `BUILD`.
-A whole run took 50 minutes from a clean checkout (run record
-`release_1_4`) and is not part of CI.
+A whole run took 54 minutes from a clean checkout (run record
+`release_1_5`) and is not part of CI.
 
 To collect the hand-off views after a sign-off:
 
     make handoff
 
 It writes the views of each level into `build/handoff/LEVEL/` and lists them
-with their sizes:
+with their sizes. The top's layout, netlist, abstract, timing models,
+parasitics, chain table and constraints come from its metal revision's
+results (`build/snowpack_trg/eco/revision_2/` and the sign-off run
+`build/signoff/snowpack_trg_revision_2/`):
 
 | View | Files | Source |
 | --- | --- | --- |
@@ -214,6 +239,7 @@ with their sizes:
 | Netlist | `LEVEL.v` | `build/LEVEL/final`, without taps, fill and decap |
 | Parasitics | `LEVEL_slow.spef`, `LEVEL_typical.spef`, `LEVEL_fast.spef` | the sign-off run's `build/signoff/LEVEL/parasitics` (`ss_100C_1v60`, `tt_025C_1v80`, `ff_n40C_1v95`) |
 | Spare cells | `LEVEL_spares.csv` | `build/LEVEL/final`, each spare's cluster, master, place and orientation |
+| Spare cells in use | `snowpack_trg_spares_used.csv` | the ECO, each spare that it uses with its function |
 | Constraints | `LEVEL_func.sdc`, `LEVEL_shift.sdc` | each mode's constraints read on the final layout and written out whole |
 | Port budgets | `LEVEL_budgets.txt` | generated by `flow/common/port_budgets.py` from the two SDC files |
 | Pin order | `LEVEL_pins.txt` | generated by `flow/common/pin_order.py` from the final DEF |
@@ -244,6 +270,9 @@ Other targets:
 | `make idle-ratio`, `make read-latency` | Idle power ratio and read latency of the final netlists |
 | `make cell-classes` | The top's cells by class (synthesized, repair by net class, hold by end, clock tree, spares, physical), with area and tt power of the workload and idle runs, the clock tree by branch and the clock gates' enables in idle |
 | `make sample-to-bank` | Sample-to-bank latency of every bank, map and decimation, on the RTL and the final netlists |
-| `make spare-check` | Each level's spares against the 1% and spread targets, their ties, open outputs, masters and places, and two planted faults |
+| `make spare-check` | Each level's spares against the 1% and spread targets, their ties, open outputs, masters and places, the spares in use by name and function, and the planted faults |
+| `make base-digest` | Digest of the base top's final DEF against release 1.4's, and a planted moved cell |
+| `make release-eco` | Metal revision 2 of the top: patched copy, its synthesis and the ECO |
+| `make state-proof` | Proof that the arm sequence never reaches state code 7, and its planted fault |
 | `make eco-rtl`, `make eco-synth`, `make eco LEVEL=... ECO=NAME` | An ECO of `eco/NAME`: its patched source copy, that copy's synthesis, and the routed change as a flow variant (`eco/README.rst`) |
 | `tests/run_bench.sh` | Every bench run in Verilator |
