@@ -7,12 +7,18 @@ out=$PWD/build/four_state
 replace=()
 netlist=0
 source_root=$PWD
+design=""
+top=snowpack_trg
+period=12.5
 top_netlist=build/snowpack_trg/final/snowpack_trg.v
 partition_netlist=build/trg_channel/final/trg_channel.v
 while [ $# -gt 0 ]; do
     case "$1" in
         --netlist) netlist=1; shift ;;
         --sources) source_root=$2; shift 2 ;;
+        --design) design=$2; shift 2 ;;
+        --top) top=$2; shift 2 ;;
+        --period) period=$2; shift 2 ;;
         --top-netlist) top_netlist=$2; shift 2 ;;
         --partition-netlist) partition_netlist=$2; shift 2 ;;
         --replace) replace+=("$2"); shift 2 ;;
@@ -21,7 +27,7 @@ while [ $# -gt 0 ]; do
     esac
 done
 limit=${FOUR_STATE_LIMIT:-900}
-design=$source_root/designs/snowpack_trg.json
+design=${design:-$source_root/designs/snowpack_trg.json}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 mkdir -p "$out"
@@ -56,6 +62,14 @@ for pair in "${replace[@]}"; do
     [ $found -eq 1 ] || { echo "four_state: FAIL: $original is not among the sources"; exit 1; }
     echo "four_state: $original replaced by $copy"
 done
+
+# Copy the testbench with the top's module and sample clock period
+# The bench names the 80 MHz top, and each grade keeps its ports.
+sed -E "s/^( *)snowpack_trg dut \(/\1$top dut (/; s/^( *localparam SAMPLE_PERIOD = )[0-9.]+;/\1$period;/" \
+    tests/four_state/four_state_tb.sv > "$out/four_state_tb.sv"
+grep -qE "^ *$top dut \(" "$out/four_state_tb.sv" && grep -qF "localparam SAMPLE_PERIOD = $period;" "$out/four_state_tb.sv" ||
+    { echo "four_state: FAIL: can't set the top $top and the period $period ns in tests/four_state/four_state_tb.sv"; exit 1; }
+echo "four_state: top $top, sample clock period $period ns"
 {
     echo "-DFUNCTIONAL"
     echo "-DUNIT_DELAY="
@@ -64,7 +78,7 @@ done
     echo "$cells/sky130_fd_sc_hd.v"
     echo "$out/sram.v"
     printf '%s\n' "${sources[@]}"
-    echo "tests/four_state/four_state_tb.sv"
+    echo "$out/four_state_tb.sv"
 } > "$out/files.f"
 while read -r file; do
     case "$file" in

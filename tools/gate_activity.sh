@@ -7,6 +7,7 @@ root=$PWD
 test_name=""
 from_ns=""
 sources=$root
+design=""
 top_netlist=build/snowpack_trg/final/snowpack_trg.v
 partition_netlist=build/trg_channel/final/trg_channel.v
 out=$PWD/build/gate_activity
@@ -20,6 +21,7 @@ while [ $# -gt 0 ]; do
         --out) out=$2; shift 2 ;;
         --threads) threads=$2; shift 2 ;;
         --sources) sources=$2; shift 2 ;;
+        --design) design=$2; shift 2 ;;
         *) echo "gate_activity: unknown option $1" >&2; exit 2 ;;
     esac
 done
@@ -36,7 +38,7 @@ fail() {
 command -v poppy > /dev/null || fail "poppy is not on PATH"
 [ -d "$sources/tests/cases" ] || fail "no folder $sources/tests/cases"
 sources=$(cd "$sources" && pwd)
-design=$sources/designs/snowpack_trg.json
+design=${design:-$sources/designs/snowpack_trg.json}
 for file in "$top_netlist" "$partition_netlist" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$sram" "$design"; do
     [ -s "$file" ] || fail "missing $file"
 done
