@@ -9,7 +9,7 @@ export NUM_CORES ?= 4
 override BUILD := $(abspath $(or $(BUILD),$(CURDIR)/build))
 export BUILD
 LEVELS := $(patsubst flow/%/config.mk,%,$(wildcard flow/*/config.mk))
-STEPS := synth floorplan place cts grt route final abstract checks timing netlist equivalence def floorplan-check picture
+STEPS := synth floorplan place cts grt route final abstract checks timing path-classes netlist equivalence def floorplan-check picture
 
 include tools/flow.mk
 include flow/check/final_checks.mk
@@ -58,7 +58,7 @@ SETTING_STAGES := SCAN_ENABLE:floorplan SCAN_PREFIX:floorplan LEVEL_SDC:floorpla
   SCAN_OUT:place SCAN_BUFFER:place SCAN_BLOCK_TABLE:place SCAN_TABLE:place SCAN_ENABLE_FANOUT:place TIE_PADDING_CELLS:place \
   SPARE_SCRIPT:grt SPARE_RADIUS:grt SPARE_SHARE:grt SPARE_CHANNEL_MASTERS:grt SPARE_KEEPOUT:grt \
   ANTENNA_RATIO_MARGIN:grt USE_FILL:final SDC_MODES:none EQUIVALENCE_CLOCKS:none \
-  EQUIVALENCE_CONSTANTS:none ROUTED_REPAIR_TCL:route CLOCK_SLEW_SHARE:route SIGNAL_SLEW_SHARE:route INPUT_DIODES:grt CAPTURE_HOLD_GUARD:cts CAPTURE_EARLY_LIMIT:cts CTS_SKEW_LIMIT:cts MOUTH_DEPTH:floorplan
+  EQUIVALENCE_CONSTANTS:none ROUTED_REPAIR_TCL:route CLOCK_SLEW_SHARE:route SIGNAL_SLEW_SHARE:route INPUT_DIODES:grt CAPTURE_HOLD_GUARD:cts CAPTURE_EARLY_LIMIT:cts CTS_SKEW_LIMIT:cts MOUTH_DEPTH:floorplan SCAN_REORDER_WINDOW:cts MOUTH_APRON:floorplan CROSSBAR_REGION:floorplan
 
 # Files and text each stage reads besides its settings
 STAGE_FILES_synth = $(SYNTH_SCRIPT) $(FLOW_SCRIPTS)
@@ -273,6 +273,15 @@ timing:
 	    2>&1 | tee $(LEVEL_REPORTS)/timing_$(TIMING_STAGE)_$$mode.log || exit 1; \
 	done
 
+# Worst setup path of each class of a stage, at ss in func
+.PHONY: path-classes
+path-classes:
+	@test -f $(LEVEL_RESULTS)/$(TIMING_STAGE).odb || { echo "path-classes: no $(TIMING_STAGE).odb"; exit 1; }
+	mkdir -p $(LEVEL_REPORTS)
+	SDC_MODE=func TIMING_DB=$(LEVEL_RESULTS)/$(TIMING_STAGE).odb LOOP_REGISTERS='$(LOOP_REGISTERS)' \
+	  $(pnr_session) $(FLOW_COMMON)/path_classes.tcl \
+	  2>&1 | tee $(LEVEL_REPORTS)/path_classes_$(TIMING_STAGE).log
+
 # Netlist of the last stage, and its equivalence to the RTL
 NETLIST_DB ?= $(firstword $(shell ls -t $(wildcard $(LEVEL_RESULTS)/[2-6]_*.odb) /dev/null | grep -v -- -failed))
 NETLIST := $(LEVEL_BUILD)/netlist/$(DESIGN_NAME).v
@@ -372,6 +381,65 @@ state-proof:
 	  [ $$status -eq 1 ] || { echo "state-proof: FAIL, a mutant that state 2 reaches was not caught (exit $$status)"; exit 1; }; \
 	  echo "state-proof: PASS, and the mutant that state 2 reaches was caught"
 
+# Bench of the 100 MHz grade
+# The grade's bench is revision 2's, the frozen bench with revision 2's patch,
+# and its own patch changes only the expected ID and the module under test.
+# Its design descriptions name the copy. The reference model and the test
+# cases come with it.
+GRADE_SOURCE := $(BUILD)/grade_src/100
+
+.PHONY: grade-src
+grade-src:
+	rm -rf $(GRADE_SOURCE)
+	mkdir -p $(GRADE_SOURCE)/tests
+	cp -r rtl tb model $(GRADE_SOURCE)/
+	cp -r tests/cases $(GRADE_SOURCE)/tests/
+	patch -p1 --batch --forward --quiet -d $(GRADE_SOURCE) < eco/revision_2/rtl.patch
+	patch -p1 --batch --forward -d $(GRADE_SOURCE) < tb_100/bench.patch
+	rm -rf $(GRADE_SOURCE)/rtl
+	@grep -q "^  snowpack_trg_100 dut" $(GRADE_SOURCE)/tb/snowpack_trg_tb.sv || { echo "grade-src: the bench does not test snowpack_trg_100"; exit 1; }
+	@echo "grade-src: bench, model and cases of the 100 MHz grade in $(GRADE_SOURCE)"
+
+# Proof of the grade's restructured units against the frozen ones, and the
+# proof's own fault
+.PHONY: unit-proof
+unit-proof:
+	tests/unit_proof.sh --out $(BUILD)/unit_proof
+	@tests/unit_proof.sh --out $(BUILD)/unit_proof_fault --fault > $(BUILD)/unit_proof_fault.log; \
+	  status=$$?; tail -n 1 $(BUILD)/unit_proof_fault.log; \
+	  [ $$status -eq 1 ] || { echo "unit-proof: FAIL, a swapped distance lane was not caught (exit $$status)"; exit 1; }; \
+	  echo "unit-proof: PASS, and the swapped distance lane was caught"
+
+# Scan hops between clock leaves, and the hold cells on scan paths, of a stage
+SCAN_HOPS_STAGE ?= 6_final
+
+.PHONY: scan-hops
+scan-hops:
+	@test -f $(LEVEL_RESULTS)/$(SCAN_HOPS_STAGE).odb || { echo "scan-hops: no $(SCAN_HOPS_STAGE).odb"; exit 1; }
+	mkdir -p $(LEVEL_REPORTS)
+	SCAN_HOPS_DB=$(LEVEL_RESULTS)/$(SCAN_HOPS_STAGE).odb $(pnr_session) $(CURDIR)/flow/check/scan_hops.tcl \
+	  2>&1 | tee $(LEVEL_REPORTS)/scan_hops_$(SCAN_HOPS_STAGE).log
+
+# Trial of a metal-only change on the grade's top
+# The revision field goes from 1 to 2 on the grade's final layout, and the
+# sign-off command's frozen check judges the result alone. Its four cell
+# counts must be 0. The configuration's goals also name the bench and die
+# figures of the grade's limits, which only a whole run measures.
+GRADE_TRIAL_ECO := revision_trial_100
+GRADE_TRIAL_SIGNOFF := $(CURDIR)/build/signoff/snowpack_trg_100_revision_trial
+
+.PHONY: eco-trial-100
+eco-trial-100:
+	$(MAKE) --no-print-directory LEVEL=snowpack_trg_100 ECO=$(GRADE_TRIAL_ECO) eco
+	signoff run signoff/snowpack_trg_100_revision_trial.toml --only frozen -j $(SIGNOFF_JOBS) \
+	  --out $(GRADE_TRIAL_SIGNOFF) | tee $(BUILD)/eco_trial_100.log
+	@grep -q "^PASS  frozen" $(BUILD)/eco_trial_100.log || { echo "eco-trial-100: FAIL, the frozen check did not pass"; exit 1; }
+	@python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
+	  counts = [figures[name] for name in ("cells_added", "cells_removed", "cells_resized", "cells_moved")]; \
+	  print("eco-trial-100: cells added, removed, resized and moved:", *counts, "; nets rerouted:", figures["nets_rerouted"]); \
+	  sys.exit(any(counts))' $(GRADE_TRIAL_SIGNOFF)/report.json || { echo "eco-trial-100: FAIL, the trial changed cells"; exit 1; }
+	@echo "eco-trial-100: PASS, frozen with no cell added, removed, resized or moved"
+
 # Whole sign-off of every level, then the project's own checks of the layouts
 # Every step runs even when one before it fails, so that one run shows all
 # that is open. Steps run one at a time, as a whole sign-off run takes most of
@@ -382,7 +450,12 @@ SIGNOFF_STEPS ?= final-trg_channel+abstract-trg_channel final-snowpack_trg+abstr
   signoff-run-trg_channel signoff-run-snowpack_trg base-digest release-eco signoff-run-snowpack_trg_$(RELEASE_ECO) state-proof \
   scan-shift scan-wires four-state \
   floorplan-check-trg_channel floorplan-check-snowpack_trg spare-check flat-timing sram-pin-slew idle-ratio \
-  cell-classes read-latency sample-to-bank
+  cell-classes read-latency sample-to-bank \
+  grade-src final-trg_channel_100+abstract-trg_channel_100 final-snowpack_trg_100+abstract-snowpack_trg_100 \
+  signoff-run-trg_channel_100 signoff-run-snowpack_trg_100 unit-proof eco-trial-100 \
+  scan-shift-100 scan-wires-100 four-state-100 \
+  floorplan-check-trg_channel_100 floorplan-check-snowpack_trg_100 spare-check-100 flat-timing-100 sram-pin-slew-100 \
+  idle-ratio-100 cell-classes-100 read-latency-100 sample-to-bank-100
 
 .PHONY: signoff
 signoff:
@@ -418,10 +491,47 @@ signoff-run-%:
 	@verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/signoff_$*.out); \
 	  [[ "$$verdict" == "SIGNOFF PASS "* ]] || { echo "signoff-run: $* ends with '$$verdict', not SIGNOFF PASS"; exit 1; }
 
+# Project checks of the 100 MHz grade
+# Each target runs one check of the released top on the grade's own levels and
+# writes its results beside the 80 MHz ones, in folders named *_100. The grade
+# has no metal revision, so its released top is its base layout. The scan
+# shift and four-state targets above name the 80 MHz files, so the grade has
+# recipes of its own for them. Its floorplan checks are the level steps
+# floorplan-check-trg_channel_100 and floorplan-check-snowpack_trg_100.
+GRADE_100_PARTITION := trg_channel_100
+GRADE_100_TOP := snowpack_trg_100
+GRADE_100_SAMPLE_PERIOD := 10.0
+GRADE_100_DESIGN = $(CURDIR)/designs/$(GRADE_100_TOP).json
+GRADE_100_SETTINGS = CHECK_PARTITION=$(GRADE_100_PARTITION) CHECK_TOP=$(GRADE_100_TOP) \
+  CHECK_SAMPLE_PERIOD=$(GRADE_100_SAMPLE_PERIOD) CHECK_DESIGN=$(GRADE_100_DESIGN) CHECK_OUTPUT_SUFFIX=_100 \
+  RELEASE_TOP_DIR=$(BUILD)/$(GRADE_100_TOP)/final \
+  RELEASE_TOP_DB=$(BUILD)/$(GRADE_100_TOP)/results/sky130hd/$(GRADE_100_TOP)/base/6_final.odb \
+  RELEASE_TOP_SIGNOFF=$(BUILD)/signoff/$(GRADE_100_TOP) RELEASE_SOURCES=$(GRADE_SOURCE)
+GRADE_100_CHECKS := scan-wires spare-check flat-timing sram-pin-slew idle-ratio cell-classes read-latency sample-to-bank
+grade_100_final = $(BUILD)/$(1)/final/$(1)
+
+.PHONY: $(addsuffix -100,$(GRADE_100_CHECKS)) scan-shift-100 four-state-100
+$(addsuffix -100,$(GRADE_100_CHECKS)):
+	$(MAKE) --no-print-directory $(@:-100=) $(GRADE_100_SETTINGS)
+
+scan-shift-100:
+	tests/scan_shift.sh --partition $(GRADE_100_PARTITION) --top $(GRADE_100_TOP) \
+	  --channel-netlist $(call grade_100_final,$(GRADE_100_PARTITION)).v \
+	  --channel-table $(call grade_100_final,$(GRADE_100_PARTITION))_scan_chains.csv \
+	  --top-netlist $(call grade_100_final,$(GRADE_100_TOP)).v --top-table $(call grade_100_final,$(GRADE_100_TOP))_scan_chains.csv \
+	  --out $(BUILD)/scan_shift_100
+
+four-state-100:
+	tools/four_state.sh --design $(GRADE_100_DESIGN) --top $(GRADE_100_TOP) --period $(GRADE_100_SAMPLE_PERIOD) \
+	  --out $(BUILD)/four_state_100
+	tools/four_state.sh --netlist --top $(GRADE_100_TOP) --period $(GRADE_100_SAMPLE_PERIOD) \
+	  --top-netlist $(call grade_100_final,$(GRADE_100_TOP)).v \
+	  --partition-netlist $(call grade_100_final,$(GRADE_100_PARTITION)).v --out $(BUILD)/four_state_netlist_100
+
 # Hand-off views of every level
 # The SPEF comes from the whole sign-off run, which must have read the same
 # GDS. The SDC of each mode is written out whole by a layout session.
-HANDOFF_LEVELS := trg_channel snowpack_trg
+HANDOFF_LEVELS := trg_channel snowpack_trg trg_channel_100 snowpack_trg_100
 HANDOFF_PARTITION := trg_channel
 HANDOFF_TOP := snowpack_trg
 HANDOFF_DIR = $(BUILD)/handoff/$(LEVEL)
@@ -446,17 +556,25 @@ HANDOFF_COPIES = $(HANDOFF_VIEWS)/$(DESIGN_NAME).gds=$(DESIGN_NAME).gds \
 
 # Reports of the sign-off run's idle ratio and read latency checks, which
 # simulate the top with its partitions, so they go with the top
-HANDOFF_NETLISTS = $(RELEASE_ECO_DIR)/$(HANDOFF_TOP).v $(BUILD)/$(HANDOFF_PARTITION)/final/$(HANDOFF_PARTITION).v
-HANDOFF_REPORTS = $(if $(filter $(HANDOFF_TOP),$(LEVEL)),$(SIGNOFF_LOGS)/idle-ratio.log=$(DESIGN_NAME)_idle_ratio.log \
-  $(SIGNOFF_LOGS)/read-latency.log=$(DESIGN_NAME)_read_latency.log \
-  $(SIGNOFF_LOGS)/sample-to-bank.log=$(DESIGN_NAME)_sample_to_bank.log \
-  $(BUILD)/idle_ratio/idle.power.log=$(DESIGN_NAME)_idle_power.log \
-  $(BUILD)/idle_ratio/workload.power.log=$(DESIGN_NAME)_workload_power.log \
-  $(BUILD)/idle_ratio/workload.log=$(DESIGN_NAME)_workload.log)
-HANDOFF_PASSES = $(if $(filter $(HANDOFF_TOP),$(LEVEL)),$(SIGNOFF_LOGS)/idle-ratio.log=idle_ratio $(SIGNOFF_LOGS)/read-latency.log=read_latency \
-  $(SIGNOFF_LOGS)/sample-to-bank.log=sample_to_bank)
-HANDOFF_RUNS = $(if $(filter $(HANDOFF_TOP),$(LEVEL)),$(BUILD)/idle_ratio/idle.f $(BUILD)/idle_ratio/workload.f)
-HANDOFF_RUN_NETLISTS = /$(HANDOFF_TOP)/eco/$(RELEASE_ECO)/$(HANDOFF_TOP).v /$(HANDOFF_PARTITION)/final/$(HANDOFF_PARTITION).v
+# The 100 MHz grade's levels end in _100, and so do its checks' logs and
+# folders. Its top is its base layout.
+HANDOFF_GRADE = $(if $(filter %_100,$(LEVEL)),_100)
+HANDOFF_LEVEL_TOP = $(filter $(HANDOFF_TOP)$(HANDOFF_GRADE),$(LEVEL))
+HANDOFF_LEVEL_PARTITION = $(HANDOFF_PARTITION)$(HANDOFF_GRADE)
+HANDOFF_TOP_NETLIST = $(if $(HANDOFF_GRADE),$(FINAL_DIR)/$(LEVEL).v,$(RELEASE_ECO_DIR)/$(HANDOFF_TOP).v)
+HANDOFF_NETLISTS = $(HANDOFF_TOP_NETLIST) $(BUILD)/$(HANDOFF_LEVEL_PARTITION)/final/$(HANDOFF_LEVEL_PARTITION).v
+HANDOFF_REPORTS = $(if $(HANDOFF_LEVEL_TOP),$(SIGNOFF_LOGS)/idle-ratio$(subst _,-,$(HANDOFF_GRADE)).log=$(DESIGN_NAME)_idle_ratio.log \
+  $(SIGNOFF_LOGS)/read-latency$(subst _,-,$(HANDOFF_GRADE)).log=$(DESIGN_NAME)_read_latency.log \
+  $(SIGNOFF_LOGS)/sample-to-bank$(subst _,-,$(HANDOFF_GRADE)).log=$(DESIGN_NAME)_sample_to_bank.log \
+  $(BUILD)/idle_ratio$(HANDOFF_GRADE)/idle.power.log=$(DESIGN_NAME)_idle_power.log \
+  $(BUILD)/idle_ratio$(HANDOFF_GRADE)/workload.power.log=$(DESIGN_NAME)_workload_power.log \
+  $(BUILD)/idle_ratio$(HANDOFF_GRADE)/workload.log=$(DESIGN_NAME)_workload.log)
+HANDOFF_PASSES = $(if $(HANDOFF_LEVEL_TOP),$(SIGNOFF_LOGS)/idle-ratio$(subst _,-,$(HANDOFF_GRADE)).log=idle_ratio \
+  $(SIGNOFF_LOGS)/read-latency$(subst _,-,$(HANDOFF_GRADE)).log=read_latency \
+  $(SIGNOFF_LOGS)/sample-to-bank$(subst _,-,$(HANDOFF_GRADE)).log=sample_to_bank)
+HANDOFF_RUNS = $(if $(HANDOFF_LEVEL_TOP),$(BUILD)/idle_ratio$(HANDOFF_GRADE)/idle.f $(BUILD)/idle_ratio$(HANDOFF_GRADE)/workload.f)
+HANDOFF_RUN_NETLISTS = $(if $(HANDOFF_GRADE),/$(LEVEL)/final/$(LEVEL).v,/$(HANDOFF_TOP)/eco/$(RELEASE_ECO)/$(HANDOFF_TOP).v) \
+  /$(HANDOFF_LEVEL_PARTITION)/final/$(HANDOFF_LEVEL_PARTITION).v
 
 .PHONY: handoff handoff-% level-handoff
 handoff:
@@ -497,8 +615,8 @@ level-handoff:
 	  --out $(HANDOFF_DIR)/$(DESIGN_NAME)_budgets.txt || missing=1; \
 	$(PYTHON3) $(FLOW_COMMON)/pin_order.py table $(HANDOFF_VIEWS)/$(DESIGN_NAME).def \
 	  --out $(HANDOFF_DIR)/$(DESIGN_NAME)_pins.txt || missing=1; \
-	$(if $(filter $(HANDOFF_TOP),$(LEVEL)),$(PYTHON3) $(FLOW_COMMON)/pin_order.py lanes --top $(HANDOFF_VIEWS)/$(DESIGN_NAME).def \
-	  --partition $(BUILD)/$(HANDOFF_PARTITION)/final/$(HANDOFF_PARTITION).def \
+	$(if $(HANDOFF_LEVEL_TOP),$(PYTHON3) $(FLOW_COMMON)/pin_order.py lanes --top $(HANDOFF_VIEWS)/$(DESIGN_NAME).def \
+	  --partition $(BUILD)/$(HANDOFF_LEVEL_PARTITION)/final/$(HANDOFF_LEVEL_PARTITION).def \
 	  --out $(HANDOFF_DIR)/$(DESIGN_NAME)_lanes.txt || missing=1;) \
 	for pair in $(HANDOFF_REPORTS); do \
 	  source=$${pair%%=*}; \
@@ -522,3 +640,21 @@ level-handoff:
 
 # Metal-only ECOs on the routed levels
 include flow/eco.mk
+
+# Stage inputs of the frozen 80 MHz levels against their record, and the
+# check's own fault
+# The check lists the inputs in a build folder of its own, where the top finds
+# no partition views, so that the record follows from committed files alone.
+FROZEN_INPUTS_DIR ?= $(BUILD)/frozen_inputs
+
+.PHONY: frozen-inputs frozen-inputs-record
+frozen-inputs:
+	@mkdir -p $(FROZEN_INPUTS_DIR)
+	python3 flow/check/frozen_inputs.py --build $(FROZEN_INPUTS_DIR)/build --out $(FROZEN_INPUTS_DIR)/frozen_inputs.txt
+	@python3 flow/check/frozen_inputs.py --build $(FROZEN_INPUTS_DIR)/build --fault > $(FROZEN_INPUTS_DIR)/fault.log; \
+	  status=$$?; tail -n 1 $(FROZEN_INPUTS_DIR)/fault.log; \
+	  [ $$status -eq 1 ] || { echo "frozen-inputs: FAIL, a changed RTL file was not caught (exit $$status)"; exit 1; }; \
+	  echo "frozen-inputs: PASS, and a changed RTL file was caught"
+
+frozen-inputs-record:
+	python3 flow/check/frozen_inputs.py --build $(FROZEN_INPUTS_DIR)/build --write

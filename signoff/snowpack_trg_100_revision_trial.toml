@@ -9,9 +9,10 @@ gds = "build/snowpack_trg_100/eco/revision_trial_100/snowpack_trg_100.gds"
 
 # Revision field from 1 to 2, in metal alone
 # The trial moves two bits of the metal revision field between the HI and LO
-# outputs of their own tie cells. Only the frozen check and the goals below
-# are run on it: the grade's RTL reads revision 1, so the trial's layout is
-# not a release and has no sources of its own.
+# outputs of their own tie cells. Only the frozen check is run on it, and
+# make eco-trial-100 holds the four cell counts below to 0: the grade's RTL
+# reads revision 1, so the trial's layout is not a release and has no
+# sources of its own.
 [frozen]
 start = "build/snowpack_trg_100/final/snowpack_trg_100.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]

@@ -4,6 +4,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 build=build
+top=snowpack_trg
+partition=trg_channel
 out=""
 db=""
 synth_netlist=""
@@ -15,7 +17,7 @@ spares_used=""
 kit=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref
 kit_lib=$kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 sram_lib=$kit/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
-sdc=flow/snowpack_trg/func.sdc
+sdc=""
 scope=snowpack_trg_tb/dut
 saif_floor_pct=95
 default_floor_pct=95
@@ -23,6 +25,8 @@ session_limit_s=240
 while [ $# -gt 0 ]; do
     case "$1" in
         --build) build=$2; shift 2 ;;
+        --top) top=$2; shift 2 ;;
+        --partition) partition=$2; shift 2 ;;
         --out) out=$2; shift 2 ;;
         --db) db=$2; shift 2 ;;
         --synth-netlist) synth_netlist=$2; shift 2 ;;
@@ -42,12 +46,13 @@ while [ $# -gt 0 ]; do
 done
 
 # Take each input left unnamed from the build folder
-results=$build/snowpack_trg/results/sky130hd/snowpack_trg/base
+results=$build/$top/results/sky130hd/$top/base
 out=${out:-$build/cell_classes}
 db=${db:-$results/6_final.odb}
 synth_netlist=${synth_netlist:-$results/1_2_yosys.v}
-spef=${spef:-$build/signoff/snowpack_trg/parasitics/tt_025C_1v80.spef}
-partition_lib=${partition_lib:-$build/trg_channel/abstract/trg_channel_typical.lib}
+spef=${spef:-$build/signoff/$top/parasitics/tt_025C_1v80.spef}
+partition_lib=${partition_lib:-$build/$partition/abstract/${partition}_typical.lib}
+sdc=${sdc:-flow/$top/func.sdc}
 workload_saif=${workload_saif:-$build/idle_ratio/workload.saif}
 idle_saif=${idle_saif:-$build/idle_ratio/idle.saif}
 start=$SECONDS
@@ -67,7 +72,7 @@ for file in "$db" "$kit_lib" "$sram_lib" "$partition_lib" "$synth_netlist" "$sdc
     [ -s "$file" ] || fail "missing $file"
 done
 design=$(sed -n '1,20s/^\*DESIGN *"\(.*\)"/\1/p' "$spef")
-[ "$design" = snowpack_trg ] || fail "$spef is the SPEF of '$design', not of snowpack_trg"
+[ "$design" = "$top" ] || fail "$spef is the SPEF of '$design', not of $top"
 awk -v floor="$saif_floor_pct" 'BEGIN {exit !(floor ~ /^[0-9.]+$/ && floor <= 100)}' || fail "--saif-floor-pct $saif_floor_pct is not a share"
 mkdir -p "$out" || fail "can't make $out"
 out=$(cd "$out" && pwd)
@@ -107,6 +112,7 @@ export CELL_CLASSES_SPEF=$spef
 export CELL_CLASSES_SAIF_SCOPE=$scope
 export CELL_CLASSES_OUT=$out
 export CELL_CLASSES_SPARES_USED=$used_names
+export CELL_CLASSES_PARTITION=$partition
 for run in workload idle; do
     saif_var=${run}_saif
     parts="classes.tsv clock.tsv clock_kinds.tsv gates.tsv prefixes.tsv summary.tsv instances.tsv nets.txt power.rpt"
@@ -129,12 +135,12 @@ done
 cmp -s "$out/workload_instances.tsv" "$out/idle_instances.tsv" || fail "the two runs put instances in different classes"
 
 # Check the sums, read the activity and write the report
-python3 - "$out" "$workload_saif" "$idle_saif" "$scope" "$saif_floor_pct" "$default_floor_pct" "$db" <<'PYTHON'
+python3 - "$out" "$workload_saif" "$idle_saif" "$scope" "$saif_floor_pct" "$default_floor_pct" "$db" "$top" <<'PYTHON'
 import csv
 import re
 import sys
 
-out, workload_saif, idle_saif, scope, floor, default_floor, db = sys.argv[1:]
+out, workload_saif, idle_saif, scope, floor, default_floor, db, top = sys.argv[1:]
 floor = float(floor)
 default_floor = float(default_floor)
 runs = ("workload", "idle")
@@ -296,7 +302,7 @@ lines = []
 emit = lines.append
 
 # Write the header and the activity
-emit("Cell classes of snowpack_trg")
+emit(f"Cell classes of {top}")
 emit("")
 emit(f"Database: {db}")
 emit(f"Instances: {database} in the database, {instances} in the classes")

@@ -34,21 +34,30 @@ signoff_partial() {
     tail -n 1 "$log.full" | grep -qE "^SIGNOFF (PARTIAL|PASS|OPEN)" || { echo "no verdict"; return 1; }
 }
 
-# Thread counts
-# The three lanes below run side by side. Each count is pinned, since the
-# mutant check's proofs have a CPU time limit that a loaded machine can push
-# a proof past, and a run repeats only at a fixed count. The function checks
-# spend most of their time compiling the bench, one large file at a time, so
-# they load the machine lightly until their mutant runs. The top's proofs
-# come last, after the partition's check has ended. The flows keep the
-# Makefile's own thread count.
+# Thread counts and phases
+# The base top's mutant check runs alone in the second phase, because its
+# proof of mutant 15 finishes within the command's CPU limit of 20 s only on
+# an unloaded machine. The first phase runs the function checks of the grade
+# and of the partition (7 + 4 + 4 threads), the third the metal revision's
+# checks beside the 80 MHz flows (8 + 4). Each count is pinned, so that the
+# lanes together stay within the machine's 15 cores and a run repeats. The
+# flows keep the Makefile's own thread count.
 top_threads=8
-partition_threads=5
+grade_top_threads=7
+partition_threads=4
+early_threads=4
 
 # Names of every check, in the order of the summary
-names=(function_snowpack_trg function_revision_2 function_trg_channel flow_trg_channel equivalence_trg_channel
-    floorplan_trg_channel early_trg_channel views_trg_channel flow_snowpack_trg
-    floorplan_snowpack_trg early_snowpack_trg)
+names=(grade_source frozen_inputs function_snowpack_trg function_revision_2 function_trg_channel
+    flow_trg_channel equivalence_trg_channel floorplan_trg_channel early_trg_channel views_trg_channel
+    flow_snowpack_trg floorplan_snowpack_trg early_snowpack_trg
+    function_snowpack_trg_100 function_trg_channel_100 flow_trg_channel_100 equivalence_trg_channel_100
+    floorplan_trg_channel_100 early_trg_channel_100)
+
+# Check that a check has passed
+has_passed() {
+    grep -q ^passed "$out/status/$1" 2>/dev/null
+}
 
 # Design and bench checks of the top's metal revision, on its patched copy
 revision_function() {
@@ -58,40 +67,77 @@ revision_function() {
         --only lock,design,bench -j "$top_threads" --out "$out/signoff_revision_2"
 }
 
-# Lane 1: function checks of the top, then of its metal revision
-top_lane() {
-    check function_snowpack_trg signoff_partial "$out/function_snowpack_trg" \
-        signoff/snowpack_trg.toml --only lock,design,bench,coverage,mutants -j "$top_threads" \
-        --out "$out/signoff_snowpack_trg"
-    check function_revision_2 revision_function
-}
-top_lane &
-
-# Lane 2: function checks of the partition
-check function_trg_channel signoff_partial "$out/function_trg_channel" \
-    signoff/trg_channel.toml --only lock,design,bench,coverage,mutants -j "$partition_threads" \
-    --out "$out/signoff_trg_channel" &
-
-# Lane 3: flows, equivalence, floorplan and early checks, one after another
+# Flows, equivalence, floorplan and early checks of the 80 MHz levels
 # Each step needs the one before it, so a failed step ends the lane and the
 # steps after it count as failed.
 flow_lane() {
     check flow_trg_channel make ci-flow
-    [ -f "$out/status/flow_trg_channel" ] && grep -q ^passed "$out/status/flow_trg_channel" || return
+    has_passed flow_trg_channel || return
     check equivalence_trg_channel make equivalence-trg_channel
     check floorplan_trg_channel make floorplan-check-trg_channel
     check early_trg_channel signoff_partial "$out/early_trg_channel" \
-        signoff/trg_channel.toml --early build/trg_channel/def/trg_channel_3_place.def --out "$out/early_trg_channel_run"
+        signoff/trg_channel.toml --early build/trg_channel/def/trg_channel_3_place.def -j "$early_threads" \
+        --out "$out/early_trg_channel_run"
     check views_trg_channel make final-trg_channel abstract-trg_channel
-    grep -q ^passed "$out/status/views_trg_channel" || return
+    has_passed views_trg_channel || return
     check flow_snowpack_trg make place-snowpack_trg checks-snowpack_trg
-    grep -q ^passed "$out/status/flow_snowpack_trg" || return
+    has_passed flow_snowpack_trg || return
     check floorplan_snowpack_trg make floorplan-check-snowpack_trg
     check early_snowpack_trg signoff_partial "$out/early_snowpack_trg" \
-        signoff/snowpack_trg.toml --early build/snowpack_trg/def/snowpack_trg_3_place.def --out "$out/early_snowpack_trg_run"
+        signoff/snowpack_trg.toml --early build/snowpack_trg/def/snowpack_trg_3_place.def -j "$early_threads" \
+        --out "$out/early_snowpack_trg_run"
 }
-flow_lane &
 
+# Early check of the grade's partition on the DEF of its placement
+grade_early() {
+    make --no-print-directory def-trg_channel_100 || return 1
+    signoff_partial "$out/early_trg_channel_100" signoff/trg_channel_100.toml \
+        --early build/trg_channel_100/def/trg_channel_100_3_place.def -j "$early_threads" \
+        --out "$out/early_trg_channel_100_run"
+}
+
+# Flow of the grade's partition through global placement, with its checks
+grade_flow_lane() {
+    check flow_trg_channel_100 make --no-print-directory place-trg_channel_100 checks-trg_channel_100
+    has_passed flow_trg_channel_100 || return
+    check equivalence_trg_channel_100 make equivalence-trg_channel_100
+    check floorplan_trg_channel_100 make floorplan-check-trg_channel_100
+    check early_trg_channel_100 grade_early
+}
+
+# Patched bench copy of the grade, which its design descriptions name
+check grade_source make --no-print-directory grade-src
+
+# Phase 1, lane 1: function checks of the grade's top
+check function_snowpack_trg_100 signoff_partial "$out/function_snowpack_trg_100" \
+    signoff/snowpack_trg_100.toml --only lock,design,bench,coverage,mutants -j "$grade_top_threads" \
+    --out "$out/signoff_snowpack_trg_100" &
+
+# Phase 1, lane 2: function checks of the partition
+check function_trg_channel signoff_partial "$out/function_trg_channel" \
+    signoff/trg_channel.toml --only lock,design,bench,coverage,mutants -j "$partition_threads" \
+    --out "$out/signoff_trg_channel" &
+
+# Phase 1, lane 3: function checks of the grade's partition, its flow, and
+# the record of the 80 MHz stage inputs
+grade_partition_lane() {
+    check function_trg_channel_100 signoff_partial "$out/function_trg_channel_100" \
+        signoff/trg_channel_100.toml --only lock,design,bench,coverage,mutants -j "$partition_threads" \
+        --out "$out/signoff_trg_channel_100"
+    grade_flow_lane
+    check frozen_inputs make --no-print-directory frozen-inputs
+}
+grade_partition_lane &
+wait
+
+# Phase 2: function checks of the base top, alone
+check function_snowpack_trg signoff_partial "$out/function_snowpack_trg" \
+    signoff/snowpack_trg.toml --only lock,design,bench,coverage,mutants -j "$top_threads" \
+    --out "$out/signoff_snowpack_trg"
+
+# Phase 3: function checks of the top's metal revision, beside the 80 MHz flows
+check function_revision_2 revision_function &
+flow_lane &
 wait
 
 # Summarize, counting a check with no status as failed

@@ -4,11 +4,15 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=$PWD/build/idle_ratio
-top_netlist=build/snowpack_trg/final/snowpack_trg.v
-partition_netlist=build/trg_channel/final/trg_channel.v
-top_parasitics=build/signoff/snowpack_trg/parasitics
-partition_parasitics=build/signoff/trg_channel/parasitics
+top=snowpack_trg
+partition=trg_channel
+top_netlist=""
+partition_netlist=""
+top_parasitics=""
+partition_parasitics=""
+sdc=""
 sources=$PWD
+design=""
 limit_pct=15
 saif_floor_pct=95
 parasitic_floor_pct=98
@@ -17,6 +21,8 @@ workload_from_ns=12000
 reuse=0
 while [ $# -gt 0 ]; do
     case "$1" in
+        --top) top=$2; shift 2 ;;
+        --partition) partition=$2; shift 2 ;;
         --top-netlist) top_netlist=$2; shift 2 ;;
         --partition-netlist) partition_netlist=$2; shift 2 ;;
         --top-parasitics) top_parasitics=$2; shift 2 ;;
@@ -28,10 +34,18 @@ while [ $# -gt 0 ]; do
         --workload-from-ns) workload_from_ns=$2; shift 2 ;;
         --out) out=$2; shift 2 ;;
         --sources) sources=$2; shift 2 ;;
+        --design) design=$2; shift 2 ;;
+        --sdc) sdc=$2; shift 2 ;;
         --reuse-activity) reuse=1; shift ;;
         *) echo "idle_ratio: unknown option $1" >&2; exit 2 ;;
     esac
 done
+top_netlist=${top_netlist:-build/$top/final/$top.v}
+partition_netlist=${partition_netlist:-build/$partition/final/$partition.v}
+top_parasitics=${top_parasitics:-build/signoff/$top/parasitics}
+partition_parasitics=${partition_parasitics:-build/signoff/$partition/parasitics}
+sdc=${sdc:-flow/$top/func.sdc}
+design=${design:-$sources/designs/snowpack_trg.json}
 
 # Take the power session from the environment, as make does
 # openroad alone is the fallback, but its SAIF reader misses every instance
@@ -54,7 +68,8 @@ kit=$PDK_ROOT/sky130A/libs.ref
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/sky130hd
 export POWER_LIBERTY="$kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__${corner}.lib $kit/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
 export POWER_LEFS="$platform/lef/sky130_fd_sc_hd.tlef $platform/lef/sky130_fd_sc_hd_merged.lef $kit/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-export POWER_SDC=flow/snowpack_trg/func.sdc
+export POWER_TOP=$top
+export POWER_SDC=$sdc
 export POWER_TOP_NETLIST=$top_netlist
 export POWER_PARTITION_NETLIST=$partition_netlist
 export POWER_TOP_SPEF=$top_spef
@@ -66,17 +81,17 @@ for file in "$top_netlist" "$partition_netlist" "$top_spef" "$partition_spef" $P
     [ -s "$file" ] || fail "missing $file"
 done
 command -v "${session%% *}" > /dev/null || fail "no power session: ${session%% *} is not on PATH"
-for pair in "$top_spef snowpack_trg" "$partition_spef trg_channel"; do
+for pair in "$top_spef $top" "$partition_spef $partition"; do
     read -r spef level <<< "$pair"
-    design=$(sed -n '1,20s/^\*DESIGN *"\(.*\)"/\1/p' "$spef")
-    [ "$design" = "$level" ] || fail "$spef is the SPEF of '$design', not of $level"
+    named=$(sed -n '1,20s/^\*DESIGN *"\(.*\)"/\1/p' "$spef")
+    [ "$named" = "$level" ] || fail "$spef is the SPEF of '$named', not of $level"
 done
 echo "idle_ratio: netlists $top_netlist ($(date -r "$top_netlist" '+%F %T')) and $partition_netlist ($(date -r "$partition_netlist" '+%F %T'))"
 echo "idle_ratio: parasitics $top_spef and $partition_spef"
 
 # Take the bench from the sources' design description
 bench=$(python3 -c "import json, os, sys; print(os.path.join(sys.argv[1], json.load(open(sys.argv[2]))['bench']['files'][0]))" \
-    "$PWD" "$sources/designs/snowpack_trg.json") || fail "no bench in $sources/designs/snowpack_trg.json"
+    "$PWD" "$design") || fail "no bench in $design"
 echo "idle_ratio: bench $bench"
 
 # Reuse a run only when it passed, is newer than both netlists, names them and the bench, and has the same window
@@ -105,7 +120,8 @@ sim_start=$SECONDS
 for run in $runs; do
     from_var=${run}_from_ns
     "$simulate" --test "$run" --from-ns "${!from_var}" --top-netlist "$top_netlist" \
-        --partition-netlist "$partition_netlist" --sources "$sources" --out "$out" > "$out/$run.sim.log" 2>&1 &
+        --partition-netlist "$partition_netlist" --sources "$sources" --design "$design" --out "$out" \
+        > "$out/$run.sim.log" 2>&1 &
     eval "${run}_pid=$!"
 done
 faults=0

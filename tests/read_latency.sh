@@ -7,6 +7,8 @@ out=$PWD/build/read_latency
 top_netlist=build/snowpack_trg/final/snowpack_trg.v
 partition_netlist=build/trg_channel/final/trg_channel.v
 sources=$PWD
+design=""
+idle_ratio=build/idle_ratio
 log=""
 limit=6
 while [ $# -gt 0 ]; do
@@ -17,9 +19,12 @@ while [ $# -gt 0 ]; do
         --limit) limit=$2; shift 2 ;;
         --out) out=$2; shift 2 ;;
         --sources) sources=$2; shift 2 ;;
+        --design) design=$2; shift 2 ;;
+        --idle-ratio-out) idle_ratio=$2; shift 2 ;;
         *) echo "read_latency: unknown option $1" >&2; exit 2 ;;
     esac
 done
+design=${design:-$sources/designs/snowpack_trg.json}
 start=$SECONDS
 
 fail() {
@@ -31,7 +36,7 @@ for file in "$top_netlist" "$partition_netlist"; do
     [ -s "$file" ] || fail "missing $file"
 done
 bench=$(python3 -c "import json, os, sys; print(os.path.join(sys.argv[1], json.load(open(sys.argv[2]))['bench']['files'][0]))" \
-    "$PWD" "$sources/designs/snowpack_trg.json") || fail "no bench in $sources/designs/snowpack_trg.json"
+    "$PWD" "$design") || fail "no bench in $design"
 
 # Take a workload run that is newer than both netlists and names them and the bench
 # A log given by --log must be such a run. Otherwise the idle ratio's run is
@@ -45,13 +50,13 @@ current() {
 if [ -n "$log" ]; then
     current "$log" || fail "$log is not a workload run of $top_netlist and $partition_netlist with $bench, newer than both netlists"
     echo "read_latency: taking the gate-level workload run in $log"
-elif current build/idle_ratio/workload.log; then
-    log=build/idle_ratio/workload.log
+elif current "$idle_ratio/workload.log"; then
+    log=$idle_ratio/workload.log
     echo "read_latency: taking the gate-level workload run in $log"
 else
-    echo "read_latency: no current gate-level workload run in build/idle_ratio, simulating one"
+    echo "read_latency: no current gate-level workload run in $idle_ratio, simulating one"
     tools/gate_activity.sh --test workload --top-netlist "$top_netlist" --partition-netlist "$partition_netlist" \
-        --sources "$sources" --out "$out" ||
+        --sources "$sources" --design "$design" --out "$out" ||
         fail "the workload simulation failed"
     log=$out/workload.log
 fi

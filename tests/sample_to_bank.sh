@@ -8,6 +8,9 @@ levels=""
 top_netlist=build/snowpack_trg/final/snowpack_trg.v
 partition_netlist=build/trg_channel/final/trg_channel.v
 sources=$PWD
+design=""
+top=snowpack_trg
+period=12.5
 fault_bank=""
 while [ $# -gt 0 ]; do
     case "$1" in
@@ -17,6 +20,9 @@ while [ $# -gt 0 ]; do
         --partition-netlist) partition_netlist=$2; shift 2 ;;
         --out) out=$2; shift 2 ;;
         --sources) sources=$2; shift 2 ;;
+        --design) design=$2; shift 2 ;;
+        --top) top=$2; shift 2 ;;
+        --period) period=$2; shift 2 ;;
         # take bank 5's writes a clock late, to see the check fail
         --fault) fault_bank=5; shift ;;
         *) echo "sample_to_bank: unknown option $1" >&2; exit 2 ;;
@@ -28,11 +34,11 @@ command -v verilator > /dev/null || { echo "sample_to_bank: FAIL: the simulator 
 compile_limit=${SAMPLE_TO_BANK_COMPILE_LIMIT:-1800}
 run_limit=${SAMPLE_TO_BANK_RUN_LIMIT:-600}
 jobs=4
-design=$sources/designs/snowpack_trg.json
+design=${design:-$sources/designs/snowpack_trg.json}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
-bench=(tests/sample_to_bank/bank_probe.sv tests/sample_to_bank/sample_to_bank_tb.sv)
 mkdir -p "$out"
+bench=(tests/sample_to_bank/bank_probe.sv "$out/sample_to_bank_tb.sv")
 problems=()
 figures=()
 start_all=$SECONDS
@@ -45,6 +51,17 @@ if [ ${#ids[@]} -ne 1 ]; then
     exit 1
 fi
 echo "sample_to_bank: ID 0x${ids[0]} from the bench in $sources/tb"
+
+# Copy the testbench with the top's module and sample clock period
+# The bench names the 80 MHz top, and each grade keeps its ports.
+sed -E "s/^( *)snowpack_trg dut \(/\1$top dut (/; s/^( *localparam real SAMPLE_PERIOD = )[0-9.]+;/\1$period;/" \
+    tests/sample_to_bank/sample_to_bank_tb.sv > "$out/sample_to_bank_tb.sv"
+if ! grep -qE "^ *$top dut \(" "$out/sample_to_bank_tb.sv" ||
+    ! grep -qF "localparam real SAMPLE_PERIOD = $period;" "$out/sample_to_bank_tb.sv"; then
+    echo "sample_to_bank: FAIL: can't set the top $top and the period $period ns in tests/sample_to_bank/sample_to_bank_tb.sv"
+    exit 1
+fi
+echo "sample_to_bank: top $top, sample clock period $period ns"
 
 problem() {
     echo "sample_to_bank: $1: FAIL: $2"

@@ -4,15 +4,18 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=$PWD/build/scan_shift
-levels="trg_channel snowpack_trg"
-channel_netlist=build/trg_channel/final/trg_channel.v
-top_netlist=build/snowpack_trg/final/snowpack_trg.v
-[ -f "$top_netlist" ] || top_netlist=build/snowpack_trg/results/sky130hd/snowpack_trg/base/6_final.v
-channel_table=build/trg_channel/final/trg_channel_scan_chains.csv
-top_table=build/snowpack_trg/final/snowpack_trg_scan_chains.csv
+partition=trg_channel
+top=snowpack_trg
+levels=""
+channel_netlist=""
+top_netlist=""
+channel_table=""
+top_table=""
 top_used=""
 while [ $# -gt 0 ]; do
     case "$1" in
+        --partition) partition=$2; shift 2 ;;
+        --top) top=$2; shift 2 ;;
         --level) levels=$2; shift 2 ;;
         --channel-netlist) channel_netlist=$2; shift 2 ;;
         --top-netlist) top_netlist=$2; shift 2 ;;
@@ -23,6 +26,14 @@ while [ $# -gt 0 ]; do
         *) echo "scan_shift: unknown option $1" >&2; exit 2 ;;
     esac
 done
+levels=${levels:-"$partition $top"}
+channel_netlist=${channel_netlist:-build/$partition/final/$partition.v}
+if [ -z "$top_netlist" ]; then
+    top_netlist=build/$top/final/$top.v
+    [ -f "$top_netlist" ] || top_netlist=build/$top/results/sky130hd/$top/base/6_final.v
+fi
+channel_table=${channel_table:-build/$partition/final/${partition}_scan_chains.csv}
+top_table=${top_table:-build/$top/final/${top}_scan_chains.csv}
 compile_limit=${SCAN_COMPILE_LIMIT:-1800}
 run_limit=${SCAN_RUN_LIMIT:-2400}
 jobs=${SCAN_JOBS:-4}
@@ -99,6 +110,11 @@ run_level() {
     done
     sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' "$sram" > "$dir/sram.v"
 
+    # Copy the testbench with the level's module under test
+    # The benches name the 80 MHz modules, and each grade keeps their ports.
+    sed -E "s/^( *)[A-Za-z_][A-Za-z0-9_]* dut \(/\1$level dut (/" "tests/scan/$bench.sv" > "$dir/$bench.sv"
+    grep -qE "^ *$level dut \(" "$dir/$bench.sv" || { fail "$level: no design under test in tests/scan/$bench.sv"; return 1; }
+
     # Delay every register output by 1 ns in a copy of the cell models
     # The simulator updates the kit's sequential primitives with blocking
     # assignments and ignores their UNIT_DELAY, so a register whose clock
@@ -115,7 +131,7 @@ run_level() {
         -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps \
         --top-module "$bench" -GDEPTH="$depth" --Mdir "$dir/obj" -o sim \
         "$cells/primitives.v" "$dir/cells.v" "$dir/sram.v" \
-        "$@" tests/scan/scan_driver.sv "tests/scan/$bench.sv" > "$dir/compile.log" 2>&1
+        "$@" tests/scan/scan_driver.sv "$dir/$bench.sv" > "$dir/compile.log" 2>&1
     local code=$?
     echo "scan_shift: $level: compile exit $code in $((SECONDS - start)) s"
     if [ $code -ne 0 ]; then
@@ -145,7 +161,7 @@ trace_levels=()
 for level in $levels; do
     trace_levels+=(--level "$level")
 done
-if [[ " $levels " == *" snowpack_trg "* ]]; then
+if [[ " $levels " == *" $top "* ]]; then
     trace_levels+=(--fault spare_listed)
     if [ -n "$top_used" ]; then
         [ -s "$top_used" ] || fail "missing $top_used"
@@ -154,51 +170,52 @@ if [[ " $levels " == *" snowpack_trg "* ]]; then
     fi
 fi
 echo "scan_shift: tracing the chains of $levels"
-python3 tests/scan_trace.py "${trace_levels[@]}" --channel-netlist "$channel_netlist" --top-netlist "$top_netlist" \
+python3 tests/scan_trace.py --partition "$partition" --top "$top" "${trace_levels[@]}" \
+    --channel-netlist "$channel_netlist" --top-netlist "$top_netlist" \
     --channel-table "$channel_table" --top-table "$top_table" > "$out/trace.log" 2>&1
 code=$?
 sed 's/^scan_trace: /scan_shift: trace: /' "$out/trace.log"
 [ $code -eq 0 ] || fail "the chain trace does not match the tables (exit $code)"
 
 # Check the partition
-if [[ " $levels " == *" trg_channel "* ]]; then
-    table=$out/trg_channel_table_lengths
+if [[ " $levels " == *" $partition "* ]]; then
+    table=$out/${partition}_table_lengths
     if message=$(table_lengths "$channel_table" "$table"); then
         read -r depth longest < <(table_depth < "$table")
-        echo "scan_shift: trg_channel: longest chain $longest in the table, shift depth $depth, $((2 * depth + 64)) cycles a pass"
-        if run_level trg_channel channel_scan_tb "$depth" "$channel_netlist"; then
-            compare_lengths trg_channel "$table"
+        echo "scan_shift: $partition: longest chain $longest in the table, shift depth $depth, $((2 * depth + 64)) cycles a pass"
+        if run_level "$partition" channel_scan_tb "$depth" "$channel_netlist"; then
+            compare_lengths "$partition" "$table"
             registers=$(count_registers "$channel_netlist")
-            total=$(awk '{sum += $1} END {print sum + 0}' "$out/trg_channel/lengths")
-            echo "scan_shift: trg_channel: $total registers on chains, $registers in the netlist"
-            [ "$total" -eq "$registers" ] || fail "trg_channel: chains hold $total of $registers registers"
+            total=$(awk '{sum += $1} END {print sum + 0}' "$out/$partition/lengths")
+            echo "scan_shift: $partition: $total registers on chains, $registers in the netlist"
+            [ "$total" -eq "$registers" ] || fail "$partition: chains hold $total of $registers registers"
         fi
     else
-        fail "trg_channel: $message"
+        fail "$partition: $message"
     fi
 fi
 
 # Check the top with the partition netlist in its four places
-if [[ " $levels " == *" snowpack_trg "* ]]; then
-    table=$out/snowpack_trg_table_lengths
+if [[ " $levels " == *" $top "* ]]; then
+    table=$out/${top}_table_lengths
     if message=$(table_lengths "$top_table" "$table"); then
         read -r depth longest < <(table_depth < "$table")
-        echo "scan_shift: snowpack_trg: longest chain $longest in the table, shift depth $depth, $((2 * depth + 64)) cycles a pass"
-        if run_level snowpack_trg top_scan_tb "$depth" "$top_netlist" "$channel_netlist"; then
-            compare_lengths snowpack_trg "$table"
+        echo "scan_shift: $top: longest chain $longest in the table, shift depth $depth, $((2 * depth + 64)) cycles a pass"
+        if run_level "$top" top_scan_tb "$depth" "$top_netlist" "$channel_netlist"; then
+            compare_lengths "$top" "$table"
             own=$(count_registers "$top_netlist" "$top_used")
             part=$(count_registers "$channel_netlist")
-            total=$(awk '{sum += $1} END {print sum + 0}' "$out/snowpack_trg/lengths")
+            total=$(awk '{sum += $1} END {print sum + 0}' "$out/$top/lengths")
             in_use=""
             if [ -n "$top_used" ]; then
                 in_use=" ($(($(count_registers "$top_netlist" "$top_used") - $(count_registers "$top_netlist"))) of them spare flops in use)"
             fi
-            echo "scan_shift: snowpack_trg: $total registers on chains, $own in the top$in_use and $part in each of 4 partitions"
+            echo "scan_shift: $top: $total registers on chains, $own in the top$in_use and $part in each of 4 partitions"
             [ "$total" -eq $((own + 4 * part)) ] ||
-                fail "snowpack_trg: chains hold $total of $((own + 4 * part)) registers"
+                fail "$top: chains hold $total of $((own + 4 * part)) registers"
         fi
     else
-        fail "snowpack_trg: $message"
+        fail "$top: $message"
     fi
 fi
 

@@ -10,11 +10,9 @@ import time
 from collections import Counter, defaultdict
 
 HEADER = ["chain", "clock", "block", "block_chain", "block_length", "own_length", "length", "first", "last"]
-PARTITION = "trg_channel"
-TOP = "snowpack_trg"
 
 REGISTER = re.compile(r"^sky130_fd_sc_hd__(s|e|se)?df\w*_\d+$")
-PASSIVE = re.compile(r"^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|inv|clkinv|clkinvlp|dlygate\w*|dlymetal\w*|dlyb\w*|clkdlybuf\w*)_\d+$")
+PASSIVE = re.compile(r"^sky130_fd_sc_hd__(buf|bufbuf|bufinv|clkbuf|inv|clkinv|clkinvlp|dlygate\w*|dlymetal\w*|dlyb\w*|clkdlybuf\w*)_\d+$")
 CLOCK_GATE = re.compile(r"^sky130_fd_sc_hd__(s?dlclkp|dlclkp)\w*_\d+$")
 CELL_OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "COUT", "SUM", "HI", "LO"}
 SPARE = re.compile(r"^spare_c\d+_")
@@ -184,7 +182,7 @@ def expand(words, module, path):
 class Level:
     """One module's nets, loads and drivers, with its registers and chains."""
 
-    def __init__(self, module, modules):
+    def __init__(self, module, modules, partition):
         self.module = module
         self.modules = modules
         self.cells = {}
@@ -210,7 +208,7 @@ class Level:
                         self.loads[net].append((name, pin_bit))
         self.registers = sorted(name for name, cell in self.cells.items() if REGISTER.match(cell))
         self.spares = [name for name in self.registers if SPARE.match(plain(name))]
-        self.partitions = sorted(name for name, cell in self.cells.items() if cell == PARTITION and cell != module["name"])
+        self.partitions = sorted(name for name, cell in self.cells.items() if cell == partition and cell != module["name"])
         self.register_set = set(self.registers)
         self.partition_set = set(self.partitions)
         self.index_outputs()
@@ -329,7 +327,7 @@ def walk(level, chain, partition_chains):
 
 
 # Trace every chain of a level, and list its registers in shift order
-def trace_level(name, modules, partition_chains, partition_registers, faults):
+def trace_level(name, modules, partition, partition_chains, partition_registers, faults):
     if name not in modules:
         raise TraceError(f"no module {name} in the netlist")
     module = modules[name]
@@ -339,7 +337,7 @@ def trace_level(name, modules, partition_chains, partition_registers, faults):
     high, low = module["ranges"]["scan_in"]
     if module["ranges"]["scan_out"] != (high, low) or low != 0:
         raise TraceError(f"{name} scan_in and scan_out differ in width")
-    level = Level(module, modules)
+    level = Level(module, modules, partition)
     print(f"scan_trace: {name}: {len(level.cells)} instances, {len(level.registers)} registers, "
           f"{len(level.partitions)} partitions", flush=True)
 
@@ -547,16 +545,26 @@ def plant_fault(fault, every, used, chains):
 
 def main():
     parser = argparse.ArgumentParser(description="Trace the scan chains of the netlists and compare them with the chain tables.")
-    parser.add_argument("--level", action="append", choices=[PARTITION, TOP], help="level to check (default both)")
-    parser.add_argument("--channel-netlist", default="build/trg_channel/final/trg_channel.v")
-    parser.add_argument("--top-netlist", default="build/snowpack_trg/final/snowpack_trg.v")
-    parser.add_argument("--channel-table", default="build/trg_channel/final/trg_channel_scan_chains.csv")
-    parser.add_argument("--top-table", default="build/snowpack_trg/final/snowpack_trg_scan_chains.csv")
+    parser.add_argument("--partition", default="trg_channel", help="the partition's module (default trg_channel)")
+    parser.add_argument("--top", default="snowpack_trg", help="the top's module (default snowpack_trg)")
+    parser.add_argument("--level", action="append", help="level to check, the partition or the top (default both)")
+    parser.add_argument("--channel-netlist", help="default build/PARTITION/final/PARTITION.v")
+    parser.add_argument("--top-netlist", help="default build/TOP/final/TOP.v")
+    parser.add_argument("--channel-table", help="default build/PARTITION/final/PARTITION_scan_chains.csv")
+    parser.add_argument("--top-table", help="default build/TOP/final/TOP_scan_chains.csv")
     parser.add_argument("--top-spares-used", help="spare cells that an ECO of the top uses (cluster,name,master,function)")
     parser.add_argument("--fault", action="append", choices=FAULTS, default=[],
                         help="plant a fault in the top's used spares; the trace fails unless each is caught")
     args = parser.parse_args()
-    levels = args.level or [PARTITION, TOP]
+    partition, top = args.partition, args.top
+    levels = args.level or [partition, top]
+    unknown = [level for level in levels if level not in (partition, top)]
+    if unknown:
+        parser.error(f"--level {unknown[0]} is neither {partition} nor {top}")
+    args.channel_netlist = args.channel_netlist or f"build/{partition}/final/{partition}.v"
+    args.top_netlist = args.top_netlist or f"build/{top}/final/{top}.v"
+    args.channel_table = args.channel_table or f"build/{partition}/final/{partition}_scan_chains.csv"
+    args.top_table = args.top_table or f"build/{top}/final/{top}_scan_chains.csv"
     faults = []
     start = time.time()
 
@@ -564,35 +572,35 @@ def main():
         # Trace the partition, which the top's chains pass through
         print(f"scan_trace: reading {args.channel_netlist}", flush=True)
         partition_modules = read_netlist(args.channel_netlist)
-        _, partition_chains, partition_every = trace_level(PARTITION, partition_modules, None, None, faults)
-        if PARTITION in levels:
+        _, partition_chains, partition_every = trace_level(partition, partition_modules, partition, None, None, faults)
+        if partition in levels:
             table = read_table(args.channel_table, partition_chains)
-            compare(PARTITION, partition_chains, table, partition_every, {}, faults)
+            compare(partition, partition_chains, table, partition_every, {}, faults)
 
         # Trace the top with the partition in each of its places
-        if TOP in levels:
+        if top in levels:
             print(f"scan_trace: reading {args.top_netlist}", flush=True)
             top_modules = read_netlist(args.top_netlist)
-            top_modules[PARTITION] = partition_modules[PARTITION]
-            top_level, top_chains, top_every = trace_level(TOP, top_modules, partition_chains, partition_every, faults)
+            top_modules[partition] = partition_modules[partition]
+            top_level, top_chains, top_every = trace_level(top, top_modules, partition, partition_chains, partition_every, faults)
             used = {}
             if args.top_spares_used:
                 print(f"scan_trace: reading {args.top_spares_used}", flush=True)
-                used = used_flops(TOP, top_level, read_used(args.top_spares_used), faults)
+                used = used_flops(top, top_level, read_used(args.top_spares_used), faults)
             else:
-                print(f"scan_trace: {TOP}: no list of used spares, so every spare flop counts as unused", flush=True)
+                print(f"scan_trace: {top}: no list of used spares, so every spare flop counts as unused", flush=True)
             table = read_table(args.top_table, top_chains)
-            compare(TOP, top_chains, table, top_every, used, faults)
+            compare(top, top_chains, table, top_every, used, faults)
 
             # Plant each fault in the used spares, and check that it fails
             # A fault counts as caught only where the input as read passes.
             clean = []
-            membership(TOP, top_chains, top_every, used, clean, quiet=True)
+            membership(top, top_chains, top_every, used, clean, quiet=True)
             for fault in args.fault:
                 changed, text = plant_fault(fault, top_every, used, top_chains)
                 print(f"scan_trace: fault planted: {fault}: {text}", flush=True)
                 found = []
-                membership(TOP, top_chains, top_every, changed, found, quiet=True)
+                membership(top, top_chains, top_every, changed, found, quiet=True)
                 if clean:
                     faults.append(f"the fault {fault} can't be judged, since the input as read fails")
                 elif found:
@@ -600,7 +608,7 @@ def main():
                 else:
                     faults.append(f"the fault {fault} was not caught")
         elif args.fault:
-            raise TraceError(f"the faults {args.fault} need the level {TOP}")
+            raise TraceError(f"the faults {args.fault} need the level {top}")
     except TraceError as error:
         faults.append(str(error))
     except (OSError, ValueError, IndexError, KeyError) as error:

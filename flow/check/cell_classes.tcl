@@ -2,6 +2,7 @@
 
 set run $::env(CELL_CLASSES_RUN)
 set out $::env(CELL_CLASSES_OUT)
+set partition_master $::env(CELL_CLASSES_PARTITION)
 
 proc fail {message} {
     puts "cell_classes: $::run: FAIL: $message"
@@ -83,7 +84,7 @@ proc master_kind {master} {
     set name [$master getName]
     set cell [lindex [get_lib_cells -quiet */$name] 0]
     if {[$master isBlock]} {
-        if {[string match trg_channel* $name]} {
+        if {$name eq $::partition_master} {
             return partition
         } elseif {[string match sky130_sram_* $name]} {
             return sram
@@ -642,7 +643,7 @@ set added_names {}
 foreach id [array names base] {
     set name $plain_name($id)
     switch -- $base($id) {
-        partition { set key [list macro "partitions (trg_channel)" "master is a partition"] }
+        partition { set key [list macro "partitions ($::partition_master)" "master is a partition"] }
         sram { set key [list macro "SRAM banks" "master is an SRAM"] }
         macro { set key [list macro "other macros" "master is a block"] }
         flop { set key [list synthesized "flip-flops, scan flops included" "synthesized, sequential"] }

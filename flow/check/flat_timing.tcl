@@ -17,8 +17,8 @@ set flat(top_spef) [file join [setting FLAT_TOP_PARASITICS] $flat(corner).spef]
 set flat(partition_spef) [file join [setting FLAT_PARTITION_PARASITICS] $flat(corner).spef]
 set flat(kit_lib) [file join [setting FLAT_KIT_LIB_DIR] sky130_fd_sc_hd__$flat(corner).lib]
 set flat(sram_lib) [setting FLAT_SRAM_LIB]
-set flat(top) snowpack_trg
-set flat(partition) trg_channel
+set flat(top) [setting FLAT_TOP]
+set flat(partition) [setting FLAT_PARTITION]
 set flat(partitions) {u_channel0 u_channel1 u_channel2 u_channel3}
 set flat(sram) sky130_sram_2kbyte_1rw1r_32x512_8
 set flat(faults) {}

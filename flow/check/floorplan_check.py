@@ -58,6 +58,11 @@ TARGETS = {
         "sram_top_offset": (0.6, 1.0),
     },
 }
+
+# The 100 MHz grade keeps the 80 MHz floorplans
+TARGETS["trg_channel_100"] = TARGETS["trg_channel"]
+TARGETS["snowpack_trg_100"] = TARGETS["snowpack_trg"]
+
 LAYERS = ["li1", "met1", "met2", "met3", "met4", "met5"]
 SPARE = re.compile(r"^spare_c\d+_")
 SPARE_REASON = "spare, on no chain until an ECO uses it"
@@ -372,7 +377,7 @@ def check_scan(design, masters, targets, block_lengths, used, report):
         return re.search(r"__(s|e|se)?df\w*_\d+$", master(inst)) is not None
 
     def is_buffer(inst):
-        return re.search(r"__(buf|bufbuf|clkbuf|inv|clkinv|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$", master(inst)) is not None
+        return re.search(r"__(buf|bufbuf|bufinv|clkbuf|inv|clkinv|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$", master(inst)) is not None
 
     # Loads that a net reaches through buffers and inverters
     def reach(net, depth=16):

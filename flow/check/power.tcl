@@ -11,7 +11,7 @@ read_verilog $::env(POWER_TOP_NETLIST)
 read_verilog $::env(POWER_PARTITION_NETLIST)
 
 # Keep the hierarchy, so that the partition's parasitics and activity land in each instance
-link_design -hier snowpack_trg
+link_design -hier $::env(POWER_TOP)
 set run $::env(POWER_RUN)
 puts "power: $run: linked [llength [get_cells -hierarchical *]] instances"
 

@@ -10,9 +10,9 @@ import sys
 import time
 from collections import Counter, defaultdict
 
-LEVELS = ("trg_channel", "snowpack_trg")
-TOP = "snowpack_trg"
-PARTITION_MASTER = "trg_channel"
+# Levels of both grades, each top with the partition that it places
+LEVELS = ("trg_channel", "snowpack_trg", "trg_channel_100", "snowpack_trg_100")
+PARTITION_OF = {"snowpack_trg": "trg_channel", "snowpack_trg_100": "trg_channel_100"}
 PARTITION_NAME = re.compile(r"^u_channel\d+$")
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref")
 KIT_LEFS = [
@@ -600,9 +600,9 @@ def check_level(args, layout, table, masters, checks, used):
 
     # Check where the spares stand
     barred = [(f"{kind} placement blockage", box) for kind, box in layout["blockages"]]
-    if level == TOP:
+    if level in PARTITION_OF:
         partitions = {name: box for name, box in macros.items()
-                      if PARTITION_NAME.match(plain(name)) and components[name][0] == PARTITION_MASTER}
+                      if PARTITION_NAME.match(plain(name)) and components[name][0] == PARTITION_OF[level]}
         if len(partitions) < 2:
             raise CheckError(f"found {len(partitions)} partition instances u_channel* at the top")
         channels = partition_channels(partitions)
@@ -656,9 +656,10 @@ def main():
         # Read the masters
         lefs = list(KIT_LEFS)
         extra_lefs = list(args.lef)
-        if args.level == TOP and not extra_lefs:
+        if args.level in PARTITION_OF and not extra_lefs:
             build = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(args.def_file))))
-            extra_lefs.append(os.path.join(build, PARTITION_MASTER, "abstract", f"{PARTITION_MASTER}.lef"))
+            partition = PARTITION_OF[args.level]
+            extra_lefs.append(os.path.join(build, partition, "abstract", f"{partition}.lef"))
         masters = {}
         for path in lefs + extra_lefs:
             count = read_lef(path, masters)

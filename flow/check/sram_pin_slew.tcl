@@ -14,8 +14,8 @@ set check(kit_lib) [setting SRAM_PIN_SLEW_KIT_LIB]
 set check(sram_lib) [setting SRAM_PIN_SLEW_SRAM_LIB]
 set check(sdc) [setting SRAM_PIN_SLEW_SDC]
 set check(spef) [setting SRAM_PIN_SLEW_PARASITICS]
-set check(top) snowpack_trg
-set check(partition) trg_channel
+set check(top) [setting SRAM_PIN_SLEW_TOP]
+set check(partition) [setting SRAM_PIN_SLEW_PARTITION]
 set check(sram) sky130_sram_2kbyte_1rw1r_32x512_8
 set check(banks) 8
 set check(faults) {}

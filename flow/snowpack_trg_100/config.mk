@@ -132,7 +132,7 @@ export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 
 # The hook first orders each stretch of SCAN_REORDER_WINDOW registers of a
 # chain again, keeping hops on one clock leaf where it can, since hold repair
-# pads scan hops between two leaves (run record snowpack_trg_100_03_scan_hold).
+# pads scan hops between two leaves (run record snowpack_trg_100_02_scan_hold).
 export SCAN_REORDER_WINDOW = 64
 export HOLD_SLACK_MARGIN = 0.15
 
