@@ -6,7 +6,8 @@ concrete cases worked through it. A second set of cases was taken from later
 readings of the plan, S6 to S8 from the layouts of release 1.0, and S9 and
 S10 from the changes of release 1.2, S11 from release 1.3, and S12 to S17
 from the spare cells and metal revision field of release 1.4. The plan of
-metal revision 2 had a review of its own, E1 to E5. Each finding below is
+metal revision 2 had a review of its own, E1 to E5, and so had the plan of
+the 100 MHz grade, G1 to G5. Each finding below is
 fixed in the specification, and each names the bench run, script or flow
 run that covers it. Bench runs are named by their ``+test=``
 argument.
@@ -403,3 +404,70 @@ that the sign-off command allows.
        first one's, before the next record can have been copied (interface,
        *Records*).
      - Revision 2's ``qualifiers`` run, with that second ``POP``
+
+Review of the 100 MHz grade
+---------------------------
+
+The grade's bench is the locked bench with revision 2's patch and the
+grade's own patch, run at ``+period_ns=10`` (specification, *100 MHz
+grade*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A sixth clock in the read pipeline would fail every read of the
+       locked bench, which expects exactly five clocks from request to
+       response.
+     - high
+     - The read pipeline is kept as it is, and the grade restructures in
+       place without a new stage (specification, *Changed units*).
+     - The grade's bench on its RTL, its synthesis and its final netlist,
+       and the read latency and sample-to-bank checks on the grade's top
+   * - G2
+     - Grade files in ``rtl/common``, ``rtl/channel`` or ``rtl/top`` would
+       enter the 80 MHz builds through their flows' wildcards, and change
+       the frozen levels' stage inputs.
+     - high
+     - The grade's units are in ``rtl_100/``, and its flows and design
+       descriptions list every file by name (specification, *Sources*).
+     - The CI check of the 80 MHz levels' stage input hashes against
+       ``flow/check/frozen_inputs.txt``, and the base digest in ``make
+       signoff``
+   * - G3
+     - The ten ``clk_sample`` chains leave room for only 258 more
+       registers. An added pipeline stage of about 1,064 registers would
+       break the chain limit of 1,400 on fixed scan ports.
+     - high
+     - The loops are restructured in place, which adds 126 registers
+       (specification, *Changed units*).
+     - The count by unit in run record
+       ``snowpack_trg_100_01_trial_loops``, the grade's chain table and the
+       scan shift of the grade
+   * - G4
+     - The minimum ``rst_sample_n`` of 16 ``clk_sample`` cycles is only 8
+       ``clk_reg`` cycles at 10 ns, where the 80 MHz reset table counts on
+       at least 10.
+     - medium
+     - The grade's minimum is 20 ``clk_sample`` cycles (specification,
+       *Resets and crossings at 2:1*).
+     - The reset table of the grade, and the bench's ``resets`` run, which
+       holds each reset for 16 ``clk_sample`` and 10 ``clk_reg`` cycles,
+       200 ns at 10 ns. On the grade that run is one of the three that
+       fail, on a race in the bench at the exact 2:1 ratio (run record
+       ``bench_06_grade_100``).
+   * - G5
+     - CI lanes beside the base top's mutant check could starve its proof
+       of mutant 15, which must finish within the sign-off command's CPU
+       limit.
+     - medium
+     - CI plans its lanes so that nothing runs beside the base top's mutant
+       check.
+     - The landing time of a clean clone with those lanes, measured in the
+       CI run record

@@ -180,7 +180,8 @@ resume period. Unmapped addresses read 0 and ignore writes.
 four bits comes from a tie cell of its own beside the read mux, and a metal
 ECO sets a bit by moving its net from the cell's high output to its low
 output, or back (see the integration notes, section ECOs). Release 1.5 is
-metal revision 2 and reads 2. The base layers of release 1.4 read 1.
+metal revision 2 and reads 2. The base layers of release 1.4 read 1, and so
+do those of the 100 MHz grade, which is a base of its own.
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +193,9 @@ metal revision 2 and reads 2. The base layers of release 1.4 read 1.
    * - 0x00
      - ``ID``
      - read
-     - bits 31:4 0x5452473, bits 3:0 ``METAL_REVISION`` (2), so 0x54524732
+     - bits 31:4 0x5452473, bits 3:0 ``METAL_REVISION`` (2), so 0x54524732.
+       In the 100 MHz grade bits 31:4 are 0x5452483 and
+       ``METAL_REVISION`` is 1, so 0x54524831.
    * - 0x01
      - ``CONTROL``
      - write
@@ -396,3 +399,15 @@ release 1.4. Revision 2's RTL, testbench, model and cases are a patch in
 ``eco/revision_2``, and ``make eco-rtl LEVEL=snowpack_trg ECO=revision_2``
 applies it to a copy in ``build/eco_src/revision_2/``. The integration notes,
 section ECOs, give the whole procedure.
+
+100 MHz grade
+-------------
+
+The 100 MHz grade (``snowpack_trg_100`` with its partition
+``trg_channel_100``) has the ports and registers given above and behaves as
+metal revision 2, with its own ``ID`` value from the register table.
+``clk_sample`` runs at 10 ns and ``clk_reg`` keeps 20 ns, so a register
+transfer of two ``clk_reg`` cycles takes four sample clocks. A read still
+takes five clocks. The integration notes give the grade's port budgets in
+section *The 100 MHz grade*, and the specification gives its reset lengths
+in section *100 MHz grade*.

@@ -916,3 +916,259 @@ Standard-cell power with the trigger disarmed and samples still streaming
 must stay within 15% of full load. The trees up to the clock gates keep
 running, so the gates are placed near the root of each register group and
 on each bank's clock pins.
+
+100 MHz grade
+-------------
+
+The 100 MHz grade runs ``clk_sample`` at 10 ns, so each channel takes 1.6
+GS/s. It stands beside the 80 MHz grade, whose release 1.5 stays exactly as
+released. The grade is a base of its own and carries the function of metal
+revision 2. Its partition ``trg_channel_100`` (module and macro name) is
+placed four times as ``u_channel0`` to ``u_channel3`` in its top
+``snowpack_trg_100``. The top has the outline (2,619.32 x 2,021.76 um),
+ports, pin positions and pin order of release 1.4's top, and the partition
+has the outline (582.08 x 291.04 um) and pin order of the 80 MHz partition.
+Every rule of the sections above holds for the grade, except where this
+section gives another.
+
+The grade's ``ID`` reads 0x54524831, with ``METAL_REVISION`` at 1. The 80
+MHz grade's ``ID`` reads 0x54524731 in its base layers and 0x54524732 in
+revision 2. In every other point the grade behaves as revision 2. A ``POP``
+that finds ``RECORD_VALID`` at 0 sets ``POP_EMPTY`` (``STATUS`` bit 7) and
+``ERROR``.
+
+Sources
+~~~~~~~
+
+The grade's own units are in ``rtl_100/``, and every other unit is the
+frozen file in ``rtl/``. The frozen flows take ``rtl/common``,
+``rtl/channel`` and ``rtl/top`` by wildcard, so no grade file may stand in
+those folders. The grade's flows (``flow/trg_channel_100/`` and
+``flow/snowpack_trg_100/``) and design descriptions list every file by name.
+The grade's bench is made by ``make grade-src`` in ``build/grade_src/100``.
+It is the locked bench with revision 2's patch (``eco/revision_2/rtl.patch``)
+and ``tb_100/bench.patch``, which changes only the expected ``ID`` and the
+module under test. Its runs are those of the 80 MHz grade with
+``+period_ns=10``.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - 80 MHz grade
+     - 100 MHz grade
+   * - ``clk_sample`` in ``func``
+     - 12.5 ns
+     - 10.0 ns
+   * - ``clk_sample`` uncertainty
+     - 0.4 ns setup, 0.05 ns hold
+     - as the 80 MHz grade
+   * - Corners
+     - ss at 1.60 V and 100 C with 5% OCV, hold also at ff
+     - as the 80 MHz grade
+   * - ``clk_reg`` in ``func``
+     - 20.0 ns, 0.6 ns uncertainty, asynchronous to ``clk_sample``
+     - as the 80 MHz grade
+   * - ``shift``
+     - 50 ns on both clocks
+     - as the 80 MHz grade
+   * - Sample input budget at the top
+     - 5.0 ns
+     - 4.0 ns
+   * - Trigger output budget
+     - 6.25 ns
+     - 5.0 ns
+   * - Read port budget, each way
+     - 5.6 ns
+     - 4.48 ns
+   * - Register port budget, each way
+     - 9.0 ns
+     - 9.0 ns
+   * - Static IR drop
+     - 1% partition, 2% top, 6 mW a bank
+     - 1% partition, 2% top, 7.5 mW a bank
+   * - Read latency, any bank
+     - 5 clocks, at most 6
+     - 5 clocks, at most 6
+   * - Sample-to-bank latency
+     - 9 clocks for every bank, map and decimation
+     - 9 clocks for every bank, map and decimation
+   * - ``rst_sample_n`` alone, minimum
+     - 16 ``clk_sample`` cycles
+     - 20 ``clk_sample`` cycles
+   * - ``rst_reg_n`` alone, minimum
+     - 10 ``clk_reg`` cycles
+     - 10 ``clk_reg`` cycles
+   * - Recorded rate, four channels
+     - at least 640 MS/s
+     - at least 800 MS/s
+   * - Idle power
+     - at most 15% of full load
+     - at most 15% of full load, from the idle run at 10 ns
+   * - Scan
+     - eleven chains, the longest ``clk_sample`` chain at most 1,400
+       registers
+     - as the 80 MHz grade
+   * - Spare cells
+     - at least 1% of each level's placed cells, a cluster within 100 um
+       (partition) and 200 um (top) of every logic cell
+     - as the 80 MHz grade
+   * - Metal revision field
+     - ``ID`` bits 3:0, 2 in release 1.5
+     - ``ID`` bits 3:0, 1
+
+The bank's 7.5 mW is the 80 MHz grade's 6 mW scaled with the sample clock,
+and it is an estimate like the 6 mW.
+
+Changed units
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Unit
+     - Change
+     - Called for by
+   * - ``register_file``
+     - Revision 2's function in the base, with the grade's ``ID``
+     - The grade's function (section *Metal revision 2*)
+   * - ``level_compare``, ``lane_events`` (new), ``carried_state``
+     - The latest-event prefix of the 16 lanes, the runt reductions for
+       each pair of carries, the first A event's value and lane and the
+       last A crossing's lane are computed ahead of the comparator stage's
+       registers (c1). The carried state keeps only what needs the carry.
+     - Run record ``snowpack_trg_100_01_trial_loops``. The worst placed path
+       into the carried state had 0.818 ns at ss, from the comparator flags
+       through the prefix, which does not depend on the carry. It now has
+       +3.709 ns. ``make unit-proof`` proves the carried state equal to the
+       frozen one.
+   * - ``sequencer``
+     - The B lane counts are taken ahead of the ``b_mask`` register
+     - Run record ``snowpack_trg_100_01_trial_loops``. Every sequencer loop
+       was reached worst from ``b_mask`` through the B lane counts, 0.039 ns
+       into the holdoff registers. It now has +0.268 ns.
+   * - ``trg_channel_100``, ``snowpack_trg_100``
+     - Names and wiring
+     - The grade's names
+
+Both timing changes restructure in place, and no pipeline stage is added,
+so read latency stays 5 clocks and sample-to-bank latency 9 clocks. The
+edges of the channel partition and the top keep their numbers. The new
+registers are all on ``clk_sample``, 18 in each partition's comparator stage
+(72 in all) and 54 in the sequencer. These 126 registers are counted against
+the 258 that the ten ``clk_sample`` chains of the 80 MHz grade leave below
+their limit of 1,400.
+
+Port budgets of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's budgets are derived from the top's at 10 ns in the same way
+as those of the 80 MHz grade (section *Port budgets*), and
+``flow/trg_channel_100/trg_channel_100.sdc`` sets them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 45
+
+   * - Interface
+     - 80 MHz partition
+     - Grade's partition
+     - Derivation at 10 ns
+   * - Samples, input
+     - 6.0 ns, hold -0.3 ns
+     - 5.0 ns, hold -0.3 ns
+     - The top's 4.0 ns, its input buffer and wire of at most 0.4 ns, and
+       the partition's mean clock arrival up to 0.25 ns before the top's
+       give 4.65 ns, which leaves 0.35 ns. The partition pads its own sample
+       inputs for hold.
+   * - Event mask, record word, fraction, output
+     - 8.5 ns
+     - 7.0 ns
+     - The partition keeps 3.0 ns. Its output registers need about 1 ns,
+       0.79 ns at ss into the 172 fF of the longest record net.
+   * - Selection, configuration, ``run``, input
+     - 7.0 ns
+     - 5.5 ns
+     - The spine's output register and the wire, which leaves 4.5 ns inside
+       the partition.
+   * - ``rst_sample_n``, ``scan_en``, ``test_mode``, input
+     - 5.5 ns
+     - 5.5 ns
+     - The wire across the top, unchanged
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - 14.0 ns
+     - 14.0 ns
+     - Unchanged
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - 10.0 ns
+     - 7.5 ns
+     - Leaves the last register of each chain the 2.5 ns that it has in the
+       80 MHz grade
+
+The top's scan ports keep 2 ns in ``func`` and 10 ns in ``shift``. At the
+top, each crossing between the clocks, the test controls in the flow and the
+release of ``rst_sample_n`` are bounded by one sample period, 10.0 ns.
+``rst_reg_n`` keeps one period of its own clock, 20 ns, and both resets keep
+25 ns in ``shift``.
+
+Resets and crossings at 2:1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 10 ns the two clocks stand at 2:1, so 16 ``clk_sample`` cycles are only
+8 ``clk_reg`` cycles. The grade's minimum lengths are set so that each reset
+alone lasts at least 10 ``clk_reg`` cycles and 20 ``clk_sample`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length in the grade
+     - Effect
+   * - ``rst_sample_n`` alone
+     - 20 ``clk_sample`` cycles (200 ns), which is 10 ``clk_reg`` cycles
+     - As in the 80 MHz grade (section *Reset and crossings*). The register
+       side still sees the sample side in reset within four ``clk_reg``
+       cycles.
+   * - ``rst_reg_n`` alone
+     - 10 ``clk_reg`` cycles (200 ns), which is 20 ``clk_sample`` cycles
+     - As in the 80 MHz grade
+   * - Both
+     - the longer of the two
+     - Everything clears.
+
+The resume period stays eight of each side's own cycles, 80 ns on the
+sample side and 160 ns on the register side. The crossings are those of the
+80 MHz grade, each synchronized by two flops and bounded by one sample
+period, 10 ns, with no hold check.
+
+Survivor 20 of the top's mutant draw, the read port's response queue count
+left out of reset, rests on the shortest legal sample reset (run record
+``bench_05_top_mutant_verdict``). The grade uses the frozen read port, and
+its shortest legal sample reset is 20 ``clk_sample`` cycles at the pin, plus
+the synchronizer's two. The queue reaches 0 within 15 clocks from any start
+value, so no legal input shows the mutant in the grade either. The grade's
+own mutant check has not run (run record ``bench_06_grade_100``).
+
+Floorplan of the grade's top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's top keeps the floorplan of the 80 MHz top with three changes,
+made in ``flow/snowpack_trg_100/`` alone.
+
+* The mouth blockage of each row channel reaches 30 um into the spine
+  (``MOUTH_APRON``), which keeps the spine's cells out of the gcells where
+  the write channels' nets turn. The global route ends with 4 tracks of
+  overflow, against 13 for the trial on the 80 MHz floorplan (run record
+  ``snowpack_trg_100_03_global_route``).
+* Each scan chain is ordered again after the clock tree is built, in
+  stretches of 64 registers (``SCAN_REORDER_WINDOW``) that keep each hop on
+  one clock leaf where they can. A chain's first and last registers stay,
+  so its length, its ports and the partition joins are unchanged. Hold cells
+  on scan paths fall from 439 to 168 (run record
+  ``snowpack_trg_100_02_scan_hold``).
+* The level's own copy of the spare script keeps two free sites beside a
+  spare tie cell, since the padding of two tie cells may not share a site.

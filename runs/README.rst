@@ -416,3 +416,53 @@ level, and is committed with the record of that run.
      - 0
      - 86,847; 343,904
      - ``make signoff`` from a clean checkout of 5b64217: SIGNOFF PASS for the partition and the base top, SIGNOFF OPEN for the released top (mutants, a ``tool:`` row), every own check passes on the released top; base DEF digest equal to release 1.4's; ``ID`` 0x54524732; idle ratio 11.91%
+   * - ``bench_06_grade_100.rst``
+     - 100 MHz grade
+     - Bench on the RTL, synthesis and final netlists
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - nine of twelve runs pass at 10 ns; ``overflow`` and ``sequencer`` fail at the 2:1 clock ratio for which the locked cases were not made, ``resets`` on a race of the bench at an exact 2:1; each passes at 1.6:1 or with the register clock's phase moved; coverage and mutants need every run and did not run
+   * - ``snowpack_trg_100_01_trial_loops.rst``
+     - both, 100 MHz
+     - Placement (trial and grade)
+     - +0.272 and +0.039 (trial); +0.375 and +0.268
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - worst path into the carried state +0.818 to +3.709 by computing the lane events ahead of the comparator registers; sequencer loops from +0.039 to +0.268 by the B lane counts ahead of the mask register; 126 new ``clk_sample`` registers of 258
+   * - ``snowpack_trg_100_02_scan_hold.rst``
+     - snowpack_trg_100
+     - GDS (with and without reorder)
+     - 
+     - 
+     - 
+     - 5; 4
+     - 0
+     - 342,528.5; 340,898.2
+     - every hold cell on a scan path sits on a hop between two clock leaves; chains ordered again after the tree in stretches of 64: hops between leaves 3,808 to 1,862, hold cells on scan paths 439 to 168
+   * - ``snowpack_trg_100_03_global_route.rst``
+     - snowpack_trg_100
+     - Global route (attempts)
+     - 
+     - 
+     - 
+     - 13 (trial); 4
+     - 
+     - 
+     - three attempts: regions for the write registers at the write channels' mouths (411 tracks and worse), mouth blockages reaching into the spine (4 at 30 um), the crossbar held in the spine (not reached); 4 tracks stay in ``signoff/pending``
+   * - ``snowpack_trg_100_04_signoff.rst``
+     - both, 100 MHz
+     - Sign-off
+     - +0.285; +0.480; +0.285 (flat)
+     - 0
+     - +0.087; +0.124; +0.119 (flat)
+     - 0; 4
+     - 0
+     - 87,959; 342,320
+     - SIGNOFF OPEN at both levels (bench runs at 2:1, coverage and mutants); every layout, timing, equivalence and power check passes; every project check passes on the grade's top; idle ratio 11.37%; ECO trial frozen with 0 cells changed
