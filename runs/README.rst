@@ -466,3 +466,13 @@ level, and is committed with the record of that run.
      - 0
      - 87,959; 342,320
      - SIGNOFF OPEN at both levels (bench runs at 2:1, coverage and mutants); every layout, timing, equivalence and power check passes; every project check passes on the grade's top; idle ratio 11.37%; ECO trial frozen with 0 cells changed
+   * - ``ci_02_two_grades.rst``
+     - both grades
+     - Landing checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - CI in three phases so that nothing runs beside the base top's mutant check; 1,091 s on a clean clone; the grade's function checks end OPEN on their listed bench runs; 80 MHz stage input hashes held to their record

@@ -1,17 +1,20 @@
 # Snowpack-TRG
 
 Snowpack-TRG is the four-channel digital trigger and record buffer of a
-handheld oscilloscope's acquisition ASIC, in sky130hd at 80 MHz. Each channel
-takes 16 eight-bit samples a clock (1.28 GS/s). The hardened channel
-partition `trg_channel`, placed four times, compares with hysteresis,
-qualifies edges, glitches, pulse widths and runts, interpolates the trigger
-to 1/64 sample and decimates the stream. The top `snowpack_trg` holds the A
+handheld oscilloscope's acquisition ASIC, in sky130hd, in two speed grades
+of 80 and 100 MHz. Each channel takes 16 eight-bit samples a clock (1.28 or
+1.6 GS/s). The hardened channel partition, placed four times, compares with
+hysteresis, qualifies edges, glitches, pulse widths and runts, interpolates
+the trigger to 1/64 sample and decimates the stream. The top holds the A
 then B sequencer, the timebase, a record FIFO of 24 entries, a write crossbar
-into eight 512x32 SRAM banks, the read port and the register file.
+into eight 512x32 SRAM banks, the read port and the register file. The 80
+MHz grade's levels are `trg_channel` and `snowpack_trg`, and the 100 MHz
+grade's `trg_channel_100` and `snowpack_trg_100`.
 
 ![Routed top level](runs/snowpack_trg_routed.png)
 
-This is release 1.5, commit `5b64217` (run record `release_1_5`), whose top
+This is release 1.6, which adds the 100 MHz grade beside the 80 MHz grade
+of release 1.5. The 80 MHz grade is release 1.5 unchanged: its top
 is metal revision 2 of release 1.4's top. Its base layers are release 1.4's
 (commit `137cf52`) cell for cell: the frozen sources rebuild that top, whose
 final DEF has the same digest as a build of `137cf52`, and the ECO stage
@@ -23,9 +26,35 @@ unchanged. The specification's section on metal revision 2 describes the
 change, `eco/README.rst` maps it onto the spares, and run record
 `snowpack_trg_13_revision_2` has the trials.
 
-One `make signoff` from a clean checkout of that commit, with the locked
-limits beside it, rebuilt both levels to GDS, made the ECO and ran every
-project check on the released top: scan shift with its chain trace (the new
+The 100 MHz grade is a new base on all layers, in the 80 MHz grade's
+outline, ports, pin positions and pin order. It carries revision 2's
+function, reads `ID` 0x54524831 (metal revision field 1), and runs
+`clk_sample` at 10 ns with the port budgets at the same share of the period.
+Its own units are in `rtl_100/` and every other unit is the frozen one in
+`rtl/`. The comparator stage now resolves each word's lane events ahead of
+its registers, so that the carried state's one-clock loop only selects by
+the carries, and the sequencer takes its B lane counts ahead of the mask
+register. Its top orders each scan chain again after the clock tree, which
+takes the hold cells on scan paths from 439 to 168, and its mouth blockages
+reach 30 um into the spine, which takes the global route's overflow from 30
+tracks to 4. The specification's section on the 100 MHz grade gives its
+targets, budgets and changes, and run records `snowpack_trg_100_01` to
+`_04` and `bench_06_grade_100` the runs.
+
+The grade is not signed off. Every check of its layouts, timing,
+equivalence and power passes at both levels, and so does every project
+check on its top, but three runs of the locked bench (`overflow`,
+`sequencer` and `resets`) fail at 10 ns, on the RTL and every netlist. The
+cases were made for the 80 MHz grade's clock ratio of 1.6:1, and at 2:1 the
+register port, which keeps its 20 ns clock and two cycles an access, falls
+behind their fixed schedules (the third is a race of the bench at an exact
+2:1). The sign-off command's coverage and mutant checks need every run to
+pass, so they did not run on the grade. These stand in `signoff/pending`,
+and both grade levels end with SIGNOFF OPEN.
+
+For the 80 MHz grade, one `make signoff` from a clean checkout of release
+1.5, with the locked limits beside it, rebuilt both levels to GDS, made the
+ECO and ran every project check on the released top: scan shift with its chain trace (the new
 flop on its chain), the scan wire report, four-state simulation, the
 floorplan checks, the spare check, flat timing across both levels, the slew
 at the SRAM pins, idle ratio, the cell class report, read latency and
@@ -35,8 +64,9 @@ every check of its own sign-off run but the mutant check, which stays open in
 `signoff/pending` as a fault of the command: on revision 2's RTL the
 command's proof of mutant 15 does not finish within its CPU limit, though the
 mutant changes no output (see below). The released top is therefore not
-signed off, and its release run fails on that open item. The figures below
-come from the release run.
+signed off, and its release run fails on that open item. The 80 MHz figures
+below come from release 1.5's release run, and the 100 MHz figures from run
+record `snowpack_trg_100_04_signoff`.
 
 The integration notes for the chip are in `doc/integration.rst`. The tool
 layer, with its versions and which tool runs each step, is in `tools/`.
@@ -53,7 +83,7 @@ since a revision change would otherwise have needed base layers. Metal
 revision 2 changes no frozen source: its RTL, bench, model and cases are a
 patch in `eco/revision_2/` that `make eco-rtl` applies to a copy.
 
-## Targets
+## Targets of the 80 MHz grade
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -80,6 +110,33 @@ patch in `eco/revision_2/` that `make eco-rtl` applies to a copy.
 | Record FIFO depth | 8 to 24 | 24 | `release_1_5` (chosen in `size_01`) |
 | Cells | about 76,000 placed | 59,631 placed (7,292 a partition, 30,463 top, spares included); synthesized 5,692 and 19,054, under the ceilings of 32,000 and 24,000 | `release_1_5` |
 
+## Targets of the 100 MHz grade
+
+| Target | Limit | Measured | Run |
+| --- | --- | --- | --- |
+| Sample clock, setup at ss with 5% OCV and 0.4 ns uncertainty | 10.0 ns | partition +0.285 ns; top +0.480 ns; flat +0.285 ns | `snowpack_trg_100_04_signoff` |
+| Register clock, setup at ss with 0.6 ns uncertainty | 20 ns | met (in the top's +0.480 ns) | `snowpack_trg_100_04_signoff` |
+| Scan shift, setup at ss | 50 ns | flat +6.528 ns | `snowpack_trg_100_04_signoff` |
+| Longest `clk_sample` scan chain | at most 1,400 registers | 1,387; 126 new `clk_sample` registers of the 258 that the chains leave | `snowpack_trg_100_04_signoff`, `snowpack_trg_100_01_trial_loops` |
+| Hold with 50 ps uncertainty, ss and ff | >= 0 | partition +0.087 ns; top +0.124 ns; flat +0.119 ns, all at ff | `snowpack_trg_100_04_signoff` |
+| Port budgets (samples 4.0, trigger 5.0, read 4.48, registers 9.0 ns) | as stated | met in both modes at ss and ff | `snowpack_trg_100_04_signoff` |
+| Partition port budgets | derived at 10 ns (samples 5.0, outputs 7.0, spine inputs 5.5 ns) | met in both modes at ss and ff | `snowpack_trg_100_04_signoff` |
+| Skew at port registers | 0.3 ns partition, 0.5 and 0.6 ns top | partition 0.022 ns; top 0.290 ns (`clk_sample`), 0.065 ns (`clk_reg`) | `snowpack_trg_100_04_signoff` |
+| Placed timing at ss before the clock tree | within 5% of the period | partition +0.375 ns, top +0.268 ns | `snowpack_trg_100_01_trial_loops` |
+| Top outline, ports, pins | release 1.4's | the same outline, ports, pin positions and pin order; channels 38.08 um | `snowpack_trg_100_04_signoff` |
+| Partition outline | 582.08 x 291.04 um | the same, 53.6% utilized | `snowpack_trg_100_04_signoff` |
+| Static IR drop, 7.5 mW a bank | 1% partition, 2% top | partition 0.0079%, top 0.042% (estimate) | `snowpack_trg_100_04_signoff` |
+| Read latency, any bank | 5 clocks (<= 6) | 5 clocks | `snowpack_trg_100_04_signoff` |
+| Sample-to-bank latency | 9 clocks for every bank | 9 clocks for every bank, map and decimation, on the RTL and the final netlists | `snowpack_trg_100_04_signoff` |
+| Recorded rate, four channels | >= 800 MS/s | 800 MS/s (bench) | `snowpack_trg_100_04_signoff` |
+| Idle power | <= 15% of full load | 11.37% (9.99 of 87.86 mW of standard-cell power, tt) | `snowpack_trg_100_04_signoff` |
+| Spare cells | as the 80 MHz grade | partition 209 (2.93%), 79.6 um; top 843 (2.94%), 160.9 um | `snowpack_trg_100_04_signoff` |
+| Metal revision field | ready for metal changes | `ID` 0x54524831; the ECO stage's trial from 1 to 2 passes `frozen` with no cell added, removed, resized or moved | `snowpack_trg_100_04_signoff` |
+| Hold cells on scan paths | the cause found and fixed | 439 to 168 (every one on a hop between clock leaves), 1,630 um2 less cell area | `snowpack_trg_100_02_scan_hold` |
+| Global route of the top | no overflow | 4 tracks (13 in the trial); open | `snowpack_trg_100_03_global_route` |
+| Bench, coverage and mutants | every run passes, the bars hold | 9 of 12 runs pass; coverage and mutants not run; open | `bench_06_grade_100` |
+| Cells | under the ceilings of 32,000 and 24,000 | synthesized 5,905 and 19,399; placed 7,134 a partition and 28,711 at the top | `snowpack_trg_100_04_signoff` |
+
 Figures on SRAM paths rest on the SRAM's typical-only timing view, derated by
 10%, and are estimates. The idle ratio leaves out glitch power. The top holds
 every net to a transition of 1.0 ns and every SRAM input to 0.5 ns at ss;
@@ -87,7 +144,28 @@ the slowest SRAM input measured 0.372 ns (`make sram-pin-slew`).
 
 ## What is open
 
-The released top is not signed off. Its sign-off run passes every check but
+The 100 MHz grade is not signed off, and neither of its levels' `signoff run
+--release` can pass:
+
+- Three runs of the grade's bench fail at 10 ns on the RTL, the synthesis and
+  the final netlist: `overflow` (the FIFO never drops in session 3),
+  `sequencer` (session 3's arm comes 21 clocks after the case's arm clock)
+  and `resets` (the bench's port monitor races its own reset at an exact 2:1
+  ratio). Each passes at a clock ratio of 1.6:1, or with the register clock's
+  phase moved, on the same RTL. The locked cases fix the sample clocks of
+  arm and disarm for the 80 MHz grade's ratio, and the register port keeps
+  its fixed two cycles of 20 ns, so no RTL change can meet them. Coverage
+  and mutants need every run to pass, so the grade's coverage and mutant bars
+  are not measured (run record `bench_06_grade_100`). Passing needs cases
+  made for the 2:1 ratio, which the bench lock does not allow.
+- Global routing of the grade's top ends with 4 tracks of overflow on 4
+  gcell edges, one track each. Three attempts at the floorplan left this at
+  best (run record `snowpack_trg_100_03_global_route`). Detailed routing is
+  clean.
+- The sequencer's B lane counts have no formal proof against the frozen
+  unit, only the bench's runs.
+
+The 80 MHz grade's released top is not signed off. Its sign-off run passes every check but
 the mutant check, which stands open as a `tool:` row of
 `signoff/pending`: the full draw catches 25 of 30 against 26, because the
 command's proof of mutant 15 (bit 2 of the arm sequence's state stuck at 0
@@ -156,6 +234,8 @@ Also note the following:
 | --- | --- |
 | `doc/` | Specification, interface, design review, integration notes |
 | `rtl/` | RTL: `channel/`, `top/`, and `common/` wrappers of the SRAM, clock gate and synchronizer |
+| `rtl_100/` | The 100 MHz grade's own units; its other units are those of `rtl/` |
+| `tb_100/` | The patch that makes the 100 MHz grade's bench from revision 2's |
 | `model/` | Reference model and the generator of `tests/cases/` |
 | `tb/` | Self-checking top-level testbench |
 | `flow/` | Constraints by level and mode, floorplan, pin, grid, scan and check scripts |
@@ -174,18 +254,23 @@ The test command, which CI runs:
 
     make test
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks at both
-levels, then the lock, design and bench checks of metal revision 2 on its
-patched copy with the state proof of its arm sequence, the partition's flow
-through global placement with its checks,
-equivalence of that netlist to the RTL, the floorplan and scan check, the
-top's placement, and the early constraint check of both levels. The
-function checks of each level and the flows run side by side, with the
-thread counts pinned (eight for the top's sign-off checks, five for the
-partition's, four for the flows) so that a run repeats. On a clean
-checkout with an empty `HOME` it took 543 s on commit `5b64217`, and the
-commits after it change only documents and records (earlier figures in run
-record `ci_01_landing_time`).
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks at all four levels, the lock, design and bench checks of metal
+revision 2 on its patched copy with the state proof of its arm sequence,
+and for each grade's partition its flow through global placement with its
+checks, equivalence of that netlist to the RTL, the floorplan and scan check
+and the early constraint check; for the 80 MHz grade also the top's
+placement and early check. It also compares the input hash of every flow
+stage of the 80 MHz levels with `flow/check/frozen_inputs.txt`, so that a
+change reaching the frozen grade fails at landing. The checks run in three
+phases with their thread counts pinned, so that a run repeats and the lanes
+stay within the machine's 15 cores: first the 100 MHz grade's function
+checks and flow beside the 80 MHz partition's function checks, then the 80
+MHz top's function checks alone, since its proof of mutant 15 passes only
+within the command's CPU limit, then metal revision 2 beside the 80 MHz
+flows. The grade's function checks end with SIGNOFF OPEN on their listed
+bench runs, which CI accepts. A clean-clone run with an empty `HOME` took
+1,091 s during the grade's development (run record `ci_02_two_grades`).
 
 A flow stage reruns when the content of its inputs changes: the settings in
 the level's `config.mk` and the files they name, the hooks and the scripts
@@ -197,11 +282,11 @@ stage's hash covers is described in `flow/common/README.rst`, and
 build with `BUILD` on the command line, as in
 `make BUILD=/var/cache/snowpack/mk_build final-trg_channel`.
 
-To rebuild every level and sign it off:
+To rebuild every level of both grades and sign it off:
 
     make signoff
 
-This takes the partition to GDS and writes its abstract views (one session a
+For the 80 MHz grade, this takes the partition to GDS and writes its abstract views (one session a
 corner), then does the same for the top. It then runs the sign-off command
 whole on the partition and then on the base top (`-j 8`, one run at a time),
 compares the digest of the base top's final DEF with release 1.4's
@@ -213,7 +298,12 @@ the scan shift simulation with its chain trace, the scan wire report, the
 four-state simulation, the floorplan check of both levels, the spare check,
 the flat timing check, the slew check of the SRAM pins, the idle power ratio,
 the top's cell class report, and the read latency and sample-to-bank latency
-checks. `RELEASE_ECO` names the metal revision (`revision_2`). Every step runs even when an earlier one fails. Each step's log goes to
+checks. `RELEASE_ECO` names the metal revision (`revision_2`). For the 100
+MHz grade it then writes the grade's bench copy (`make grade-src`), takes
+both grade levels to GDS and their abstracts, signs each off whole, proves
+the grade's carried state against the frozen one (`make unit-proof`), tries
+the ECO stage on the grade's top (`make eco-trial-100`) and runs the same
+project checks on the grade's top (the `-100` targets). Every step runs even when an earlier one fails. Each step's log goes to
 `build/signoff_steps/`, and the run ends with the steps that passed and
 failed and exits non-zero if any failed. A sign-off run counts as passed only
 on `SIGNOFF PASS`, so `SIGNOFF OPEN` counts as failed. The sign-off
@@ -225,8 +315,10 @@ To collect the hand-off views after a sign-off:
 
     make handoff
 
-It writes the views of each level into `build/handoff/LEVEL/` and lists them
-with their sizes. The top's layout, netlist, abstract, timing models,
+It writes the views of each level of both grades into `build/handoff/LEVEL/`
+and lists them with their sizes. The 100 MHz grade's views come from its
+own final layouts and sign-off runs, and its top's measured figures from its
+`-100` checks. The 80 MHz top's layout, netlist, abstract, timing models,
 parasitics, chain table and constraints come from its metal revision's
 results (`build/snowpack_trg/eco/revision_2/` and the sign-off run
 `build/signoff/snowpack_trg_revision_2/`):
@@ -261,7 +353,14 @@ Other targets:
 | --- | --- |
 | `make STEP-LEVEL` | A flow step of a level: `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `abstract`, `checks`, `timing`, `netlist`, `equivalence`, `def`, `floorplan-check`, `picture` |
 | `make signoff` | Every level rebuilt, signed off whole and checked, with a summary |
-| `make handoff` | The hand-off views of both levels in `build/handoff/` |
+| `make handoff` | The hand-off views of every level of both grades in `build/handoff/` |
+| `make grade-src` | The 100 MHz grade's bench, model and cases in `build/grade_src/100` |
+| `make CHECK-100` | A project check of the 100 MHz grade's top: `scan-shift-100`, `scan-wires-100`, `four-state-100`, `spare-check-100`, `flat-timing-100`, `sram-pin-slew-100`, `idle-ratio-100`, `cell-classes-100`, `read-latency-100`, `sample-to-bank-100` |
+| `make unit-proof` | Proof of the grade's carried state, with its lane events in front, against the frozen one, and its planted fault |
+| `make eco-trial-100` | The ECO stage's trial on the grade's top (revision field from 1 to 2), judged by the frozen check |
+| `make frozen-inputs` | The 80 MHz levels' stage input hashes against their record, and a planted change (`make frozen-inputs-record` writes the record) |
+| `make path-classes LEVEL=...` | The worst setup path of each class of start and end unit, and of each one-clock loop, of a stage (`TIMING_STAGE`, default `3_place`) |
+| `make scan-hops LEVEL=...` | Scan hops between clock leaves and the hold cells on scan paths of a stage |
 | `make ci-flow` | The partition through global placement, with its checks |
 | `make scan-shift` | Shift through every chain of both routed netlists (about 22 minutes) |
 | `make four-state` | Four-state simulation through both resets, of the RTL and of the final netlists |
