@@ -475,4 +475,4 @@ level, and is committed with the record of that run.
      - 
      - 
      - 
-     - CI in three phases so that nothing runs beside the base top's mutant check; 1,091 s on a clean clone; the grade's function checks end OPEN on their listed bench runs; 80 MHz stage input hashes held to their record
+     - CI in three phases so that nothing runs beside the base top's mutant check; 1,033 s on a clean clone of cd4df7d, 19 of 19 passed; the grade's function checks end OPEN on their listed bench runs; 80 MHz stage input hashes held to their record

@@ -34,25 +34,39 @@ The grade's bench copy (``make grade-src``) is made before phase 1.
 Runs
 ----
 
-Both runs are ``.ci/run`` on a clean clone with an empty ``HOME``, during the
-grade's development. Other jobs ran on the machine during both, and its load
-reached 9 to 15 at times, in phase 2 too. The base top's proof of mutant 15
-still took about 6 s.
+The landing run is ``.ci/run`` on a clean clone of commit ``cd4df7d`` (the
+release commit of release 1.6) with an empty ``HOME``, with nothing else on
+the machine. All 19 checks passed in 1,033 s.
 
 .. list-table::
    :header-rows: 1
 
    * - Phase
-     - Time (s)
-   * - 1 (its longest lane, the 80 MHz partition's function checks)
-     - 502
-   * - 2
-     - 463
-   * - 3
-     - 126
-   * - Whole run
-     - 1,091
+     - Checks and times (s)
+   * - 1, 427 s
+     - grade top's function checks 228; grade partition's 352, then its
+       flow 9, equivalence 3, floorplan 3, early 8, and ``frozen-inputs``
+       28; the 80 MHz partition's function checks 427
+   * - 2, 470 s
+     - the 80 MHz top's function checks 470, the mutant check passing
+   * - 3, 135 s
+     - metal revision 2's checks 135; the 80 MHz flows and their checks 99
+       beside them
 
+::
+
+    ci: took 1032 s
+    19 passed, 0 failed
+
+The grade's function checks end with ``SIGNOFF PARTIAL``, their bench,
+coverage and mutant items open on the rows of ``signoff/pending``.
+
+Two earlier runs on clean clones, during the grade's development, ran while
+other jobs loaded the machine. Other jobs ran on the machine during both, and its load
+reached 9 to 15 at times, in phase 2 too. The base top's proof of mutant 15
+still took about 6 s.
+
+The later one took 502, 463 and 126 s in its three phases, 1,091 s in all.
 In that run the grade's two function checks failed on the bench's three
 runs that fail at 10 ns (run record ``bench_06_grade_100``), which were not
 yet listed in ``signoff/pending``. With them listed, those checks end

@@ -269,8 +269,8 @@ checks and flow beside the 80 MHz partition's function checks, then the 80
 MHz top's function checks alone, since its proof of mutant 15 passes only
 within the command's CPU limit, then metal revision 2 beside the 80 MHz
 flows. The grade's function checks end with SIGNOFF OPEN on their listed
-bench runs, which CI accepts. A clean-clone run with an empty `HOME` took
-1,091 s during the grade's development (run record `ci_02_two_grades`).
+bench runs, which CI accepts. On a clean checkout of commit `cd4df7d` with
+an empty `HOME` it took 1,033 s (run record `ci_02_two_grades`).
 
 A flow stage reruns when the content of its inputs changes: the settings in
 the level's `config.mk` and the files they name, the hooks and the scripts
