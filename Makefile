@@ -354,8 +354,10 @@ RELEASE_ECO_DB = $(BUILD)/$(HANDOFF_TOP)/results/$(PLATFORM)/$(HANDOFF_TOP)/$(RE
 RELEASE_SETTINGS = RELEASE_TOP_DIR=$(RELEASE_ECO_DIR) RELEASE_TOP_DB=$(RELEASE_ECO_DB) \
   RELEASE_TOP_SIGNOFF=$(CURDIR)/build/signoff/$(HANDOFF_TOP)_$(RELEASE_ECO) RELEASE_SOURCES=$(BUILD)/eco_src/$(RELEASE_ECO)
 
+# The ECO's source copy takes every design description, and the 100 MHz
+# grade's name the grade's bench copy, so that copy is made first.
 .PHONY: release-eco base-digest state-proof
-release-eco:
+release-eco: grade-src
 	$(MAKE) --no-print-directory LEVEL=$(HANDOFF_TOP) ECO=$(RELEASE_ECO) eco-synth eco
 
 # Digest of the base top's final DEF against the one its ECO was written on,
