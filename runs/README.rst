@@ -476,3 +476,13 @@ level, and is committed with the record of that run.
      - 
      - 
      - CI in three phases so that nothing runs beside the base top's mutant check; 1,033 s on a clean clone of cd4df7d, 19 of 19 passed; the grade's function checks end OPEN on their listed bench runs; 80 MHz stage input hashes held to their record
+   * - ``release_1_6.rst``
+     - both grades
+     - Sign-off and release
+     - +0.680; +1.590; +0.691 (flat, 80 MHz); +0.285; +0.480; +0.285 (flat, 100 MHz)
+     - 0
+     - +0.098; +0.098; +0.098; +0.087; +0.124; +0.119
+     - 0; 11; 0; 4
+     - 0
+     - 86,847; 343,904; 87,959; 342,320
+     - ``make signoff`` of both grades from a clean checkout of 7139c83 in 105 minutes: the 80 MHz grade as in release 1.5 (partition and base top SIGNOFF PASS, revision 2 OPEN on mutants, base digest equal); the 100 MHz grade SIGNOFF OPEN at both levels on the bench's runs at 2:1, with every project check passing; ``make handoff`` wrote 75 views of both grades; ``--release`` passes for the 80 MHz partition and base top only

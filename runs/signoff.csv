@@ -16,6 +16,23 @@ snowpack_trg,setup_slack_ns,1.58971
 snowpack_trg,synth_cells,19054
 snowpack_trg,timed_endpoints,32365
 snowpack_trg,wire_length_um,2.56308e+06
+snowpack_trg_100,bench_idle_end_ns,58973.1
+snowpack_trg_100,bench_idle_start_ns,30005
+snowpack_trg_100,bench_read_latency_clocks,5
+snowpack_trg_100,bench_record_msps,800
+snowpack_trg_100,cell_area_um2,342317
+snowpack_trg_100,core_area_um2,5.19592e+06
+snowpack_trg_100,die_area_um2,5.29564e+06
+snowpack_trg_100,excepted_endpoints,3716
+snowpack_trg_100,exceptions,16
+snowpack_trg_100,hold_slack_ns,0.123832
+snowpack_trg_100,max_delays_ns,55
+snowpack_trg_100,period_ns,10
+snowpack_trg_100,power_mw,164.699
+snowpack_trg_100,setup_slack_ns,0.479901
+snowpack_trg_100,synth_cells,19399
+snowpack_trg_100,timed_endpoints,32587
+snowpack_trg_100,wire_length_um,2.59062e+06
 snowpack_trg_revision_2,bench_idle_end_ns,72773.1
 snowpack_trg_revision_2,bench_idle_start_ns,37506.3
 snowpack_trg_revision_2,bench_read_latency_clocks,5
@@ -50,3 +67,20 @@ trg_channel,setup_slack_ns,0.680201
 trg_channel,synth_cells,5692
 trg_channel,timed_endpoints,8742
 trg_channel,wire_length_um,283491
+trg_channel_100,bench_idle_end_ns,58973.1
+trg_channel_100,bench_idle_start_ns,30005
+trg_channel_100,bench_read_latency_clocks,5
+trg_channel_100,bench_record_msps,800
+trg_channel_100,cell_area_um2,87959.4
+trg_channel_100,core_area_um2,163957
+trg_channel_100,die_area_um2,169409
+trg_channel_100,excepted_endpoints,624
+trg_channel_100,exceptions,6
+trg_channel_100,hold_slack_ns,0.087367
+trg_channel_100,max_delays_ns,25
+trg_channel_100,period_ns,10
+trg_channel_100,power_mw,13.942
+trg_channel_100,setup_slack_ns,0.285469
+trg_channel_100,synth_cells,5905
+trg_channel_100,timed_endpoints,8814
+trg_channel_100,wire_length_um,289138

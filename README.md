@@ -13,8 +13,8 @@ grade's `trg_channel_100` and `snowpack_trg_100`.
 
 ![Routed top level](runs/snowpack_trg_routed.png)
 
-This is release 1.6, which adds the 100 MHz grade beside the 80 MHz grade
-of release 1.5. The 80 MHz grade is release 1.5 unchanged: its top
+This is release 1.6, commit `7139c83` (run record `release_1_6`), which adds
+the 100 MHz grade beside the 80 MHz grade of release 1.5. The 80 MHz grade is release 1.5 unchanged: its top
 is metal revision 2 of release 1.4's top. Its base layers are release 1.4's
 (commit `137cf52`) cell for cell: the frozen sources rebuild that top, whose
 final DEF has the same digest as a build of `137cf52`, and the ECO stage
@@ -52,9 +52,10 @@ behind their fixed schedules (the third is a race of the bench at an exact
 pass, so they did not run on the grade. These stand in `signoff/pending`,
 and both grade levels end with SIGNOFF OPEN.
 
-For the 80 MHz grade, one `make signoff` from a clean checkout of release
-1.5, with the locked limits beside it, rebuilt both levels to GDS, made the
-ECO and ran every project check on the released top: scan shift with its chain trace (the new
+One `make signoff` from a clean checkout of that commit, with the locked
+limits beside it, rebuilt all four levels to GDS and signed each off whole.
+For the 80 MHz grade it made the ECO and ran every project check on the
+released top: scan shift with its chain trace (the new
 flop on its chain), the scan wire report, four-state simulation, the
 floorplan checks, the spare check, flat timing across both levels, the slew
 at the SRAM pins, idle ratio, the cell class report, read latency and
@@ -64,9 +65,12 @@ every check of its own sign-off run but the mutant check, which stays open in
 `signoff/pending` as a fault of the command: on revision 2's RTL the
 command's proof of mutant 15 does not finish within its CPU limit, though the
 mutant changes no output (see below). The released top is therefore not
-signed off, and its release run fails on that open item. The 80 MHz figures
-below come from release 1.5's release run, and the 100 MHz figures from run
-record `snowpack_trg_100_04_signoff`.
+signed off, and its release run fails on that open item. For the 100 MHz
+grade the same run made its bench copy, proved its carried state against
+the frozen one, tried the ECO stage on its top and ran the same project
+checks on its top, which all passed. The figures below come from the
+release run, whose figures of both grades equal those of the runs named in
+the tables.
 
 The integration notes for the chip are in `doc/integration.rst`. The tool
 layer, with its versions and which tool runs each step, is in `tools/`.
@@ -308,8 +312,8 @@ project checks on the grade's top (the `-100` targets). Every step runs even whe
 failed and exits non-zero if any failed. A sign-off run counts as passed only
 on `SIGNOFF PASS`, so `SIGNOFF OPEN` counts as failed. The sign-off
 configurations read `build/`, so the sign-off runs refuse any other `BUILD`.
-A whole run took 54 minutes from a clean checkout (run record
-`release_1_5`) and is not part of CI.
+A whole run of both grades took 105 minutes from a clean checkout (run record
+`release_1_6`) and is not part of CI.
 
 To collect the hand-off views after a sign-off:
 
