@@ -14,7 +14,8 @@ grade's `trg_channel_100` and `snowpack_trg_100`.
 ![Routed top level](runs/snowpack_trg_routed.png)
 
 This is release 1.6, commit `7139c83` (run record `release_1_6`), which adds
-the 100 MHz grade beside the 80 MHz grade of release 1.5. The 80 MHz grade is release 1.5 unchanged: its top
+the 100 MHz grade beside the 80 MHz grade of release 1.5. The commits after
+it change only documents, run records, `runs/signoff.csv` and pictures. The 80 MHz grade is release 1.5 unchanged: its top
 is metal revision 2 of release 1.4's top. Its base layers are release 1.4's
 (commit `137cf52`) cell for cell: the frozen sources rebuild that top, whose
 final DEF has the same digest as a build of `137cf52`, and the ECO stage
