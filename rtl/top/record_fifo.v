@@ -16,6 +16,7 @@ module record_fifo #(
     input  wire [1:0]   trigger_channel,
     input  wire [47:0]  positions,
     input  wire [43:0]  clock_time,
+    input  wire         fill_done,
     input  wire         trigger_possible,
     input  wire         trigger,
     input  wire         trigger_direct,
@@ -119,6 +120,12 @@ module record_fifo #(
 
     reg  [INDEX_WIDTH-1:0]     report_entry;
 
+    wire                       settings_clock;
+    reg  [10:0]                record_pre;
+    reg  [3:0]                 record_recording;
+    reg  [43:0]                record_masks;
+    reg  [1:0]                 record_channel;
+
     integer channel;
     integer entry;
 
@@ -153,6 +160,31 @@ module record_fifo #(
         end
     endgenerate
 
+    // Keep the settings of the acquisition that the entries belong to.
+    // An arm request reloads the live settings while complete records may
+    // still wait, so records are formed from this copy, which changes only
+    // when arming empties the FIFO.
+    clock_gate u_settings_gate (
+        .CLK  (clock),
+        .GATE (arming),
+        .SCE  (scan_en),
+        .GCLK (settings_clock)
+    );
+
+    always @(posedge settings_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            record_pre <= 11'd0;
+            record_recording <= 4'd0;
+            record_masks <= 44'd0;
+            record_channel <= 2'd0;
+        end else if (arming) begin
+            record_pre <= pre;
+            record_recording <= recording;
+            record_masks <= ring_masks;
+            record_channel <= trigger_channel;
+        end
+    end
+
     // Read the head, the record to complete and the reported record
     assign head_after_pop = next_index(head);
     assign next_head_positions = entry_positions[48 * head_after_pop +: 48];
@@ -173,13 +205,17 @@ module record_fifo #(
     always @(*) begin
         for (channel = 0; channel < 4; channel = channel + 1) begin
             fit_offset = head_windows[11 * channel +: 11] - positions[12 * channel +: 11];
-            fits[channel] = (fit_offset & ring_masks[11 * channel +: 11]) > post;
+            fits[channel] = (fit_offset & record_masks[11 * channel +: 11]) > post;
         end
     end
 
-    assign fits_all = fifo_empty | &(fits | ~recording);
-    assign accept = trigger & ~full & fits_all;
-    assign accept_pending = pending_decide & ~full & fits_all;
+    assign fits_all = fifo_empty | &(fits | ~record_recording);
+
+    // Accept a trigger only where its own word has the pre-trigger fill.
+    // A's word always has it, but a trigger by delay or count lies in a later
+    // word, and a word lost to a stop in between restarts the fill.
+    assign accept = trigger & ~full & fits_all & fill_done;
+    assign accept_pending = pending_decide & ~full & fits_all & fill_done;
 
     // Count the triggers dropped since the last accepted one
     always @(posedge clock or negedge reset_n) begin
@@ -198,8 +234,8 @@ module record_fifo #(
             fraction_valid_held <= 1'b0;
             fraction_held <= 6'd0;
         end else begin
-            fraction_valid_held <= armed & frac_valid[trigger_channel];
-            fraction_held <= frac[6 * trigger_channel +: 6];
+            fraction_valid_held <= armed & frac_valid[record_channel];
+            fraction_held <= frac[6 * record_channel +: 6];
         end
     end
 
@@ -271,11 +307,11 @@ module record_fifo #(
     always @(*) begin
         for (channel = 0; channel < 4; channel = channel + 1) begin
             done_offset = positions[12 * channel +: 12] - complete_positions[12 * channel +: 12];
-            channel_done[channel] = (done_offset & {ring_masks[11 * channel +: 11], 1'b1}) > {1'b0, post};
+            channel_done[channel] = (done_offset & {record_masks[11 * channel +: 11], 1'b1}) > {1'b0, post};
         end
     end
 
-    assign record_done = armed & complete_open & fraction_done[complete_pointer] & &(channel_done | ~recording);
+    assign record_done = armed & complete_open & fraction_done[complete_pointer] & &(channel_done | ~record_recording);
 
     // Offer the oldest complete record and pop it
     assign head_complete = used[head] & complete[head];
@@ -284,7 +320,7 @@ module record_fifo #(
 
     always @(*) begin
         for (channel = 0; channel < 4; channel = channel + 1) begin
-            record_positions[11 * channel +: 11] = (head_windows[11 * channel +: 11] + pre) & ring_masks[11 * channel +: 11] & {11{recording[channel]}};
+            record_positions[11 * channel +: 11] = (head_windows[11 * channel +: 11] + record_pre) & record_masks[11 * channel +: 11] & {11{record_recording[channel]}};
         end
     end
 
@@ -297,7 +333,7 @@ module record_fifo #(
 
     always @(posedge offer_clock) begin
         offer_record[31:0] <= head_time[31:0];
-        offer_record[63:32] <= {head_dropped, trigger_channel, head_fraction, head_time[47:32]};
+        offer_record[63:32] <= {head_dropped, record_channel, head_fraction, head_time[47:32]};
         offer_record[85:64] <= record_positions[21:0];
         offer_record[107:86] <= record_positions[43:22];
     end
@@ -337,8 +373,8 @@ module record_fifo #(
     // Keep the first word of the oldest window in a register for the writer
     always @(*) begin
         for (channel = 0; channel < 4; channel = channel + 1) begin
-            window_next[11 * channel +: 11] = next_head_positions[12 * channel +: 11] - pre;
-            window_now[11 * channel +: 11] = positions[12 * channel +: 11] - pre;
+            window_next[11 * channel +: 11] = next_head_positions[12 * channel +: 11] - record_pre;
+            window_now[11 * channel +: 11] = positions[12 * channel +: 11] - record_pre;
         end
     end
 

@@ -47,12 +47,14 @@ module record_writer (
     end
 
     // Stop where the next write would reach the oldest window.
-    // A stop restarts the pre-trigger fill.
+    // A word that the stop keeps from being written restarts the pre-trigger
+    // fill. A stopped clock without a valid word loses nothing, so the fill
+    // stands.
     always @(*) begin
         for (channel = 0; channel < 4; channel = channel + 1) begin
             stopped[channel] = recording[channel] & ~fifo_empty & (((positions[12 * channel +: 11] ^ head_windows[11 * channel +: 11]) & ring_masks[11 * channel +: 11]) == 11'd0);
             write_now[channel] = armed & recording[channel] & record_valid[channel] & ~stopped[channel];
-            if (arming || stopped[channel]) begin
+            if (arming || (stopped[channel] && record_valid[channel])) begin
                 fill_left_next[11 * channel +: 11] = pre;
             end else if (write_now[channel] && !fill_zero[channel]) begin
                 fill_left_next[11 * channel +: 11] = fill_left[11 * channel +: 11] - 11'd1;

@@ -461,6 +461,7 @@ module snowpack_trg #(
         .trigger_channel  (trigger_channel),
         .positions        (positions),
         .clock_time       (clock_time),
+        .fill_done        (fill_done),
         .trigger_possible (trigger_possible),
         .trigger          (trigger),
         .trigger_direct   (trigger_direct),

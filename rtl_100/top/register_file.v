@@ -48,7 +48,9 @@ module register_file (
     reg          error;
     reg          pop_empty;
     reg          record_valid;
+    wire         record_shown;
     reg          offer_seen;
+    reg          offer_differs_held;
     reg  [107:0] record_copy;
 
     wire         take;
@@ -70,6 +72,8 @@ module register_file (
     reg  [31:0]  read_value;
     wire [31:0]  status_value;
     wire         settings_clock;
+    wire         offer_differs;
+    wire         offer_take;
     wire         record_load;
     wire         record_clock;
     wire [3:0]   metal_revision_value;
@@ -105,7 +109,7 @@ module register_file (
     assign disarm_bit = control_write & reg_wdata[1];
     assign clear_error_bit = control_write & reg_wdata[2];
     assign pop_bit = control_write & reg_wdata[3];
-    assign empty_pop = pop_bit & ~record_valid;
+    assign empty_pop = pop_bit & ~record_shown;
 
     // Writable settings, clocked only by a write
     clock_gate u_settings_gate (
@@ -207,18 +211,28 @@ module register_file (
         end
     end
 
-    // Copy the offered record and send pops back
+    // Copy the offered record and send pops back.
+    // Take an offer only once the toggle has differed for two clocks with the
+    // sample side out of reset throughout. A sample reset clears the toggle
+    // and the reset indication through separate synchronizers, and the
+    // toggle's fall can arrive a clock first.
+    assign offer_differs = sample_alive_sync & register_alive & (offer_sync != offer_seen);
+    assign offer_take = offer_differs & offer_differs_held;
+
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             record_valid <= 1'b0;
             offer_seen <= 1'b0;
+            offer_differs_held <= 1'b0;
             pop_toggle <= 1'b0;
         end else if (!sample_alive_sync) begin
             record_valid <= 1'b0;
             offer_seen <= 1'b0;
+            offer_differs_held <= 1'b0;
             pop_toggle <= 1'b0;
         end else if (register_alive) begin
-            if (offer_sync != offer_seen) begin
+            offer_differs_held <= offer_differs & ~offer_take;
+            if (offer_take) begin
                 record_valid <= 1'b1;
                 offer_seen <= offer_sync;
             end else if (pop_bit && record_valid) begin
@@ -228,7 +242,13 @@ module register_file (
         end
     end
 
-    assign record_load = sample_alive_sync & register_alive & (offer_sync != offer_seen);
+    assign record_load = offer_take;
+
+    // Show the copy only while the sample side is out of reset.
+    // The copy's valid clears a clock after the reset indication falls, and
+    // in that clock STATUS, the record words and a POP must already see the
+    // reset.
+    assign record_shown = record_valid & sample_alive_sync;
 
     clock_gate u_record_gate (
         .CLK  (clock),
@@ -245,13 +265,15 @@ module register_file (
         end
     end
 
-    // Metal revision cells
-    metal_revision u_metal_revision (
+    // Revision field
+    metal_revision #(
+        .REVISION (4'd2)
+    ) u_metal_revision (
         .revision (metal_revision_value)
     );
 
     // Read data
-    assign status_value = {24'd0, pop_empty, ack_sync, ~sample_alive_sync, record_valid, error, refused, armed_sync, arm_requested};
+    assign status_value = {24'd0, pop_empty, ack_sync, ~sample_alive_sync, record_shown, error, refused, armed_sync, arm_requested};
 
     always @(*) begin
         read_value = 32'd0;
@@ -281,7 +303,7 @@ module register_file (
                 end
             end
         endcase
-        if (reg_addr[7:4] == 4'h2 && !record_valid) begin
+        if (reg_addr[7:4] == 4'h2 && !record_shown) begin
             read_value = 32'd0;
         end
     end
