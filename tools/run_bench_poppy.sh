@@ -23,7 +23,7 @@ sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' \
   echo "-DFUNCTIONAL"
   echo "-DUNIT_DELAY="
   echo "--timescale 1ns/1ps"
-  echo "+incdir+tb"
+  python3 -c "import json; d=json.load(open('$design')); print('\n'.join('+incdir+' + path for path in d['bench']['inc']))"
   echo "$cells/primitives.v"
   echo "$cells/sky130_fd_sc_hd.v"
   echo "$build/sram.v"
