@@ -80,6 +80,11 @@ export MACRO_PLACE_HALO = 5 5
 # horizontal tracks there; 120 um in place of 80 took the global route's
 # overflow from 27 tracks to 8 (run record snowpack_trg_09_slew_limit).
 export MOUTH_DEPTH = 120
+
+# The mouth blockages reach no further west into the spine. An apron of 30 um,
+# which the 100 MHz grade takes, gave 44 tracks of overflow here against 10
+# (run record snowpack_trg_14_record_path).
+export MOUTH_APRON = 0
 export TAPCELL_TCL = $(LEVEL_DIR)/tapcell.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = met1
@@ -116,6 +121,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SKEW_LIMIT = 0.3
 export PRE_CTS_TCL = $(FLOW_COMMON)/tie_padding.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
+
+# The hook first orders each stretch of SCAN_REORDER_WINDOW registers of a
+# chain again, keeping hops on one clock leaf where it can, since hold repair
+# pads scan hops between two leaves (run record snowpack_trg_100_02_scan_hold).
+export SCAN_REORDER_WINDOW = 64
 export HOLD_SLACK_MARGIN = 0.15
 
 # The hook moves each channel's capture gate up the tree until the capture
@@ -130,8 +140,10 @@ export CAPTURE_EARLY_LIMIT = 0.35
 # Spare cells
 # As in the partition, with the specification's 200 um. No spare stands in
 # the channels between partitions, nor in the read channel's west stretch,
-# where global routing overflows (SPARE_KEEPOUT, x1 y1 x2 y2 in um).
-export SPARE_SCRIPT = $(FLOW_COMMON)/spare_cells.tcl
+# where global routing overflows (SPARE_KEEPOUT, x1 y1 x2 y2 in um). The
+# tops' spare script keeps a site free between a spare and a blockage, since
+# a spare tie's padding may not reach into one.
+export SPARE_SCRIPT = $(FLOW_COMMON)/spare_cells_top.tcl
 export SPARE_RADIUS = 160
 export SPARE_SHARE = 1.5
 export SPARE_CHANNEL_MASTERS = trg_channel

@@ -134,12 +134,13 @@ dict for {index inst} $banks {
 # horizontal tracks that those nets need. A hard blockage keeps the first
 # stretch of each channel for wires alone.
 set mouth_depth [expr {[info exists ::env(MOUTH_DEPTH)] ? $::env(MOUTH_DEPTH) : 80.0}]
+set mouth_apron [expr {[info exists ::env(MOUTH_APRON)] ? $::env(MOUTH_APRON) : 0.0}]
 set previous_top $core_bottom
 foreach top [concat $tops [list $core_top]] {
     set bottom [expr {$previous_top == $core_bottom ? $core_bottom : $previous_top}]
     set upper [expr {$top == $core_top ? $core_top : $top - $bank_height}]
     if {$mouth_depth > 0 && $upper > $bottom} {
-        odb::dbBlockage_create $block [expr {round(($west_column - $halo_x) * $dbu)}] [expr {round($bottom * $dbu)}] \
+        odb::dbBlockage_create $block [expr {round(($west_column - $halo_x - $mouth_apron) * $dbu)}] [expr {round($bottom * $dbu)}] \
             [expr {round(($west_column + $mouth_depth) * $dbu)}] [expr {round($upper * $dbu)}]
         puts [format "floorplan: mouth blockage %.2f um deep, %.2f to %.2f" $mouth_depth $bottom $upper]
     }

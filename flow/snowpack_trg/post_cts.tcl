@@ -8,6 +8,10 @@ read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Reorder the scan chains by clock leaf
+source $::env(FLOW_COMMON)/scan_reorder.tcl
+estimate_parasitics -placement
+
 # Clock the record capture registers ahead of their partition
 # The tree builder puts each channel's capture gate at the end of a branch,
 # so the capture registers take the clock about 0.1 ns after the partition's

@@ -149,9 +149,9 @@ export CAPTURE_EARLY_LIMIT = 0.35
 # As in the partition, with the specification's 200 um. No spare stands in
 # the channels between partitions, nor in the read channel's west stretch,
 # where global routing overflows (SPARE_KEEPOUT, x1 y1 x2 y2 in um). The
-# level's own copy of the spare script keeps a site free between a spare and
-# a blockage, since a spare tie's padding may not reach into one.
-export SPARE_SCRIPT = $(LEVEL_DIR)/spare_cells.tcl
+# tops' spare script keeps a site free between a spare and a blockage, since
+# a spare tie's padding may not reach into one.
+export SPARE_SCRIPT = $(FLOW_COMMON)/spare_cells_top.tcl
 export SPARE_RADIUS = 160
 export SPARE_SHARE = 1.5
 export SPARE_CHANNEL_MASTERS = trg_channel_100

@@ -9,7 +9,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Reorder the scan chains by clock leaf
-source [file join [file dirname [info script]] scan_reorder.tcl]
+source $::env(FLOW_COMMON)/scan_reorder.tcl
 estimate_parasitics -placement
 
 # Clock the record capture registers ahead of their partition
