@@ -334,73 +334,55 @@ clean-%:
 	rm -rf $(BUILD)/$*
 
 # Scan shift of the routed netlists, and the four-state reset check of the
-# RTL and of the final netlists, all of the released top
+# RTL and of the final netlists, all of the 80 MHz top
 .PHONY: scan-shift four-state
 scan-shift:
 	tests/scan_shift.sh --top-netlist $(RELEASE_TOP_NETLIST) --top-table $(release_top_dir)/snowpack_trg_scan_chains.csv \
 	  $(if $(RELEASE_TOP_SPARES_USED),--top-spares-used $(RELEASE_TOP_SPARES_USED))
 
 four-state:
-	tools/four_state.sh --sources $(release_sources)
+	tools/four_state.sh --design $(CURDIR)/designs/snowpack_trg.json
 	tools/four_state.sh --netlist --top-netlist $(RELEASE_TOP_NETLIST) --partition-netlist $(BUILD)/trg_channel/final/trg_channel.v \
 	  --out $(BUILD)/four_state_netlist
 
-# Released top: the frozen top with its metal revision
-# The frozen sources rebuild the base layout, and the ECO makes the released
-# top from it. The project's own checks then judge the released top.
-RELEASE_ECO ?= revision_2
-RELEASE_ECO_DIR = $(BUILD)/$(HANDOFF_TOP)/eco/$(RELEASE_ECO)
-RELEASE_ECO_DB = $(BUILD)/$(HANDOFF_TOP)/results/$(PLATFORM)/$(HANDOFF_TOP)/$(RELEASE_ECO)/6_final.odb
-RELEASE_SETTINGS = RELEASE_TOP_DIR=$(RELEASE_ECO_DIR) RELEASE_TOP_DB=$(RELEASE_ECO_DB) \
-  RELEASE_TOP_SIGNOFF=$(CURDIR)/build/signoff/$(HANDOFF_TOP)_$(RELEASE_ECO) RELEASE_SOURCES=$(BUILD)/eco_src/$(RELEASE_ECO)
-
-# The ECO's source copy takes every design description, and the 100 MHz
-# grade's name the grade's bench copy, so that copy is made first.
-.PHONY: release-eco base-digest state-proof
-release-eco: grade-src
-	$(MAKE) --no-print-directory LEVEL=$(HANDOFF_TOP) ECO=$(RELEASE_ECO) eco-synth eco
-
-# Digest of the base top's final DEF against the one its ECO was written on,
-# and the check's own fault
-BASE_DIGEST_DIR ?= $(BUILD)/base_digest
-base-digest:
-	@mkdir -p $(BASE_DIGEST_DIR)
-	python3 flow/check/def_digest.py $(BUILD)/$(HANDOFF_TOP)/final/$(HANDOFF_TOP).def \
-	  --expect eco/$(RELEASE_ECO)/base_digest.txt | tee $(BASE_DIGEST_DIR)/$(HANDOFF_TOP).log
-	@python3 flow/check/def_digest.py $(BUILD)/$(HANDOFF_TOP)/final/$(HANDOFF_TOP).def \
-	  --expect eco/$(RELEASE_ECO)/base_digest.txt --fault move_cell > $(BASE_DIGEST_DIR)/$(HANDOFF_TOP)_move_cell.log; \
-	  status=$$?; tail -n 1 $(BASE_DIGEST_DIR)/$(HANDOFF_TOP)_move_cell.log; \
-	  [ $$status -eq 1 ] || { echo "base-digest: FAIL, a moved cell was not caught (exit $$status)"; exit 1; }; \
-	  echo "base-digest: PASS, and a moved cell was caught"
-
 # Proof that the sample control never reaches state code 7, which stands in
-# for the mutant check's proof of mutant 15 on the released top's RTL, and
-# the proof's own fault
+# for the mutant check's proof of mutant 15, and the proof's own fault
+.PHONY: state-proof
 state-proof:
-	tests/state_proof.sh --rtl $(BUILD)/eco_src/$(RELEASE_ECO)/rtl --out $(BUILD)/state_proof
-	@tests/state_proof.sh --rtl $(BUILD)/eco_src/$(RELEASE_ECO)/rtl --out $(BUILD)/state_proof_fault --fault \
+	tests/state_proof.sh --rtl $(CURDIR)/rtl --out $(BUILD)/state_proof
+	@tests/state_proof.sh --rtl $(CURDIR)/rtl --out $(BUILD)/state_proof_fault --fault \
 	  > $(BUILD)/state_proof_fault.log; status=$$?; tail -n 1 $(BUILD)/state_proof_fault.log; \
 	  [ $$status -eq 1 ] || { echo "state-proof: FAIL, a mutant that state 2 reaches was not caught (exit $$status)"; exit 1; }; \
 	  echo "state-proof: PASS, and the mutant that state 2 reaches was caught"
 
-# Bench of the 100 MHz grade
-# The grade's bench is revision 2's, the frozen bench with revision 2's patch,
-# and its own patch changes only the expected ID and the module under test.
-# Its design descriptions name the copy. The reference model and the test
-# cases come with it.
+# Bench copies of both grades
+# The locked bench describes the first release. Each grade's bench is a copy
+# with a patch: tb_80/bench.patch brings the checks of the current register
+# file and record path, and tb_100/bench.patch then changes only the expected
+# ID and the module under test. The design descriptions name the copies, and
+# the reference model and the test cases come with them.
+GRADE_SOURCE_80 := $(BUILD)/grade_src/80
 GRADE_SOURCE := $(BUILD)/grade_src/100
 
 .PHONY: grade-src
 grade-src:
-	rm -rf $(GRADE_SOURCE)
-	mkdir -p $(GRADE_SOURCE)/tests
-	cp -r rtl tb model $(GRADE_SOURCE)/
-	cp -r tests/cases $(GRADE_SOURCE)/tests/
-	patch -p1 --batch --forward --quiet -d $(GRADE_SOURCE) < eco/revision_2/rtl.patch
+	rm -rf $(GRADE_SOURCE_80) $(GRADE_SOURCE)
+	mkdir -p $(GRADE_SOURCE_80)/tests
+	cp -r tb model $(GRADE_SOURCE_80)/
+	cp -r tests/cases $(GRADE_SOURCE_80)/tests/
+	patch -p1 --batch --forward -d $(GRADE_SOURCE_80) < tb_80/bench.patch
+	cp -r $(GRADE_SOURCE_80) $(GRADE_SOURCE)
 	patch -p1 --batch --forward -d $(GRADE_SOURCE) < tb_100/bench.patch
-	rm -rf $(GRADE_SOURCE)/rtl
-	@grep -q "^  snowpack_trg_100 dut" $(GRADE_SOURCE)/tb/snowpack_trg_tb.sv || { echo "grade-src: the bench does not test snowpack_trg_100"; exit 1; }
-	@echo "grade-src: bench, model and cases of the 100 MHz grade in $(GRADE_SOURCE)"
+	@grep -q "^  snowpack_trg dut" $(GRADE_SOURCE_80)/tb/snowpack_trg_tb.sv || { echo "grade-src: the 80 MHz bench does not test snowpack_trg"; exit 1; }
+	@grep -q "^  snowpack_trg_100 dut" $(GRADE_SOURCE)/tb/snowpack_trg_tb.sv || { echo "grade-src: the 100 MHz bench does not test snowpack_trg_100"; exit 1; }
+	@echo "grade-src: benches, model and cases of both grades in $(GRADE_SOURCE_80) and $(GRADE_SOURCE)"
+
+# Bench of the register file alone, on the files of both grades, and the
+# bench's own faults, each of which must make it fail
+.PHONY: register-file-bench
+register-file-bench:
+	tests/register_file.sh
+	tests/register_file.sh --faults
 
 # Proof of the grade's restructured units against the frozen ones, and the
 # proof's own fault
@@ -422,26 +404,6 @@ scan-hops:
 	SCAN_HOPS_DB=$(LEVEL_RESULTS)/$(SCAN_HOPS_STAGE).odb $(pnr_session) $(CURDIR)/flow/check/scan_hops.tcl \
 	  2>&1 | tee $(LEVEL_REPORTS)/scan_hops_$(SCAN_HOPS_STAGE).log
 
-# Trial of a metal-only change on the grade's top
-# The revision field goes from 1 to 2 on the grade's final layout, and the
-# sign-off command's frozen check judges the result alone. Its four cell
-# counts must be 0. The configuration's goals also name the bench and die
-# figures of the grade's limits, which only a whole run measures.
-GRADE_TRIAL_ECO := revision_trial_100
-GRADE_TRIAL_SIGNOFF := $(CURDIR)/build/signoff/snowpack_trg_100_revision_trial
-
-.PHONY: eco-trial-100
-eco-trial-100:
-	$(MAKE) --no-print-directory LEVEL=snowpack_trg_100 ECO=$(GRADE_TRIAL_ECO) eco
-	signoff run signoff/snowpack_trg_100_revision_trial.toml --only frozen -j $(SIGNOFF_JOBS) \
-	  --out $(GRADE_TRIAL_SIGNOFF) | tee $(BUILD)/eco_trial_100.log
-	@grep -q "^PASS  frozen" $(BUILD)/eco_trial_100.log || { echo "eco-trial-100: FAIL, the frozen check did not pass"; exit 1; }
-	@python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
-	  counts = [figures[name] for name in ("cells_added", "cells_removed", "cells_resized", "cells_moved")]; \
-	  print("eco-trial-100: cells added, removed, resized and moved:", *counts, "; nets rerouted:", figures["nets_rerouted"]); \
-	  sys.exit(any(counts))' $(GRADE_TRIAL_SIGNOFF)/report.json || { echo "eco-trial-100: FAIL, the trial changed cells"; exit 1; }
-	@echo "eco-trial-100: PASS, frozen with no cell added, removed, resized or moved"
-
 # Whole sign-off of every level, then the project's own checks of the layouts
 # Every step runs even when one before it fails, so that one run shows all
 # that is open. Steps run one at a time, as a whole sign-off run takes most of
@@ -449,12 +411,12 @@ eco-trial-100:
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS := $(BUILD)/signoff_steps
 SIGNOFF_STEPS ?= final-trg_channel+abstract-trg_channel final-snowpack_trg+abstract-snowpack_trg \
-  signoff-run-trg_channel signoff-run-snowpack_trg base-digest release-eco signoff-run-snowpack_trg_$(RELEASE_ECO) state-proof \
+  grade-src signoff-run-trg_channel signoff-run-snowpack_trg state-proof \
   scan-shift scan-wires four-state \
   floorplan-check-trg_channel floorplan-check-snowpack_trg spare-check flat-timing sram-pin-slew idle-ratio \
   cell-classes read-latency sample-to-bank \
-  grade-src final-trg_channel_100+abstract-trg_channel_100 final-snowpack_trg_100+abstract-snowpack_trg_100 \
-  signoff-run-trg_channel_100 signoff-run-snowpack_trg_100 unit-proof eco-trial-100 \
+  final-trg_channel_100+abstract-trg_channel_100 final-snowpack_trg_100+abstract-snowpack_trg_100 \
+  signoff-run-trg_channel_100 signoff-run-snowpack_trg_100 unit-proof \
   scan-shift-100 scan-wires-100 four-state-100 \
   floorplan-check-trg_channel_100 floorplan-check-snowpack_trg_100 spare-check-100 flat-timing-100 sram-pin-slew-100 \
   idle-ratio-100 cell-classes-100 read-latency-100 sample-to-bank-100
@@ -467,7 +429,7 @@ signoff:
 	for step in $(SIGNOFF_STEPS); do \
 	  mkdir -p $(SIGNOFF_LOGS); log=$(SIGNOFF_LOGS)/$$step.log; \
 	  echo "signoff: $$step, log $$log"; start=$$SECONDS; \
-	  if $(MAKE) --no-print-directory -j1 $${step//+/ } $(RELEASE_SETTINGS) 2>&1 | tee $$log; then \
+	  if $(MAKE) --no-print-directory -j1 $${step//+/ } 2>&1 | tee $$log; then \
 	    passed+=("$$step"); echo "signoff: $$step passed in $$((SECONDS - start)) s"; \
 	  else \
 	    verdict=$$(grep -o '^SIGNOFF [A-Z]*' $$log | tail -n 1); \
@@ -541,29 +503,27 @@ HANDOFF_MODES ?= $(filter-out flow,$(SDC_MODES))
 SIGNOFF_DIR ?= $(CURDIR)/build/signoff
 SPEF_CORNERS := slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95
 
-# The top's views are its metal revision's, and the partition's its own
-HANDOFF_RELEASED = $(filter $(HANDOFF_TOP),$(LEVEL))
-HANDOFF_VIEWS = $(if $(HANDOFF_RELEASED),$(RELEASE_ECO_DIR),$(FINAL_DIR))
-HANDOFF_ABSTRACT = $(if $(HANDOFF_RELEASED),$(RELEASE_ECO_DIR)/abstract,$(LEVEL_BUILD)/abstract)
-HANDOFF_SIGNOFF_NAME = $(LEVEL)$(if $(HANDOFF_RELEASED),_$(RELEASE_ECO))
-HANDOFF_DB = $(if $(HANDOFF_RELEASED),$(RELEASE_ECO_DB),$(LEVEL_RESULTS)/6_final.odb)
+# Every level hands off its own final layout
+HANDOFF_VIEWS = $(FINAL_DIR)
+HANDOFF_ABSTRACT = $(LEVEL_BUILD)/abstract
+HANDOFF_SIGNOFF_NAME = $(LEVEL)
+HANDOFF_DB = $(LEVEL_RESULTS)/6_final.odb
 HANDOFF_COPIES = $(HANDOFF_VIEWS)/$(DESIGN_NAME).gds=$(DESIGN_NAME).gds \
   $(HANDOFF_ABSTRACT)/$(DESIGN_NAME).lef=$(DESIGN_NAME).lef \
   $(foreach corner,slow typical fast,$(HANDOFF_ABSTRACT)/$(DESIGN_NAME)_$(corner).lib=$(DESIGN_NAME)_$(corner).lib) \
   $(HANDOFF_VIEWS)/$(DESIGN_NAME).v=$(DESIGN_NAME).v \
   $(HANDOFF_VIEWS)/$(DESIGN_NAME)_scan_chains.csv=$(DESIGN_NAME)_scan_chains.csv \
   $(HANDOFF_VIEWS)/$(DESIGN_NAME)_spares.csv=$(DESIGN_NAME)_spares.csv \
-  $(if $(HANDOFF_RELEASED),$(HANDOFF_VIEWS)/$(DESIGN_NAME)_spares_used.csv=$(DESIGN_NAME)_spares_used.csv) \
   $(foreach pair,$(SPEF_CORNERS),$(SIGNOFF_DIR)/$(HANDOFF_SIGNOFF_NAME)/parasitics/$(lastword $(subst :, ,$(pair))).spef=$(DESIGN_NAME)_$(firstword $(subst :, ,$(pair))).spef)
 
 # Reports of the sign-off run's idle ratio and read latency checks, which
 # simulate the top with its partitions, so they go with the top
 # The 100 MHz grade's levels end in _100, and so do its checks' logs and
-# folders. Its top is its base layout.
+# folders.
 HANDOFF_GRADE = $(if $(filter %_100,$(LEVEL)),_100)
 HANDOFF_LEVEL_TOP = $(filter $(HANDOFF_TOP)$(HANDOFF_GRADE),$(LEVEL))
 HANDOFF_LEVEL_PARTITION = $(HANDOFF_PARTITION)$(HANDOFF_GRADE)
-HANDOFF_TOP_NETLIST = $(if $(HANDOFF_GRADE),$(FINAL_DIR)/$(LEVEL).v,$(RELEASE_ECO_DIR)/$(HANDOFF_TOP).v)
+HANDOFF_TOP_NETLIST = $(FINAL_DIR)/$(LEVEL).v
 HANDOFF_NETLISTS = $(HANDOFF_TOP_NETLIST) $(BUILD)/$(HANDOFF_LEVEL_PARTITION)/final/$(HANDOFF_LEVEL_PARTITION).v
 HANDOFF_REPORTS = $(if $(HANDOFF_LEVEL_TOP),$(SIGNOFF_LOGS)/idle-ratio$(subst _,-,$(HANDOFF_GRADE)).log=$(DESIGN_NAME)_idle_ratio.log \
   $(SIGNOFF_LOGS)/read-latency$(subst _,-,$(HANDOFF_GRADE)).log=$(DESIGN_NAME)_read_latency.log \
@@ -575,7 +535,7 @@ HANDOFF_PASSES = $(if $(HANDOFF_LEVEL_TOP),$(SIGNOFF_LOGS)/idle-ratio$(subst _,-
   $(SIGNOFF_LOGS)/read-latency$(subst _,-,$(HANDOFF_GRADE)).log=read_latency \
   $(SIGNOFF_LOGS)/sample-to-bank$(subst _,-,$(HANDOFF_GRADE)).log=sample_to_bank)
 HANDOFF_RUNS = $(if $(HANDOFF_LEVEL_TOP),$(BUILD)/idle_ratio$(HANDOFF_GRADE)/idle.f $(BUILD)/idle_ratio$(HANDOFF_GRADE)/workload.f)
-HANDOFF_RUN_NETLISTS = $(if $(HANDOFF_GRADE),/$(LEVEL)/final/$(LEVEL).v,/$(HANDOFF_TOP)/eco/$(RELEASE_ECO)/$(HANDOFF_TOP).v) \
+HANDOFF_RUN_NETLISTS = /$(LEVEL)/final/$(LEVEL).v \
   /$(HANDOFF_LEVEL_PARTITION)/final/$(HANDOFF_LEVEL_PARTITION).v
 
 .PHONY: handoff handoff-% level-handoff

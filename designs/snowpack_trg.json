@@ -58,13 +58,13 @@
   "bench": {
     "top": "snowpack_trg_tb",
     "files": [
-      "tb/snowpack_trg_tb.sv"
+      "build/grade_src/80/tb/snowpack_trg_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/grade_src/80/tb"
     ],
     "data": [
-      "tests/cases"
+      "build/grade_src/80/tests/cases"
     ],
     "seconds": 20,
     "plusargs": [

@@ -46,13 +46,13 @@
       "rtl/top/snowpack_trg.v",
       "rtl/top/trigger_output.v",
       "rtl/top/write_crossbar.v",
-      "tb/snowpack_trg_tb.sv"
+      "build/grade_src/80/tb/snowpack_trg_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/grade_src/80/tb"
     ],
     "data": [
-      "tests/cases"
+      "build/grade_src/80/tests/cases"
     ],
     "seconds": 20,
     "instance": "dut.u_channel0",

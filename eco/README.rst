@@ -15,8 +15,17 @@ holds:
   holds the digest of the base layout's final DEF that the list was written
   against (``flow/check/def_digest.py``).
 
-Each ECO also has a sign-off configuration of its own,
-``signoff/LEVEL_ECO.toml``.
+An ECO that changes function also has a sign-off configuration of its own,
+``signoff.toml`` in its folder, which ``signoff run`` takes from the
+repository's root.
+
+The three ECOs in this folder were written for the layouts of release 1.6 and
+run only at its commit, 7139c83, where their sign-off configurations stood in
+``signoff/`` as ``snowpack_trg_revision_2.toml`` and
+``snowpack_trg_100_revision_trial.toml``. Their change lists name nets of
+those layouts, and ``revision_2``'s patch applies to that commit's ``rtl/``
+and ``tb/``. The current layouts of both grades carry revision 2's function
+in their RTL, so neither the build nor CI runs these ECOs.
 
 Change list
 -----------
@@ -75,7 +84,8 @@ partition can't take a flop after that point.
 Running an ECO
 --------------
 
-Build the frozen level to its final stage first. Then run, for example:
+Build the level to its final stage first. Then run, for example at commit
+7139c83:
 
 .. code-block:: sh
 
@@ -251,7 +261,7 @@ load. It is the only new sink of the clock tree, and the sign-off
 configuration's ``[frozen]`` table lists it under ``except``. The chain table
 gives chain 10 524 registers in place of 523.
 
-``make signoff`` checks the base first. ``make base-digest`` compares the
+At commit 7139c83, ``make signoff`` checks the base first. ``make base-digest`` compares the
 digest of the base top's final DEF with ``base_digest.txt``, taken from a
 build of release 1.4, and plants a moved cell to see the comparison fail.
 

@@ -27,10 +27,17 @@ BACKPRESSURE = 32
 EXPECT_DROPS = 64
 COLLISIONS = 128
 EXACT_DROPS = 256
+RECORD_WORDS = 512
 REG_RESET_IN_RECORD = 1
 SAMPLE_RESET_IN_RECORD = 2
 KEEP_OVER_REARM = 3
 FIRST_WORD_IN_BAND = 4
+KEEP_FOR_NEXT = 5
+HOLD_POPS = 6
+POP_WITH_ARM = 7
+
+# Words of every channel are invalid this long around an arm that must fix the first armed word
+PINNED_ARM = ARM_WINDOW + 17
 
 
 # Register values
@@ -172,10 +179,12 @@ def key(record):
     return (record.time, record.fraction, record.channel)
 
 
-def simulate(streams, session, arm, end, pop_delay, banks=False):
+def simulate(streams, session, arm, end, pop_delay, banks=False, **policy):
     settings = session.settings
-    return model.Acquisition(settings, streams, arm, end, depth=session.depth, pop_delay=pop_delay,
-                             pop_gap=session.pop_gap if pop_delay else 0, banks=banks).run()
+    if "pop_gap" not in policy:
+        policy["pop_gap"] = session.pop_gap if pop_delay else 0
+    return model.Acquisition(settings, streams, arm, end, depth=session.depth, pop_delay=pop_delay, banks=banks,
+                             **policy).run()
 
 
 def exact_expectations(run, session, streams):
@@ -215,6 +224,112 @@ def exact_expectations(run, session, streams):
         expected = [entry if index <= session.action_record else entry[:4] + (True,) for index, entry in
                     enumerate(expected)]
     return expected
+
+
+def pop_policies(session):
+    """The pop timings that a session's records must not depend on."""
+    if session.action == KEEP_FOR_NEXT:
+        return [dict(pop_delay=None)]
+    if session.action == HOLD_POPS:
+        return [dict(pop_delay=0, pop_from=session.action_record + late, pop_gap=gap)
+                for late in (0, 20, 45) for gap in (30, 300, 900)]
+    return [dict(pop_delay=0), dict(pop_delay=session.max_pop)]
+
+
+def record_expectations(run, session, streams):
+    """Every record of a session with its positions, the same for any arm latency and pop timing.
+
+    The words of every channel are invalid around the arm, so the first armed word and every position are fixed.
+    No record may complete near the disarm, so every entry is required.
+    """
+    settings = session.settings
+    assert settings.refusal() is None, settings.refusal()
+    early_end = session.disarm - DISARM_MARGIN
+    late_end = session.disarm + DISARM_LAG
+    first_word = session.arm + PINNED_ARM
+    for channel in range(4):
+        assert not any(streams[channel].valid(cycle) for cycle in range(session.arm - 8, first_word)), \
+            f"{run.name}: channel {channel} has a valid word around arm {session.arm}"
+    required = None
+    for arm in (session.arm, session.arm + ARM_WINDOW // 2, session.arm + ARM_WINDOW):
+        for policy in pop_policies(session):
+            done = simulate(streams, session, arm, late_end, **policy)
+            records = [(record.time, record.fraction, record.channel, record.dropped, False, *record.words()[2:])
+                       for record in done.records]
+            assert all(record.complete_cycle is not None and record.complete_cycle < early_end
+                       for record in done.records), f"{run.name}: a record completes near the disarm at {session.disarm}"
+            assert done.highest_occupancy <= session.occupancy, f"{run.name}: {done.highest_occupancy} records waiting"
+            if not session.allow_stop:
+                assert not any(done.lost.values()), f"{run.name}: writer stopped with {policy}"
+            if required is None:
+                required = records
+            assert records == required, f"{run.name}: records of arm {session.arm} depend on arm or pop timing"
+    return required
+
+
+def check_refill(run, session, streams):
+    """The session's writer stops, and without the fill rule one more record would come, whose window has a gap.
+
+    Every record that the rule lets through holds the PRE words received just before its trigger word.
+    """
+    settings = session.settings
+    policy = pop_policies(session)[0]
+    done = simulate(streams, session, session.arm, session.disarm, **policy)
+    loose = simulate(streams, session, session.arm, session.disarm, trigger_fill=False, **policy)
+    assert any(done.lost.values()), f"{run.name}: the writer of arm {session.arm} never stopped"
+
+    def received(record, channel):
+        return [cycle for cycle in range(record.clock) if streams[channel].valid(cycle)][-settings.pre:]
+
+    for record in done.records:
+        for channel in settings.recording():
+            assert done.window(record, channel)[:settings.pre] == received(record, channel), \
+                f"{run.name}: the window of {record.time} has a gap"
+    kept = {key(record) for record in done.records}
+    extra = [record for record in loose.records if key(record) not in kept]
+    assert len(extra) == 1, f"{run.name}: {len(extra)} records depend on the fill rule at arm {session.arm}"
+    dropped = [record for record in done.records if record.dropped]
+    assert dropped and dropped[0].time > extra[0].time, f"{run.name}: no later record counts the drop"
+    for channel in settings.recording():
+        assert loose.window(extra[0], channel)[:settings.pre] != received(extra[0], channel), \
+            f"{run.name}: the window of {extra[0].time} has no gap"
+
+
+def check_quiet_stop(run, session, streams):
+    """The session's writer stops while every channel's words are invalid, so the stop loses no word.
+
+    Whatever the pop timing, a record whose PRE words lie on both sides of the stop holds the PRE words received just
+    before its trigger word, and a writer that restarted the fill at every stopped clock would drop it.
+    """
+    settings = session.settings
+    for policy in pop_policies(session):
+        done = simulate(streams, session, session.arm, session.disarm, **policy)
+        restarted = simulate(streams, session, session.arm, session.disarm, stop_restarts_fill=True, **policy)
+        assert not any(done.lost.values()), f"{run.name}: the writer of arm {session.arm} lost words with {policy}"
+
+        # one stop, with every channel's words invalid throughout
+        stops = [done.stopped_cycles[channel] for channel in settings.recording()]
+        assert all(stops), f"{run.name}: the writer of arm {session.arm} never stopped with {policy}"
+        first, last = stops[0][0], stops[0][-1]
+        assert all(stop == list(range(first, last + 1)) for stop in stops), \
+            f"{run.name}: the writers of arm {session.arm} stop more than once or apart with {policy}"
+        assert not any(streams[channel].valid(cycle) for channel in range(4) for cycle in range(first, last + 1)), \
+            f"{run.name}: a word is valid in the stop from {first} to {last}"
+
+        # records whose window spans the stop
+        def received(record, channel):
+            return [cycle for cycle in range(record.clock) if streams[channel].valid(cycle)][-settings.pre:]
+
+        spanning = [record for record in done.records if all(
+            done.window(record, channel)[0] < first and done.window(record, channel)[settings.pre - 1] > last
+            for channel in settings.recording())]
+        assert spanning, f"{run.name}: no record of arm {session.arm} has its window across the stop with {policy}"
+        dropped = {key(record) for record in restarted.triggers if not record.accepted}
+        for record in spanning:
+            for channel in settings.recording():
+                assert done.window(record, channel)[:settings.pre] == received(record, channel), \
+                    f"{run.name}: the window of {record.time} has a gap"
+            assert key(record) in dropped, f"{run.name}: the record at {record.time} does not need the fill kept"
 
 
 def candidates(streams, session, start, end):
@@ -311,6 +426,10 @@ def write_case(run, folder):
             session.expected = []
         elif session.flags & PROPERTY:
             session.expected = candidates(streams, session, session.arm, session.end)
+        elif session.flags & RECORD_WORDS:
+            session.expected = record_expectations(run, session, streams)
+            if session.flags & WINDOW:
+                window_selfcheck(run, session, streams)
         else:
             session.expected = exact_expectations(run, session, streams)
             if session.flags & WINDOW:
@@ -322,8 +441,10 @@ def write_case(run, folder):
         tokens.append(len(config))
         tokens += [(address << 32) | (value & model.MASK32) for address, value in config]
         tokens.append(len(session.expected))
-        for index, fraction, channel, dropped, optional in session.expected:
+        for index, fraction, channel, dropped, optional, *positions in session.expected:
             tokens += [index, fraction | (channel << 8) | (dropped << 16) | (int(optional) << 32)]
+            if session.flags & RECORD_WORDS:
+                tokens.append(positions[0] | (positions[1] << 32))
     tokens.append(CASE_MAGIC)
     path = os.path.join(folder, f"{run.name}.hex")
     with open(path, "w") as handle:
@@ -1130,7 +1251,88 @@ def lanes():
     return run
 
 
-RUNS = [workload, idle, maps, overflow, pops, control, sequencer, crossings, qualifiers, resets, thresholds, lanes]
+def record_path():
+    run = Run("record_path", 35000, "records kept over new settings and a refused arm or an arm with a pop, and"
+              " triggers by delay and count whose word follows a writer stop and resume, with words lost or with"
+              " none valid in the stop; follows the control run")
+    rng = random.Random(22)
+    run.waves = [Wave(60, 3) for _ in range(4)]
+    channels = {channel: (levels(128, 10), qualifier(0, 0, 1), widths(0)) for channel in range(4)}
+
+    def rise(channel, cycle):
+        start = sample(cycle, rng.randrange(16))
+        run.waves[channel].step(start, 200)
+        run.waves[channel].step(start + 160, 60)
+
+    # Fix the first armed word, so that the model knows every position
+    def pin(arm):
+        for channel in range(4):
+            run.invalid(channel, arm - 8, arm + PINNED_ARM - 1)
+        return arm + PINNED_ARM
+
+    # Records left in the FIFO, then new settings and a refused arm
+    # The first map gives channel 3 a ring of 1024 words, so a position past 511 shows a cut to the next ring.
+    kept = run.add(Session(registers(trigger(3), bank_map(1, [3, 1]), pre=10, post=6, channels=channels),
+                           16000, 16900, 17300, RECORD_WORDS | WINDOW, action=KEEP_FOR_NEXT, occupancy=16))
+    first = pin(kept.arm)
+    for offset in (100, 250, 400, 600):
+        rise(3, first + offset)
+    run.add(Session(registers(trigger(0, b_mode=3), bank_map(0, [0, 1, 2, 3]), pre=40, post=6, channels=channels),
+                    17700, 17710, 17720, EXPECT_REFUSED))
+
+    # Records left in the FIFO, then new legal settings and one write of POP with ARM
+    kept = run.add(Session(registers(trigger(2), bank_map(0, [0, 1, 2, 3]), pre=20, post=5, channels=channels),
+                           19300, 19900, 20300, RECORD_WORDS | WINDOW, action=KEEP_FOR_NEXT, occupancy=16))
+    first = pin(kept.arm)
+    for offset in (100, 250, 400):
+        rise(2, first + offset)
+    popped = run.add(Session(registers(trigger(1), bank_map(1, [1, 0]), pre=31, post=8, channels=channels),
+                             21000, 21700, 22100, RECORD_WORDS | WINDOW, action=POP_WITH_ARM))
+    first = pin(popped.arm)
+    for offset in (150, 300):
+        rise(1, first + offset)
+
+    # A trigger by delay, then one by count, whose word follows a stop and resume with less than PRE words written
+    # Two channels with rings of 1024 words record, and no pop comes before the cycle in action_record. The writer
+    # stops where it would reach the first record's window, 974 words after that record. Every word is invalid for
+    # 61 clocks from the first pop, which covers the resume, so the words lost and every later position are fixed.
+    # The next trigger then lies 20 words into the new fill, and the trigger after it counts it as dropped.
+    # In a quiet stop every word is invalid from the first stopped clock instead, which comes right after the 1179th
+    # word, so the stop loses no word and the fill stands. The same trigger must then be accepted, with 30 of its PRE
+    # words from before the stop.
+    def refill(start, b_mode, b_param, rises, quiet=False):
+        values = registers(trigger(0, 1, b_mode=b_mode), bank_map(1, [0, 1]), pre=50, post=5, b_param=b_param,
+                           channels=channels)
+        first = start + PINNED_ARM
+        hold = first + 1199
+        made = run.add(Session(values, start, first + 2000, first + 2400, RECORD_WORDS | WINDOW, action=HOLD_POPS,
+                               action_record=hold, allow_stop=not quiet))
+        pin(start)
+        for channel in range(4):
+            run.invalid(channel, first + 1179 if quiet else hold, hold + 60)
+        for channel, offset in rises:
+            rise(channel, first + offset)
+        return made
+
+    delay = refill(22600, 1, 2000, [(0, 80), (0, 480), (0, 1155), (0, 1340)])
+    count = refill(25600, 2, 2, [(0, 150), (1, 160), (1, 205), (0, 580), (1, 590), (1, 605), (0, 1150), (1, 1160),
+                                 (1, 1280), (0, 1340), (1, 1350), (1, 1380)])
+
+    # The same triggers across a quiet stop
+    # These sessions leave out the second record, whose pop could come late enough for a second stop.
+    quiet_delay = refill(28600, 1, 2000, [(0, 80), (0, 1155), (0, 1340)], quiet=True)
+    quiet_count = refill(31600, 2, 2, [(0, 150), (1, 160), (1, 205), (0, 1150), (1, 1160), (1, 1280), (0, 1340),
+                                       (1, 1350), (1, 1380)], quiet=True)
+    streams = run.streams()
+    for made in (delay, count):
+        check_refill(run, made, streams)
+    for made in (quiet_delay, quiet_count):
+        check_quiet_stop(run, made, streams)
+    return run
+
+
+RUNS = [workload, idle, maps, overflow, pops, control, sequencer, crossings, qualifiers, resets, thresholds, lanes,
+        record_path]
 
 
 def main():

@@ -8,7 +8,7 @@ RING_WORDS = 512
 SELECT_DELAY = 4
 WRITE_LATENCY = 9
 READ_LATENCY = 5
-ID_VALUE = 0x54524731
+ID_VALUE = 0x54524733
 
 # Register addresses
 ID = 0x00
@@ -34,6 +34,7 @@ ERROR = 8
 RECORD_VALID = 16
 SAMPLE_RESET = 32
 ACKNOWLEDGED = 64
+POP_EMPTY = 128
 
 
 def levels_address(channel):
@@ -393,23 +394,32 @@ class Acquisition:
     """One armed session, clock by clock from the first armed word.
 
     Pops follow a fixed policy: the oldest complete record leaves pop_delay clocks after it is complete, or pop_gap
-    clocks after the previous pop, whichever is later. Runs whose FIFO never fills do not depend on that policy.
+    clocks after the previous pop, whichever is later, and never before pop_from. A pop_delay of None leaves every
+    record in the FIFO. Runs whose FIFO never fills do not depend on that policy. Each record keeps the channel and
+    positions with which it was accepted, so a later arm request with other settings does not change it.
+    stop_restarts_fill=True restarts the pre-trigger fill at every stopped clock, valid word or not, to show what a
+    case would find with that rule.
     """
 
-    def __init__(self, settings, streams, arm_cycle, end_cycle, depth=16, pop_delay=0, pop_gap=None, banks=False):
+    def __init__(self, settings, streams, arm_cycle, end_cycle, depth=16, pop_delay=0, pop_gap=None, banks=False,
+                 pop_from=0, trigger_fill=True, stop_restarts_fill=False):
         self.settings = settings
         self.streams = streams
         self.arm_cycle = arm_cycle
         self.end_cycle = end_cycle
         self.depth = depth
         self.pop_delay = pop_delay
-        self.pop_gap = pop_delay if pop_gap is None else pop_gap
+        self.pop_gap = (pop_delay or 0) if pop_gap is None else pop_gap
+        self.pop_from = pop_from
+        self.trigger_fill = trigger_fill
+        self.stop_restarts_fill = stop_restarts_fill
         self.channels = [Channel(settings, channel) for channel in range(CHANNELS)]
         self.recording = settings.recording()
         self.written = {channel: 0 for channel in self.recording}
         self.fill = {channel: 0 for channel in self.recording}
         self.blocked = {channel: False for channel in self.recording}
         self.lost = {channel: 0 for channel in self.recording}
+        self.stopped_cycles = {channel: [] for channel in self.recording}
         self.word_cycles = {channel: [] for channel in self.recording}
         self.banks = {} if banks else None
         self.triggers = []
@@ -432,13 +442,18 @@ class Acquisition:
                 return False
         return True
 
-    def trigger(self, cycle, time, fraction, channel):
+    def trigger(self, cycle, time, fraction, channel, fill_done):
+        """Accept a trigger whose own word has the pre-trigger fill and whose post-trigger part fits, else drop it.
+
+        The fill matters for B by delay and by count, whose trigger word can follow a stop that A's word did not.
+        trigger_fill=False gives the acceptance without that condition, to show what a case would find without it.
+        """
         record = Record(time, fraction, channel, cycle)
         for recording in self.recording:
             record.positions[recording] = self.written[recording] % self.settings.ring(recording)
             record.indices[recording] = self.written[recording]
         self.triggers.append(record)
-        if self.fits(record.positions):
+        if (fill_done or not self.trigger_fill) and self.fits(record.positions):
             record.accepted = True
             record.dropped = self.dropped
             self.dropped = 0
@@ -462,9 +477,10 @@ class Acquisition:
 
         for cycle in range(self.arm_cycle, self.end_cycle):
             # pop the oldest complete record
-            if self.fifo and self.fifo[0].complete_cycle is not None:
+            if self.fifo and self.fifo[0].complete_cycle is not None and self.pop_delay is not None:
                 oldest = self.fifo[0]
-                due = max(oldest.complete_cycle + self.pop_delay, (last_pop if last_pop is not None else 0) + self.pop_gap)
+                due = max(oldest.complete_cycle + self.pop_delay, (last_pop if last_pop is not None else 0) + self.pop_gap,
+                          self.pop_from - 1)
                 if cycle > due:
                     oldest.pop_cycle = cycle
                     last_pop = cycle
@@ -476,8 +492,6 @@ class Acquisition:
                 if self.fifo:
                     start = (self.fifo[0].positions[channel] - settings.pre) % settings.ring(channel)
                     blocked = self.written[channel] % settings.ring(channel) == start
-                if self.blocked[channel] and not blocked:
-                    self.fill[channel] = 0
                 self.blocked[channel] = blocked
 
             # channel words
@@ -533,16 +547,22 @@ class Acquisition:
                 decided = (pending_time, pending_fraction, settings.a_channel)
                 pending_time = None
             if decided is not None:
-                record = self.trigger(cycle, *decided)
+                record = self.trigger(cycle, *decided, fill_done)
                 looking = True
                 holdoff_end = record.time + settings.holdoff
 
             # record writer and banks
+            # A word that a stop keeps from being written restarts the pre-trigger fill, after its own clock's trigger.
             for channel in self.recording:
+                if self.blocked[channel]:
+                    self.stopped_cycles[channel].append(cycle)
+                    if self.stop_restarts_fill:
+                        self.fill[channel] = 0
                 if channel not in records:
                     continue
                 if self.blocked[channel]:
                     self.lost[channel] += 1
+                    self.fill[channel] = 0
                     continue
                 if self.banks is not None:
                     word = decimate(self.streams[channel].samples(cycle), settings.decimations[channel])

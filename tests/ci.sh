@@ -35,20 +35,20 @@ signoff_partial() {
 }
 
 # Thread counts and phases
-# The base top's mutant check runs alone in the second phase, because its
-# proof of mutant 15 finishes within the command's CPU limit of 20 s only on
-# an unloaded machine. The first phase runs the function checks of the grade
-# and of the partition (7 + 4 + 4 threads), the third the metal revision's
-# checks beside the 80 MHz flows (8 + 4). Each count is pinned, so that the
-# lanes together stay within the machine's 15 cores and a run repeats. The
-# flows keep the Makefile's own thread count.
+# The 80 MHz top's mutant check runs alone in the second phase, because its
+# proofs must finish within the command's CPU limit of 20 s. The first phase
+# runs the function checks of the grade and of the partition (7 + 4 + 4
+# threads), the third the state proof and the register file's bench beside
+# the 80 MHz flows. Each count is pinned, so that the lanes together stay
+# within the machine's 15 cores and a run repeats. The flows keep the
+# Makefile's own thread count.
 top_threads=8
 grade_top_threads=7
 partition_threads=4
 early_threads=4
 
 # Names of every check, in the order of the summary
-names=(grade_source frozen_inputs function_snowpack_trg function_revision_2 function_trg_channel
+names=(grade_source frozen_inputs function_snowpack_trg state_proof register_file_bench function_trg_channel
     flow_trg_channel equivalence_trg_channel floorplan_trg_channel early_trg_channel views_trg_channel
     flow_snowpack_trg floorplan_snowpack_trg early_snowpack_trg
     function_snowpack_trg_100 function_trg_channel_100 flow_trg_channel_100 equivalence_trg_channel_100
@@ -57,14 +57,6 @@ names=(grade_source frozen_inputs function_snowpack_trg function_revision_2 func
 # Check that a check has passed
 has_passed() {
     grep -q ^passed "$out/status/$1" 2>/dev/null
-}
-
-# Design and bench checks of the top's metal revision, on its patched copy
-revision_function() {
-    make --no-print-directory eco-rtl LEVEL=snowpack_trg ECO=revision_2 || return 1
-    make --no-print-directory state-proof || return 1
-    signoff_partial "$out/function_revision_2" signoff/snowpack_trg_revision_2.toml \
-        --only lock,design,bench -j "$top_threads" --out "$out/signoff_revision_2"
 }
 
 # Flows, equivalence, floorplan and early checks of the 80 MHz levels
@@ -105,7 +97,7 @@ grade_flow_lane() {
     check early_trg_channel_100 grade_early
 }
 
-# Patched bench copy of the grade, which its design descriptions name
+# Patched bench copies of both grades, which the design descriptions name
 check grade_source make --no-print-directory grade-src
 
 # Phase 1, lane 1: function checks of the grade's top
@@ -130,13 +122,18 @@ grade_partition_lane() {
 grade_partition_lane &
 wait
 
-# Phase 2: function checks of the base top, alone
+# Phase 2: function checks of the 80 MHz top, alone
 check function_snowpack_trg signoff_partial "$out/function_snowpack_trg" \
     signoff/snowpack_trg.toml --only lock,design,bench,coverage,mutants -j "$top_threads" \
     --out "$out/signoff_snowpack_trg"
 
-# Phase 3: function checks of the top's metal revision, beside the 80 MHz flows
-check function_revision_2 revision_function &
+# Phase 3: the sample control's state proof and the register file's bench,
+# beside the 80 MHz flows
+unit_lane() {
+    check state_proof make --no-print-directory state-proof
+    check register_file_bench make --no-print-directory register-file-bench
+}
+unit_lane &
 flow_lane &
 wait
 

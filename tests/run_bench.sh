@@ -7,21 +7,24 @@ build=$root/build/bench
 only=""
 corrupt=""
 jobs=4
+design=designs/snowpack_trg.json
 while [ $# -gt 0 ]; do
   case "$1" in
     --only) only=$2; shift 2 ;;
     # spoil expected record N of every case, to see the runs fail
     --corrupt-expected) corrupt=$2; shift 2 ;;
     --jobs) jobs=$2; shift 2 ;;
+    --design) design=$2; shift 2 ;;
+    --build) build=$2; shift 2 ;;
     *) echo "unknown option $1" >&2; exit 2 ;;
   esac
 done
 
 # Take the sources and the runs from the design description
-design=designs/snowpack_trg.json
 mapfile -t sources < <(python3 -c "import json,sys; d=json.load(open('$design')); print('\n'.join(d['files'] + d['bench']['files']))")
 mapfile -t runs < <(python3 -c "import json; d=json.load(open('$design')); print('\n'.join(d['bench']['plusargs']))")
 period=$(python3 -c "import json; d=json.load(open('$design')); print(d['clocks'][0]['period_ns'])")
+mapfile -t includes < <(python3 -c "import json; d=json.load(open('$design')); print('\n'.join('-I' + path for path in d['bench']['inc']))")
 
 # Copy the kit's models, with the SRAM's access printing turned off
 mkdir -p "$build/models"
@@ -35,7 +38,7 @@ start=$(date +%s)
 if ! verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --output-split-cfuncs 1000 \
     -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-    --top-module snowpack_trg_tb -Itb --Mdir "$build/obj" -o bench \
+    --top-module snowpack_trg_tb "${includes[@]}" --Mdir "$build/obj" -o bench \
     "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$build/models/sram.v" "${sources[@]}" \
     > "$build/build.log" 2>&1; then
   grep -m 5 "%Error" "$build/build.log"

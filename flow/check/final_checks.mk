@@ -8,23 +8,23 @@
 CHECK_PARTITION ?= trg_channel
 CHECK_TOP ?= snowpack_trg
 CHECK_SAMPLE_PERIOD ?= 12.5
-CHECK_DESIGN ?= $(release_sources)/designs/$(CHECK_TOP).json
+CHECK_DESIGN ?= $(CURDIR)/designs/$(CHECK_TOP).json
 CHECK_OUTPUT_SUFFIX ?=
 check_design = $(abspath $(CHECK_DESIGN))
 check_partition_netlist = $(BUILD)/$(CHECK_PARTITION)/final/$(CHECK_PARTITION).v
 check_levels = --top $(CHECK_TOP) --partition $(CHECK_PARTITION)
 
 # Released top
-# Every check of the top reads the frozen base unless these name another
+# Every check of the top reads its final layout unless these name another
 # layout of it, such as a metal-only ECO: the folder of its netlist, DEF,
 # chain table and spares lists, its database, its sign-off run (for the
-# parasitics) and the root of the sources whose benches simulate it (tb/,
-# designs/, tests/cases and rtl/). The base has no list of used spares, and
-# without one every spare counts as unused.
+# parasitics) and the bench copy that simulates it (tb/ and tests/cases, as
+# make grade-src writes it). A layout with no list of used spares counts
+# every spare as unused.
 RELEASE_TOP_DIR ?= $(BUILD)/$(CHECK_TOP)/final
 RELEASE_TOP_DB ?= $(BUILD)/$(CHECK_TOP)/results/sky130hd/$(CHECK_TOP)/base/6_final.odb
 RELEASE_TOP_SIGNOFF ?= $(BUILD)/signoff/$(CHECK_TOP)
-RELEASE_SOURCES ?= $(CURDIR)
+RELEASE_SOURCES ?= $(BUILD)/grade_src/80
 release_top_dir = $(abspath $(RELEASE_TOP_DIR))
 release_top_db = $(abspath $(RELEASE_TOP_DB))
 release_top_signoff = $(abspath $(RELEASE_TOP_SIGNOFF))
