@@ -7,7 +7,8 @@ readings of the plan, S6 to S8 from the layouts of release 1.0, and S9 and
 S10 from the changes of release 1.2, S11 from release 1.3, and S12 to S17
 from the spare cells and metal revision field of release 1.4. The plan of
 metal revision 2 had a review of its own, E1 to E5, and so had the plan of
-the 100 MHz grade, G1 to G5. Each finding below is
+the 100 MHz grade, G1 to G5, and the change of the record path in release
+1.7, F1 and F2. Each finding below is
 fixed in the specification, and each names the bench run, script or flow
 run that covers it. Bench runs are named by their ``+test=``
 argument.
@@ -280,7 +281,7 @@ Second review
      - high
      - The top's floorplan script keeps the four cells from repair, found by
        name, and stops unless it finds exactly four (specification,
-       *Spare cells*; integration notes, *Metal revision*).
+       *Spare cells*; integration notes, *Revision field*).
      - The revision ECO trial, which finds each cell by name and moves its
        net (run record ``snowpack_trg_12_spares_eco``)
    * - S13
@@ -336,10 +337,13 @@ Second review
 Metal revision 2 review
 -----------------------
 
-Revision 2's testbench is the patched copy that ``make eco-rtl`` makes. Its
-cases of ``POP_EMPTY`` run inside the existing runs ``control``,
-``qualifiers`` and ``resets``, since the bench already has the twelve runs
-that the sign-off command allows.
+Revision 2 was made in metal on release 1.4's top and released as 1.5.
+Its function is now in ``rtl/``, so E1 to E3, which concern that ECO, are
+covered where it runs, at commit 7139c83 (ECOs, section *Revision 2*). Its
+cases of ``POP_EMPTY`` are in the 80 MHz bench (``tb_80/bench.patch``) and
+run inside the existing runs ``control``, ``qualifiers`` and ``resets``,
+since the bench already has the twelve runs that the sign-off command
+allows.
 
 .. list-table::
    :header-rows: 1
@@ -359,7 +363,7 @@ that the sign-off command allows.
      - The flop's clock pin joins the ungated ``clk_reg`` leaf that clocks
        ``ERROR``, and its reset pin joins the reset of ``ERROR``. The
        sign-off configuration's comparison with the frozen layout lets that
-       clock net change by name (specification, *Metal revision 2*).
+       clock net change by name (ECOs, section *Revision 2*).
      - Revision 2's testbench on the ECO's netlist (the sign-off's gate-level
        simulation of the revision 2 configuration), and equivalence with the
        synthesis of revision 2
@@ -371,7 +375,7 @@ that the sign-off command allows.
      - high
      - The frozen RTL, testbench and scripts stay as they are, and the bench
        stays locked. Revision 2 is a patch in ``eco/revision_2`` that is
-       applied to a copy (specification, *Metal revision 2*).
+       applied to a copy (ECOs, section *Revision 2*).
      - The base DEF digest, equal to that of a build of release 1.4, and
        SIGNOFF PASS of both the base top and the revision 2 top in one
        ``make signoff``
@@ -471,3 +475,46 @@ grade*).
        check.
      - The landing time of a clean clone with those lanes, measured in the
        CI run record
+
+Review of the record path change
+--------------------------------
+
+Release 1.7 changes the record path of both grades: the record FIFO forms
+every record from its own copy of the acquisition's settings, a trigger is
+accepted only where its own word has the pre-trigger fill, and the register
+side takes an offer only after its toggle has differed for two ``clk_reg``
+cycles with the sample side out of reset. One reviewer read the
+requirements, the specification and the changed RTL of both grades and
+worked cases through them cycle by cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A record copied and not popped when a sample reset starts was still
+       shown for one ``clk_reg`` cycle after the register side saw the
+       reset, since the copy's valid clears at the next edge. In that cycle
+       ``STATUS`` read 0x30, the record words returned the record, and a
+       ``POP`` set neither ``POP_EMPTY`` nor ``ERROR``.
+     - low
+     - ``RECORD_VALID``, the record words and the ``POP`` decision read the
+       copy's valid only while the sample side is out of reset (interface,
+       *Both resets*).
+     - ``make register-file-bench``, cases 5 and 6
+   * - F2
+     - A stopped clock without a valid word restarted the pre-trigger fill,
+       though it lost no word. With every channel's valid low through a
+       whole stop, a trigger by delay after the resume, whose window of
+       valid words was intact, was dropped.
+     - low
+     - Only a word that a stop keeps from being written restarts the fill
+       (specification, *Record writer*).
+     - ``+test=control``, record path sessions 20 and 21, where every
+       channel's valid is low through a whole stop and a trigger by delay
+       and one by count after it must be accepted

@@ -176,12 +176,9 @@ request in the cycle after the acknowledge, so a transfer takes two cycles. No
 request is taken while ``rst_reg_n`` is low or during the eight cycles of the
 resume period. Unmapped addresses read 0 and ignore writes.
 
-``METAL_REVISION`` counts metal-only changes to the base layers. Each of its
-four bits comes from a tie cell of its own beside the read mux, and a metal
-ECO sets a bit by moving its net from the cell's high output to its low
-output, or back (see the integration notes, section ECOs). Release 1.5 is
-metal revision 2 and reads 2. The base layers of release 1.4 read 1, and so
-do those of the 100 MHz grade, which is a base of its own.
+``REVISION`` is the design's revision. Each of its four bits comes from a
+tie cell of its own beside the read mux, so a change in metal alone can set
+it (integration notes, section *ECOs*).
 
 .. list-table::
    :header-rows: 1
@@ -193,9 +190,9 @@ do those of the 100 MHz grade, which is a base of its own.
    * - 0x00
      - ``ID``
      - read
-     - bits 31:4 0x5452473, bits 3:0 ``METAL_REVISION`` (2), so 0x54524732.
-       In the 100 MHz grade bits 31:4 are 0x5452483 and
-       ``METAL_REVISION`` is 1, so 0x54524831.
+     - bits 31:4 0x5452473, bits 3:0 ``REVISION`` (3), so 0x54524733.
+       In the 100 MHz grade bits 31:4 are 0x5452483 and ``REVISION`` is 2,
+       so 0x54524832.
    * - 0x01
      - ``CONTROL``
      - write
@@ -279,7 +276,8 @@ Record words
      - trigger's channel
    * - 
      - 31:24
-     - triggers dropped since the previous accepted one, saturating at 255
+     - triggers dropped since the previous accepted one or since arm,
+       saturating at 255
    * - ``RECORD2``
      - 10:0, 26:16
      - positions of channels 0 and 1 (0 for a channel that is not recording)
@@ -291,12 +289,16 @@ Arm and disarm
 ~~~~~~~~~~~~~~
 
 Writing ``ARM`` sets ``ARM_REQUESTED``. The sample side checks the settings,
-and either starts (``ARMED`` and ``ACKNOWLEDGED`` rise) or refuses. A refused
-arm sets ``REFUSED`` and ``ERROR`` and clears ``ARM_REQUESTED`` by itself.
-Arm is refused for B mode 3, a B count of 0 in count mode, group size 3, a
-channel in two groups, a full-rate channel with one pair, decimation 3 in a
-recording channel, or ``PRE + POST + 1`` over a recording channel's ring
-depth. ``REFUSED`` clears at the next ``ARM``.
+and either starts (``ARMED`` and ``ACKNOWLEDGED`` rise) or refuses. It takes
+the request at most five ``clk_sample`` cycles after the ``ARM`` write (for a
+re-arm, after the old acknowledge has fallen, section *Both resets*), and
+refuses it one clock later or starts 21 clocks later. ``ARMED`` and
+``ACKNOWLEDGED`` follow within three ``clk_reg`` cycles, and ``REFUSED``
+within four. A refused arm sets ``REFUSED`` and ``ERROR`` and clears
+``ARM_REQUESTED`` by itself. Arm is refused for B mode 3, a B count of 0 in
+count mode, group size 3, a channel in two groups, a full-rate channel with
+one pair, decimation 3 in a recording channel, or ``PRE + POST + 1`` over a
+recording channel's ring depth. ``REFUSED`` clears at the next ``ARM``.
 
 Writing ``DISARM`` clears ``ARM_REQUESTED``. The sample side stops, and
 ``ARMED`` and ``ACKNOWLEDGED`` fall. In single mode ``ARMED`` falls by itself
@@ -304,22 +306,26 @@ once the record is complete, while ``ARM_REQUESTED`` and ``ACKNOWLEDGED``
 stay high until ``DISARM``. ``ARM`` while ``ARM_REQUESTED`` is 1, or
 ``DISARM`` while it is 0, does nothing.
 
-Writes to ``TRIGGER`` through ``WIDTHS`` are refused from ``ARM`` until
-``ACKNOWLEDGED`` has fallen after ``DISARM``, or until a refused arm has
-cleared ``ARM_REQUESTED``. The channel fields of ``BANK_MAP`` for groups that
-the group size leaves unused are ignored. A refused write changes nothing
-and sets ``ERROR``. When one ``CONTROL`` write sets both ``ARM`` and
-``DISARM``, ``DISARM`` wins.
+Writes to ``TRIGGER``, ``B_PARAM``, ``HOLDOFF``, ``BANK_MAP``, ``PRE``,
+``POST`` and each channel's ``LEVELS``, ``QUALIFIER`` and ``WIDTHS`` are
+refused while ``ARM_REQUESTED`` or ``ACKNOWLEDGED`` reads 1. The channel
+fields of ``BANK_MAP`` for groups that the group size leaves unused are
+ignored. A refused write changes nothing and sets ``ERROR``. When one
+``CONTROL`` write sets both ``ARM`` and ``DISARM``, ``DISARM`` wins.
 
 Records
 ~~~~~~~
 
 ``RECORD_VALID`` rises when a record has been copied from the sample side.
-Writing ``POP`` clears it, and the next record is copied once the pop has
-reached the sample side, which takes at most eight ``clk_reg`` cycles. A read
-of a record word in the same cycle as its copy changes is not possible, since
-the copy changes only while ``RECORD_VALID`` is 0. A full FIFO drops new
-triggers and counts them.
+Writing ``POP`` clears it. The pop reaches the sample side at most five
+``clk_sample`` cycles after the ``POP`` is taken, and the next complete
+record is offered one clock later. The register side copies an offer once
+its toggle has differed for two ``clk_reg`` cycles with the sample side out
+of reset throughout, so the record is copied within five ``clk_reg`` cycles
+of the offer. A read of a record word in the same cycle as its copy changes
+is not possible, since the copy changes only while ``RECORD_VALID`` is 0. A
+trigger that the sample side cannot accept, for example because the FIFO is
+full, is dropped and counted (specification, *Record writer*).
 
 A ``POP`` acts on ``RECORD_VALID`` as the register holds it in the cycle of
 the write. At 1 it pops the record and sets neither ``POP_EMPTY`` nor
@@ -348,7 +354,7 @@ clears all three.
      - 1
      - 1
      - kept
-   * - Write to ``TRIGGER`` through ``WIDTHS`` refused
+   * - Settings write refused
      - 1
      - kept
      - kept
@@ -371,13 +377,14 @@ Both resets
 During a ``clk_reg`` reset the sample side keeps acquiring. Once the register
 side is back it reads ``ARM_REQUESTED`` and ``ACKNOWLEDGED`` as the sample
 side holds them, and ``RECORD_VALID`` rises again for the same oldest record,
-since no pop reached the sample side. During a sample reset, the register side
-shows ``SAMPLE_RESET`` and clears ``ARM_REQUESTED``, ``ARMED``,
-``ACKNOWLEDGED`` and ``RECORD_VALID``. A record being read at that moment is
-lost. A ``POP`` while ``SAMPLE_RESET`` reads 1 therefore sets ``POP_EMPTY``
-and ``ERROR``. The register side sees a sample reset only once its
-synchronizer has passed it on, a few ``clk_reg`` cycles after the reset
-starts, and in those cycles a ``POP`` still finds a valid record and pops it. The register port keeps answering during a sample reset,
+since no pop reached the sample side. During a sample reset, the register
+side shows ``SAMPLE_RESET``, clears ``ARM_REQUESTED``, ``ARMED``,
+``ACKNOWLEDGED`` and ``RECORD_VALID``, and takes no offer. A record being
+read at that moment is lost. A ``POP`` while ``SAMPLE_RESET`` reads 1
+therefore sets ``POP_EMPTY`` and ``ERROR``. The register side sees a sample
+reset only once its synchronizer has passed it on, a few ``clk_reg`` cycles
+after the reset starts, and in those cycles a ``POP`` still finds a valid
+record and pops it. The register port keeps answering during a sample reset,
 since it never waits for the sample domain, and ``ARM`` is ignored while
 ``SAMPLE_RESET`` is 1. A register request that meets a ``clk_reg`` reset is
 answered after the resume period.
@@ -387,27 +394,14 @@ the request crosses once the old acknowledge has fallen. After a re-arm, a
 record copy left from the previous acquisition stays readable, and its
 ``POP`` removes nothing from the new FIFO.
 
-Metal revision 1
-----------------
-
-Release 1.4 is metal revision 1, and it differs from revision 2 in three
-points. ``STATUS`` bit 7 reads 0, a ``POP`` while ``RECORD_VALID`` is 0 does
-nothing and sets no ``ERROR``, and ``ID`` reads 0x54524731.
-
-The frozen ``rtl/`` and ``tb/`` describe revision 1, so ``make`` rebuilds
-release 1.4. Revision 2's RTL, testbench, model and cases are a patch in
-``eco/revision_2``, and ``make eco-rtl LEVEL=snowpack_trg ECO=revision_2``
-applies it to a copy in ``build/eco_src/revision_2/``. The integration notes,
-section ECOs, give the whole procedure.
-
 100 MHz grade
 -------------
 
 The 100 MHz grade (``snowpack_trg_100`` with its partition
 ``trg_channel_100``) has the ports and registers given above and behaves as
-metal revision 2, with its own ``ID`` value from the register table.
-``clk_sample`` runs at 10 ns and ``clk_reg`` keeps 20 ns, so a register
-transfer of two ``clk_reg`` cycles takes four sample clocks. A read still
-takes five clocks. The integration notes give the grade's port budgets in
-section *The 100 MHz grade*, and the specification gives its reset lengths
-in section *100 MHz grade*.
+the 80 MHz grade except for the clock, its reset lengths and its ``ID``
+(register table). ``clk_sample`` runs at 10 ns and ``clk_reg`` keeps 20 ns,
+so a register transfer of two ``clk_reg`` cycles takes four sample clocks. A
+read still takes five clocks. The integration notes give the grade's port
+budgets in section *The 100 MHz grade*, and the specification gives its
+reset lengths in section *Resets and crossings at 2:1*.

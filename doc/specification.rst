@@ -13,7 +13,11 @@ kit's ``sky130_sram_2kbyte_1rw1r_32x512_8``.
 
 The ports and registers are given in the interface document. The reference
 model in ``model/`` follows the specification, and where the two differ the
-specification wins.
+specification wins. ``rtl/`` holds the current design of the 80 MHz grade.
+Each grade's testbench is the locked bench in ``tb/`` with a patch, applied
+to a copy by ``make grade-src``. The 80 MHz bench takes
+``tb_80/bench.patch``, and the 100 MHz bench takes ``tb_100/bench.patch`` on
+top of it.
 
 Levels, clocks and modes
 ------------------------
@@ -41,8 +45,6 @@ Levels, clocks and modes
        the first synthesis (run record ``size_01_record_depth``)
    * - Selection delay
      - ``SELECT_DELAY`` = 4 clocks
-   * - Metal revision
-     - 2 in release 1.5, on the base layers of release 1.4
 
 Setup uncertainty is 0.4 ns on ``clk_sample`` and 0.6 ns on ``clk_reg`` in
 both modes, and hold uncertainty is 0.05 ns. The timing corners are ss at
@@ -348,7 +350,8 @@ A and B in one word are counted.
 
 At most one trigger is decided in a word. After the trigger's word the
 sequencer looks for A again, from the next word on, and the holdoff end is
-the trigger's sample time plus ``HOLDOFF``.
+the trigger's sample time plus ``HOLDOFF``. This holds whether the record
+writer accepts the trigger or drops it.
 
 The selection returns ``SELECT_DELAY`` clocks after the mask left the channel.
 It goes to the A channel with A's lane for modes none and delay, and to the B
@@ -376,30 +379,39 @@ recording channel, the position of the record word that holds the trigger's
 clock time, or, where that word was not valid in that channel, of the next
 word that the channel writes.
 
-* Pre-trigger fill: a word can hold A only if every recording channel has
-  written at least ``PRE`` words since arm, or since its writing last
-  resumed, before that word.
-* Acceptance: a trigger is accepted when the FIFO has a free entry and, for
-  every recording channel, its post-trigger part fits before the window of
-  the oldest record still in the FIFO. With trigger position ``p`` and the
-  oldest record's position ``q`` in the same ring of depth ``R``, that is
-  ``(q - PRE - p) mod R > POST``. With an empty FIFO it always fits, since
-  arm refuses ``PRE + POST + 1 > R``. A trigger that is not accepted is
+* Pre-trigger fill: a word has the fill when every recording channel has
+  written at least ``PRE`` words since arm, or since the last word that its
+  stop kept from being written, before that word. A can lie only in such a
+  word, and in every B mode a trigger is accepted only if its own word has
+  the fill. A trigger by delay or count lies in a later word than A.
+* Acceptance: a trigger is accepted when its word has the pre-trigger fill,
+  the FIFO has a free entry and, for every recording channel, its
+  post-trigger part fits before the window of the oldest record still in the
+  FIFO. With trigger position ``p`` and the oldest record's position ``q`` in
+  the same ring of depth ``R``, that is ``(q - PRE - p) mod R > POST``. With
+  an empty FIFO it always fits, since arm refuses ``PRE + POST + 1 > R``. A
+  trigger that is not accepted, for want of the fill, an entry or room, is
   dropped and counted.
 * Stop: a channel's writing stops when its next write would land on the
   first word of the oldest record's window, and resumes in the clock after
-  that record is popped. Samples that arrive in between are lost, and the
-  channel's pre-trigger fill starts again at resume.
+  that record is popped. Words that arrive in between are lost, and the
+  first of them empties the channel's pre-trigger fill, which counts again
+  from resume. A stop in which no valid word arrives loses nothing and
+  leaves the fill as it was.
 * Completion: a record is complete when every recording channel has written
   its ``POST`` words after the trigger word and its fraction has returned.
   Only complete records are offered to the controller. A record therefore
   names a window that is intact from the time it is offered until it is
-  popped.
+  popped or the next arm starts.
 
-A record waits for a recording channel whose samples stop arriving. Disarm
-drops records that are not complete and does not count them. Complete records
-stay in the FIFO after disarm and can still be read and popped. Arm empties the
-FIFO and sets every write position to 0.
+A record waits for a recording channel whose samples stop arriving. The
+sample side takes a ``DISARM`` at most five ``clk_sample`` cycles after the
+write. From that clock no word is decided for writing and no record
+completes. Records that are not complete are dropped uncounted, words already
+decided are still written, and the trigger of a dropped record may or may
+not have given ``trig_valid``. Complete records stay in the FIFO after disarm
+and can still be read and popped. Arm empties the FIFO and sets every write
+position to 0.
 
 Bank map
 ~~~~~~~~
@@ -424,16 +436,26 @@ Record FIFO
 
 The FIFO holds ``RECORD_DEPTH`` records in flops. A record contains the
 timestamp, the fraction, the trigger's channel, every recording channel's
-position and the number of triggers dropped since the previous accepted one,
-saturating at 255. Its four words are in the interface document.
+position and the number of triggers dropped since the previous accepted one
+or since arm, saturating at 255. Its four words are in the interface
+document.
+
+Every field of an offered record comes from that record, kept from its
+acceptance, or from the settings of the arm that started its acquisition.
+The FIFO keeps its own copy of ``PRE``, the ring sizes, the recording
+channels and the trigger's channel, loaded when an arm empties the FIFO. A
+later arm request therefore changes no record that waits, whether it is
+refused or comes with a ``POP`` in the same ``CONTROL`` write.
 
 The oldest complete record is offered to ``clk_reg`` by a toggle, and copied
-into ``clk_reg`` registers when the synchronized toggle changes. The copy is
-read through ``RECORD0`` to ``RECORD3``. A pop clears the copy's valid and
-sends a pop toggle, and the sample side offers the next record only after the
-pop's toggle arrives. A reading can therefore never mix two records. A pop
-that finds the copy's valid at 0 sends no toggle and sets ``POP_EMPTY`` and
-``ERROR`` (interface, *Records*).
+into ``clk_reg`` registers once the synchronized toggle has held its change
+for two ``clk_reg`` cycles (section *Reset and crossings*). The interface
+gives the times of the pop, the offer and the copy (section *Records*). The
+copy is read through ``RECORD0`` to ``RECORD3``. A pop clears the copy's
+valid and sends a pop toggle, and the sample side offers the next record only
+after the pop's toggle arrives. A reading can therefore never mix two
+records. A pop that finds the copy's valid at 0 sends no toggle and sets
+``POP_EMPTY`` and ``ERROR`` (interface, *Records*).
 
 Read port and banks
 ~~~~~~~~~~~~~~~~~~~
@@ -474,7 +496,8 @@ Trigger output
 
 ``trig_valid`` is asserted for one clock for each accepted trigger, two
 clocks after its fraction reaches the top's input register, with the
-trigger's channel, timestamp and fraction.
+trigger's channel, timestamp and fraction. For B by delay it comes at c19 of
+A's word or c7 of the trigger's word, whichever is later.
 
 Reset and crossings
 -------------------
@@ -493,15 +516,17 @@ synchronizers and after each retiming register.
      - Minimum length
      - Effect
    * - ``rst_sample_n`` alone
-     - 16 ``clk_sample`` cycles, which is at least 10 ``clk_reg`` cycles
+     - 16 ``clk_sample`` cycles and 10 ``clk_reg`` cycles, whichever is
+       longer
      - The acquisition stops, the FIFO and write positions clear, the
        channels' shadow registers clear, the read port drops
-       ``rd_req_ready`` and any read in flight is lost. The register side
-       sees the sample side in reset within four ``clk_reg`` cycles. It then
-       clears ``ARM_REQUESTED``, the record copy and its half of the record
-       handshake. Register contents are kept.
+       ``rd_req_ready`` and any read in flight is lost. Within four
+       ``clk_reg`` cycles the register side sees the sample side in reset
+       and clears ``ARM_REQUESTED``, the record copy and its half of the
+       record handshake. Register contents are kept.
    * - ``rst_reg_n`` alone
-     - 10 ``clk_reg`` cycles, which is at least 16 ``clk_sample`` cycles
+     - 16 ``clk_sample`` cycles and 10 ``clk_reg`` cycles, whichever is
+       longer
      - The registers return to their reset values and the record copy
        clears. A running acquisition goes on from its shadow copy. An arm
        that has not yet started is cancelled. The sample side waits four
@@ -512,7 +537,7 @@ synchronizers and after each retiming register.
        register side is in reset, and offers its oldest complete record
        again once the register side is back.
    * - Both
-     - the longer of the two
+     - as each reset alone
      - Everything clears.
 
 After its reset ends, each side waits eight of its own cycles (the resume
@@ -529,10 +554,15 @@ settings (stable from the arm request until the disarm is acknowledged), the
 record offer toggle with the record (quasi-static while offered), the pop
 toggle, the status bits and each side's reset indication. Each is
 synchronized by two flops and bounded in the constraints by a maximum delay
-of one sample period, with no hold check. The sample side acts on a change of
-the arm request or the pop toggle only when it has held for two clocks with
-the register side's indication high throughout, because a ``clk_reg`` reset
-lowers both at once and their synchronizers may resolve a clock apart.
+of one sample period, with no hold check. A change therefore leaves the
+synchronizer at the second or third receiving edge after it, and every cycle
+count given for a crossing allows for the third. The sample side acts on a
+change of the arm request or the pop toggle only when it has held for two
+clocks with the register side's indication high throughout, because a
+``clk_reg`` reset lowers both at once and their synchronizers may resolve a
+clock apart. The register side takes the record offer toggle by the same
+rule, with the sample side's indication, because a sample reset lowers the
+toggle and that indication at once.
 
 Scan
 ----
@@ -723,70 +753,6 @@ By the sign-off command's measure, the partition is 54.6% utilized with its
 spares and 53.4% without them (53.5% in release 1.3), in the same outline
 (run record ``release_1_4``).
 
-Metal revision 2
-~~~~~~~~~~~~~~~~
-
-Release 1.5 is metal revision 2 of release 1.4's top, made from the top's
-spare cells on the same base layers. The partition is unchanged. Revision 2
-adds the ``POP_EMPTY`` register (``STATUS`` bit 7) to the register file. A
-``POP`` that finds ``RECORD_VALID`` at 0 sets it and ``ERROR``, and
-``CLEAR_ERROR`` and ``rst_reg_n`` clear it. ``ID`` reads 0x54524732. In
-revision 1, bit 7 reads 0, such a ``POP`` does nothing and ``ID`` reads
-0x54524731. The interface document gives the behaviour in its sections
-*Records* and *Errors*.
-
-The frozen RTL, testbench and scripts are those of revision 1, so ``make``
-still rebuilds release 1.4's database. Revision 2's RTL, testbench, model
-and cases are one patch in ``eco/revision_2``. ``make eco-rtl
-LEVEL=snowpack_trg ECO=revision_2`` applies it to a copy in
-``build/eco_src/revision_2/``, ``make eco-synth`` synthesizes that copy as
-the reference for equivalence, and ``make eco`` applies the change list to
-the routed top (integration notes, section *ECOs*).
-
-The change uses ten spares of two clusters and moves two revision bits. No
-cell is added, removed, resized or moved.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cluster
-     - Cells
-     - Function
-   * - c46, beside the register file's control flops
-     - ``nand2_2``
-     - Inverted ``POP`` bit of a ``CONTROL`` write
-   * - 
-     - ``nor2_2``
-     - A ``POP`` that finds no record
-   * - 
-     - ``a21oi_2`` and ``inv_2``
-     - Next state of ``POP_EMPTY``
-   * - 
-     - ``sdfrtp_1``
-     - ``POP_EMPTY``
-   * - 
-     - ``mux2_2`` and the tie cell's ``HI`` output
-     - Next state of ``ERROR``
-   * - 
-     - ``buf_8``
-     - ``POP_EMPTY`` towards the read data
-   * - 
-     - ``nand2_2``
-     - Inverted ``STATUS`` read
-   * - c03, beside the read data register of bit 7
-     - ``mux2_2``
-     - ``STATUS`` bit 7 into the read data
-   * - Revision tie cells
-     - bits 0 and 1
-     - ``METAL_REVISION`` from 1 to 2
-
-The ``POP_EMPTY`` flop takes its clock from ``clknet_leaf_6_clk_reg``, the
-ungated ``clk_reg`` leaf that clocks ``ERROR``, and shares the reset net of
-``ERROR``. It must not take a gated clock, because the settings and record
-gates round the register file open only for a settings write or a record
-load, never for a ``POP`` or ``CLEAR_ERROR``. The flop joins chain 10 right
-after ``ERROR``, so that chain holds 524 registers (523 in revision 1).
-
 Clock trees
 -----------
 
@@ -921,35 +887,28 @@ on each bank's clock pins.
 -------------
 
 The 100 MHz grade runs ``clk_sample`` at 10 ns, so each channel takes 1.6
-GS/s. It stands beside the 80 MHz grade, whose release 1.5 stays exactly as
-released. The grade is a base of its own and carries the function of metal
-revision 2. Its partition ``trg_channel_100`` (module and macro name) is
-placed four times as ``u_channel0`` to ``u_channel3`` in its top
-``snowpack_trg_100``. The top has the outline (2,619.32 x 2,021.76 um),
-ports, pin positions and pin order of release 1.4's top, and the partition
-has the outline (582.08 x 291.04 um) and pin order of the 80 MHz partition.
-Every rule of the sections above holds for the grade, except where this
-section gives another.
-
-The grade's ``ID`` reads 0x54524831, with ``METAL_REVISION`` at 1. The 80
-MHz grade's ``ID`` reads 0x54524731 in its base layers and 0x54524732 in
-revision 2. In every other point the grade behaves as revision 2. A ``POP``
-that finds ``RECORD_VALID`` at 0 sets ``POP_EMPTY`` (``STATUS`` bit 7) and
-``ERROR``.
+GS/s. It stands beside the 80 MHz grade as a base of its own. Its partition
+``trg_channel_100`` (module and macro name) is placed four times as
+``u_channel0`` to ``u_channel3`` in its top ``snowpack_trg_100``. The top
+has the outline (2,619.32 x 2,021.76 um), ports, pin positions and pin order
+of the 80 MHz top, and the partition has the outline (582.08 x 291.04 um)
+and pin order of the 80 MHz partition. The grade behaves as the 80 MHz grade
+except for the clock, its reset lengths and its ``ID`` (interface,
+*Registers*). Every rule of the sections above holds for the grade, except
+where this section gives another.
 
 Sources
 ~~~~~~~
 
-The grade's own units are in ``rtl_100/``, and every other unit is the
-frozen file in ``rtl/``. The frozen flows take ``rtl/common``,
+The grade's own units are in ``rtl_100/``, and every other unit is the 80
+MHz grade's file in ``rtl/``. The 80 MHz flows take ``rtl/common``,
 ``rtl/channel`` and ``rtl/top`` by wildcard, so no grade file may stand in
 those folders. The grade's flows (``flow/trg_channel_100/`` and
 ``flow/snowpack_trg_100/``) and design descriptions list every file by name.
-The grade's bench is made by ``make grade-src`` in ``build/grade_src/100``.
-It is the locked bench with revision 2's patch (``eco/revision_2/rtl.patch``)
-and ``tb_100/bench.patch``, which changes only the expected ``ID`` and the
-module under test. Its runs are those of the 80 MHz grade with
-``+period_ns=10``.
+The grade's bench, which ``make grade-src`` makes in
+``build/grade_src/100``, differs from the 80 MHz bench only in the expected
+``ID`` and the module under test. Its runs are those of the 80 MHz grade
+with ``+period_ns=10``.
 
 Targets
 ~~~~~~~
@@ -996,12 +955,11 @@ Targets
    * - Sample-to-bank latency
      - 9 clocks for every bank, map and decimation
      - 9 clocks for every bank, map and decimation
-   * - ``rst_sample_n`` alone, minimum
-     - 16 ``clk_sample`` cycles
-     - 20 ``clk_sample`` cycles
-   * - ``rst_reg_n`` alone, minimum
-     - 10 ``clk_reg`` cycles
-     - 10 ``clk_reg`` cycles
+   * - Each reset alone, minimum
+     - 16 ``clk_sample`` cycles and 10 ``clk_reg`` cycles, whichever is
+       longer
+     - 20 ``clk_sample`` cycles and 10 ``clk_reg`` cycles, whichever is
+       longer
    * - Recorded rate, four channels
      - at least 640 MS/s
      - at least 800 MS/s
@@ -1016,9 +974,6 @@ Targets
      - at least 1% of each level's placed cells, a cluster within 100 um
        (partition) and 200 um (top) of every logic cell
      - as the 80 MHz grade
-   * - Metal revision field
-     - ``ID`` bits 3:0, 2 in release 1.5
-     - ``ID`` bits 3:0, 1
 
 The bank's 7.5 mW is the 80 MHz grade's 6 mW scaled with the sample clock,
 and it is an estimate like the 6 mW.
@@ -1034,8 +989,8 @@ Changed units
      - Change
      - Called for by
    * - ``register_file``
-     - Revision 2's function in the base, with the grade's ``ID``
-     - The grade's function (section *Metal revision 2*)
+     - The grade's ``ID``
+     - The grade's ``ID`` (interface, *Registers*)
    * - ``level_compare``, ``lane_events`` (new), ``carried_state``
      - The latest-event prefix of the 16 lanes, the runt reductions for
        each pair of carries, the first A event's value and lane and the
@@ -1045,7 +1000,7 @@ Changed units
        into the carried state had 0.818 ns at ss, from the comparator flags
        through the prefix, which does not depend on the carry. It now has
        +3.709 ns. ``make unit-proof`` proves the carried state equal to the
-       frozen one.
+       80 MHz grade's.
    * - ``sequencer``
      - The B lane counts are taken ahead of the ``b_mask`` register
      - Run record ``snowpack_trg_100_01_trial_loops``. Every sequencer loop
@@ -1118,9 +1073,8 @@ release of ``rst_sample_n`` are bounded by one sample period, 10.0 ns.
 Resets and crossings at 2:1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At 10 ns the two clocks stand at 2:1, so 16 ``clk_sample`` cycles are only
-8 ``clk_reg`` cycles. The grade's minimum lengths are set so that each reset
-alone lasts at least 10 ``clk_reg`` cycles and 20 ``clk_sample`` cycles.
+The grade keeps the reset rules of the 80 MHz grade, with a longer minimum
+in ``clk_sample`` cycles.
 
 .. list-table::
    :header-rows: 1
@@ -1129,15 +1083,15 @@ alone lasts at least 10 ``clk_reg`` cycles and 20 ``clk_sample`` cycles.
      - Minimum length in the grade
      - Effect
    * - ``rst_sample_n`` alone
-     - 20 ``clk_sample`` cycles (200 ns), which is 10 ``clk_reg`` cycles
-     - As in the 80 MHz grade (section *Reset and crossings*). The register
-       side still sees the sample side in reset within four ``clk_reg``
-       cycles.
+     - 20 ``clk_sample`` cycles and 10 ``clk_reg`` cycles, whichever is
+       longer
+     - As in the 80 MHz grade (section *Reset and crossings*)
    * - ``rst_reg_n`` alone
-     - 10 ``clk_reg`` cycles (200 ns), which is 20 ``clk_sample`` cycles
+     - 20 ``clk_sample`` cycles and 10 ``clk_reg`` cycles, whichever is
+       longer
      - As in the 80 MHz grade
    * - Both
-     - the longer of the two
+     - as each reset alone
      - Everything clears.
 
 The resume period stays eight of each side's own cycles, 80 ns on the
@@ -1147,7 +1101,7 @@ period, 10 ns, with no hold check.
 
 Survivor 20 of the top's mutant draw, the read port's response queue count
 left out of reset, rests on the shortest legal sample reset (run record
-``bench_05_top_mutant_verdict``). The grade uses the frozen read port, and
+``bench_05_top_mutant_verdict``). The grade uses the 80 MHz read port, and
 its shortest legal sample reset is 20 ``clk_sample`` cycles at the pin, plus
 the synchronizer's two. The queue reaches 0 within 15 clocks from any start
 value, so no legal input shows the mutant in the grade either. The grade's
