@@ -411,7 +411,7 @@ scan-hops:
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS := $(BUILD)/signoff_steps
 SIGNOFF_STEPS ?= final-trg_channel+abstract-trg_channel final-snowpack_trg+abstract-snowpack_trg \
-  grade-src signoff-run-trg_channel signoff-run-snowpack_trg state-proof \
+  grade-src signoff-run-trg_channel signoff-run-snowpack_trg state-proof register-file-bench \
   scan-shift scan-wires four-state \
   floorplan-check-trg_channel floorplan-check-snowpack_trg spare-check flat-timing sram-pin-slew idle-ratio \
   cell-classes read-latency sample-to-bank \
