@@ -581,6 +581,13 @@ register with a reset, so every ``scan_out`` bit is known once the reset has
 acted, with ``scan_en`` low. Clock gates are
 ``sky130_fd_sc_hd__sdlclkp`` with the test enable on ``scan_en``.
 
+At each top, every chain is stitched by place after global placement and
+ordered again after the clock tree is built, in stretches of 64 registers
+(``SCAN_REORDER_WINDOW``) that keep each hop on one clock leaf where they
+can, since hold repair pads hops between two leaves. A chain's first and
+last registers stay, so its length, its ports and the partition joins are
+unchanged.
+
 Floorplan
 ---------
 
@@ -737,8 +744,10 @@ channel's barred area runs on to the core's west edge and 20 um beyond each
 side, so that no cluster in the west strip spills into it.
 
 The spread sets the count. The partition holds 18 clusters (198 cells,
-1,937 um2) and the top 77 clusters (842 cells, 8,129 um2), 2.8% of each
-level's placed cells, well above the 1% that is wanted. Five top clusters in
+1,937 um2) and the top 87 clusters (952 cells, 9,205 um2), 2.85% and 3.26%
+of each level's placed cells, well above the 1% that is wanted. At each top
+the spare script keeps two free sites beside a spare tie cell, since the
+padding of two tie cells may not share a site. Five top clusters in
 the west strip, whose rows are 14.78 um wide and hold the sample ports'
 buffers and taps, find no gap for the flop within 150 um and go without it.
 In the base layers every input of a spare, the flop's clock and reset
@@ -1110,19 +1119,10 @@ own mutant check has not run (run record ``bench_06_grade_100``).
 Floorplan of the grade's top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grade's top keeps the floorplan of the 80 MHz top with three changes,
-made in ``flow/snowpack_trg_100/`` alone.
-
-* The mouth blockage of each row channel reaches 30 um into the spine
-  (``MOUTH_APRON``), which keeps the spine's cells out of the gcells where
-  the write channels' nets turn. The global route ends with 4 tracks of
-  overflow, against 13 for the trial on the 80 MHz floorplan (run record
-  ``snowpack_trg_100_03_global_route``).
-* Each scan chain is ordered again after the clock tree is built, in
-  stretches of 64 registers (``SCAN_REORDER_WINDOW``) that keep each hop on
-  one clock leaf where they can. A chain's first and last registers stay,
-  so its length, its ports and the partition joins are unchanged. Hold cells
-  on scan paths fall from 439 to 168 (run record
-  ``snowpack_trg_100_02_scan_hold``).
-* The level's own copy of the spare script keeps two free sites beside a
-  spare tie cell, since the padding of two tie cells may not share a site.
+The grade's top keeps the floorplan of the 80 MHz top with one change, made
+in ``flow/snowpack_trg_100/`` alone: the mouth blockage of each row channel
+reaches 30 um into the spine (``MOUTH_APRON``), which keeps the spine's
+cells out of the gcells where the write channels' nets turn. The global
+route ends with 38 tracks of overflow at the read channel's mouth, where a
+change of a few gates moves it by tens of tracks (run record
+``snowpack_trg_14_record_path``).

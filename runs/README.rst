@@ -486,3 +486,33 @@ level, and is committed with the record of that run.
      - 0
      - 86,847; 343,904; 87,959; 342,320
      - ``make signoff`` of both grades from a clean checkout of 7139c83 in 105 minutes: the 80 MHz grade as in release 1.5 (partition and base top SIGNOFF PASS, revision 2 OPEN on mutants, base digest equal); the 100 MHz grade SIGNOFF OPEN at both levels on the bench's runs at 2:1, with every project check passing; ``make handoff`` wrote 75 views of both grades; ``--release`` passes for the 80 MHz partition and base top only
+   * - ``bench_07_record_path.rst``
+     - both grades
+     - Bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the record path's checks in the control run (sessions 14 to 21), the locked ``resets`` run's S3 expectation in the patch, and the register file's bench; each fails on the RTL before the change, and 12 of 12 runs pass at 80 MHz
+   * - ``snowpack_trg_14_record_path.rst``
+     - both tops
+     - Detailed route
+     - +0.62; +0.59 (flow)
+     - 0
+     - 
+     - 8; 38
+     - 0
+     - 
+     - both tops laid out again for the record path change; scan chains ordered again after the tree at 80 MHz; overflow at the read channel's mouth moves between 7 and 109 tracks with small changes of the RTL
+   * - ``release_1_7.rst``
+     - both grades
+     - Sign-off and release
+     - +0.680; +0.684; +0.682 (flat, 80 MHz); +0.285; +0.615; +0.285 (flat, 100 MHz)
+     - 0
+     - +0.098; +0.139; +0.139; +0.087; +0.129; +0.120
+     - 0; 8; 0; 38
+     - 0
+     - 86,847; 342,711; 87,959; 345,255
+     - ``make signoff`` of both grades from a clean checkout of d4d8b0b in 143 minutes: the 80 MHz partition and top SIGNOFF PASS, with every project check passing; the 100 MHz grade SIGNOFF OPEN at both levels on the bench's runs at 2:1, with every project check passing; ``make handoff`` wrote 74 views; ``--release`` passes for the 80 MHz partition and fails for its top on the mutant check (25 of 30), whose analysis of mutant 15 did not finish within its CPU limit that time; a ``tool:`` row holds it

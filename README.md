@@ -13,139 +13,126 @@ grade's `trg_channel_100` and `snowpack_trg_100`.
 
 ![Routed top level](runs/snowpack_trg_routed.png)
 
-This is release 1.6, commit `7139c83` (run record `release_1_6`), which adds
-the 100 MHz grade beside the 80 MHz grade of release 1.5. The commits after
-it change only documents, run records, `runs/signoff.csv` and pictures. The 80 MHz grade is release 1.5 unchanged: its top
-is metal revision 2 of release 1.4's top. Its base layers are release 1.4's
-(commit `137cf52`) cell for cell: the frozen sources rebuild that top, whose
-final DEF has the same digest as a build of `137cf52`, and the ECO stage
-changes only wires and vias on it. In revision 2 a `POP` that finds no record
-sets `POP_EMPTY` (`STATUS` bit 7) and `ERROR`, and `ID` reads 0x54524732.
-Ten spare cells of two clusters carry the new logic, and the spare flop joins
-the ungated `clk_reg` leaf of `ERROR` and scan chain 10. The partition is
-unchanged. The specification's section on metal revision 2 describes the
-change, `eco/README.rst` maps it onto the spares, and run record
-`snowpack_trg_13_revision_2` has the trials.
+This is release 1.7, commit `d4d8b0b` (run record `release_1_7`); the
+commits after it change only documents, run records, pictures,
+`runs/signoff.csv` and the reasons in `signoff/pending`. It mends
+three faults of the record path in both grades. Records that waited after a
+disarm took the channel and positions of a later arm request's settings; a
+trigger by delay or count could name a window with a gap after a stop of the
+writer; and a sample reset could show a popped record again for one
+`clk_reg` cycle. The record FIFO now forms every record from its own copy of
+the acquisition's settings, a trigger of any B mode needs the pre-trigger
+fill in its own word, and the register side takes the offer toggle only once
+it has held for two cycles with the sample side out of reset. A record is
+therefore copied one `clk_reg` cycle later than before. The specification's
+sections *Record writer*, *Record FIFO* and *Reset and crossings* and the
+interface's *Records* give the rules, and run record `bench_07_record_path`
+the checks, each of which fails on the RTL before the change.
 
-The 100 MHz grade is a new base on all layers, in the 80 MHz grade's
-outline, ports, pin positions and pin order. It carries revision 2's
-function, reads `ID` 0x54524831 (metal revision field 1), and runs
-`clk_sample` at 10 ns with the port budgets at the same share of the period.
-Its own units are in `rtl_100/` and every other unit is the frozen one in
-`rtl/`. The comparator stage now resolves each word's lane events ahead of
-its registers, so that the carried state's one-clock loop only selects by
-the carries, and the sequencer takes its B lane counts ahead of the mask
-register. Its top orders each scan chain again after the clock tree, which
-takes the hold cells on scan paths from 439 to 168, and its mouth blockages
-reach 30 um into the spine, which takes the global route's overflow from 30
-tracks to 4. The specification's section on the 100 MHz grade gives its
-targets, budgets and changes, and run records `snowpack_trg_100_01` to
-`_04` and `bench_06_grade_100` the runs.
+Both tops were laid out again from their RTL (run record
+`snowpack_trg_14_record_path`), and the partitions are release 1.6's. The 80
+MHz grade's `rtl/` now holds its current design, revision 2's `POP_EMPTY`
+included, and `ID` reads 0x54524733 (revision field 3). The 100 MHz grade
+reads 0x54524832 (revision field 2). The ECOs of release 1.6
+(`eco/revision_2`, `eco/revision_trial_100` and `eco/reroute_50`), with
+their sign-off configurations, stay in `eco/`. They were written for release
+1.6's layouts and run only at commit `7139c83`, outside the build and CI.
 
-The grade is not signed off. Every check of its layouts, timing,
-equivalence and power passes at both levels, and so does every project
-check on its top, but three runs of the locked bench (`overflow`,
-`sequencer` and `resets`) fail at 10 ns, on the RTL and every netlist. The
-cases were made for the 80 MHz grade's clock ratio of 1.6:1, and at 2:1 the
-register port, which keeps its 20 ns clock and two cycles an access, falls
-behind their fixed schedules (the third is a race of the bench at an exact
-2:1). The sign-off command's coverage and mutant checks need every run to
-pass, so they did not run on the grade. These stand in `signoff/pending`,
-and both grade levels end with SIGNOFF OPEN.
-
-One `make signoff` from a clean checkout of that commit, with the locked
-limits beside it, rebuilt all four levels to GDS and signed each off whole.
-For the 80 MHz grade it made the ECO and ran every project check on the
-released top: scan shift with its chain trace (the new
-flop on its chain), the scan wire report, four-state simulation, the
-floorplan checks, the spare check, flat timing across both levels, the slew
-at the SRAM pins, idle ratio, the cell class report, read latency and
-sample-to-bank latency. The partition and the base top end with SIGNOFF
-PASS, and so do their `signoff run --release` runs. The released top passes
-every check of its own sign-off run but the mutant check, which stays open in
-`signoff/pending` as a fault of the command: on revision 2's RTL the
-command's proof of mutant 15 does not finish within its CPU limit, though the
-mutant changes no output (see below). The released top is therefore not
-signed off, and its release run fails on that open item. For the 100 MHz
-grade the same run made its bench copy, proved its carried state against
-the frozen one, tried the ECO stage on its top and ran the same project
-checks on its top, which all passed. The figures below come from the
-release run, whose figures of both grades equal those of the runs named in
-the tables.
+One `make signoff` from a clean checkout of that commit rebuilt all four
+levels to GDS, signed each off whole and ran every project check on both
+grades' tops. In that run the 80 MHz partition and top end with SIGNOFF
+PASS, and every project check of the 80 MHz top passes. The partition's
+`signoff run --release` passes too, but the top's failed on its mutant
+check, with 25 of 30 caught against the bar of 26: the command's analysis of
+mutant 15, which no input can show, finished within its CPU limit in the
+first run (17.9 s of 26 s) and not in the second. That item now stands as a
+`tool:` row of `signoff/pending`, with `make state-proof` in its place, so
+the 80 MHz top is not signed off: its verdict depends on the time of that
+proof. Two target rows of `signoff/pending` for the 80 MHz top, which no
+check judges, also stay open (global route overflow and cell area, below).
+The 100
+MHz grade is not signed off: every check of its layouts, timing,
+equivalence and power passes at both levels, and so does every project check
+on its top, but three runs of the locked bench (`overflow`, `sequencer` and
+`resets`) fail at 10 ns on the RTL and every netlist. The cases were made
+for the 80 MHz grade's clock ratio of 1.6:1, and at 2:1 the register port,
+which keeps its 20 ns clock and two cycles an access, falls behind their
+fixed schedules (the third is a race of the bench at an exact 2:1). The
+command's coverage and mutant checks need every run to pass, so they did not
+run on the grade. These stand in `signoff/pending`, and both grade levels
+end with SIGNOFF OPEN. The figures below come from the release run.
 
 The integration notes for the chip are in `doc/integration.rst`. The tool
 layer, with its versions and which tool runs each step, is in `tools/`.
 
 ## RTL freeze
 
-The RTL is frozen at commit `5e2616c`. From there on an RTL change needs a
+The RTL was frozen at commit `5e2616c`. From there on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit
-message. Two such changes have been made since: the partition's unused
-`rec_wide` output and its register were removed in commit `7d232b9`, after
-the review of release 1.0 found that nothing in the chip reads them, and
-`ID`'s low four bits became the metal revision field in commit `3d7743c`,
-since a revision change would otherwise have needed base layers. Metal
-revision 2 changes no frozen source: its RTL, bench, model and cases are a
-patch in `eco/revision_2/` that `make eco-rtl` applies to a copy.
+message. Such changes since: the partition's unused `rec_wide` output was
+removed in commit `7d232b9`, after the review of release 1.0 found that
+nothing reads it; `ID`'s low four bits became the revision field in commit
+`3d7743c`, so that a revision can change in metal; and commit `d893eb9`
+mends the record path in both grades for the three faulty cases above, and
+brings revision 2's `POP_EMPTY` into `rtl/`.
 
 ## Targets of the 80 MHz grade
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Sample clock, setup at ss with 5% OCV and 0.4 ns uncertainty | 12.5 ns | partition +0.680 ns; top +1.590 ns; flat +0.691 ns | `release_1_5` |
-| Register clock, setup at ss with 0.6 ns uncertainty | 20 ns | its own worst path: top +2.938 ns, from `reg_addr[3]` to `reg_rdata[7]` through revision 2's mux (+3.364 ns in release 1.4) | `release_1_5` |
-| Scan shift, setup at ss | 50 ns | partition +14.10 ns; top +9.013 ns; flat +9.013 ns | `release_1_5` |
-| Longest `clk_sample` scan chain | at most 1,400 registers | 1,375 (ten chains of 1,371 to 1,375; the `clk_reg` chain 524 with `POP_EMPTY`); 68.75 us a pattern at 20 MHz | `release_1_5` |
-| Hold with 50 ps uncertainty, ss and ff | >= 0 | partition +0.098 ns at ff; top +0.098 ns at ff; flat +0.098 ns | `release_1_5` |
-| Port budgets (samples 5.0, trigger 6.25, read 5.6, registers 9.0 ns) | as stated | met in both modes at ss and ff | `release_1_5` |
-| Partition port budgets | the specification's | every interface within its budget in both modes; samples 5.558 ns against 6.0 ns; least hold margin at ff 0.056 ns (scan output), then 0.126 ns (event mask) | `release_1_5` |
-| Skew at port registers | 0.3 ns partition, 0.5 and 0.6 ns top | partition 0.056 ns; top 0.286 ns (`clk_sample`), 0.030 ns (`clk_reg`) | `release_1_5` |
-| Top outline | about 1.3:1, at most 5.3 mm2 | 2619.32 x 2021.76 um, 1.30:1 (5.296 mm2) | `release_1_5` |
-| Channels between partitions | <= 40 um | 38.08 um (partitions at y 369.92, 699.04, 1,028.16 and 1,357.28 um, 291.04 um tall) | `release_1_5` |
-| Partition outline | 2:1 at 52%, 166,000 to 170,000 um2 | 582.08 x 291.04 um (169,409 um2), 54.6% utilized, 53.4% without spares | `release_1_5` |
-| Layers | partition met1-met4; top met1-met4, met5 grid | as stated | `release_1_5` |
-| Static IR drop | 1% partition, 2% top | partition 0.0056%, top 0.033%, both fed at their top straps (estimate) | `release_1_5` |
-| Read latency, any bank | <= 6 clocks | 5 clocks on the final netlists | `release_1_5` |
-| Recorded rate, four channels | >= 640 MS/s | 640 MS/s (bench) | `release_1_5` |
-| Sample-to-bank latency | equal for every bank | 9 clocks for every bank, map and decimation, on the RTL and the final netlists | `release_1_5` |
-| Idle power | <= 15% of full load | 11.91% (8.41 of 70.60 mW of standard-cell power, tt) | `release_1_5` |
-| Spare cells | at least 1% of each level's placed cells; a cluster within 100 um (partition) and 200 um (top) of every logic cell | partition 198 (2.9%), farthest logic cell 80.1 um; top 832 unused (2.8%) and 10 in use, 161.4 um | `release_1_5` |
-| `ID` with the metal revision | reads 0x54524732 in revision 2 | 0x54524732 (revision 2's bench on its RTL, its synthesis and the released netlist) | `release_1_5` |
-| Revision 2 in metal alone | no cell added, removed, resized or moved; release 1.4's base layers | 0, 0, 0 and 0 (`frozen`), 30 nets rerouted; base DEF digest equal to release 1.4's | `release_1_5` |
-| Record FIFO depth | 8 to 24 | 24 | `release_1_5` (chosen in `size_01`) |
-| Cells | about 76,000 placed | 59,631 placed (7,292 a partition, 30,463 top, spares included); synthesized 5,692 and 19,054, under the ceilings of 32,000 and 24,000 | `release_1_5` |
+| Sample clock, setup at ss with 5% OCV and 0.4 ns uncertainty | 12.5 ns | partition +0.680 ns; top +0.684 ns; flat +0.682 ns | `release_1_7` |
+| Register clock, setup at ss with 0.6 ns uncertainty | 20 ns | +3.780 ns flat, from `reg_addr[3]` to `reg_rdata[3]` | `release_1_7` |
+| Scan shift, setup at ss | 50 ns | partition +14.10 ns; top +8.872 ns; flat +8.871 ns | `release_1_7` |
+| Longest `clk_sample` scan chain | at most 1,400 registers | 1,381 (the `clk_reg` chain 525); 14,328 registers on the chains | `release_1_7` |
+| Hold with 50 ps uncertainty, ss and ff | >= 0 | partition +0.098 ns; top +0.139 ns; flat +0.139 ns, all at ff | `release_1_7` |
+| Port budgets (samples 5.0, trigger 6.25, read 5.6, registers 9.0 ns) | as stated | met in both modes at ss and ff | `release_1_7` |
+| Partition port budgets | the specification's | every interface within its budget in both modes; flat, into the partitions +4.007 ns of setup at ss and +0.254 ns of hold at ff, out of them +6.961 ns and +0.251 ns | `release_1_7` |
+| Skew at port registers | 0.3 ns partition, 0.5 and 0.6 ns top | partition 0.056 ns; top 0.303 ns (`clk_sample`), 0.065 ns (`clk_reg`) | `release_1_7` |
+| Top outline | about 1.3:1, at most 5.3 mm2 | 2619.32 x 2021.76 um, 1.30:1 (5.296 mm2) | `release_1_7` |
+| Channels between partitions | <= 40 um | 38.08 um (partitions at y 369.92, 699.04, 1,028.16 and 1,357.28 um, 291.04 um tall) | `release_1_7` |
+| Partition outline | 2:1 at 52%, 166,000 to 170,000 um2 | 582.08 x 291.04 um (169,409 um2), 54.6% utilized | `release_1_7` |
+| Layers | partition met1-met4; top met1-met4, met5 grid | as stated | `release_1_7` |
+| Static IR drop | 1% partition, 2% top | partition 0.0056%, top 0.033%, both fed at their top straps (estimate) | `release_1_7` |
+| Read latency, any bank | <= 6 clocks | 5 clocks on the final netlists | `release_1_7` |
+| Recorded rate, four channels | >= 640 MS/s | 640 MS/s (bench) | `release_1_7` |
+| Sample-to-bank latency | equal for every bank | 9 clocks for every bank, map and decimation, on the RTL and the final netlists | `release_1_7` |
+| Idle power | <= 15% of full load | 11.70% (8.28 of 70.72 mW of standard-cell power, tt) | `release_1_7` |
+| Spare cells | at least 1% of each level's placed cells; a cluster within 100 um (partition) and 200 um (top) of every logic cell | partition 198 (2.85%), farthest logic cell 80.1 um; top 952 (3.26%), 160.5 um | `release_1_7` |
+| `ID` | reads the revision | 0x54524733 (bench on the RTL, the synthesis and the final netlist) | `release_1_7` |
+| Record FIFO depth | 8 to 24 | 24 | `release_1_7` (chosen in `size_01`) |
+| Cells | about 76,000 placed | 58,863 placed (7,292 a partition, 29,695 top, spares included); synthesized 5,692 and 19,209, under the ceilings of 32,000 and 24,000 | `release_1_7` |
 
 ## Targets of the 100 MHz grade
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Sample clock, setup at ss with 5% OCV and 0.4 ns uncertainty | 10.0 ns | partition +0.285 ns; top +0.480 ns; flat +0.285 ns | `snowpack_trg_100_04_signoff` |
-| Register clock, setup at ss with 0.6 ns uncertainty | 20 ns | met (in the top's +0.480 ns) | `snowpack_trg_100_04_signoff` |
-| Scan shift, setup at ss | 50 ns | flat +6.528 ns | `snowpack_trg_100_04_signoff` |
-| Longest `clk_sample` scan chain | at most 1,400 registers | 1,387; 126 new `clk_sample` registers of the 258 that the chains leave | `snowpack_trg_100_04_signoff`, `snowpack_trg_100_01_trial_loops` |
-| Hold with 50 ps uncertainty, ss and ff | >= 0 | partition +0.087 ns; top +0.124 ns; flat +0.119 ns, all at ff | `snowpack_trg_100_04_signoff` |
-| Port budgets (samples 4.0, trigger 5.0, read 4.48, registers 9.0 ns) | as stated | met in both modes at ss and ff | `snowpack_trg_100_04_signoff` |
-| Partition port budgets | derived at 10 ns (samples 5.0, outputs 7.0, spine inputs 5.5 ns) | met in both modes at ss and ff | `snowpack_trg_100_04_signoff` |
-| Skew at port registers | 0.3 ns partition, 0.5 and 0.6 ns top | partition 0.022 ns; top 0.290 ns (`clk_sample`), 0.065 ns (`clk_reg`) | `snowpack_trg_100_04_signoff` |
-| Placed timing at ss before the clock tree | within 5% of the period | partition +0.375 ns, top +0.268 ns | `snowpack_trg_100_01_trial_loops` |
-| Top outline, ports, pins | release 1.4's | the same outline, ports, pin positions and pin order; channels 38.08 um | `snowpack_trg_100_04_signoff` |
-| Partition outline | 582.08 x 291.04 um | the same, 53.6% utilized | `snowpack_trg_100_04_signoff` |
-| Static IR drop, 7.5 mW a bank | 1% partition, 2% top | partition 0.0079%, top 0.042% (estimate) | `snowpack_trg_100_04_signoff` |
-| Read latency, any bank | 5 clocks (<= 6) | 5 clocks | `snowpack_trg_100_04_signoff` |
-| Sample-to-bank latency | 9 clocks for every bank | 9 clocks for every bank, map and decimation, on the RTL and the final netlists | `snowpack_trg_100_04_signoff` |
-| Recorded rate, four channels | >= 800 MS/s | 800 MS/s (bench) | `snowpack_trg_100_04_signoff` |
-| Idle power | <= 15% of full load | 11.37% (9.99 of 87.86 mW of standard-cell power, tt) | `snowpack_trg_100_04_signoff` |
-| Spare cells | as the 80 MHz grade | partition 209 (2.93%), 79.6 um; top 843 (2.94%), 160.9 um | `snowpack_trg_100_04_signoff` |
-| Metal revision field | ready for metal changes | `ID` 0x54524831; the ECO stage's trial from 1 to 2 passes `frozen` with no cell added, removed, resized or moved | `snowpack_trg_100_04_signoff` |
-| Hold cells on scan paths | the cause found and fixed | 439 to 168 (every one on a hop between clock leaves), 1,630 um2 less cell area | `snowpack_trg_100_02_scan_hold` |
-| Global route of the top | no overflow | 4 tracks (13 in the trial); open | `snowpack_trg_100_03_global_route` |
-| Bench, coverage and mutants | every run passes, the bars hold | 9 of 12 runs pass; coverage and mutants not run; open | `bench_06_grade_100` |
-| Cells | under the ceilings of 32,000 and 24,000 | synthesized 5,905 and 19,399; placed 7,134 a partition and 28,711 at the top | `snowpack_trg_100_04_signoff` |
+| Sample clock, setup at ss with 5% OCV and 0.4 ns uncertainty | 10.0 ns | partition +0.285 ns; top +0.615 ns; flat +0.285 ns | `release_1_7` |
+| Register clock, setup at ss with 0.6 ns uncertainty | 20 ns | met (in the top's +0.615 ns) | `release_1_7` |
+| Scan shift, setup at ss | 50 ns | flat +6.584 ns | `release_1_7` |
+| Longest `clk_sample` scan chain | at most 1,400 registers | 1,393; 14,454 registers on the chains | `release_1_7` |
+| Hold with 50 ps uncertainty, ss and ff | >= 0 | partition +0.087 ns; top +0.129 ns; flat +0.120 ns, all at ff | `release_1_7` |
+| Port budgets (samples 4.0, trigger 5.0, read 4.48, registers 9.0 ns) | as stated | met in both modes at ss and ff | `release_1_7` |
+| Partition port budgets | derived at 10 ns (samples 5.0, outputs 7.0, spine inputs 5.5 ns) | met in both modes at ss and ff | `release_1_7` |
+| Skew at port registers | 0.3 ns partition, 0.5 and 0.6 ns top | partition 0.022 ns; top 0.249 ns (`clk_sample`), 0.013 ns (`clk_reg`) | `release_1_7` |
+| Top outline, ports, pins | release 1.4's | the same outline, ports, pin positions and pin order; channels 38.08 um | `release_1_7` |
+| Partition outline | 582.08 x 291.04 um | the same, 55.3% utilized | `release_1_7` |
+| Static IR drop, 7.5 mW a bank | 1% partition, 2% top | partition 0.0079%, top 0.042% (estimate) | `release_1_7` |
+| Read latency, any bank | 5 clocks (<= 6) | 5 clocks | `release_1_7` |
+| Sample-to-bank latency | 9 clocks for every bank | 9 clocks for every bank, map and decimation, on the RTL and the final netlists | `release_1_7` |
+| Recorded rate, four channels | >= 800 MS/s | 800 MS/s (bench) | `release_1_7` |
+| Idle power | <= 15% of full load | 11.48% (10.09 of 87.89 mW of standard-cell power, tt) | `release_1_7` |
+| Spare cells | as the 80 MHz grade | partition 209 (2.93%), 79.6 um; top 898 (3.05%), 160.2 um | `release_1_7` |
+| `ID` | reads the revision | 0x54524832 (bench on the RTL, the synthesis and the final netlist) | `release_1_7` |
+| Hold cells on scan paths | the cause found and fixed | 234 (168 in release 1.6, 439 before the chains were ordered again) | `release_1_7` |
+| Global route of the top | no overflow | 38 tracks (4 in release 1.6); open | `snowpack_trg_14_record_path` |
+| Bench, coverage and mutants | every run passes, the bars hold | 9 of 12 runs pass; coverage and mutants not run; open | `bench_06_grade_100`, `release_1_7` |
+| Cells | under the ceilings of 32,000 and 24,000 | synthesized 5,905 and 19,643; placed 7,490 a partition and 29,932 at the top | `release_1_7` |
 
 Figures on SRAM paths rest on the SRAM's typical-only timing view, derated by
 10%, and are estimates. The idle ratio leaves out glitch power. The top holds
 every net to a transition of 1.0 ns and every SRAM input to 0.5 ns at ss;
-the slowest SRAM input measured 0.372 ns (`make sram-pin-slew`).
+the slowest SRAM input measured 0.350 ns in the 80 MHz top and 0.339 ns in
+the 100 MHz top (`make sram-pin-slew`, release run).
 
 ## What is open
 
@@ -162,72 +149,53 @@ The 100 MHz grade is not signed off, and neither of its levels' `signoff run
   its fixed two cycles of 20 ns, so no RTL change can meet them. Coverage
   and mutants need every run to pass, so the grade's coverage and mutant bars
   are not measured (run record `bench_06_grade_100`). Passing needs cases
-  made for the 2:1 ratio, which the bench lock does not allow.
-- Global routing of the grade's top ends with 4 tracks of overflow on 4
-  gcell edges, one track each. Three attempts at the floorplan left this at
-  best (run record `snowpack_trg_100_03_global_route`). Detailed routing is
-  clean.
-- The sequencer's B lane counts have no formal proof against the frozen
+  made for the 2:1 ratio, which the bench lock does not allow. The new checks
+  of the record path pass at 10 ns in the control run.
+- Global routing of the grade's top ends with 38 tracks of overflow on 36
+  gcell edges (4 in release 1.6), at the read channel's mouth, where small
+  changes move it by tens of tracks (run record `snowpack_trg_14_record_path`).
+  Detailed routing is clean.
+- The sequencer's B lane counts have no formal proof against the 80 MHz
   unit, only the bench's runs.
 
-The 80 MHz grade's released top is not signed off. Its sign-off run passes every check but
-the mutant check, which stands open as a `tool:` row of
-`signoff/pending`: the full draw catches 25 of 30 against 26, because the
-command's proof of mutant 15 (bit 2 of the arm sequence's state stuck at 0
-in the compare of `STATE_RUN`) does not finish within its CPU limit of 20 s
-on revision 2's RTL. Release 1.4's run proved the same mutant in 8.3 s, and
-the same proof without the limit finds it equivalent after 610 s. `make
-state-proof` stands in: it proves over every input and state that the arm
-sequence never reaches state code 7, which the mutant changes, and it fails
-on the mutant of bit 0. The draw and every catch of the base bench are
-unchanged, and the control draw passes (run record
-`snowpack_trg_13_revision_2`). `signoff run --release` of the released top
-fails on that open item.
+For the 80 MHz top, `signoff/pending` holds three rows:
 
-Two rows of `signoff/pending` from release 1.4 stay open, neither judged by
-a check:
-
-- Global routing of the top ends with 11 tracks of overflow, against nine
-  in release 1.3 and the aim of no more, around the read channel's west
-  mouth and the spine beside it. After the repairs of the global route
-  stage it has 10 (12 in release 1.3). The same RTL and flow without the spare
-  step gave 13, and no spare stands in the read channel's west stretch, so
-  the rise follows from the new layout of the top, whose synthesis changed
-  with the revision field (run record `snowpack_trg_12_spares_eco`).
-  Detailed routing is clean at both levels, and the partition's global
-  route ends with none. Revision 2 keeps this base.
-- The top's cell area grew from 329,960 to 343,904 um2, of which the spares
-  are 8,129 um2. The same RTL and flow without the spare step gave 337,594
-  um2, so the spares add no more than their own area, but the top as a
-  whole grew by 5,815 um2 beyond them, most of it hold cells on the record
-  FIFO's scan hops (1,371 hold cells on scan paths against 629) in the new
-  clock tree. The partition grew by its spares alone (86,847 against 84,939
-  um2, 1,937 um2 of spares).
+- The mutant check, as a fault of the command: in `make signoff` it passed
+  with 26 of 30 caught over all modules, the bar exactly, and 16 of 20 in
+  control logic; in the `--release` run of the same RTL it failed with 25 of
+  30. Mutant 15 counts only when the command's analysis sets it aside within
+  its CPU limit of 26 s, which took 17.9 s once and did not finish the
+  second time. `make state-proof` proves that the arm sequence never reaches
+  state code 7, which is what the mutant changes. The survivors 18, 20, 27
+  and 32 are those of every earlier release, which no legal input can show
+  (run record `bench_05_top_mutant_verdict`).
+- Global routing of the top ends with 8 tracks of overflow (11 in
+  release 1.4), at the read channel's west mouth and the spine beside it.
+  The mouth is at capacity, and four versions of the RTL and two settings
+  gave 7 to 44 tracks (run record `snowpack_trg_14_record_path`). Detailed
+  routing is clean at both levels, and the partition's global route ends with
+  none.
+- The top's cell area is 342,711 um2 against 329,960 um2 in release 1.3, of
+  which the spares are 9,205 um2. Release 1.4 asked for growth of about the
+  spares' area alone, and the top is 3,546 um2 beyond it, with the record
+  path change's registers in it. Hold cells on scan paths fell from 1,371 to
+  425 with the scan chains ordered again after the clock tree.
 
 Also note the following:
 
-- The top's standard-cell power on the workload is 21.43 mW, against 21.65
-  mW in release 1.3 (-1.0%, and -1.1% in release 1.4), at the edge of the 1%
-  band that release 1.4 asked for.
-- The top's mutant check of the base depends on the machine. Its draw
-  reaches the bar of 26 of 30 only when the proof of mutant 15 finishes
-  within the command's CPU limit; here it takes 7 to 19 s, and it passed in
-  every run of the base (run records `bench_03_control_survivors` and
-  `bench_05_top_mutant_verdict`). On revision 2's RTL it does not finish, as
-  above.
-- Survivor 103 (channel 0's carried distance register, never reset) can't
-  be shown by a legal input: its reset value never meets a crossing, since
-  the first valid word after reset or arm overwrites it on the edge where
-  crossings start to count (run record `snowpack_trg_13_revision_2`). In
-  this release's base run its proof finished and the control draw left
-  only 91 and 107.
+- The interface gives the arm, disarm, pop and copy times with one more
+  cycle than a simulation shows: a change may reach a synchronizer just
+  after the receiving edge, which the one-period bound of the crossing
+  allows, so the sample side takes an `ARM`, `DISARM` or `POP` within five
+  `clk_sample` cycles and a record is copied within five `clk_reg` cycles
+  of its offer (four and four when the first edge captures).
+- The top-level bench's case S3 can no longer show by itself that the
+  offer toggle came one clock ahead of the sample reset, since the register
+  side now ignores that offer; its placement checks and its failure on the
+  RTL before the change show it (run record `bench_07_record_path`).
 - Every partition input carries two diodes at its pin, which its abstract
   declares, and the top puts no diode of its own on a net to a partition
   pin (run records `snowpack_trg_08_partition_pins` and `release_1_1`).
-- Of release 1.2's recovery of the top, the buffers from slew repair fell
-  by 47%, not half, with the SRAM write data, the sample ports and the scan
-  enable tree keeping theirs for the reasons given in run record
-  `release_1_2`.
 - A partition ECO does not reach the top, which reads the base partition's
   views.
 - The chains are shifted end to end, but no test patterns were generated
@@ -238,12 +206,14 @@ Also note the following:
 | Folder | Contents |
 | --- | --- |
 | `doc/` | Specification, interface, design review, integration notes |
-| `rtl/` | RTL: `channel/`, `top/`, and `common/` wrappers of the SRAM, clock gate and synchronizer |
+| `rtl/` | RTL of the 80 MHz grade: `channel/`, `top/`, and `common/` wrappers of the SRAM, clock gate and synchronizer |
 | `rtl_100/` | The 100 MHz grade's own units; its other units are those of `rtl/` |
-| `tb_100/` | The patch that makes the 100 MHz grade's bench from revision 2's |
+| `tb/` | Self-checking top-level testbench, as locked |
+| `tb_80/`, `tb_100/` | The patches that make each grade's bench from the locked one (`make grade-src`) |
 | `model/` | Reference model and the generator of `tests/cases/` |
-| `tb/` | Self-checking top-level testbench |
+| `tests/` | Test cases, the register file's bench and the project's check scripts |
 | `flow/` | Constraints by level and mode, floorplan, pin, grid, scan and check scripts |
+| `eco/` | The ECO stage's notes and the ECOs of release 1.6, which run at commit `7139c83` |
 | `tools/` | Synthesis, place-and-route, simulation and equivalence tool layer, with versions (see `tools/README.rst`) |
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
 | `runs/` | Run records and their table |
@@ -259,23 +229,24 @@ The test command, which CI runs:
 
     make test
 
-It runs the sign-off command's lock, design, bench, coverage and mutant
-checks at all four levels, the lock, design and bench checks of metal
-revision 2 on its patched copy with the state proof of its arm sequence,
+It writes both grades' bench copies (`make grade-src`) and runs the sign-off
+command's lock, design, bench, coverage and mutant checks at all four
+levels, the state proof of the arm sequence and the register file's bench,
 and for each grade's partition its flow through global placement with its
 checks, equivalence of that netlist to the RTL, the floorplan and scan check
 and the early constraint check; for the 80 MHz grade also the top's
 placement and early check. It also compares the input hash of every flow
 stage of the 80 MHz levels with `flow/check/frozen_inputs.txt`, so that a
-change reaching the frozen grade fails at landing. The checks run in three
-phases with their thread counts pinned, so that a run repeats and the lanes
-stay within the machine's 15 cores: first the 100 MHz grade's function
-checks and flow beside the 80 MHz partition's function checks, then the 80
-MHz top's function checks alone, since its proof of mutant 15 passes only
-within the command's CPU limit, then metal revision 2 beside the 80 MHz
-flows. The grade's function checks end with SIGNOFF OPEN on their listed
-bench runs, which CI accepts. On a clean checkout of commit `cd4df7d` with
-an empty `HOME` it took 1,033 s (run record `ci_02_two_grades`).
+change that reaches those levels by mistake, from the other grade's work,
+fails at landing. The checks run in three phases with their thread counts
+pinned, so that a run repeats and the lanes stay within the machine's 15
+cores: first the 100 MHz grade's function checks and flow beside the 80 MHz
+partition's function checks, then the 80 MHz top's function checks alone,
+since its mutant proofs must finish within the command's CPU limit, then the
+state proof and the register file's bench beside the 80 MHz flows. The
+grade's function checks end with SIGNOFF OPEN on their listed bench runs,
+which CI accepts. On a clean checkout with an empty `HOME` it took CI_SECONDS
+(run record `release_1_7`).
 
 A flow stage reruns when the content of its inputs changes: the settings in
 the level's `config.mk` and the files they name, the hooks and the scripts
@@ -291,42 +262,36 @@ To rebuild every level of both grades and sign it off:
 
     make signoff
 
-For the 80 MHz grade, this takes the partition to GDS and writes its abstract views (one session a
-corner), then does the same for the top. It then runs the sign-off command
-whole on the partition and then on the base top (`-j 8`, one run at a time),
-compares the digest of the base top's final DEF with release 1.4's
-(`make base-digest`), makes metal revision 2 (`make release-eco`: the patched
-copy, its synthesis and the ECO on the routed top), runs the sign-off command
-whole on it, and proves that the arm sequence never reaches state code 7
-(`make state-proof`). The project's own checks then judge the released top:
-the scan shift simulation with its chain trace, the scan wire report, the
-four-state simulation, the floorplan check of both levels, the spare check,
-the flat timing check, the slew check of the SRAM pins, the idle power ratio,
-the top's cell class report, and the read latency and sample-to-bank latency
-checks. `RELEASE_ECO` names the metal revision (`revision_2`). For the 100
-MHz grade it then writes the grade's bench copy (`make grade-src`), takes
-both grade levels to GDS and their abstracts, signs each off whole, proves
-the grade's carried state against the frozen one (`make unit-proof`), tries
-the ECO stage on the grade's top (`make eco-trial-100`) and runs the same
-project checks on the grade's top (the `-100` targets). Every step runs even when an earlier one fails. Each step's log goes to
+For the 80 MHz grade, this takes the partition to GDS and writes its
+abstract views (one session a corner), then does the same for the top. It
+writes both grades' bench copies (`make grade-src`), runs the sign-off
+command whole on the partition and then on the top (`-j 8`, one run at a
+time), proves that the arm sequence never reaches state code 7 (`make
+state-proof`) and runs the register file's bench. The project's own checks
+then judge the top: the scan shift simulation with its chain trace, the scan
+wire report, the four-state simulation, the floorplan check of both levels,
+the spare check, the flat timing check, the slew check of the SRAM pins, the
+idle power ratio, the top's cell class report, and the read latency and
+sample-to-bank latency checks. For the 100 MHz grade it then takes both
+grade levels to GDS and their abstracts, signs each off whole, proves the
+grade's carried state against the 80 MHz one (`make unit-proof`) and runs
+the same project checks on the grade's top (the `-100` targets). Every step
+runs even when an earlier one fails. Each step's log goes to
 `build/signoff_steps/`, and the run ends with the steps that passed and
 failed and exits non-zero if any failed. A sign-off run counts as passed only
 on `SIGNOFF PASS`, so `SIGNOFF OPEN` counts as failed. The sign-off
 configurations read `build/`, so the sign-off runs refuse any other `BUILD`.
-A whole run of both grades took 105 minutes from a clean checkout (run record
-`release_1_6`) and is not part of CI.
+A whole run of both grades took 143 minutes from a clean checkout, with
+other work on the machine for part of it (run record `release_1_7`), and is
+not part of CI.
 
 To collect the hand-off views after a sign-off:
 
     make handoff
 
 It writes the views of each level of both grades into `build/handoff/LEVEL/`
-and lists them with their sizes. The 100 MHz grade's views come from its
-own final layouts and sign-off runs, and its top's measured figures from its
-`-100` checks. The 80 MHz top's layout, netlist, abstract, timing models,
-parasitics, chain table and constraints come from its metal revision's
-results (`build/snowpack_trg/eco/revision_2/` and the sign-off run
-`build/signoff/snowpack_trg_revision_2/`):
+and lists them with their sizes. Each level's views come from its own final
+layout and sign-off run, and each top's measured figures from its checks:
 
 | View | Files | Source |
 | --- | --- | --- |
@@ -336,7 +301,6 @@ results (`build/snowpack_trg/eco/revision_2/` and the sign-off run
 | Netlist | `LEVEL.v` | `build/LEVEL/final`, without taps, fill and decap |
 | Parasitics | `LEVEL_slow.spef`, `LEVEL_typical.spef`, `LEVEL_fast.spef` | the sign-off run's `build/signoff/LEVEL/parasitics` (`ss_100C_1v60`, `tt_025C_1v80`, `ff_n40C_1v95`) |
 | Spare cells | `LEVEL_spares.csv` | `build/LEVEL/final`, each spare's cluster, master, place and orientation |
-| Spare cells in use | `snowpack_trg_spares_used.csv` | the ECO, each spare that it uses with its function |
 | Constraints | `LEVEL_func.sdc`, `LEVEL_shift.sdc` | each mode's constraints read on the final layout and written out whole |
 | Port budgets | `LEVEL_budgets.txt` | generated by `flow/common/port_budgets.py` from the two SDC files |
 | Pin order | `LEVEL_pins.txt` | generated by `flow/common/pin_order.py` from the final DEF |
@@ -359,10 +323,9 @@ Other targets:
 | `make STEP-LEVEL` | A flow step of a level: `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `abstract`, `checks`, `timing`, `netlist`, `equivalence`, `def`, `floorplan-check`, `picture` |
 | `make signoff` | Every level rebuilt, signed off whole and checked, with a summary |
 | `make handoff` | The hand-off views of every level of both grades in `build/handoff/` |
-| `make grade-src` | The 100 MHz grade's bench, model and cases in `build/grade_src/100` |
+| `make grade-src` | Each grade's bench, model and cases in `build/grade_src/80` and `build/grade_src/100` |
 | `make CHECK-100` | A project check of the 100 MHz grade's top: `scan-shift-100`, `scan-wires-100`, `four-state-100`, `spare-check-100`, `flat-timing-100`, `sram-pin-slew-100`, `idle-ratio-100`, `cell-classes-100`, `read-latency-100`, `sample-to-bank-100` |
-| `make unit-proof` | Proof of the grade's carried state, with its lane events in front, against the frozen one, and its planted fault |
-| `make eco-trial-100` | The ECO stage's trial on the grade's top (revision field from 1 to 2), judged by the frozen check |
+| `make unit-proof` | Proof of the grade's carried state, with its lane events in front, against the 80 MHz one, and its planted fault |
 | `make frozen-inputs` | The 80 MHz levels' stage input hashes against their record, and a planted change (`make frozen-inputs-record` writes the record) |
 | `make path-classes LEVEL=...` | The worst setup path of each class of start and end unit, and of each one-clock loop, of a stage (`TIMING_STAGE`, default `3_place`) |
 | `make scan-hops LEVEL=...` | Scan hops between clock leaves and the hold cells on scan paths of a stage |
@@ -375,8 +338,7 @@ Other targets:
 | `make cell-classes` | The top's cells by class (synthesized, repair by net class, hold by end, clock tree, spares, physical), with area and tt power of the workload and idle runs, the clock tree by branch and the clock gates' enables in idle |
 | `make sample-to-bank` | Sample-to-bank latency of every bank, map and decimation, on the RTL and the final netlists |
 | `make spare-check` | Each level's spares against the 1% and spread targets, their ties, open outputs, masters and places, the spares in use by name and function, and the planted faults |
-| `make base-digest` | Digest of the base top's final DEF against release 1.4's, and a planted moved cell |
-| `make release-eco` | Metal revision 2 of the top: patched copy, its synthesis and the ECO |
 | `make state-proof` | Proof that the arm sequence never reaches state code 7, and its planted fault |
+| `make register-file-bench` | The register file's bench on both grades' files, with the offer toggle and the sample reset indication placed cycles apart, and its planted faults |
 | `make eco-rtl`, `make eco-synth`, `make eco LEVEL=... ECO=NAME` | An ECO of `eco/NAME`: its patched source copy, that copy's synthesis, and the routed change as a flow variant (`eco/README.rst`) |
-| `tests/run_bench.sh` | Every bench run in Verilator |
+| `tests/run_bench.sh` | Every bench run in Verilator (`--design` for another grade's description) |
