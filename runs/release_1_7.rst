@@ -206,3 +206,25 @@ What was not run
 * ATPG: no test patterns and no fault coverage.
 * The ECOs of release 1.6 in ``eco/``, which apply to that release's layouts
   only.
+
+CI
+--
+
+A clean clone of ``b6b631d`` ran ``.ci/run`` with an empty ``HOME`` and
+only the machine's tool paths in its environment: 20 of 20 checks passed in
+1,656 s. The 80 MHz top's function check ended OPEN on the new row, with 25
+of 30 mutants caught: as in the ``--release`` run, the command's analysis of
+mutant 15 did not finish within its CPU limit. The partitions' function
+checks took 767 s and 598 s and the top's 752 s, so CI runs longer than the
+20 minutes aimed at.
+
+.. code-block:: text
+
+   ci: passed: function_snowpack_trg (752 s)
+   ci: passed: register_file_bench (51 s)
+   ci: passed: function_trg_channel (767 s)
+   ci: passed: function_snowpack_trg_100 (391 s)
+   ci: passed: function_trg_channel_100 (598 s)
+   ci: took 1656 s
+   20 passed, 0 failed
+

@@ -162,10 +162,10 @@ For the 80 MHz top, `signoff/pending` holds three rows:
 
 - The mutant check, as a fault of the command: in `make signoff` it passed
   with 26 of 30 caught over all modules, the bar exactly, and 16 of 20 in
-  control logic; in the `--release` run of the same RTL it failed with 25 of
-  30. Mutant 15 counts only when the command's analysis sets it aside within
-  its CPU limit of 26 s, which took 17.9 s once and did not finish the
-  second time. `make state-proof` proves that the arm sequence never reaches
+  control logic; in the `--release` run of the same RTL, and in CI on commit
+  `b6b631d`, it ended with 25 of 30. Mutant 15 counts only when the
+  command's analysis sets it aside within its CPU limit of 26 s, which took
+  17.9 s once and did not finish the other two times. `make state-proof` proves that the arm sequence never reaches
   state code 7, which is what the mutant changes. The survivors 18, 20, 27
   and 32 are those of every earlier release, which no legal input can show
   (run record `bench_05_top_mutant_verdict`).
@@ -245,8 +245,11 @@ partition's function checks, then the 80 MHz top's function checks alone,
 since its mutant proofs must finish within the command's CPU limit, then the
 state proof and the register file's bench beside the 80 MHz flows. The
 grade's function checks end with SIGNOFF OPEN on their listed bench runs,
-which CI accepts. On a clean checkout with an empty `HOME` it took CI_SECONDS
-(run record `release_1_7`).
+which CI accepts, and so does the 80 MHz top's mutant check while its
+`tool:` row stands. On a clean checkout of commit `b6b631d` with an empty
+`HOME` it passed 20 of 20 checks in 1,656 s, longer than the 20 minutes
+aimed at, mostly in the record path case's longer control run under
+mutants and gate-level runs (run record `release_1_7`).
 
 A flow stage reruns when the content of its inputs changes: the settings in
 the level's `config.mk` and the files they name, the hooks and the scripts
